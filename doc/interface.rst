@@ -1,0 +1,197 @@
+.. ============================================================================
+.. interface.rst
+.. Ports, registers and ordering rules of acq_bank
+.. ============================================================================
+
+===========================================
+Denholm-ACQ acquisition bank: interface
+===========================================
+
+1 Ports
+=======
+
+The block ``acq_bank`` has one parameter, ``HYPOTHESES`` (H, default 6). Its ports are listed
+below. Every output is driven by a flip-flop, and no combinational path runs from an input port
+to an output port.
+
+========================  =====  =====  ======  =====  ===========================================
+Port                      Dir    Width  Clock   Edge   Function
+========================  =====  =====  ======  =====  ===========================================
+``clk``                   in     1              west   compute clock, 136 MHz
+``rst_n``                 in     1      async   west   compute reset, active low
+``hclk``                  in     1              west   fabric clock, 66 MHz
+``ahb_hresetn``           in     1      hclk    west   fabric reset, active low
+``s_axis_tdata``          in     8      clk     north  sample: I in 3:0, Q in 7:4
+``s_axis_tvalid``         in     1      clk     north  sample valid
+``s_axis_tready``         out    1      clk     north  sample ready
+``m_axis_tdata``          out    64     clk     south  detection descriptor
+``m_axis_tvalid``         out    1      clk     south  descriptor valid
+``m_axis_tready``         in     1      clk     south  descriptor ready
+``det_flag``              out    1      clk     south  one-cycle pulse per detected lag
+``ahb_hsel``              in     1      hclk    west   slave select
+``ahb_haddr``             in     12     hclk    west   byte address
+``ahb_htrans``            in     2      hclk    west   transfer type
+``ahb_hwrite``            in     1      hclk    west   write
+``ahb_hsize``             in     3      hclk    west   transfer size
+``ahb_hwdata``            in     32     hclk    west   write data
+``ahb_hready``            in     1      hclk    west   bus ready
+``ahb_hrdata``            out    32     hclk    west   read data
+``ahb_hreadyout``         out    1      hclk    west   slave ready
+``ahb_hresp``             out    1      hclk    west   response, 1 for ERROR
+``scan_en``               in     1      both    west   scan shift enable, clock-gate test enable
+``scan_in``               in     8              west   scan chain inputs
+``scan_out``              out    8              west   scan chain outputs
+========================  =====  =====  ======  =====  ===========================================
+
+The timing budgets, which hold in both directions, are 3.3 ns for ``s_axis_*``, 2.9 ns for
+``m_axis_*`` and ``det_flag``, and 7.5 ns for every ``ahb_*`` port, ``ahb_hresetn`` included. In
+the RTL the scan outputs are driven low; the chains are stitched in the layout.
+
+2 Streams
+=========
+
+Both streams follow AXI4-Stream: a transfer happens on a rising ``clk`` edge at which valid and
+ready are both high. ``s_axis_tready`` does not depend on ``s_axis_tvalid`` and is high in the last
+cycle of a frame and whenever no frame runs (Denholm-ACQ specification, section 4.1).
+``m_axis_tvalid``, once high, stays high with ``m_axis_tdata`` unchanged until the transfer. The
+descriptor format is in the specification, section 2.8.
+
+``det_flag`` pulses high for one cycle for each lag with at least one candidate, in lag order,
+whether or not the queue has room.
+
+3 AHB-Lite slave
+================
+
+The slave serves 32-bit AHB-Lite transfers on ``hclk``. A transfer starts when ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` (NONSEQ or SEQ) are high on an edge. IDLE and BUSY transfers
+get a zero-wait OKAY. Every access completes in its data phase without wait states, either OKAY or
+with the two-cycle ERROR response (``ahb_hreadyout`` low and ``ahb_hresp`` high, then both high).
+The one exception is the fabric reset of section 5.2.
+
+Reads return the whole word whatever the size. Writes of a byte (``ahb_hsize`` 0), halfword (1) or
+word (2) change only their byte lanes, little-endian, from ``ahb_haddr[1:0]``. A read in the data
+phase after a write to the same word returns the new value. ``ahb_hrdata`` is 0 for writes and
+errors.
+
+3.1 Register map
+----------------
+
+The register map below gives byte addresses within the 4 KiB window. Bits not listed read as 0
+and ignore writes.
+
+=============  ===============  ====  ============  ===============================================
+Address        Name             Type  Reset         Fields
+=============  ===============  ====  ============  ===============================================
+0x000          ID               RO    0xAC01_000H   31:16 block code 0xAC01, 3:0 H
+0x004          STATUS           RO    0             0 apply busy, 1 snapshot busy,
+                                                    2 compute reset, 3 counters valid
+0x008          APPLY            WO    -             any write requests an apply; reads 0
+0x00C          SNAPSHOT         WO    -             any write requests a snapshot; reads 0
+0x010          ENABLE           RW    0             H-1:0 hypothesis enables
+0x014          FACTOR           RW    0x0000_0800   15:0 threshold factor F, 1/256 units
+0x018          APPLIED_SAMPLE   RO    0             apply sample s of the last apply
+0x020          SAMPLES          RO    0             accepted samples, at the last snapshot
+0x024          DETECTIONS       RO    0             candidates found, at the last snapshot
+0x028          DROPS            RO    0             candidates dropped, at the last snapshot
+0x02C          DESCRIPTORS      RO    0             descriptors sent, at the last snapshot
+0x040 + 4h     STEP[h]          RW    0             23:0 NCO step of hypothesis h, h < H
+0x080 + 4i     CODE[i]          RW    0             chip 16i + j in bits 2j+1:2j, i = 0..15
+=============  ===============  ====  ============  ===============================================
+
+Every other address, and STEP[h] for h >= H, is unmapped.
+
+3.2 Error responses
+-------------------
+
+An access gets the ERROR response, and changes nothing, in the cases below. Otherwise it gets OKAY.
+
+======================================================================  =========================
+Case                                                                     Response
+======================================================================  =========================
+Unmapped address                                                         ERROR
+``ahb_hsize`` above 2, or an address not aligned to the size             ERROR
+Write to ID, STATUS, APPLIED_SAMPLE or a counter                         ERROR
+Write to ENABLE, FACTOR, STEP or CODE while apply busy                   ERROR
+Write to APPLY while apply busy, or while STATUS.compute reset is set    ERROR
+Write to SNAPSHOT while snapshot busy, or while STATUS.compute reset      ERROR
+======================================================================  =========================
+
+4 Apply and snapshot
+====================
+
+4.1 Apply
+---------
+
+A write to APPLY sets apply busy in its own data phase, so that the next address phase already
+sees it. The request crosses to the compute side, which loads its working copy and records the
+apply sample (Denholm-ACQ specification, section 3.2), and acknowledges. Apply busy clears, and
+APPLIED_SAMPLE takes the new value, once the acknowledge is back. While apply busy is set, the
+fabric configuration registers cannot change, so the working copy is always one consistent
+configuration.
+
+The request and acknowledge are a four-phase handshake of two levels, each through a two-stage
+synchronizer. The compute side loads only while it sees the request high and has not yet
+acknowledged it, and drops its acknowledge when it sees the request low.
+
+4.2 Snapshot
+------------
+
+A write to SNAPSHOT sets snapshot busy the same way. The compute side copies all four counters on
+one ``clk`` edge, and acknowledges. Once the acknowledge is back, the fabric side copies the four
+values into its counter registers, sets counters valid and clears snapshot busy. A counter read
+returns the value of the last completed snapshot while counters valid is set, and 0 while it is
+clear. Counting goes on during a snapshot; an event on the copy edge is counted in the copy.
+
+5 Resets
+========
+
+5.1 Compute reset
+-----------------
+
+While the compute domain is in reset, ``s_axis_tready``, ``m_axis_tvalid`` and ``det_flag`` are 0,
+the queue and the estimator empty, the counters and the sample count return to 0, and the working
+copy returns to its reset value, with every hypothesis disabled. Tests not yet made are discarded.
+
+The fabric registers keep their values. STATUS.compute reset is set (through a synchronizer) while
+the compute side is in reset, and for two ``hclk`` cycles after. While it is set, a pending apply or
+snapshot is dropped (its busy bit clears without an acknowledge), counters valid clears, APPLY and
+SNAPSHOT writes get ERROR, and every other access completes normally. After the reset, the compute
+side ignores a request that it finds already high until it has seen the request low, so a dropped
+apply is never loaded late. Software must apply again after a compute reset.
+
+5.2 Fabric reset
+----------------
+
+While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, the slave takes no
+transfer, and the compute side keeps running on its working copy. The request levels drop at the
+first edge. The configuration registers return to their reset values three ``hclk`` cycles after
+that edge if an apply was pending, and at once otherwise; the delay outlasts the two ``clk`` cycles
+in which the compute side can still load, so that it never loads a cleared or partly cleared
+configuration. A transfer that arrives after the reset ends but before the configuration has
+cleared is held with wait states (``ahb_hreadyout`` low) until it has. An apply or snapshot that
+was pending is dropped; its acknowledge, if one comes, is ignored. The handshakes return to idle
+within four ``hclk`` cycles after both resets have ended.
+
+6 Ordering at shared resources
+==============================
+
+The outcome is fixed wherever two requests meet on one address or resource, as listed below.
+
+========================================  =====================================================
+Requests that meet                         Outcome
+========================================  =====================================================
+Write, then read of the same word          the read returns the written value
+APPLY, then a configuration write          the write gets ERROR (busy is already set)
+Configuration write, then APPLY            the apply loads the written value
+SNAPSHOT, then counting events             events on the copy edge are in the copy
+Queue write and read in one cycle          both happen; the queue never reads a word not yet
+                                           written
+Queue full, new candidate                  the new candidate is dropped and counted
+``det_flag`` and a full queue              ``det_flag`` pulses regardless
+Compute reset, sample handshake            ``s_axis_tready`` is 0 from the first reset edge
+Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from the first reset edge; a
+                                           descriptor not yet taken is lost
+Fabric reset, AHB transfer in data phase   the transfer is abandoned; no write takes effect
+Compute reset, APPLY pending               dropped; STATUS shows it; software applies again
+Fabric reset, APPLY pending                dropped; the working copy is unchanged or wholly new
+========================================  =====================================================

@@ -1,0 +1,368 @@
+.. ============================================================================
+.. spec.rst
+.. Denholm-ACQ acquisition bank specification
+.. ============================================================================
+
+=======================================
+Denholm-ACQ acquisition bank: datasheet
+=======================================
+
+1 Design
+========
+
+Denholm-ACQ is one polarization's burst acquisition bank for a satellite return-link gateway
+demodulator. Terminals send spread-spectrum bursts in random slots, so the bank searches every
+input sample for a preamble. It takes one complex sample every 32 compute cycles, derotates it for
+``HYPOTHESES`` Doppler hypotheses (H, default 6), correlates each derotated stream against a
+programmable 256-chip QPSK code at two samples per chip, and reports local maxima above a CFAR
+threshold. Each detection pulses ``det_flag`` and is later sent as a 64-bit descriptor with fine
+timing and frequency.
+
+The block is hardened on IHP SG13G2 as one flat level, ``acq_bank``. Each hypothesis owns one
+64x64 single-port SRAM for its delay line, and the detection queue owns one more. Ports,
+registers and the order of events at every shared resource are specified in the Denholm-ACQ
+interface document. This document specifies the function, bit-exactly, and the implementation
+plan.
+
+1.1 Features
+------------
+
+The block has the following characteristics.
+
+==================================  ==============================================
+Item                                Value
+==================================  ==============================================
+Compute clock ``clk``               136 MHz (7.35 ns)
+Fabric clock ``hclk``               66 MHz (15.15 ns), asynchronous to ``clk``
+Sample rate                         4.25 Msps, one sample every 32 ``clk`` cycles
+Hypotheses H                        6 (parameter ``HYPOTHESES``, 4 to 7)
+Code                                256 QPSK chips, 2 samples per chip
+Correlations                        H per sample, exact arithmetic
+Detection latency                   at most 84 ``clk`` cycles (section 4.2)
+Detection queue                     32 candidates
+Control                             32-bit AHB-Lite slave on ``hclk``
+Scan                                8 chains, shift at 25 MHz
+==================================  ==============================================
+
+2 Signal processing
+===================
+
+All arithmetic in this section is exact integer arithmetic. The reference model in the testbench
+follows this section, and every output of the block is bit-exact against it.
+
+2.1 Samples
+-----------
+
+An input sample is a complex value x = xI + j xQ with 4-bit two's-complement parts, taken from
+``s_axis_tdata`` (xI from bits 3:0, xQ from bits 7:4). Samples are numbered by the sample count n,
+which is 0 for the first sample accepted after a compute reset and counts every accepted sample
+modulo 2^32. A sample n has parity n mod 2.
+
+2.2 Derotator
+-------------
+
+Each hypothesis h has a 24-bit phase accumulator. Its phase for sample n is
+
+    phi(h, n) = step(h) * (n - r(h))  modulo 2^24
+
+where step(h) is the hypothesis's 24-bit NCO step and r(h) is the sample at which hypothesis h was
+last restarted (section 3.2). The phase index is k = phi[23:18], a 6-bit value. The table gives
+
+    C(k) = round(127 * cos(2 pi k / 64)),  S(k) = round(127 * sin(2 pi k / 64))
+
+as 8-bit two's-complement values (rounded to the nearest integer; no entry is a tie). The
+derotated sample is x multiplied by exp(-j 2 pi k / 64):
+
+    vI = xI * C(k) + xQ * S(k)
+    vQ = xQ * C(k) - xI * S(k)
+
+Each part is scaled by 2^-7, rounded to nearest with ties away from zero, and saturated to 4 bits:
+
+    q(v)  = sign(v) * floor((|v| + 64) / 128)
+    y     = min(7, max(-8, q(v)))
+
+giving the derotated sample y(h, n) = yI + j yQ with yI, yQ in -8 to 7.
+
+2.3 Code and correlation
+------------------------
+
+The code holds 256 chips c(k), k = 0 to 255. Chip k is two bits: bit 0 gives cI and bit 1 gives cQ,
+where a 0 stands for +1 and a 1 for -1. The correlation of hypothesis h at lag n uses the 256 samples
+of the parity of n, from n - 510 to n, with the oldest against chip 0:
+
+    Corr(h, n) = sum over k = 0..255 of  y(h, n - 510 + 2k) * conj(c(k))
+
+Each term is (yI cI + yQ cQ) + j (yQ cI - yI cQ). CorrI and CorrQ lie in -4096 to 4096.
+
+2.4 Squared magnitude and validity
+----------------------------------
+
+The squared magnitude is P(h, n) = CorrI^2 + CorrQ^2, from 0 to 2^25.
+
+Lag n of hypothesis h is valid when h is enabled for sample n and every sample of its window was
+derotated since the hypothesis's last restart, that is n >= r(h) + 510. A lag that is not valid has
+no defined correlation; wherever its value is used below it counts as 0:
+
+    P'(h, n) = P(h, n) if lag n of h is valid, else 0
+
+For h outside 0 to H-1, P'(h, n) = 0.
+
+2.5 Noise estimate and threshold
+--------------------------------
+
+The valid lags of hypothesis h since its last restart are counted from q = 0 at lag r(h) + 510,
+and grouped into code periods of 512 lags: period b holds q = 512 b to 512 b + 511. The noise sum of
+period b is the sum of P(h, n) over its 512 lags, up to 2^34. Lag n of period b >= 1 is armed, and
+its threshold is
+
+    T(h, n) = ((N(h, b - 1) >> 9) * F(n)) >> 8
+
+where N(h, b - 1) is the noise sum of the previous period and F(n) is the 16-bit threshold factor in
+force for sample n (units of 1/256). Lags of period 0 are not armed. A restart of h discards its
+sums and starts again at period 0.
+
+2.6 Detection rule
+------------------
+
+A candidate is found at lag n and hypothesis h when lag n of h is armed, P(h, n) > T(h, n), and
+P(h, n) is the local maximum of its four neighbours, tested strictly against the earlier lag and
+the lower hypothesis and non-strictly against the later lag and the higher hypothesis:
+
+    P(h, n) >  P'(h, n - 1)     P(h, n) >= P'(h, n + 1)
+    P(h, n) >  P'(h - 1, n)     P(h, n) >= P'(h + 1, n)
+
+Each lag is judged with its own validity, armed state and threshold, and its neighbours with
+theirs, whatever the configuration was when the test is made. Lag n is tested once lag n + 1 has
+been computed; a compute reset before that discards the test.
+
+The rule gives one detection for a plateau of equal values along one axis (lags, or
+hypotheses). A plateau that spans both axes can still give two: with value V at (h, n+1), (h+1, n)
+and (h+1, n+1) and V - 1 at (h, n), both (h+1, n) and (h, n+1) are detections.
+
+Candidates of one lag are ordered by ascending hypothesis.
+
+2.7 Candidate record
+--------------------
+
+A candidate carries its lag n (the time stamp), its hypothesis h, a right shift s, and five squared
+magnitudes shifted right by s and truncated to 16 bits:
+
+========  ====================  =========================
+Name      Value                 Meaning
+========  ====================  =========================
+Pc        P(h, n) >> s          centre
+Pe        P'(h, n - 1) >> s     earlier lag
+Pl        P'(h, n + 1) >> s     later lag
+Pd        P'(h - 1, n) >> s     lower hypothesis
+Pu        P'(h + 1, n) >> s     higher hypothesis
+========  ====================  =========================
+
+The shift is s = max(0, L - 16), where L is the bit length of P(h, n) (the centre is the largest of
+the five, so every value then fits in 16 bits). s lies in 0 to 10.
+
+2.8 Estimator and descriptor
+----------------------------
+
+The fine timing and fine frequency are parabolic interpolations over the shifted values, with
+the quotient truncated toward zero:
+
+    Dt = 2 Pc - Pe - Pl,   fine_timing    = trunc(128 (Pl - Pe) / Dt),  or 0 if Dt = 0
+    Df = 2 Pc - Pd - Pu,   fine_frequency = trunc(128 (Pu - Pd) / Df),  or 0 if Df = 0
+
+Both lie in -128 to 128, in units of 1/256 of a sample (timing) and of one hypothesis spacing
+(frequency). A positive value places the true peak toward the later lag or the higher hypothesis.
+
+Each candidate that is not dropped is sent as one 64-bit descriptor, in the order found:
+
+=========  ========================================================
+Bits       Field
+=========  ========================================================
+31:0       time stamp n
+34:32      hypothesis h
+38:35      shift s
+47:39      fine timing, two's complement
+56:48      fine frequency, two's complement
+63:57      Pc[15:9], the centre's level
+=========  ========================================================
+
+2.9 Detection flag, queue and counters
+--------------------------------------
+
+``det_flag`` pulses for one cycle once for every lag with at least one candidate. Candidates wait
+in the detection queue, which holds 32. A candidate found while the queue is full is dropped and
+counted; ``det_flag`` still pulses for its lag. The descriptors that leave the block are therefore
+the candidates of section 2.6 in order, less those dropped, and the drop count equals the number
+missing.
+
+The block counts, modulo 2^32, accepted samples, candidates found (dropped ones included), dropped
+candidates, and descriptors accepted at ``m_axis``. The counters are read through a snapshot
+(interface document, section 4).
+
+3 Configuration
+===============
+
+3.1 Working copy
+----------------
+
+Software writes the code, the NCO steps, the threshold factor F and the hypothesis enables into
+fabric registers. None of them acts until an APPLY. The compute side holds a working copy of all
+of them, which an APPLY loads at once, on one ``clk`` edge, so that every sample is processed
+wholly under one configuration. The compute working copy resets to the fabric registers' reset
+values (every hypothesis disabled).
+
+3.2 Apply sample and restarts
+-----------------------------
+
+An APPLY takes effect at a sample boundary, the apply sample s, which is recorded in the
+APPLIED_SAMPLE register:
+
+- While samples are being processed, the working copy is loaded on the edge at which the next
+  sample is accepted, and s is that sample's count. No cycle is lost.
+- When no sample has been accepted for 64 cycles, the working copy is loaded as soon as the
+  request arrives, and s is the count of the next sample to be accepted.
+
+Samples from s on are processed under the new configuration. At the apply, every hypothesis whose
+step or enable changed is restarted: r(h) = s, so its phase starts again at 0 with sample s, and
+its validity and noise sums start again (section 2.4). A hypothesis whose step and enable are
+unchanged keeps its phase, its validity and its sums. A change of the code or of F restarts
+nothing; lags from s on are correlated and tested with the new values.
+
+A disabled hypothesis has no phase, produces no valid lag, and reads as 0 to its neighbours. A
+compute reset disables every hypothesis.
+
+4 Timing
+========
+
+4.1 Throughput
+--------------
+
+The block accepts one sample in every 32-cycle frame. ``s_axis_tready`` is high in the last cycle
+of a frame and whenever no frame runs, so a source that is always valid is served at exactly one
+sample every 32 cycles, sustained.
+
+4.2 Latency
+-----------
+
+The detection latency of lag n is counted in ``clk`` cycles from the edge at which sample n is
+accepted into the input register to the edge at which ``det_flag`` rises for lag n. With samples at
+the full rate it is at most 84 cycles. Because lag n is tested only with lag n + 1, an input pause
+after sample n delays its flag by the length of the pause.
+
+4.3 Frame schedule
+------------------
+
+The delay line of hypothesis h is split by parity, because the 256 taps of one correlation fall on
+samples of one parity. Word w of parity p holds the derotated samples 8w to 8w + 7 of that parity's
+stream (stream index m = n >> 1), one sample per byte lane (lane i in bits 8i + 7 to 8i, with yI in
+the low nibble), at SRAM address {p, w mod 32}. The newest partial word and the last complete word
+of each parity sit in staging registers; older words live in the SRAM.
+
+A frame starts when a sample is accepted. Let W be the word of the new sample and l its lane. The
+frame has 32 cycles and 32 SRAM slots:
+
+======  ===========================================================================
+Slot    Access
+======  ===========================================================================
+0       write of the word that leaves the staging registers (when l = 0), else idle
+1-31    reads of words W-2 down to W-32
+======  ===========================================================================
+
+The correlation is formed in 32 tap cycles of 8 taps. Words W-2 to W-31 and the staged word W-1 take
+one tap cycle each. Word W-32 lies only partly in the window: its lanes above l are used, and its
+lanes 0 to l are replaced by the newest partial word W, which holds the new sample. That merged tap
+cycle comes last, so the reads do not depend on the new sample. Lane i of word W - d meets chip
+
+    k = (i - l - 1 - 8 d) mod 256
+
+so every tap cycle uses 8 consecutive chips (modulo 256) at an offset set by d and l. The offset is
+the same in every slice, and one 16-bit code bus serves all of them.
+
+The table below counts edges from the acceptance of sample n for the flag of lag n.
+
+======================================================  =====
+Step                                                     Edge
+======================================================  =====
+Sample n + 1 accepted into the input register            32
+Frame slot 0 (write)                                     33
+Last SRAM read issued (slot 31)                          64
+Read register, tap products, tree (2 stages), add        69
+Squared magnitude (2 stages), threshold compare          72
+Transfer to the centre (up to 2 stages)                  74
+Local maximum over all hypotheses, flag register         76
+======================================================  =====
+
+The margin to the limit of 84 is 8 cycles. Each accumulator adds a new partial sum every cycle, so
+the add into it is a one-cycle loop that holds the adder and one clear gate and nothing else.
+
+5 Arithmetic widths
+===================
+
+The widths below are exact for the ranges of section 2.
+
+=======================================  ===================  ===========
+Value                                    Range                Bits
+=======================================  ===================  ===========
+Derotated sample, each part              -8 to 7              4 signed
+Table value C(k), S(k)                   -127 to 127          8 signed
+Derotator product sum vI, vQ             -2032 to 2032        12 signed
+Tap product, each part                   -16 to 16            6 signed
+Eight-tap sum                            -128 to 128          9 signed
+Correlation, each part                   -4096 to 4096        14 signed
+P                                        0 to 2^25            26 unsigned
+Noise sum of one period                  0 to 2^34            35 unsigned
+Threshold                                                     34 unsigned
+Estimator difference Dt, Df              0 to 2^17            18 unsigned
+Fine timing and frequency                -128 to 128          9 signed
+=======================================  ===================  ===========
+
+6 Clocks, resets and modes
+==========================
+
+``clk`` runs the whole datapath and ``hclk`` only the AHB-Lite slave and the fabric registers. The
+two are asynchronous.
+
+``rst_n`` is asynchronous and active low. A two-stage synchronizer in the compute domain releases
+it, and every compute flip-flop that needs a reset uses the synchronized reset synchronously.
+``rst_n`` must stay low for at least 16 ``clk`` cycles. ``ahb_hresetn`` is synchronous to ``hclk``,
+as the AHB-Lite bus releases it, and is used directly. Datapath registers that need no reset have
+none. While either reset is active, every clock-gate enable of its domain is forced on, so that
+synchronous resets reach registers behind gates. What a reset of one domain alone does at the
+ports is specified in the interface document, section 5.
+
+The sign-off modes are these:
+
+=========  ===========  ===========  ==================  ======================================
+Mode       ``clk``      ``hclk``     Case analysis       Purpose
+=========  ===========  ===========  ==================  ======================================
+func       7.35 ns      15.15 ns     ``scan_en`` = 0     functional and capture
+shift      40 ns        40 ns        none                scan shift at 25 MHz, and the switch
+=========  ===========  ===========  ==================  ======================================
+
+In shift, ``scan_en`` is a timed input on both test clocks, so that its edges into every scan
+flip-flop and clock gate are checked. Setup uncertainty is 0.22 ns on ``clk`` and 0.45 ns on
+``hclk``, hold uncertainty 0.05 ns. Setup is signed off at slow_1p08V_125C, hold at slow and fast,
+with 5% OCV. Every crossing between the clocks carries a set_max_delay of one ``clk`` period.
+
+7 Memories
+==========
+
+All seven memories are RM_IHPSG13_1P_64x64_c2_bm_bist (784.48 x 64.36 um, every signal pin on one
+long edge), each behind the wrapper ``acq_sram_64x64`` with the BIST port tied off, A_DLY tied to 1
+and the bit mask tied to all ones. Read data arrive 5.15 to 5.45 ns after the clock at the slow
+corner, so they go straight into a register placed near the pins. Address and data need up to
+1.05 ns of hold there.
+
+8 Power
+=======
+
+Every flip-flop except synchronizers and port handshake registers sits behind a clock gate
+(``acq_clock_gate``, on sg13g2_slgcp_1 with its test enable on ``scan_en``). Each filter slice has
+a root gate, enabled while its hypothesis is enabled and a frame runs, with finer gates below it.
+The derotator steps only over enabled hypotheses, and the SRAM of a disabled hypothesis is never
+accessed. The code store changes only at an apply and is read through a one-hot word pointer and an
+AND-OR selector. The code bus beyond the last enabled slice is held still, and the tap inputs of a
+disabled slice are held at 0. With no valid input, no frame starts and every slice gate is closed.
+
+The targets, at the typical corner with the testbench's activity, are: at least 90% of flip-flops
+behind clock gates (97% planned), idle standard-cell power at most 15% of full load, and two of six
+hypotheses at most 45% of full load.
