@@ -37,7 +37,7 @@ Port                      Dir    Width  Clock   Edge   Function
 ``ahb_hready``            in     1      hclk    west   bus ready
 ``ahb_hrdata``            out    32     hclk    west   read data
 ``ahb_hreadyout``         out    1      hclk    west   slave ready
-``ahb_hresp``             out    1      hclk    west   response, 1 for ERROR
+``ahb_hresp``             out    1      hclk    west   response, 1 for        ERROR
 ``scan_en``               in     1      both    west   scan shift enable, clock-gate test enable
 ``scan_in``               in     8              west   scan chain inputs
 ``scan_out``              out    8              west   scan chain outputs
@@ -105,16 +105,16 @@ Every other address, and STEP[h] for h >= H, is unmapped.
 
 An access gets the ERROR response, and changes nothing, in the cases below. Otherwise it gets OKAY.
 
-======================================================================  =========================
-Case                                                                     Response
-======================================================================  =========================
-Unmapped address                                                         ERROR
-``ahb_hsize`` above 2, or an address not aligned to the size             ERROR
-Write to ID, STATUS, APPLIED_SAMPLE or a counter                         ERROR
-Write to ENABLE, FACTOR, STEP or CODE while apply busy                   ERROR
-Write to APPLY while apply busy, or while STATUS.compute reset is set    ERROR
-Write to SNAPSHOT while snapshot busy, or while STATUS.compute reset      ERROR
-======================================================================  =========================
+============================================================================  =========
+Case                                                                          Response
+============================================================================  =========
+Unmapped address                                                              ERROR
+``ahb_hsize`` above 2, or an address not aligned to the size                  ERROR
+Write to ID, STATUS, APPLIED_SAMPLE or a counter                              ERROR
+Write to ENABLE, FACTOR, STEP or CODE while apply busy                        ERROR
+Write to APPLY while apply busy, or while STATUS.compute reset is set         ERROR
+Write to SNAPSHOT while snapshot busy, or while STATUS.compute reset is set   ERROR
+============================================================================  =========
 
 4 Apply and snapshot
 ====================
@@ -137,7 +137,8 @@ acknowledged it, and drops its acknowledge when it sees the request low.
 ------------
 
 A write to SNAPSHOT sets snapshot busy the same way. The compute side copies all four counters on
-one ``clk`` edge, and acknowledges. Once the acknowledge is back, the fabric side copies the four
+one ``clk`` edge (each copy holds the count up to and including that edge), and acknowledges. Once
+the acknowledge is back, the fabric side copies the four
 values into its counter registers, sets counters valid and clears snapshot busy. A counter read
 returns the value of the last completed snapshot while counters valid is set, and 0 while it is
 clear. Counting goes on during a snapshot; an event on the copy edge is counted in the copy.
@@ -152,8 +153,8 @@ While the compute domain is in reset, ``s_axis_tready``, ``m_axis_tvalid`` and `
 the queue and the estimator empty, the counters and the sample count return to 0, and the working
 copy returns to its reset value, with every hypothesis disabled. Tests not yet made are discarded.
 
-The fabric registers keep their values. STATUS.compute reset is set (through a synchronizer) while
-the compute side is in reset, and for two ``hclk`` cycles after. While it is set, a pending apply or
+The fabric registers keep their values. STATUS.compute reset follows the compute reset through a
+two-stage synchronizer, and clears two ``hclk`` cycles after the synchronized reset has ended. While it is set, a pending apply or
 snapshot is dropped (its busy bit clears without an acknowledge), counters valid clears, APPLY and
 SNAPSHOT writes get ERROR, and every other access completes normally. After the reset, the compute
 side ignores a request that it finds already high until it has seen the request low, so a dropped
@@ -162,7 +163,8 @@ apply is never loaded late. Software must apply again after a compute reset.
 5.2 Fabric reset
 ----------------
 
-While ``ahb_hresetn`` is low, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0, the slave takes no
+From the first ``hclk`` edge with ``ahb_hresetn`` low until it rises, ``ahb_hreadyout`` is 1 and
+``ahb_hresp`` is 0, the slave takes no
 transfer, and the compute side keeps running on its working copy. The request levels drop at the
 first edge. The configuration registers return to their reset values three ``hclk`` cycles after
 that edge if an apply was pending, and at once otherwise; the delay outlasts the two ``clk`` cycles
