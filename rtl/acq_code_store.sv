@@ -1,0 +1,108 @@
+// ============================================================================
+// acq_code_store.sv
+// Code working copy, window select and code bus
+// ============================================================================
+
+module acq_code_store #(
+    parameter int HYPOTHESES = 6
+) (
+    input  logic                     clk,
+    input  logic                     rst,
+    input  logic                     scan_en,
+
+    input  logic                     apply_load,
+    input  logic [511:0]             fabric_code,
+    input  logic [HYPOTHESES-1:0]    enable,
+
+    input  logic                     frame_running,
+    input  logic [7:0]               code_offset,
+
+    // One segment per slice. The window of slot j leaves in frame cycle j + 1,
+    // and the segment of a disabled slice holds its value.
+    output logic [16*HYPOTHESES-1:0] code_window
+);
+
+    logic                    copy_clk;
+    logic [31:0][15:0]       code_word;
+
+    logic                    pointer_clk;
+    logic [31:0]             word_pointer;
+    logic [2:0]              chip_shift;
+    logic [31:0]             word_pair;
+    logic [15:0]             window;
+
+    logic [HYPOTHESES-1:0]   segment_clk;
+
+    // ========================================================================
+    // Working copy
+    // ========================================================================
+
+    acq_clock_gate u_copy_gate (
+        .clk         (clk),
+        .enable      (rst | apply_load),
+        .test_enable (scan_en),
+        .gated_clk   (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+        for (int word = 0; word < 32; word++) begin
+            code_word[word] <= rst ? 16'd0 : fabric_code[16*word +: 16];
+        end
+    end
+
+    // ========================================================================
+    // Window select
+    // ========================================================================
+
+    // The pointer only steps while a frame runs, so between frames the
+    // selector and the bus stay still.
+    acq_clock_gate u_pointer_gate (
+        .clk         (clk),
+        .enable      (rst | frame_running),
+        .test_enable (scan_en),
+        .gated_clk   (pointer_clk)
+    );
+
+    always_ff @(posedge pointer_clk) begin
+        if (rst) begin
+            word_pointer <= 32'd1 << 30;
+            chip_shift   <= 3'd7;
+        end else begin
+            word_pointer <= 32'd1 << code_offset[7:3];
+            chip_shift   <= code_offset[2:0];
+        end
+    end
+
+    // AND-OR over word pairs, so only the words entering and leaving the
+    // window toggle. Word 31 pairs with word 0 for windows that wrap.
+    always_comb begin
+        word_pair = 32'd0;
+        for (int word = 0; word < 32; word++) begin
+            word_pair = word_pair | ({code_word[(word + 1) % 32], code_word[word]} & {32{word_pointer[word]}});
+        end
+    end
+
+    assign window = 16'(word_pair >> {chip_shift, 1'b0});
+
+    // ========================================================================
+    // Code bus segments
+    // ========================================================================
+
+    for (genvar slice = 0; slice < HYPOTHESES; slice++) begin : g_segment
+        logic [15:0] segment;
+
+        acq_clock_gate u_segment_gate (
+            .clk         (clk),
+            .enable      (rst | (frame_running & enable[slice])),
+            .test_enable (scan_en),
+            .gated_clk   (segment_clk[slice])
+        );
+
+        always_ff @(posedge segment_clk[slice]) begin
+            segment <= window;
+        end
+
+        assign code_window[16*slice +: 16] = segment;
+    end
+
+endmodule
