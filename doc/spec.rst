@@ -71,12 +71,12 @@ last restarted (section 3.2). The phase index is k = phi[23:18], a 6-bit value. 
     C(k) = round(127 * cos(2 pi k / 64)),  S(k) = round(127 * sin(2 pi k / 64))
 
 as 8-bit two's-complement values (rounded to the nearest integer; no entry is a tie). The
-derotated sample is x multiplied by exp(-j 2 pi k / 64):
+derotated sample is x multiplied by exp(-j 2 pi k / 64)::
 
     vI = xI * C(k) + xQ * S(k)
     vQ = xQ * C(k) - xI * S(k)
 
-Each part is scaled by 2^-7, rounded to nearest with ties away from zero, and saturated to 4 bits:
+Each part is scaled by 2^-7, rounded to nearest with ties away from zero, and saturated to 4 bits::
 
     q(v)  = sign(v) * floor((|v| + 64) / 128)
     y     = min(7, max(-8, q(v)))
@@ -88,7 +88,7 @@ giving the derotated sample y(h, n) = yI + j yQ with yI, yQ in -8 to 7.
 
 The code holds 256 chips c(k), k = 0 to 255. Chip k is two bits: bit 0 gives cI and bit 1 gives cQ,
 where a 0 stands for +1 and a 1 for -1. The correlation of hypothesis h at lag n uses the 256 samples
-of the parity of n, from n - 510 to n, with the oldest against chip 0:
+of the parity of n, from n - 510 to n, with the oldest against chip 0::
 
     Corr(h, n) = sum over k = 0..255 of  y(h, n - 510 + 2k) * conj(c(k))
 
@@ -101,7 +101,7 @@ The squared magnitude is P(h, n) = CorrI^2 + CorrQ^2, from 0 to 2^25.
 
 Lag n of hypothesis h is valid when h is enabled for sample n and every sample of its window was
 derotated since the hypothesis's last restart, that is n >= r(h) + 510. A lag that is not valid has
-no defined correlation; wherever its value is used below it counts as 0:
+no defined correlation; wherever its value is used below it counts as 0::
 
     P'(h, n) = P(h, n) if lag n of h is valid, else 0
 
@@ -126,7 +126,7 @@ sums and starts again at period 0.
 
 A candidate is found at lag n and hypothesis h when lag n of h is armed, P(h, n) > T(h, n), and
 P(h, n) is the local maximum of its four neighbours, tested strictly against the earlier lag and
-the lower hypothesis and non-strictly against the later lag and the higher hypothesis:
+the lower hypothesis and non-strictly against the later lag and the higher hypothesis::
 
     P(h, n) >  P'(h, n - 1)     P(h, n) >= P'(h, n + 1)
     P(h, n) >  P'(h - 1, n)     P(h, n) >= P'(h + 1, n)
@@ -164,7 +164,7 @@ the five, so every value then fits in 16 bits). s lies in 0 to 10.
 ----------------------------
 
 The fine timing and fine frequency are parabolic interpolations over the shifted values, with
-the quotient truncated toward zero:
+the quotient truncated toward zero::
 
     Dt = 2 Pc - Pe - Pl,   fine_timing    = trunc(128 (Pl - Pe) / Dt),  or 0 if Dt = 0
     Df = 2 Pc - Pd - Pu,   fine_frequency = trunc(128 (Pu - Pd) / Df),  or 0 if Df = 0

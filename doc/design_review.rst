@@ -1,0 +1,119 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their cover
+.. ============================================================================
+
+=========================================
+Denholm-ACQ acquisition bank: plan review
+=========================================
+
+1 Findings
+==========
+
+The plan was read against the requirements by reviewers who had no part in it, working concrete
+cases through it. Each finding below gives the failing case, its severity, the fix now in the
+specification, and the testbench run (``test=NAME``) or flow run that covers it. Runs that do not
+exist yet are marked open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - A slice's root gate stays closed during reset, so its synchronous fill counter and
+       threshold state keep power-up values and it reports over random SRAM words after an enable.
+     - high
+     - Each domain's reset forces every clock-gate enable of the domain on.
+     - ``test=reset_compute`` (reset while idle, then enable, no early detection); gate-level
+       runs from random starts in sign-off.
+   * - R2
+     - A synchronized fabric reset leaves the slave in reset two cycles after the bus, so a write in
+       the first cycle after release gets OKAY and is lost. An APPLY during a compute reset got OKAY
+       and was dropped.
+     - high
+     - ``ahb_hresetn`` is synchronous to ``hclk`` and used directly. APPLY and SNAPSHOT get ERROR
+       while the compute reset status is set.
+     - ``test=reset_fabric`` and ``test=reset_compute`` (access in the first cycle after each
+       reset; APPLY during a compute reset).
+   * - R3
+     - A configuration write right after APPLY saw busy still clear and changed a register inside
+       the compute side's copy window. A read right after a write returned the old value.
+     - high
+     - APPLY sets busy in its own data phase. Read data are forwarded from the write data.
+     - ``test=ahb`` (APPLY then write gets ERROR; write then read of the same word).
+   * - R4
+     - At full rate there is no idle cycle for a load, and a load on an arbitrary edge makes the
+       first affected sample unknowable.
+     - medium
+     - The load happens on a sample-acceptance edge without an idle cycle, and the apply sample is
+       readable in APPLIED_SAMPLE.
+     - ``test=apply`` (bit-exact from the recorded sample, ``cycles_per_sample`` still 32).
+   * - R5
+     - ``scan_en`` held constant in both modes, so its edges into the scan flip-flops and clock
+       gates were never timed.
+     - medium
+     - In the shift mode ``scan_en`` is a timed input on both 40 ns clocks.
+     - Sign-off timing in the shift mode (open until the first routed layout); scan shift
+       simulation (open).
+   * - R6
+     - The latency table left out the acceptance-to-frame edge, the transfer of far slices to the
+       centre and a stepped local maximum, and reached 80 to 83 cycles.
+     - medium
+     - The table counts edges and reaches 76. All hypotheses are tested in one cycle.
+     - ``FIGURE detect_latency_cycles`` of ``test=workload``, held to 84 by the goal
+       bench_detect_latency_cycles.
+   * - R7
+     - With strict tests on two sides and non-strict on the other two, an L-shaped plateau gives
+       two detections.
+     - low
+     - The specification (section 2.6) states the rule and that it gives one detection per plateau
+       along one axis only.
+     - ``test=ties`` (plateaus along lags and hypotheses, edge hypotheses).
+   * - R8
+     - Shared logic was estimated at 17 to 19 pJ a cycle against an allowance of about 19 pJ, so
+       two of six hypotheses came to 46 to 54% of full load.
+     - high
+     - One-hot code window selector, code bus held beyond the last enabled slice, every flip-flop
+       gated but synchronizers and port handshakes, and a power budget for each shared unit.
+     - Power of ``test=workload``, ``test=partial`` and ``test=idle`` on the synthesized netlist
+       (open).
+   * - R9
+     - H = 7 is chosen whenever H = 6 synthesizes under about 27,500 cells, and four SRAMs do not
+       fit one row.
+     - medium
+     - With H = 7 the seventh slice's SRAM sits in the spine beside the queue SRAM.
+     - The sizing decision from the first synthesis (specification, section 10).
+   * - R10
+     - 9.1 um2 per non-flop cell underestimates IHP cells, so the die estimate is too small.
+     - low
+     - The estimate uses 11 to 12 um2 per cell, and the outline follows the synthesized area.
+     - Area of the first synthesis and the outline derivation (specification, section 9).
+   * - R11
+     - Software applies before the channelizer starts. The load waits for a frame start that never
+       comes, so busy stays set and every configuration write gets ERROR.
+     - high
+     - With no sample accepted for 64 cycles, the load happens as soon as the request arrives, and
+       the apply sample is the next sample's count.
+     - ``test=apply`` (apply with no input completes).
+   * - R12
+     - After an enable, lags up to 510 include SRAM words not written since the enable, and they
+       entered the first noise sum, so the first threshold came from random memory contents.
+     - high
+     - A lag is valid only when its whole window was derotated since the restart. Noise periods
+       count from the first valid lag, and a lag is armed only in period 1 or later.
+     - Gate-level runs from random memory starts in sign-off; ``test=reset_compute``.
+   * - R13
+     - A fabric reset during an apply clears the configuration registers while the compute side may
+       still load them, so it loads zeros or a mix. With no apply pending, a request left high looked
+       like a new request after reset.
+     - high
+     - Four-phase level handshakes. The configuration clears three ``hclk`` cycles after the
+       request drops, which outlasts the compute side's last possible load, and a transfer that
+       arrives earlier gets wait states. After a compute reset the compute side waits to see the
+       request low before it can load.
+     - ``test=reset_fabric`` (fabric reset with an apply pending).
