@@ -1,0 +1,130 @@
+# ============================================================================
+# tools.mk
+# Command lines of synthesis, layout and equivalence
+# ============================================================================
+
+THREADS ?= 8
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+$(NETLIST): $(RTL) $(SDC) tools/synth.tcl
+	mkdir -p $(BUILD)/logs
+	gatesyn tools/synth.tcl $(BUILD)/synth $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
+	cat $(BUILD)/synth/acq_bank.cells.rpt
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+LAYOUT := laypnr -threads $(THREADS) -exit -no_splash
+
+$(BUILD)/%.odb: flow/%.tcl $(FLOW_COMMON)
+	mkdir -p $(BUILD)/logs
+	$(LAYOUT) -log $(BUILD)/logs/$*.log flow/$*.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/$*.log; exit 1; }
+
+$(BUILD)/placed.odb: flow/detail_place.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD)/logs/detail_place.log flow/detail_place.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/detail_place.log; exit 1; }
+
+$(BUILD)/reports/timing_func.summary: $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_COMMON)
+	SIGNOFF_MODE=func $(LAYOUT) -log $(BUILD)/logs/report_timing_func.log flow/report_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/report_timing_func.log; exit 1; }
+	cat $@
+
+$(BUILD)/reports/timing_shift.summary: $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_COMMON)
+	SIGNOFF_MODE=shift $(LAYOUT) -log $(BUILD)/logs/report_timing_shift.log flow/report_timing.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/report_timing_shift.log; exit 1; }
+	cat $@
+
+# A constraint that matches nothing is only a warning of the timer, so the
+# logs of the stages that read the SDC are searched for those warnings.
+UNMATCHED := STA-0351|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-3399|SDC-002
+
+constraint-matches: $(BUILD)/global_place.odb
+	@if grep -E '$(UNMATCHED)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log $(BUILD)/logs/global_place.log; then \
+	    echo "constraints: some objects match nothing"; exit 1; \
+	fi
+	@echo "constraints: every object matched"
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses a path through a symbolic link and inputs in its own
+# folder, so it runs in the real build folder with its inputs one level down.
+EQUIV_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+
+$(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
+	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
+	gatesyn ref --top acq_bank --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port 'scan_out' \
+	    -o $(EQUIV_DIR)/$*/in/ref.v --findings $(EQUIV_DIR)/$*/in/findings.txt $(RTL) \
+	    > $(EQUIV_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/ref.log; exit 1; }
+	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/$*/in/stages
+	EQUIV_FROM=$(EQUIV_FROM_$*) EQUIV_TO=$(EQUIV_DIR)/$*/in/net.v \
+	    $(LAYOUT) -log $(EQUIV_DIR)/$*/netlist.log flow/equiv_netlist.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/$*/netlist.log; exit 1; }
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: 'acq_bank'" \
+	    "verilog_design2_top: 'acq_bank'" \
+	    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk', 'hclk']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0}" \
+	    "hints: ['in/stages']" \
+	    "budget_wall_s: 1800" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" \
+	    > $(EQUIV_DIR)/$*/job.yaml
+	cd $(EQUIV_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/$*/run.log
+	touch $@
+
+# ============================================================================
+# Simulation checks
+# ============================================================================
+
+# FUNCTIONAL selects the SRAM model's behavioral core. Netlists start from X
+# and run without timing.
+SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
+
+%.xcheck:
+	mkdir -p $(@D)
+	$(SIMULATE) --top acq_bank_xcheck_tb $(XCHECK_TB) $(XCHECK_DESIGN_$(notdir $*)) \
+	    $(SRAM_MODELS) $(CELL_MODELS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -q '^xcheck: PASS' $@.log || { tail -20 $@.log; exit 1; }
+	tail -2 $@.log
+	touch $@
+
+%.scan: %.v
+	mkdir -p $(@D)
+	$(SIMULATE) --top acq_bank_scan_tb $(SCAN_TB) $*.v $(SRAM_MODELS) $(CELL_MODELS) \
+	    +chains=$(SCAN_CHAINS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	grep -q '^scan: PASS' $@.log || { tail -20 $@.log; exit 1; }
+	tail -9 $@.log
+	touch $@
+
+# ============================================================================
+# Power activity
+# ============================================================================
+
+# Activity is written from POWER_FROM_<run> (in ps) to the bench's finish. A
+# run that ends any other way (crash, time limit) leaves no activity file.
+%.activity.saif:
+	mkdir -p $(@D)
+	$(SIMULATE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) $(POWER_TB) \
+	    +test=$(notdir $*) --activity $@.part --activity-scope acq_bank_tb.dut \
+	    --activity-from $(POWER_FROM_$(notdir $*)) --status $*.status --status-ended \
+	    > $*.sim.log 2>&1 || { tail -20 $*.sim.log; exit 1; }
+	grep -q '^finish' $*.status || { cat $*.status; tail -20 $*.sim.log; exit 1; }
+	grep -E '^(FIGURE|BENCH)' $*.sim.log
+	mv $@.part $@
