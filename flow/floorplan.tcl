@@ -1,0 +1,138 @@
+# ============================================================================
+# floorplan.tcl
+# Outline, SRAM rows, halos and pins
+# ============================================================================
+
+source flow/settings.tcl
+source flow/read_views.tcl
+
+read_verilog $build_dir/synth/$design.v
+link_design $design
+set SIGNOFF_MODE func
+read_sdc flow/constraints/acq_bank.sdc
+source $platform/setRC.tcl
+
+# ============================================================================
+# Outline from the netlist area
+# ============================================================================
+
+# Flip-flops count at the area of their scan twins, which replace them
+# before placement.
+set db    [ord::get_db]
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set instance_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set master [$db findMaster [dict get $scan_twins [$master getName]]]
+    }
+    set instance_area [expr {$instance_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+set site_width  0.48
+set row_height  3.78
+set core_height [expr {sqrt($instance_area / $utilization / $aspect)}]
+set rows        [expr {int(ceil($core_height / $row_height))}]
+set sites       [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
+set core_width  [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+set core_llx    $margin_x
+set core_lly    $margin_y
+set core_urx    [expr {$core_llx + $core_width}]
+set core_ury    [expr {$core_lly + $core_height}]
+puts [format "outline: instances %.0f um2, core %.2f x %.2f um, %d rows" $instance_area $core_width $core_height $rows]
+
+initialize_floorplan -site $site \
+    -die_area  [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source flow/tracks.tcl
+
+# ============================================================================
+# SRAM rows
+# ============================================================================
+
+# Slice SRAMs are told apart by the hypothesis index in their instance name,
+# and the queue SRAM by its name.
+set slice_srams {}
+set queue_sram  ""
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} {
+        continue
+    }
+    set name [$inst getName]
+    if {[string match -nocase *queue* $name]} {
+        set queue_sram $name
+    } elseif {[regexp {\[(\d+)} $name -> index]} {
+        dict set slice_srams $index $name
+    } else {
+        error "floorplan: SRAM $name is neither a slice nor the queue"
+    }
+}
+if {$queue_sram eq "" || [dict size $slice_srams] != 6} {
+    error "floorplan: expected six slice SRAMs and one queue SRAM, found [dict size $slice_srams] and '$queue_sram'"
+}
+
+set sram_master [$db findMaster $sram]
+set sram_width  [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set sram_gap    [expr {($core_width - 3 * $sram_width) / 2}]
+if {$sram_gap < 2 * $sram_halo} {
+    error "floorplan: core of $core_width um cannot hold three SRAMs in a row"
+}
+
+proc snap {value grid} {
+    expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+set north_y [expr {$core_ury - $sram_height}]
+set south_y $core_lly
+set column_x {}
+foreach column {0 1 2} {
+    lappend column_x [snap [expr {$core_llx + $column * ($sram_width + $sram_gap)}] $site_width]
+}
+
+# North row h0 to h2 with pins facing south, south row h3 to h5 flipped so
+# that their pins face north, both toward the spine.
+foreach {index column} {0 0  1 1  2 2} {
+    place_macro -macro_name [dict get $slice_srams $index] \
+        -location [list [lindex $column_x $column] $north_y] -orientation R0 -exact
+}
+foreach {index column} {3 0  4 1  5 2} {
+    place_macro -macro_name [dict get $slice_srams $index] \
+        -location [list [lindex $column_x $column] $south_y] -orientation MX -exact
+}
+
+set queue_x [snap [expr {$core_llx + (0.5 + $queue_offset) * $core_width}] $site_width]
+set queue_y [snap [expr {$core_lly + ($core_height - $sram_height) / 2}] $row_height]
+place_macro -macro_name $queue_sram -location [list $queue_x $queue_y] -orientation R0 -exact
+
+cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+# Sample pins sit in the north gap west of centre and the descriptor pins in
+# the south gap east of centre, each kept a halo away from the SRAMs.
+set west_gap_from [expr {[lindex $column_x 0] + $sram_width + $sram_halo}]
+set west_gap_to   [expr {[lindex $column_x 1] - $sram_halo}]
+set east_gap_from [expr {[lindex $column_x 1] + $sram_width + $sram_halo}]
+set east_gap_to   [expr {[lindex $column_x 2] - $sram_halo}]
+
+set north_pins [get_ports s_axis_*]
+set south_pins [get_ports {m_axis_* det_flag}]
+set west_pins  {}
+foreach port [get_ports *] {
+    if {$port ni $north_pins && $port ni $south_pins} {
+        lappend west_pins $port
+    }
+}
+
+set_io_pin_constraint -pin_names $north_pins -region top:$west_gap_from-$west_gap_to
+set_io_pin_constraint -pin_names $south_pins -region bottom:$east_gap_from-$east_gap_to
+set_io_pin_constraint -pin_names $west_pins  -region left:*
+place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
+
+write_db  $build_dir/floorplan.odb
+write_def $build_dir/floorplan.def

@@ -1,0 +1,64 @@
+# ============================================================================
+# settings.tcl
+# Kit views and layout settings by stage
+# ============================================================================
+
+set design     acq_bank
+set build_dir  build/acq_bank
+set sram       RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# Sign-off reads the flow platform's views of the kit, whose via rules
+# differ from the kit's own LEF, so the layout uses the same ones.
+set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef   $platform/lef/sg13g2_tech.lef
+set cell_lef   $platform/lef/sg13g2_stdcell.lef
+set sram_lef   $platform/lef/$sram.lef
+set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                     $platform/lib/${sram}_slow_1p08V_125C.lib]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+set utilization    0.52
+set aspect         4.0
+set margin_x       20.16
+set margin_y       22.68
+set site           CoreSite
+set sram_halo      10.0
+set queue_offset   0.10
+set pin_layer_hor  Metal3
+set pin_layer_ver  Metal2
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+set rail_width     0.44
+set stripe_layer   Metal5
+set stripe_width   2.0
+set stripe_pitch   10.0
+set stripe_offset  2.0
+set strap_layer    TopMetal1
+set strap_width    2.2
+set strap_pitch    75.6
+set strap_offset   13.6
+
+# ============================================================================
+# Placement and scan
+# ============================================================================
+
+set signal_layers  Metal1-Metal5
+set place_density  0.60
+set clk_chains     7
+set hclk_chains    1
+
+# Flip-flops and their scan twins, also used to size the outline
+set scan_twins {
+    sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2  sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1   sg13g2_sdfrbp_1
+}
+
+# Inputs that reach a synchronizer's first stage without a clock
+set async_inputs {rst_n}

@@ -1,0 +1,261 @@
+#!/usr/bin/env python3
+# ============================================================================
+# power_summary.py
+# Power ratios and unit breakdown against the targets
+# ============================================================================
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from power_pins import read_netlist  # noqa: E402
+
+IDLE_LIMIT_PCT    = 15.0
+PARTIAL_LIMIT_PCT = 45.0
+SHARED_LIMIT_PCT  = 17.5
+
+SLICES       = 6
+SHARED_UNITS = ["u_ahb_regs", "u_config_cdc", "u_sample_in", "u_frame_ctrl", "u_derotator",
+                "u_code_store", "u_cfar", "u_det_queue", "u_estimator", "u_reset_sync"]
+SLICE_UNITS  = [f"g_slice[{index}].u_slice" for index in range(SLICES)]
+UNASSIGNED   = "top level"
+OUTPUT_PINS  = {"Y", "X", "Q", "GCLK", "L_HI", "L_LO"}
+MACRO        = re.compile(r"^RM_IHPSG13_")
+
+
+# ============================================================================
+# Units of the flat netlist
+# ============================================================================
+
+def unit_of_name(name):
+    for unit in SLICE_UNITS + SHARED_UNITS:
+        if name.startswith(unit + "."):
+            return unit
+    return None
+
+
+def majority(units):
+    counts = Counter(unit for unit in units if unit is not None)
+    if not counts:
+        return None
+    return sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
+
+
+def assign_units(netlist_path):
+    cells = read_netlist(netlist_path)
+    unit = {}
+    outputs = {}
+    inputs = {}
+    loads = defaultdict(list)
+    drivers = {}
+
+    for name, cell_type, connections in cells:
+        output_nets = [net for pin, net in connections
+                       if pin in OUTPUT_PINS or pin.startswith("A_DOUT")]
+        input_nets = [net for pin, net in connections
+                      if not (pin in OUTPUT_PINS or pin.startswith("A_DOUT"))]
+        outputs[name] = output_nets
+        inputs[name] = input_nets
+        for net in output_nets:
+            drivers[net] = name
+        for net in input_nets:
+            loads[net].append(name)
+
+        # Instance name first, then the name of the driven net
+        unit[name] = unit_of_name(name)
+        if unit[name] is None:
+            unit[name] = majority(unit_of_name(net) for net in output_nets)
+    named = sum(1 for found in unit.values() if found is not None)
+
+    # Unnamed logic belongs to the unit whose cells it feeds, and logic that
+    # feeds nothing named belongs to the unit that feeds it.
+    for direction in ("loads", "drivers"):
+        changed = True
+        while changed:
+            changed = False
+            for name in unit:
+                if unit[name] is not None:
+                    continue
+                if direction == "loads":
+                    neighbours = [unit[load] for net in outputs[name] for load in loads[net]]
+                else:
+                    neighbours = [unit[drivers[net]] for net in inputs[name] if net in drivers]
+                found = majority(neighbours)
+                if found is not None:
+                    unit[name] = found
+                    changed = True
+
+    macros = {name for name, cell_type, _ in cells if MACRO.match(cell_type)}
+    unassigned = sum(1 for found in unit.values() if found is None)
+    counts = (named, len(unit) - named - unassigned, unassigned)
+    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, counts
+
+
+# ============================================================================
+# Reports
+# ============================================================================
+
+def read_groups(prefix):
+    groups = json.loads(Path(f"{prefix}.power.json").read_text())
+    return groups["Total"]["total"], groups["Macro"]["total"]
+
+
+def read_instances(prefix):
+    power = {}
+    for line in Path(f"{prefix}.instances.txt").read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 5:
+            continue
+        try:
+            total = float(fields[3])
+        except ValueError:
+            continue
+        power[fields[4].replace("\\", "")] = total
+    if not power:
+        raise SystemExit(f"power_summary: no instance in {prefix}.instances.txt")
+    return power
+
+
+def read_window(prefix):
+    path = Path(f"{prefix}.activity.saif")
+    with open(path) as activity:
+        for line in activity:
+            match = re.match(r"\(DURATION (\d+)\)", line.strip())
+            if match:
+                return int(match.group(1)) * 1e-6
+            if line.startswith("(INSTANCE"):
+                break
+    raise SystemExit(f"power_summary: no duration in {path}")
+
+
+def read_verdict(prefix):
+    path = Path(f"{prefix}.sim.log")
+    if not path.exists():
+        return "no log"
+    verdict = "no verdict"
+    errors = "?"
+    for line in path.read_text().splitlines():
+        if line.startswith("BENCH "):
+            verdict = line.split()[1]
+        match = re.search(r"test \S+ seed \d+: (\d+) errors", line)
+        if match:
+            errors = match.group(1)
+    if verdict == "FAIL":
+        verdict = f"FAIL ({errors} errors)"
+    return verdict
+
+
+def breakdown(power, units, macros):
+    if len(power) != len(units):
+        raise SystemExit(f"power_summary: {len(power)} instances in the report, {len(units)} in the netlist")
+    sums = defaultdict(float)
+    for name, value in power.items():
+        if name in macros:
+            continue
+        if name not in units:
+            raise SystemExit(f"power_summary: instance {name} is not in the netlist")
+        sums[units[name]] += value
+    return sums
+
+
+# ============================================================================
+# Summary
+# ============================================================================
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--full", required=True, help="report prefix of the full-load run")
+    parser.add_argument("--partial", required=True, help="report prefix of the two-of-six run")
+    parser.add_argument("--idle", required=True, help="report prefix of the idle run")
+    parser.add_argument("--summary", required=True)
+    arguments = parser.parse_args()
+
+    runs = {"full": arguments.full, "partial": arguments.partial, "idle": arguments.idle}
+    units, macros, counts = assign_units(arguments.netlist)
+    cells = {}
+    sram = {}
+    by_unit = {}
+    verdicts = {}
+    windows = {}
+    for run, prefix in runs.items():
+        power = read_instances(prefix)
+        by_unit[run] = breakdown(power, units, macros)
+        cells[run] = sum(by_unit[run].values())
+        sram[run] = sum(value for name, value in power.items() if name in macros)
+
+        # The group report carries three digits only, so it serves as a cross-check
+        total, macro = read_groups(prefix)
+        if abs(cells[run] + sram[run] - total) > 0.01 * total + 1e-6:
+            raise SystemExit(f"power_summary: {run} instances sum to {cells[run] + sram[run]:.4e} W, "
+                             f"the report gives {total:.4e} W")
+        verdicts[run] = read_verdict(prefix)
+        windows[run] = read_window(prefix)
+    if cells["full"] <= 0.0:
+        raise SystemExit("power_summary: full-load power is zero")
+    units_full = by_unit["full"]
+    units_partial = by_unit["partial"]
+
+    idle_pct = 100.0 * cells["idle"] / cells["full"]
+    partial_pct = 100.0 * cells["partial"] / cells["full"]
+    shared_full = sum(value for unit, value in units_full.items() if unit not in SLICE_UNITS)
+    shared_pct = 100.0 * shared_full / cells["full"]
+    slice_mean = sum(units_full[unit] for unit in SLICE_UNITS) / SLICES
+    shared_slices = shared_full / slice_mean if slice_mean > 0.0 else float("inf")
+
+    idle_pass = idle_pct <= IDLE_LIMIT_PCT
+    partial_pass = partial_pct <= PARTIAL_LIMIT_PCT
+    shared_pass = shared_pct <= SHARED_LIMIT_PCT
+
+    def verdict(passed):
+        return "pass" if passed else "FAIL"
+
+    lines = []
+    lines.append("Standard-cell power at typ_1p20V_25C from the testbench's activity")
+    lines.append("")
+    rows = [("full", 100.0, "", ""),
+            ("partial", partial_pct, f"{PARTIAL_LIMIT_PCT:.1f}%", verdict(partial_pass)),
+            ("idle", idle_pct, f"{IDLE_LIMIT_PCT:.1f}%", verdict(idle_pass))]
+    lines.append(f"{'Run':<10} {'Window us':>10} {'Cells mW':>10} {'SRAM mW':>10} {'Of full':>9} "
+                 f"{'Limit':>7}  {'Target':<7} Bench")
+    for run, share, limit, target in rows:
+        lines.append(f"{run:<10} {windows[run]:>10.1f} {1e3 * cells[run]:>10.3f} {1e3 * sram[run]:>10.3f} "
+                     f"{share:>8.1f}% {limit:>7}  {target:<7} {verdicts[run]}")
+    lines.append("")
+    lines.append("Standard-cell power by unit (mW, and share of full-load standard-cell power)")
+    lines.append("")
+    lines.append(f"{'Unit':<22} {'Full':>9} {'Share':>7} {'Partial':>9} {'Share':>7}")
+    for unit in SHARED_UNITS + [UNASSIGNED] + SLICE_UNITS:
+        full = units_full.get(unit, 0.0)
+        partial = units_partial.get(unit, 0.0)
+        lines.append(f"{unit:<22} {1e3 * full:>9.3f} {100.0 * full / cells['full']:>6.1f}% "
+                     f"{1e3 * partial:>9.3f} {100.0 * partial / cells['full']:>6.1f}%")
+    lines.append("")
+    lines.append(f"Shared logic at full load: {1e3 * shared_full:.3f} mW, {shared_pct:.1f}% of full load "
+                 f"(allowance {SHARED_LIMIT_PCT:.1f}%, {verdict(shared_pass)}), "
+                 f"{shared_slices:.2f} times the mean slice (allowance 1.27)")
+    lines.append(f"Cells placed in a unit by name: {counts[0]}, by connection: {counts[1]}, "
+                 f"left at the top level: {counts[2]}")
+
+    text = "\n".join(lines) + "\n"
+    Path(arguments.summary).write_text(text)
+    print(text, end="")
+
+    print(f"FIGURE power_full_mw {1e3 * cells['full']:.3f}")
+    print(f"FIGURE power_partial_mw {1e3 * cells['partial']:.3f}")
+    print(f"FIGURE power_idle_mw {1e3 * cells['idle']:.3f}")
+    print(f"FIGURE power_idle_pct {idle_pct:.2f}")
+    print(f"FIGURE power_partial_pct {partial_pct:.2f}")
+
+    if not (idle_pass and partial_pass):
+        print("power: a ratio exceeds its target")
+        return 1
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
