@@ -91,7 +91,6 @@ module acq_bank #(
     logic                       lag_done;
     logic [31:0]                lag_count;
     logic [26*HYPOTHESES-1:0]   lag_power;
-    logic [HYPOTHESES-1:0]      lag_valid;
     logic [HYPOTHESES-1:0]      lag_armed;
     logic [26*HYPOTHESES-1:0]   lag_noise;
 
@@ -282,7 +281,6 @@ module acq_bank #(
             .tap_word           (tap_word),
             .code_window        (code_window[16*h +: 16]),
             .lag_power          (lag_power[26*h +: 26]),
-            .lag_valid          (lag_valid[h]),
             .lag_armed          (lag_armed[h]),
             .lag_noise          (lag_noise[26*h +: 26])
         );
@@ -304,7 +302,6 @@ module acq_bank #(
         .lag_done         (lag_done),
         .lag_count        (lag_count),
         .lag_power        (lag_power),
-        .lag_valid        (lag_valid),
         .lag_armed        (lag_armed),
         .lag_noise        (lag_noise),
         .det_flag         (det_flag),

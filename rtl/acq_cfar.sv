@@ -18,11 +18,12 @@ module acq_cfar #(
     // the slices cannot change its threshold.
     input  logic                     frame_start,
 
-    // Lag bundle, needed in the lag_done cycle only
+    // The bundle is read for up to 24 cycles after lag_done, while the slices
+    // hold it, and lag_count until the next lag_done. The power of a lag that
+    // is not valid arrives as 0, which is its value as a neighbour.
     input  logic                     lag_done,
     input  logic [31:0]              lag_count,
     input  logic [26*HYPOTHESES-1:0] lag_power,
-    input  logic [HYPOTHESES-1:0]    lag_valid,
     input  logic [HYPOTHESES-1:0]    lag_armed,
     input  logic [26*HYPOTHESES-1:0] lag_noise,
 
@@ -37,9 +38,11 @@ module acq_cfar #(
 );
 
     localparam int          LAST = HYPOTHESES - 1;
+    localparam int          SPLIT = 13;
 
     logic                   factor_clk;
     logic                   queue_clk;
+    logic                   order_clk;
     logic                   window_clk;
     logic                   threshold_clk;
     logic                   detect_clk;
@@ -48,43 +51,47 @@ module acq_cfar #(
     logic [15:0]            factor_working;
     logic [15:0]            factor_slot [2];
     logic [1:0]             factor_count;
+    logic [15:0]            lag_factor;
 
-    logic [25:0]            arrival_power [HYPOTHESES];
-    logic [25:0]            arrival_noise [HYPOTHESES];
-    logic [HYPOTHESES-1:0]  arrival_armed;
-    logic [HYPOTHESES-1:0]  arrival_above;
-    logic [15:0]            arrival_factor;
-
+    logic [25:0]            newest_power [HYPOTHESES];
+    logic [25:0]            newest_noise [HYPOTHESES];
     logic [25:0]            centre_power [HYPOTHESES];
-    logic [HYPOTHESES-1:0]  centre_armed;
-    logic [HYPOTHESES-1:0]  centre_above;
-    logic [HYPOTHESES-1:0]  centre_over_earlier;
-    logic [HYPOTHESES-1:0]  centre_over_lower;
-    logic [HYPOTHESES-1:0]  centre_over_upper;
-    logic [31:0]            centre_count;
-
     logic [25:0]            earlier_power [HYPOTHESES];
+    logic [HYPOTHESES-1:0]  centre_peak;
+    logic [HYPOTHESES-1:0]  above;
 
-    logic [HYPOTHESES-1:0]  lag_order;
-    logic [HYPOTHESES-1:0]  over_lower_next;
-    logic [HYPOTHESES-1:0]  over_upper_next;
+    logic [HYPOTHESES-1:0]  later_high_greater;
+    logic [HYPOTHESES-1:0]  later_high_equal;
+    logic [HYPOTHESES-1:0]  later_low_order;
+    logic [HYPOTHESES-1:0]  later_order;
+    logic [LAST-1:0]        side_high_greater;
+    logic [LAST-1:0]        side_high_equal;
+    logic [LAST-1:0]        side_low_order;
+    logic [LAST-1:0]        side_order;
+    logic [HYPOTHESES-1:0]  over_lower;
+    logic [HYPOTHESES-1:0]  over_upper;
 
     logic                   threshold_busy;
     logic [HYPOTHESES-1:0]  step_select;
     logic                   step_high;
+    logic [25:0]            step_noise;
+    logic                   operand_valid;
+    logic                   operand_high;
     logic [25:0]            noise_operand;
     logic [7:0]             factor_operand;
     logic                   product_valid;
     logic                   product_high;
-    logic [HYPOTHESES-1:0]  product_select;
     logic [33:0]            product;
     logic [25:0]            low_product;
     logic                   threshold_check;
-    logic [HYPOTHESES-1:0]  threshold_select;
+    logic [HYPOTHESES-1:0]  check_select;
     logic [33:0]            threshold_value;
     logic [25:0]            check_power;
+    logic [25:0]            power_operand;
 
     logic                   evaluate;
+    logic                   shift_due;
+    logic                   window_shift;
     logic [HYPOTHESES-1:0]  candidate_mask;
     logic [HYPOTHESES-1:0]  pending;
     logic [HYPOTHESES-1:0]  selected;
@@ -109,6 +116,13 @@ module acq_cfar #(
     logic [15:0]            record_later;
     logic [15:0]            record_lower;
     logic [15:0]            record_upper;
+
+    always_comb begin
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            newest_power[h] = lag_power[26*h +: 26];
+            newest_noise[h] = lag_noise[26*h +: 26];
+        end
+    end
 
     // ========================================================================
     // Factor working copy and queue
@@ -162,67 +176,86 @@ module acq_cfar #(
     end
 
     // ========================================================================
-    // Lag window
+    // Lag order tests
     // ========================================================================
 
-    // One comparator per hypothesis between the centre and the arriving lag.
-    // In the evaluate cycle it gives the later-lag test of the centre, and at
-    // the next shift its complement becomes the earlier-lag test of the new
-    // centre. Values are stored as P', so invalid lags compare as 0.
-    always_comb begin
+    // Each 26-bit compare is taken in two halves on lag_done and joined in
+    // the next cycle, because the newest lag arrives over long wires from
+    // the slices. The later-lag test of the centre is also, complemented,
+    // the earlier-lag test of the newest lag.
+    acq_clock_gate u_order_gate (
+        .clk         (clk),
+        .enable      (rst | lag_done),
+        .test_enable (scan_en),
+        .gated_clk   (order_clk)
+    );
+
+    always_ff @(posedge order_clk) begin
         for (int h = 0; h < HYPOTHESES; h++) begin
-            lag_order[h] = centre_power[h] >= arrival_power[h];
+            later_high_greater[h] <= centre_power[h][25:SPLIT] > newest_power[h][25:SPLIT];
+            later_high_equal[h]   <= centre_power[h][25:SPLIT] == newest_power[h][25:SPLIT];
+            later_low_order[h]    <= centre_power[h][SPLIT-1:0] >= newest_power[h][SPLIT-1:0];
+        end
+        for (int h = 0; h < LAST; h++) begin
+            side_high_greater[h] <= newest_power[h][25:SPLIT] > newest_power[h + 1][25:SPLIT];
+            side_high_equal[h]   <= newest_power[h][25:SPLIT] == newest_power[h + 1][25:SPLIT];
+            side_low_order[h]    <= newest_power[h][SPLIT-1:0] >= newest_power[h + 1][SPLIT-1:0];
         end
     end
 
+    assign later_order = later_high_greater | (later_high_equal & later_low_order);
+    assign side_order  = side_high_greater | (side_high_equal & side_low_order);
+
+    // The lowest hypothesis skips its lower test, because P > T already
+    // rules out a zero power.
     for (genvar h = 0; h < HYPOTHESES; h++) begin : g_neighbour
         if (h == 0) begin : g_first
-            assign over_lower_next[h] = arrival_power[h] != 26'd0;
-            assign lower_power[h]     = 26'd0;
+            assign over_lower[h]  = 1'b1;
+            assign lower_power[h] = 26'd0;
         end else begin : g_inner_lower
-            assign over_lower_next[h] = ~(arrival_power[h - 1] >= arrival_power[h]);
-            assign lower_power[h]     = centre_power[h - 1];
+            assign over_lower[h]  = ~side_order[h - 1];
+            assign lower_power[h] = centre_power[h - 1];
         end
 
         if (h == LAST) begin : g_last
-            assign over_upper_next[h] = 1'b1;
-            assign upper_power[h]     = 26'd0;
+            assign over_upper[h]  = 1'b1;
+            assign upper_power[h] = 26'd0;
         end else begin : g_inner_upper
-            assign over_upper_next[h] = arrival_power[h] >= arrival_power[h + 1];
-            assign upper_power[h]     = centre_power[h + 1];
+            assign over_upper[h]  = side_order[h];
+            assign upper_power[h] = centre_power[h + 1];
         end
     end
 
+    // ========================================================================
+    // Lag window
+    // ========================================================================
+
+    // The newest lag is taken into the centre only once the records of the
+    // current centre are loaded, and it must still be on the slice outputs
+    // then. The queue takes a record every two cycles and a lag has at most
+    // four candidates, so the shift comes within 9 cycles of lag_done.
+    assign window_shift = shift_due & (pending == '0);
+
     acq_clock_gate u_window_gate (
         .clk         (clk),
-        .enable      (rst | lag_done),
+        .enable      (rst | window_shift),
         .test_enable (scan_en),
         .gated_clk   (window_clk)
     );
 
     always_ff @(posedge window_clk) begin
         if (rst) begin
-            arrival_armed <= '0;
-            centre_armed  <= '0;
+            centre_peak <= '0;
         end else begin
-            arrival_armed <= lag_armed;
-            centre_armed  <= arrival_armed;
+            centre_peak <= lag_armed & ~later_order & over_lower & over_upper;
         end
     end
 
     always_ff @(posedge window_clk) begin
         for (int h = 0; h < HYPOTHESES; h++) begin
-            arrival_power[h] <= lag_valid[h] ? lag_power[26*h +: 26] : 26'd0;
-            arrival_noise[h] <= lag_noise[26*h +: 26];
-            centre_power[h]  <= arrival_power[h];
+            centre_power[h]  <= newest_power[h];
             earlier_power[h] <= centre_power[h];
         end
-        arrival_factor      <= factor_slot[0];
-        centre_above        <= arrival_above;
-        centre_over_earlier <= ~lag_order;
-        centre_over_lower   <= over_lower_next;
-        centre_over_upper   <= over_upper_next;
-        centre_count        <= lag_count - 32'd1;
     end
 
     // ========================================================================
@@ -231,26 +264,26 @@ module acq_cfar #(
 
     // One 26 x 8 multiplier takes two steps per hypothesis, low factor byte
     // first: T = N x F[15:8] + ((N x F[7:0]) >> 8), which equals (N x F) >> 8.
-    // The product is registered before the add, and the compare follows a
-    // cycle later, so the last hypothesis is done 2H + 3 cycles after lag_done.
-    assign factor_operand = step_high ? arrival_factor[15:8] : arrival_factor[7:0];
+    // Operand, product, sum and compare are each registered, so the last
+    // hypothesis is done 2H + 3 cycles after lag_done.
+    assign factor_operand = operand_high ? lag_factor[15:8] : lag_factor[7:0];
 
     always_comb begin
-        noise_operand = 26'd0;
-        check_power   = 26'd0;
+        step_noise  = 26'd0;
+        check_power = 26'd0;
         for (int h = 0; h < HYPOTHESES; h++) begin
             if (step_select[h]) begin
-                noise_operand = noise_operand | arrival_noise[h];
+                step_noise = step_noise | newest_noise[h];
             end
-            if (threshold_select[h]) begin
-                check_power = check_power | arrival_power[h];
+            if (check_select[h]) begin
+                check_power = check_power | newest_power[h];
             end
         end
     end
 
     acq_clock_gate u_threshold_gate (
         .clk         (clk),
-        .enable      (rst | lag_done | threshold_busy | product_valid | threshold_check | evaluate),
+        .enable      (rst | lag_done | threshold_busy | operand_valid | product_valid | threshold_check),
         .test_enable (scan_en),
         .gated_clk   (threshold_clk)
     );
@@ -258,13 +291,13 @@ module acq_cfar #(
     always_ff @(posedge threshold_clk) begin
         if (rst) begin
             threshold_busy  <= 1'b0;
+            operand_valid   <= 1'b0;
             product_valid   <= 1'b0;
             threshold_check <= 1'b0;
-            evaluate        <= 1'b0;
         end else begin
-            product_valid   <= threshold_busy;
+            operand_valid   <= threshold_busy;
+            product_valid   <= operand_valid;
             threshold_check <= product_valid & product_high;
-            evaluate        <= lag_done;
             if (lag_done) begin
                 threshold_busy <= 1'b1;
             end else if (step_select[LAST] & step_high) begin
@@ -275,32 +308,42 @@ module acq_cfar #(
 
     always_ff @(posedge threshold_clk) begin
         if (lag_done) begin
+            lag_factor  <= factor_slot[0];
             step_select <= HYPOTHESES'(1);
             step_high   <= 1'b0;
         end else if (threshold_busy) begin
-            step_high   <= ~step_high;
+            step_high <= ~step_high;
             if (step_high) begin
                 step_select <= step_select << 1;
             end
         end
 
         if (threshold_busy) begin
-            product        <= {8'd0, noise_operand} * {26'd0, factor_operand};
-            product_high   <= step_high;
-            product_select <= step_select;
+            noise_operand <= step_noise;
+            operand_high  <= step_high;
+        end
+
+        if (operand_valid) begin
+            product      <= {8'd0, noise_operand} * {26'd0, factor_operand};
+            product_high <= operand_high;
         end
 
         if (product_valid & ~product_high) begin
             low_product <= product[33:8];
         end
         if (product_valid & product_high) begin
-            threshold_value  <= product + 34'(low_product);
-            threshold_select <= product_select;
+            threshold_value <= product + 34'(low_product);
+            power_operand   <= check_power;
         end
 
+        if (lag_done) begin
+            check_select <= HYPOTHESES'(1);
+        end else if (threshold_check) begin
+            check_select <= check_select << 1;
+        end
         for (int h = 0; h < HYPOTHESES; h++) begin
-            if (threshold_check & threshold_select[h]) begin
-                arrival_above[h] <= 34'(check_power) > threshold_value;
+            if (threshold_check & check_select[h]) begin
+                above[h] <= 34'(power_operand) > threshold_value;
             end
         end
     end
@@ -309,27 +352,32 @@ module acq_cfar #(
     // Local maximum and flag
     // ========================================================================
 
-    // The strict tests face the earlier lag and the lower hypothesis
-    assign candidate_mask = centre_armed & centre_above & centre_over_earlier
-                          & centre_over_lower & centre_over_upper & lag_order;
+    // above still holds the centre's results here, because the newest lag
+    // overwrites them from the fifth cycle after lag_done on.
+    assign candidate_mask = centre_peak & above & later_order;
 
     assign selected    = pending & (~pending + 1'b1);
     assign load_record = (pending != '0) & (~candidate_valid | candidate_ready);
 
     acq_clock_gate u_detect_gate (
         .clk         (clk),
-        .enable      (rst | evaluate | det_flag | (pending != '0) | candidate_valid | candidate_found),
+        .enable      (rst | lag_done | evaluate | shift_due | det_flag | (pending != '0)
+                      | candidate_valid | candidate_found),
         .test_enable (scan_en),
         .gated_clk   (detect_clk)
     );
 
     always_ff @(posedge detect_clk) begin
         if (rst) begin
+            evaluate        <= 1'b0;
+            shift_due       <= 1'b0;
             det_flag        <= 1'b0;
             pending         <= '0;
             candidate_valid <= 1'b0;
             candidate_found <= 1'b0;
         end else begin
+            evaluate        <= lag_done;
+            shift_due       <= evaluate | (shift_due & ~window_shift);
             det_flag        <= evaluate & (candidate_mask != '0);
             candidate_valid <= load_record | (candidate_valid & ~candidate_ready);
             candidate_found <= load_record;
@@ -345,8 +393,6 @@ module acq_cfar #(
     // Candidate record
     // ========================================================================
 
-    // The window holds still for at least 32 cycles after the flag, which
-    // covers two cycles per candidate at the queue.
     // Shift to the bit length of the centre less 16. It is found for every
     // hypothesis beside the selection, to keep it off the mux path.
     always_comb begin
@@ -372,7 +418,7 @@ module acq_cfar #(
             if (selected[h]) begin
                 pick_centre     = pick_centre | centre_power[h];
                 pick_earlier    = pick_earlier | earlier_power[h];
-                pick_later      = pick_later | arrival_power[h];
+                pick_later      = pick_later | newest_power[h];
                 pick_lower      = pick_lower | lower_power[h];
                 pick_upper      = pick_upper | upper_power[h];
                 pick_hypothesis = pick_hypothesis | 3'(h);
@@ -389,7 +435,7 @@ module acq_cfar #(
     );
 
     always_ff @(posedge record_clk) begin
-        record_count      <= centre_count;
+        record_count      <= lag_count - 32'd1;
         record_hypothesis <= pick_hypothesis;
         record_shift      <= pick_shift;
         record_centre     <= 16'(pick_centre >> pick_shift);

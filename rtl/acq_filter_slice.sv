@@ -38,14 +38,15 @@ module acq_filter_slice #(
     input  logic [15:0] code_window,
 
     // Lag n, stable from the lag_done cycle until the next lag's frame cycle 31.
-    // lag_power is 0 whenever lag_valid is 0.
+    // lag_power is 0 whenever the lag is not valid.
     output logic [25:0] lag_power,
-    output logic        lag_valid,
     output logic        lag_armed,
     output logic [25:0] lag_noise
 );
 
     localparam logic [8:0] FILL_LAGS = 9'd510;
+
+    logic        lag_valid;
 
     logic                root_clk;
     logic                root_enable;
