@@ -58,8 +58,8 @@ exist yet are marked open.
        gates were never timed.
      - medium
      - In the shift mode ``scan_en`` is a timed input on both 40 ns clocks.
-     - Sign-off timing in the shift mode (open until the first routed layout); scan shift
-       simulation (open).
+     - Placed timing in the shift mode (run 02, met); ``make scan-sim`` through all eight chains;
+       sign-off timing in the shift mode on the routed layout (open).
    * - R6
      - The latency table left out the acceptance-to-frame edge, the transfer of far slices to the
        centre and a stepped local maximum, and reached 80 to 83 cycles.
@@ -81,18 +81,21 @@ exist yet are marked open.
      - One-hot code window selector, code bus held beyond the last enabled slice, every flip-flop
        gated but synchronizers and port handshakes, and a power budget for each shared unit.
      - Power of ``test=workload``, ``test=partial`` and ``test=idle`` on the synthesized netlist
+       (run 03: shared logic 12.1% of full load, two of six 38.1%); again on the routed layout
        (open).
    * - R9
      - H = 7 is chosen whenever H = 6 synthesizes under about 27,500 cells, and four SRAMs do not
        fit one row.
      - medium
      - With H = 7 the seventh slice's SRAM sits in the spine beside the queue SRAM.
-     - The sizing decision from the first synthesis (specification, section 10).
+     - The sizing decision from the first synthesis (run 01, specification section 10): the rule
+       gives H = 5 and H stays at 6, so the spine keeps only the queue SRAM.
    * - R10
      - 9.1 um2 per non-flop cell underestimates IHP cells, so the die estimate is too small.
      - low
      - The estimate uses 11 to 12 um2 per cell, and the outline follows the synthesized area.
-     - Area of the first synthesis and the outline derivation (specification, section 9).
+     - Area of the first synthesis (run 01: 18.85 um2 per cell on average) and the outline
+       derivation (specification, section 9).
    * - R11
      - Software applies before the channelizer starts. The load waits for a frame start that never
        comes, so busy stays set and every configuration write gets ERROR.

@@ -366,3 +366,101 @@ disabled slice are held at 0. With no valid input, no frame starts and every sli
 The targets, at the typical corner with the testbench's activity, are: at least 90% of flip-flops
 behind clock gates (97% planned), idle standard-cell power at most 15% of full load, and two of six
 hypotheses at most 45% of full load.
+
+9 Floorplan
+===========
+
+The block is a 4:1 rectangle. The core area is the synthesized instance area, with every
+flip-flop counted at the area of its scan twin and the seven SRAMs included, divided by the starting
+utilization of 52%. The core height is the square root of a quarter of that area, rounded up to
+whole rows of 3.78 um, and the width is four times the height, rounded up to whole sites of
+0.48 um. The core sits 20.16 um (x) and 22.68 um (y) inside the die.
+
+The table below gives the outline of the first placement (synthesis of the RTL at the trial
+netlist, section 10).
+
+=============================  ===========================
+Item                           Value
+=============================  ===========================
+Instance area                  1,159,863 um2
+Core                           2,993.76 x 748.44 um (198 rows)
+Die                            3,034.08 x 793.80 um
+=============================  ===========================
+
+The SRAMs sit in two rows along the long axis, flush with the core's long edges, which keeps the
+middle band free for the spine. Every SRAM signal pin lies on one long edge, and each row faces its
+pins toward the spine. The regions of the first placement are listed below.
+
+=========================  ===========================================================
+Region                     Contents
+=========================  ===========================================================
+North row                  SRAMs of h0, h1, h2, orientation R0, pins facing south
+South row                  SRAMs of h3, h4, h5, orientation MX, pins facing north
+Tree bands                 each slice's staging, taps and tree, under its SRAM's pins
+Spine, west end            AHB-Lite slave, configuration, synchronizers
+Spine, centre              derotator, code store, frame sequencer, CFAR
+Spine, east of centre      queue SRAM (R0), estimator
+=========================  ===========================================================
+
+Each SRAM has a 10 um halo, with the rows cut and a placement blockage over it. The sample pins
+sit on the north edge in the gap between the first two north SRAMs, and the descriptor pins and
+``det_flag`` on the south edge in the gap between the last two south SRAMs. Every other pin is on
+the west edge. Signals use Metal1 to Metal5. The power grid uses Metal5 stripes, which cross the
+SRAMs' Metal4 supply pins, and TopMetal1 straps, which carry the block's supply pins. TopMetal2 stays
+empty. The clock enters at the west edge.
+
+10 Size
+=======
+
+The plan estimated 28,000 cells at H = 6. The first synthesis of the complete RTL at H = 6, at the
+slow corner with clock gating and every register kept, gives the figures below (run 01 of the run records).
+
+=============================  ===========
+Figure                         Value
+=============================  ===========
+synth_cells                    36,493
+logic_cells                    35,199
+Flip-flops                     8,169
+Flip-flops behind clock gates  99.8%
+Cell area                      688,043 um2
+SRAM area (7)                  353,424 um2
+Total area                     1,041,467 um2
+=============================  ===========
+
+The difference from the estimate lies in three units. The table below compares them, with cells
+counted per unit in a synthesis that keeps the hierarchy.
+
+=========================  ========  ===========  =====================================================
+Unit                       Plan      Synthesized  Where the difference lies
+=========================  ========  ===========  =====================================================
+Filter slice (each)        2,500     3,710        730 flip-flops, two 4:1 staging-word selectors, two
+                                                  13-bit squarers and the 35-bit noise adder
+CFAR detector              2,500     4,760        1,010 flip-flops: three lags of every hypothesis's
+                                                  power and its own copies of the noise levels
+Derotator                  1,600     2,270        one 24-bit phase adder per hypothesis
+Code store                 2,200     1,970
+Control (slave, crossing)  3,500     3,020
+Estimator and divider      2,000     1,180
+Others                     1,000     1,010
+=========================  ========  ===========  =====================================================
+
+The sizing rule of the plan sets H within 4 to 7 so that cells plus SRAMs come nearest, in area, to
+30,000 average cells plus seven SRAMs. At the synthesized average of 18.85 um2 per cell the target is
+919,000 um2. One hypothesis adds about 65,800 um2 of cells and 50,489 um2 of SRAM, so the rule
+gives:
+
+=====  ===============  =================
+H      Area (um2)       From the target
+=====  ===============  =================
+4      809,000          -12.0%
+5      925,200          +0.7%
+6      1,041,500        +13.3%
+7      1,157,700        +26.0%
+=====  ===============  =================
+
+The rule alone would choose H = 5. H stays at 6, because the requirements state the partial-load
+power target for two of six hypotheses and the block with seven SRAMs, and the rule is only the
+plan's means of reaching about 30,000 cells. At H = 5 the partial-load target could not be measured
+as stated, and the shared logic, a fixed cost, would weigh more against full load. The cell count
+stays 17% above the requirements' 30,000 cells; the slices and the CFAR are where it can be reduced
+without changing the function.

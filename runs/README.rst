@@ -1,0 +1,27 @@
+.. ============================================================================
+.. README.rst
+.. Table of the implementation runs of acq_bank
+.. ============================================================================
+
+==================================
+Denholm-ACQ acquisition bank: runs
+==================================
+
+1 Runs
+======
+
+Every run that decided something has a record in this folder. The table below gives, for each, the
+stage it reached and its figures. Setup and hold are worst slacks at the slow corner with 5% OCV and
+the specification's uncertainty, in the func mode on ``clk`` unless stated. Placement figures use
+ideal clocks and estimated wires. Overflow is global routing overflow, and DRC the router's count.
+
+====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
+Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)   Record
+====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
+01    synthesis                   a40887f  -1.42     -          -         -         -      1,041,467    01_trial_synthesis.rst
+02    detailed placement          a2f4605  -0.216    -0.216    -0.583    -         -      1,041,467    02_first_placement.rst
+03    power estimate (netlist)    a2f4605  -         -         -         -         -      1,041,467    03_power_estimate.rst
+====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
+
+The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
+fan-out, before any repair. Area is standard cells plus the seven SRAMs, from the synthesized netlist.
