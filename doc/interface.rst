@@ -149,7 +149,9 @@ clear. Counting goes on during a snapshot; an event on the copy edge is counted 
 5.1 Compute reset
 -----------------
 
-While the compute domain is in reset, ``s_axis_tready``, ``m_axis_tvalid`` and ``det_flag`` are 0,
+``rst_n`` reaches the compute logic through a two-stage synchronizer, so the compute domain enters
+reset at the third ``clk`` edge after ``rst_n`` falls at the latest. While it is in reset,
+``s_axis_tready``, ``m_axis_tvalid`` and ``det_flag`` are 0,
 the queue and the estimator empty, the counters and the sample count return to 0, and the working
 copy returns to its reset value, with every hypothesis disabled. Tests not yet made are discarded.
 
@@ -171,7 +173,8 @@ that edge if an apply was pending, and at once otherwise; the delay outlasts the
 in which the compute side can still load, so that it never loads a cleared or partly cleared
 configuration. A transfer that arrives after the reset ends but before the configuration has
 cleared is held with wait states (``ahb_hreadyout`` low) until it has. An apply or snapshot that
-was pending is dropped; its acknowledge, if one comes, is ignored. The handshakes return to idle
+was pending is dropped; its acknowledge, if one comes, is ignored. APPLIED_SAMPLE and the counter
+registers read 0 after a fabric reset, like the other fabric registers. The handshakes return to idle
 within four ``hclk`` cycles after both resets have ended.
 
 6 Ordering at shared resources
@@ -190,8 +193,8 @@ Queue write and read in one cycle          both happen; the queue never reads a 
                                            written
 Queue full, new candidate                  the new candidate is dropped and counted
 ``det_flag`` and a full queue              ``det_flag`` pulses regardless
-Compute reset, sample handshake            ``s_axis_tready`` is 0 from the first reset edge
-Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from the first reset edge; a
+Compute reset, sample handshake            ``s_axis_tready`` is 0 from the third edge at most
+Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from the third edge at most; a
                                            descriptor not yet taken is lost
 Fabric reset, AHB transfer in data phase   the transfer is abandoned; no write takes effect
 Compute reset, APPLY pending               dropped; STATUS shows it; software applies again

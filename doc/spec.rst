@@ -137,7 +137,8 @@ been computed; a compute reset before that discards the test.
 
 The rule gives one detection for a plateau of equal values along one axis (lags, or
 hypotheses). A plateau that spans both axes can still give two: with value V at (h, n+1), (h+1, n)
-and (h+1, n+1) and V - 1 at (h, n), both (h+1, n) and (h, n+1) are detections.
+and (h+1, n+1) and a smaller value at (h, n), both (h+1, n) and (h, n+1) are detections. Note that
+P is always even, because every chip is a unit times (1 + j).
 
 Candidates of one lag are ordered by ascending hypothesis.
 
@@ -218,8 +219,9 @@ APPLIED_SAMPLE register:
 
 - While samples are being processed, the working copy is loaded on the edge at which the next
   sample is accepted, and s is that sample's count. No cycle is lost.
-- When no sample has been accepted for 64 cycles, the working copy is loaded as soon as the
-  request arrives, and s is the count of the next sample to be accepted.
+- When no sample has been accepted for 64 cycles, or none since the compute reset, the working
+  copy is loaded as soon as the request arrives, and s is the count of the next sample to be
+  accepted.
 
 Samples from s on are processed under the new configuration. At the apply, every hypothesis whose
 step or enable changed is restarted: r(h) = s, so its phase starts again at 0 with sample s, and

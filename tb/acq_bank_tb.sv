@@ -783,6 +783,8 @@ module acq_bank_tb;
         REGISTER_SNAPSHOT: begin
           snapshot_busy         = STATE_SET;
           snapshot_sure_edge    = stamp + 2;
+          if (counters_valid == STATE_CLEAR)
+            counters_valid = STATE_UNKNOWN;
           pending_snapshot      = 1'b1;
           snapshot_cleared      = 1'b0;
           snapshot_samples_low  = epoch_accepted;
@@ -1184,8 +1186,9 @@ module acq_bank_tb;
   endfunction
 
   function automatic string describe_candidate(acq_candidate_t candidate);
-    return $sformatf("lag %0d h %0d shift %0d P %0d/%0d/%0d/%0d/%0d timing %0d frequency %0d",
-                     candidate.lag, candidate.hypothesis, candidate.shift, candidate.centre,
+    return $sformatf("lag %0d h %0d P %0d over %0d shift %0d values %0d/%0d/%0d/%0d/%0d timing %0d frequency %0d",
+                     candidate.lag, candidate.hypothesis, candidate.power, candidate.threshold,
+                     candidate.shift, candidate.centre,
                      candidate.earlier, candidate.later, candidate.lower, candidate.upper,
                      candidate.fine_timing, candidate.fine_frequency);
   endfunction
@@ -1299,6 +1302,9 @@ module acq_bank_tb;
                e, samples.size(), reference.candidates.size(), reference.flagged_lags.size(),
                count_received(e));
 
+      if ($test$plusargs("list"))
+        foreach (reference.candidates[i])
+          $display("expected %s", describe_candidate(reference.candidates[i]));
       check_epoch_flags(e, reference, cycles);
       missing = check_epoch_descriptors(e, reference);
 
@@ -1400,7 +1406,7 @@ module acq_bank_tb;
   task automatic test_workload();
     int  slot;
     real cycles_per_sample;
-    start('1, 16'h0800);
+    start('1, 16'h1400);
     new_stream(2600);
     add_noise(1.5, 0, 2599);
     slot = 0;
@@ -1437,7 +1443,7 @@ module acq_bank_tb;
   // ==========================================================================
 
   task automatic test_partial();
-    start(6'b010010, 16'h0800);
+    start(6'b010010, 16'h1400);
     new_stream(1900);
     add_noise(1.5, 0, 1899);
     add_burst(1080, 2.5, spaced_frequency(1.2), 0.3, 0, 60);
@@ -1463,7 +1469,7 @@ module acq_bank_tb;
 
   task automatic test_idle();
     longint sample;
-    start('1, 16'h0800);
+    start('1, 16'h1400);
     if (apply_events.size() != 1 || apply_events[0].sample != 0)
       fail("apply without input did not take sample 0");
     for (int cycle = 0; cycle < 4000; cycle++) begin
@@ -1509,7 +1515,7 @@ module acq_bank_tb;
     sink_mode     = SINK_READY;
     source_enable = 1'b1;
     wait_samples(5);
-    apply_configuration(make_config(0, '1, 16'h0800), sample);
+    apply_configuration(make_config(0, '1, 16'h1400), sample);
     applied_first = sample;
     wait_samples(1050);
     sink_mode = SINK_HOLD;
@@ -1559,7 +1565,7 @@ module acq_bank_tb;
 
     // Epoch 2: applied late, so an early detection would show a late load
     wait_samples(300);
-    apply_configuration(make_config(0, '1, 16'h0800), sample);
+    apply_configuration(make_config(0, '1, 16'h1400), sample);
     sink_mode    = SINK_RANDOM;
     sink_percent = 50;
     wait_samples(stream_length - offered + epoch_accepted);
@@ -1575,7 +1581,7 @@ module acq_bank_tb;
     logic [31:0] value;
     bit          error;
 
-    start('1, 16'h0800);
+    start('1, 16'h1400);
     new_stream(2000);
     add_noise(1.5, 0, 1999);
     add_burst(1100, 2.6, spaced_frequency(1.5), 0.0, 0, 40);
@@ -1626,7 +1632,7 @@ module acq_bank_tb;
       fail($sformatf("STATUS 0x%08h after the fabric reset, expected 0", value));
 
     // Same steps and enables with a new factor: nothing restarts
-    apply_configuration(make_config(0, '1, 16'h0A00), sample);
+    apply_configuration(make_config(0, '1, 16'h1800), sample);
     take_snapshot(1'b0);
 
     // An apply left pending by a pause is dropped by a fabric reset
@@ -1654,7 +1660,7 @@ module acq_bank_tb;
     source_enable = 1'b1;
     wait_hclk(4);
     wait_status_clear(4'b1111);
-    apply_configuration(make_config(0, '1, 16'h0A00), sample);
+    apply_configuration(make_config(0, '1, 16'h1800), sample);
     wait_samples(stream_length - offered + epoch_accepted);
     drain_and_check();
   endtask
@@ -1669,7 +1675,7 @@ module acq_bank_tb;
     int            resumed_at;
     bit            error;
 
-    start(6'b101111, 16'h0800);
+    start(6'b101111, 16'h1400);
     new_stream(2700);
     add_noise(1.5, 0, 2699);
     add_burst(1100, 2.6, spaced_frequency(1.3), 0.0, 0, 40);
@@ -1686,7 +1692,7 @@ module acq_bank_tb;
     wait_samples(1200);
 
     // New code, a new step on h3, h4 enabled and h5 disabled, at full rate
-    second         = make_config(1, 6'b011111, 16'h0600);
+    second         = make_config(1, 6'b011111, 16'h1200);
     second.step[3] = spaced_step(3) + 24'd3000;
     apply_configuration(second, sample);
     $display("apply at full rate took sample %0d", sample);
@@ -1709,7 +1715,7 @@ module acq_bank_tb;
     stop_source();
     wait_clk(100);
     resumed_at = epoch_accepted;
-    apply_configuration(make_config(1, 6'b011111, 16'h0680), sample);
+    apply_configuration(make_config(1, 6'b011111, 16'h1300), sample);
     if (sample != resumed_at)
       fail($sformatf("apply without input took sample %0d, expected %0d", sample, resumed_at));
     source_enable     = 1'b1;

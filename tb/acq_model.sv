@@ -38,6 +38,8 @@ package acq_model;
     int          upper;
     int          fine_timing;
     int          fine_frequency;
+    longint      power;
+    longint      threshold;
     logic [63:0] descriptor;
   } acq_candidate_t;
 
@@ -288,6 +290,8 @@ package acq_model;
         // Candidate record
         candidate.lag        = n;
         candidate.hypothesis = h;
+        candidate.power      = power;
+        candidate.threshold  = entry.threshold;
         candidate.shift      = acq_bit_length(power) > 16 ? acq_bit_length(power) - 16 : 0;
         candidate.centre     = int'((power   >> candidate.shift) & 16'hFFFF);
         candidate.earlier    = int'((earlier >> candidate.shift) & 16'hFFFF);
