@@ -62,7 +62,8 @@
       "+test=apply",
       "+test=overflow",
       "+test=ahb",
-      "+test=ties"
+      "+test=ties",
+      "+test=threshold"
     ]
   },
   "spec": "doc/spec.rst",

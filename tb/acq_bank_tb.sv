@@ -2015,6 +2015,97 @@ module acq_bank_tb;
   endtask
 
   // ==========================================================================
+  // Test: threshold
+  // ==========================================================================
+
+  localparam int THRESHOLD_LAG        = 1300;
+  localparam int THRESHOLD_HYPOTHESIS = 4;
+  localparam int THRESHOLD_ATTEMPTS   = 16;
+
+  // Only the peak's parity carries the code, so its lag neighbours see noise alone
+  function automatic void add_parity_burst(int peak, real amplitude, int which);
+    for (int k = 0; k < CODE_CHIPS; k++) begin
+      int m;
+      m = peak - WINDOW_SPAN + 2 * k;
+      stream_i[m] += amplitude * (codes[which][k][0] ? -1.0 : 1.0);
+      stream_q[m] += amplitude * (codes[which][k][1] ? -1.0 : 1.0);
+    end
+  endfunction
+
+  task automatic test_threshold();
+    longint       sample;
+    logic [31:0]  value;
+    bit           error;
+    acq_config_t  configuration;
+    acq_reference preview;
+    acq_lag_t     entry;
+    longint       level;
+    longint       power;
+    longint       factor;
+    bit           found;
+
+    reset_both();
+    check_reset_registers();
+    make_code(0);
+    make_code(1);
+    configuration = make_config(0, HYPOTHESES'(1) << THRESHOLD_HYPOTHESIS, 16'h0100);
+
+    // At a factor of one the threshold is the noise level itself
+    found = 1'b0;
+    for (int attempt = 0; attempt < THRESHOLD_ATTEMPTS && !found; attempt++) begin
+      new_stream(1700);
+      add_noise(1.5, 0, 1699);
+      add_parity_burst(THRESHOLD_LAG, 1.0, 0);
+      quantize_stream();
+      preview = new();
+      preview.apply(configuration);
+      for (int m = 0; m <= THRESHOLD_LAG + 1; m++)
+        preview.push_sample(stream[m]);
+      entry = preview.lags[THRESHOLD_HYPOTHESIS][THRESHOLD_LAG % HISTORY];
+      level = entry.threshold;
+      power = entry.power;
+      // A level error that sets bit 3 shows only where that bit is clear, so other noise is drawn
+      found = entry.armed && !level[3] && has_candidate(preview, THRESHOLD_LAG, THRESHOLD_HYPOTHESIS);
+    end
+    if (!found) begin
+      fail("no noise draw gave a peak over a level with bit 3 clear");
+      finish_test();
+    end
+
+    // The least factor that keeps the peak above its threshold, so a level 8 higher hides it
+    factor = (256 * power + level + 7) / (level + 8);
+    $display("threshold peak %0d, level %0d, factor %0d", power, level, factor);
+    if (factor > 16'hFFFF || ((level * factor) >> 8) >= power || (((level + 8) * factor) >> 8) < power ||
+        ((level * 16'hFFFF) >> 8) < power)
+      fail("peak and level leave no factor just below the peak");
+
+    configuration.factor = 16'(factor);
+    apply_configuration(configuration, sample);
+    if (sample != 0)
+      fail($sformatf("first apply took sample %0d, expected 0", sample));
+    write_register(ADDRESS_FACTOR, 32'h0000_FFFF, error);
+
+    // APPLY straight after the peak sample loads the largest factor while the peak lag is in flight
+    sink_mode         = SINK_READY;
+    require_full_rate = 1'b1;
+    source_enable     = 1'b1;
+    wait_samples(THRESHOLD_LAG + 1);
+    write_register(ADDRESS_APPLY, 32'h1, error);
+    if (error)
+      fail("APPLY refused at full rate");
+    wait_status_clear(4'b0001);
+    read_register(ADDRESS_APPLIED, value);
+    if (value != THRESHOLD_LAG + 1)
+      fail($sformatf("apply after the peak took sample %0d, expected %0d", value, THRESHOLD_LAG + 1));
+
+    wait_samples(stream_length);
+    require_full_rate = 1'b0;
+    drain_and_check();
+    if (total_expected == 0)
+      fail("the peak lag gave no candidate");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2037,6 +2128,7 @@ module acq_bank_tb;
       "overflow":      test_overflow();
       "ahb":           test_ahb();
       "ties":          test_ties();
+      "threshold":     test_threshold();
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_test();
