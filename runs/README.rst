@@ -21,6 +21,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 01    synthesis                   a40887f  -1.42     -          -         -         -      1,041,467    01_trial_synthesis.rst
 02    detailed placement          a2f4605  -0.216    -0.216    -0.583    -         -      1,041,467    02_first_placement.rst
 03    power estimate (netlist)    a2f4605  -         -         -         -         -      1,041,467    03_power_estimate.rst
+04    RTL bench and mutants       341fa78  -         -         -         -         -      -            04_bench_mutants.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
