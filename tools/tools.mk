@@ -30,6 +30,10 @@ $(BUILD)/placed.odb: flow/detail_place.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD)/logs/detail_place.log flow/detail_place.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/detail_place.log; exit 1; }
 
+$(BUILD)/routed.odb: flow/detail_route.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD)/logs/detail_route.log flow/detail_route.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/detail_route.log; exit 1; }
+
 $(BUILD)/reports/timing_func.summary: $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_COMMON)
 	SIGNOFF_MODE=func $(LAYOUT) -log $(BUILD)/logs/report_timing_func.log flow/report_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/report_timing_func.log; exit 1; }
@@ -40,12 +44,35 @@ $(BUILD)/reports/timing_shift.summary: $(BUILD)/placed.odb flow/report_timing.tc
 	    || { tail -20 $(BUILD)/logs/report_timing_shift.log; exit 1; }
 	cat $@
 
+$(BUILD)/reports/timing_routed.summary $(SPEF) &: $(BUILD)/final.odb flow/extract.tcl flow/read_corners.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD)/logs/extract.log flow/extract.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/extract.log; exit 1; }
+	cat $(BUILD)/reports/timing_routed.summary
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+$(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank.v &: $(BUILD)/final.odb flow/write_abstract.tcl $(FLOW_COMMON)
+	$(LAYOUT) -log $(BUILD)/logs/write_abstract.log flow/write_abstract.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/write_abstract.log; exit 1; }
+
+$(VIEW_DIR)/acq_bank_%.lib: $(VIEW_DIR)/acq_bank_%.spef $(VIEW_DIR)/acq_bank_model.sdc flow/timing_view.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/acq_bank_model.sdc \
+	    $(LAYOUT) -log $(BUILD)/logs/timing_view_$*.log flow/timing_view.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
+
+$(VIEW_DIR)/acq_bank_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
+	SIGNOFF_MODE=$* $(LAYOUT) -log $(BUILD)/logs/write_constraints_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/write_constraints_$*.log; exit 1; }
+
 # A constraint that matches nothing is only a warning of the timer, so the
 # logs of the stages that read the SDC are searched for those warnings.
 UNMATCHED := STA-0351|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-3399|SDC-002
 
-constraint-matches: $(BUILD)/global_place.odb
-	@if grep -E '$(UNMATCHED)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log $(BUILD)/logs/global_place.log; then \
+constraint-matches: $(BUILD)/scan_stitch.odb
+	@if grep -E '$(UNMATCHED)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log \
+	    $(BUILD)/logs/global_place.log $(BUILD)/logs/scan_stitch.log; then \
 	    echo "constraints: some objects match nothing"; exit 1; \
 	fi
 	@echo "constraints: every object matched"
@@ -121,7 +148,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 # run that ends any other way (crash, time limit) leaves no activity file.
 %.activity.saif:
 	mkdir -p $(@D)
-	$(SIMULATE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST) $(POWER_TB) \
+	$(SIMULATE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
 	    +test=$(notdir $*) --activity $@.part --activity-scope acq_bank_tb.dut \
 	    --activity-from $(POWER_FROM_$(notdir $*)) --status $*.status --status-ended \
 	    > $*.sim.log 2>&1 || { tail -20 $*.sim.log; exit 1; }
