@@ -12,8 +12,14 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB    := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl $(SDC)
+VIEW_DIR    := $(BUILD)/views
+SPEF        := $(VIEW_DIR)/acq_bank_slow.spef $(VIEW_DIR)/acq_bank_fast.spef
+CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+               $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-.PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early ci-flow
+.PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early early-ci ci-flow
+.PHONY: route gds views routed-picture check-routed
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -32,8 +38,14 @@ $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb
-$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb
+$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl
 $(BUILD)/placed.odb:       $(BUILD)/scan_stitch.odb
+$(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
+$(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
+$(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
+$(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl
+
+route: $(BUILD)/final.odb $(BUILD)/reports/timing_routed.summary routed-picture check-routed
 
 include tools/tools.mk
 
@@ -62,20 +74,63 @@ check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	fi
 	grep FAIL $(BUILD)/logs/rotated.log
 
+check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl
+	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_routed.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }
+	tail -1 $(BUILD)/logs/check_routed.log
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+gds: $(BUILD)/final.gds
+
+views: $(BUILD)/final.gds $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank.v $(VIEW_DIR)/acq_bank_scan.v \
+       $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(SPEF) \
+       $(VIEW_DIR)/acq_bank_func.sdc $(VIEW_DIR)/acq_bank_shift.sdc
+
+$(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
+	klayout -zz -rd tech_path=$(PLATFORM)/sg13g2.lyt -rd map_path=$(PLATFORM)/sg13g2.map \
+	    -rd lef_paths="$(VIEW_LEFS)" -rd gds_paths="$(CELL_GDS)" \
+	    -rd def_path=$(BUILD)/final.def -rd out_path=$@ -r scripts/merge_gds.py
+
+$(VIEW_DIR)/acq_bank_scan.v: $(BUILD)/scan_stitch.odb scripts/write_placed_netlist.tcl
+	mkdir -p $(VIEW_DIR)
+	NETLIST_DEF=$(BUILD)/scan_stitch.def NETLIST_OUT=$@ \
+	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $(BUILD)/logs/scan_netlist.log 2>&1 \
+	    || { tail -20 $(BUILD)/logs/scan_netlist.log; exit 1; }
+
+# The models are written from a copy of the SDC without its input drivers.
+$(VIEW_DIR)/acq_bank_model.sdc: $(SDC)
+	mkdir -p $(VIEW_DIR)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+# ============================================================================
+# Routed picture
+# ============================================================================
+
+routed-picture: doc/images/acq_bank_routed.png
+
+doc/images/acq_bank_routed.png: $(BUILD)/final.odb scripts/save_picture.tcl
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 \
+	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/save_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
+
 # ============================================================================
 # Equivalence
 # ============================================================================
 
-EQUIV_FROM_synth  := $(abspath $(NETLIST))
-EQUIV_FROM_placed := $(abspath $(BUILD)/placed.odb)
-EQUIV_FROM_global := $(abspath $(BUILD)/global_place.odb)
+EQUIV_FROM_synth    := $(abspath $(NETLIST))
+EQUIV_FROM_placed   := $(abspath $(BUILD)/placed.odb)
+EQUIV_FROM_stitched := $(abspath $(BUILD)/scan_stitch.odb)
 
 equiv: $(EQUIV_DIR)/synth.pass $(EQUIV_DIR)/placed.pass
 
-equiv-ci: $(EQUIV_DIR)/global.pass
+equiv-ci: $(EQUIV_DIR)/stitched.pass
 
-$(EQUIV_DIR)/placed.pass: $(BUILD)/placed.odb
-$(EQUIV_DIR)/global.pass: $(BUILD)/global_place.odb
+$(EQUIV_DIR)/placed.pass:   $(BUILD)/placed.odb
+$(EQUIV_DIR)/stitched.pass: $(BUILD)/scan_stitch.odb
 
 # ============================================================================
 # Sign-off
@@ -84,12 +139,15 @@ $(EQUIV_DIR)/global.pass: $(BUILD)/global_place.odb
 early: $(BUILD)/placed.odb
 	signoff run signoff/acq_bank.toml --early $(BUILD)/placed.def
 
+early-ci: $(BUILD)/scan_stitch.odb
+	signoff run signoff/acq_bank.toml --early $(BUILD)/scan_stitch.def --out build/signoff/acq_bank.early
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci-flow: $(BUILD)/global_place.odb constraint-matches
-	CHECK_DEF=$(BUILD)/global_place.def CHECK_STAGE=global \
+ci-flow: $(BUILD)/scan_stitch.odb constraint-matches
+	CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_STAGE=stitched \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # ============================================================================
@@ -148,6 +206,10 @@ POWER_FROM_workload := 150000000
 POWER_FROM_partial  := 150000000
 POWER_FROM_idle     := 5000000
 
+# Netlist and parasitics of each measurement, by the name of its folder
+POWER_NETLIST_power := $(POWER_NETLIST)
+POWER_SPEF_power    :=
+
 POWER_ACTIVITY := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity.saif)
 POWER_PINS     := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).pins.saif)
 POWER_REPORTS  := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
@@ -159,16 +221,90 @@ power: $(POWER_DIR)/power.pass
 
 $(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_TB)
 
-$(POWER_DIR)/%.pins.saif: $(POWER_DIR)/%.activity.saif scripts/power_pins.py
-	python3 scripts/power_pins.py $(POWER_NETLIST) $< $(POWER_SCOPE) $@
+$(POWER_DIR)/power.pass: $(POWER_REPORTS)
 
-$(POWER_DIR)/%.power.json: $(POWER_DIR)/%.pins.saif scripts/power.tcl $(SDC)
-	POWER_NETLIST=$(POWER_NETLIST) POWER_ACTIVITY=$< POWER_SCOPE=$(POWER_SCOPE) \
-	POWER_REPORT_DIR=$(POWER_DIR) POWER_RUN=$* \
-	    sta -threads 4 -no_splash -exit scripts/power.tcl > $(POWER_DIR)/$*.sta.log 2>&1 \
-	    || { tail -20 $(POWER_DIR)/$*.sta.log; exit 1; }
+$(BUILD)/%.pins.saif: $(BUILD)/%.activity.saif scripts/power_pins.py
+	python3 scripts/power_pins.py $(POWER_NETLIST_$(notdir $(@D))) $< $(POWER_SCOPE) $@
 
-$(POWER_DIR)/power.pass: $(POWER_REPORTS) scripts/power_summary.py
-	python3 scripts/power_summary.py --netlist $(POWER_NETLIST) --full $(POWER_DIR)/workload \
-	    --partial $(POWER_DIR)/partial --idle $(POWER_DIR)/idle --summary $(POWER_DIR)/summary.txt
+$(BUILD)/%.power.json: $(BUILD)/%.pins.saif scripts/power.tcl $(SDC)
+	POWER_NETLIST=$(POWER_NETLIST_$(notdir $(@D))) POWER_SPEF=$(POWER_SPEF_$(notdir $(@D))) \
+	POWER_ACTIVITY=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT_DIR=$(@D) POWER_RUN=$(notdir $*) \
+	    sta -threads 4 -no_splash -exit scripts/power.tcl > $(BUILD)/$*.sta.log 2>&1 \
+	    || { tail -20 $(BUILD)/$*.sta.log; exit 1; }
+
+$(BUILD)/%/power.pass: scripts/power_summary.py
+	python3 scripts/power_summary.py --netlist $(POWER_NETLIST_$*) $(if $(POWER_SPEF_$*),--spef $(POWER_SPEF_$*)) \
+	    --full $(@D)/workload --partial $(@D)/partial --idle $(@D)/idle --summary $(@D)/summary.txt
 	touch $@
+
+# ============================================================================
+# Power on the routed layout
+# ============================================================================
+
+# The DEF is the layout of record. A copy can be measured instead with
+# POWER_ROUTED_DEF=FILE and make -o $(BUILD)/final.odb.
+POWER_ROUTED_DIR           := $(BUILD)/power_routed
+POWER_ROUTED_DEF           ?= $(BUILD)/final.def
+POWER_NETLIST_power_routed := $(POWER_ROUTED_DIR)/acq_bank.v
+POWER_SPEF_power_routed    := $(POWER_ROUTED_DIR)/typical.spef
+
+POWER_ROUTED_ACTIVITY := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).activity.saif)
+POWER_ROUTED_PINS     := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).pins.saif)
+POWER_ROUTED_REPORTS  := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.json)
+
+.PHONY: power-routed
+.SECONDARY: $(POWER_ROUTED_PINS)
+
+power-routed: $(POWER_ROUTED_DIR)/power.pass
+
+$(POWER_NETLIST_power_routed) $(POWER_SPEF_power_routed) &: $(BUILD)/final.odb scripts/power_extract.tcl
+	mkdir -p $(POWER_ROUTED_DIR)
+	POWER_DEF=$(POWER_ROUTED_DEF) POWER_NETLIST=$(POWER_NETLIST_power_routed) POWER_SPEF=$(POWER_SPEF_power_routed) \
+	    openroad -threads 4 -no_splash -exit scripts/power_extract.tcl > $(POWER_ROUTED_DIR)/extract.log 2>&1 \
+	    || { tail -20 $(POWER_ROUTED_DIR)/extract.log; exit 1; }
+
+$(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB)
+
+$(POWER_ROUTED_REPORTS): $(POWER_SPEF_power_routed)
+
+$(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
+
+# ============================================================================
+# Test command
+# ============================================================================
+
+.PHONY: ci ci-signoff
+
+ci: ci-signoff ci-flow equiv-ci early-ci
+
+ci-signoff:
+	signoff run signoff/acq_bank.toml --only lock,design,bench,mutants -j $(THREADS) \
+	    --out build/signoff/acq_bank.ci
+
+# ============================================================================
+# Checks on the routed layout
+# ============================================================================
+
+FINAL_NETLIST := $(CHECKS)/final.v
+
+.PHONY: routed-checks signoff
+
+$(FINAL_NETLIST): $(BUILD)/final.odb scripts/write_placed_netlist.tcl
+	mkdir -p $(CHECKS)
+	NETLIST_DEF=$(BUILD)/final.def NETLIST_OUT=$@ \
+	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $@.log 2>&1 \
+	    || { tail -20 $@.log; exit 1; }
+
+$(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+
+routed-checks: $(CHECKS)/final.scan check-routed power-routed
+	python3 scripts/gate_share.py $(FINAL_NETLIST)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off from a clean checkout: layout to GDS, the hand-off views,
+# the sign-off command, and the project's own checks.
+signoff: gds views xcheck routed-checks
+	signoff run signoff/acq_bank.toml -j $(THREADS)

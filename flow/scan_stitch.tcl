@@ -182,42 +182,23 @@ close $chain_file
 # ============================================================================
 
 # Shift mode times scan_en as an input, so repair gives it a buffer tree,
-# which functional mode would leave out under its case analysis.
+# which functional mode would leave out under its case analysis. Every
+# switching port, the stitched scan inputs too, gets a buffer of its own.
 global_connect
 set SIGNOFF_MODE shift
 read_sdc flow/constraints/acq_bank.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 estimate_parasitics -placement
+buffer_ports
 repair_design
 
 # The tree that repair builds for fan-out alone is too deep for the 7.35 ns
 # crossing bound on scan_en. Timing repair in shift mode would also resize
 # functional logic against the 40 ns period, so everything outside the tree
 # is held untouched while it runs.
-set tree {}
-set nets [list [[$block findBTerm scan_en] getNet]]
-while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-        foreach pin [$net getITerms] {
-            set inst   [$pin getInst]
-            set master [[$inst getMaster] getName]
-            if {![$pin isInputSignal]} {
-                continue
-            }
-            if {[string match sg13g2_buf_* $master]} {
-                lappend next [[$inst findITerm X] getNet]
-            } elseif {[string match sg13g2_inv_* $master]} {
-                lappend next [[$inst findITerm Y] getNet]
-            } else {
-                continue
-            }
-            lappend tree [$inst getName]
-        }
-    }
-    set nets $next
-}
+source flow/scan_enable_tree.tcl
+set tree [scan_enable_tree $block]
 
 set others {}
 foreach inst [$block getInsts] {

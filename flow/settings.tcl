@@ -15,6 +15,8 @@ set cell_lef   $platform/lef/sg13g2_stdcell.lef
 set sram_lef   $platform/lef/$sram.lef
 set slow_libs  [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                      $platform/lib/${sram}_slow_1p08V_125C.lib]
+set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                     $platform/lib/${sram}_fast_1p32V_m55C.lib]
 
 # ============================================================================
 # Floorplan
@@ -48,7 +50,8 @@ set strap_offset   13.6
 # Placement and scan
 # ============================================================================
 
-set signal_layers  Metal1-Metal5
+# Metal1 holds the rails and the cells' pins, so signal wires start on Metal2.
+set signal_layers  Metal2-Metal5
 set place_density  0.60
 set clk_chains     7
 set hclk_chains    1
@@ -62,3 +65,36 @@ set scan_twins {
 
 # Inputs that reach a synchronizer's first stage without a clock
 set async_inputs {rst_n}
+
+# ============================================================================
+# Clock tree and repair
+# ============================================================================
+
+set clock_fanout   8
+set clock_skew     0.15
+set sram_lead      0.8
+set tap_buffer     sg13g2_buf_8
+set hold_margin    0.1
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Detailed routing time is mostly spent on a crowded Metal2, so the global
+# router leaves more of it free than of the layers above.
+set route_adjustments {
+    Metal2  0.65
+    Metal3  0.50
+    Metal4  0.15
+    Metal5  0.15
+}
+set antenna_diode   sg13g2_antennanp
+set antenna_margin  10
+set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+set rcx_rules          $platform/rcx_patterns.rules
+set capacitance_scale  {slow 1.12 fast 0.88}

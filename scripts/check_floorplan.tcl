@@ -1,6 +1,6 @@
 # ============================================================================
 # check_floorplan.tcl
-# Floorplan, pin, layer and scan targets of a placed DEF
+# Floorplan, pin, layer, scan and supply targets of a DEF
 # ============================================================================
 
 source flow/settings.tcl
@@ -12,6 +12,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
+set legal [expr {$stage ne "stitched"}]
 set failures 0
 
 proc result {name passed detail} {
@@ -78,9 +79,12 @@ foreach inst [$block getInsts] {
         lappend srams $inst
     }
 }
-set measured [expr {100.0 * $cell_area / ($core_width * $core_height)}]
-result utilization [expr {abs($measured - $target_utilization) <= $utilization_band}] \
-    [format "%.1f %% of the core, target %.0f %% within %.0f" $measured $target_utilization $utilization_band]
+# The target holds for the first placement, before the tree and repairs.
+if {$stage in {stitched placed}} {
+    set measured [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+    result utilization [expr {abs($measured - $target_utilization) <= $utilization_band}] \
+        [format "%.1f %% of the core, target %.0f %% within %.0f" $measured $target_utilization $utilization_band]
+}
 
 # ============================================================================
 # SRAM rows
@@ -162,7 +166,7 @@ foreach row [$block getRows] {
 }
 result keep_out_rows [expr {$row_intruders == 0}] "$row_intruders rows within $target_halo um of an SRAM"
 
-if {$stage eq "placed"} {
+if {$legal} {
     set intruders 0
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} {
@@ -250,26 +254,58 @@ foreach net [$block getNets] {
             }
         }
     }
-    if {![$net isSpecial]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            foreach shape [$wire getShapes] {
-                if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
-                    incr high_shapes
-                }
-            }
+}
+
+# Signal wires are read from the DEF's NETS section, because the database's
+# wire shapes cannot be walked from Tcl.
+set tech [ord::get_db_tech]
+set def_file [open $::env(CHECK_DEF)]
+set in_nets 0
+while {[gets $def_file line] >= 0} {
+    if {[string match "NETS *" $line]} {
+        set in_nets 1
+    } elseif {[string match "END NETS*" $line]} {
+        break
+    } elseif {$in_nets && [regexp {(?:ROUTED|NEW) (\S+)} $line -> layer_name]} {
+        if {[[$tech findLayer $layer_name] getRoutingLevel] > $top_routing} {
+            incr high_shapes
         }
     }
 }
+close $def_file
 result layers [expr {$high_shapes == 0}] "$high_shapes shapes above their layer bound"
 
-if {$stage ne "placed"} {
-    puts "check_floorplan: scan chains are not judged before stitching"
-    if {$failures} {
-        puts "check_floorplan: $failures failed"
-        exit 1
+# ============================================================================
+# Supplies
+# ============================================================================
+
+# Every supply pin, the SRAMs' VDD!, VDDARRAY! and VSS! included, must sit on
+# the net of its kind.
+set supply_pins 0
+set unhooked {}
+foreach inst [$block getInsts] {
+    foreach pin [$inst getITerms] {
+        switch [[$pin getMTerm] getSigType] {
+            POWER   { set want VDD }
+            GROUND  { set want VSS }
+            default { continue }
+        }
+        incr supply_pins
+        set net [$pin getNet]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            lappend unhooked "[$inst getName]/[[$pin getMTerm] getName]"
+        }
     }
-    exit 0
+}
+result supply_pins [expr {[llength $unhooked] == 0}] \
+    "[llength $unhooked] of $supply_pins supply pins off VDD and VSS [lrange $unhooked 0 4]"
+
+# Before legalization the cells stand off their rails, so only the grid's
+# own shapes are traced then.
+set grid_options [expr {$legal ? {} : {-floorplanning}}]
+foreach net {VDD VSS} {
+    set traced [expr {![catch {check_power_grid -net $net {*}$grid_options} connected] && $connected == 1}]
+    result "grid_$net" $traced "check_power_grid $grid_options"
 }
 
 # ============================================================================
@@ -285,8 +321,8 @@ proc driver_of {net} {
     return ""
 }
 
-# Follows a pin back through buffers, inverters and clock gates to a port or
-# a flip-flop.
+# Follows a pin back through buffers, hold delay cells, inverters and clock
+# gates to a port or a flip-flop.
 proc source_of {iterm} {
     for {set step 0} {$step < 64} {incr step} {
         set net [$iterm getNet]
@@ -302,7 +338,7 @@ proc source_of {iterm} {
         }
         set inst [$driver getInst]
         set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
             set iterm [$inst findITerm A]
         } elseif {$master eq "sg13g2_slgcp_1"} {
             set iterm [$inst findITerm CLK]

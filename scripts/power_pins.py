@@ -7,8 +7,8 @@
 import re
 import sys
 
-INSTANCE_START = re.compile(r"^\s*((?:sg13g2_|RM_IHPSG13_)\w+)\s+(\\\S+|\S+)\s*\($")
-PIN            = re.compile(r"^\s*\.(\w+)\((.*)\),?\s*$")
+CELL_TYPE      = re.compile(r"^(?:sg13g2_|RM_IHPSG13_)\w+$")
+TOKEN          = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bhdo][0-9a-fA-FxzXZ_]+|\d+|\[[^\]]*\]|[(){},.;:=]|\S")
 NET_ENTRY      = re.compile(r"^\((\S+)\s+\(T0 (\d+)\)\s+\(T1 (\d+)\)\s+\(TX (\d+)\)\s+\(TC (\d+)\)")
 
 
@@ -25,45 +25,78 @@ def saif_name(name):
     return re.sub(r"([\[\]/])", r"\\\1", name)
 
 
-def split_connection(text):
-    text = text.strip()
-    if not text.startswith("{"):
-        return [text]
-    return [part.strip() for part in text[1:-1].split(",")]
-
-
 # ============================================================================
 # Netlist
 # ============================================================================
 
-def read_netlist(path):
-    cells = []
-    current = None
+# Synthesis writes one pin a line and the router packs the first pin beside
+# the instance name, so the netlist is read as tokens, not lines.
+def tokens_of(path):
     with open(path) as netlist:
-        for line in netlist:
-            if current is None:
-                match = INSTANCE_START.match(line)
-                if match:
-                    current = (plain_name(match.group(2)), match.group(1), [])
-                continue
-            if line.strip() == ");":
-                cells.append(current)
-                current = None
-                continue
-            match = PIN.match(line)
-            if not match:
-                raise SystemExit(f"power_pins: unparsed netlist line: {line.rstrip()}")
-            pin, connection = match.groups()
-            nets = split_connection(connection)
-            if len(nets) == 1:
-                current[2].append((pin, plain_name(nets[0])))
-            else:
-                # A concatenation lists the top bit first
-                width = len(nets)
-                for position, net in enumerate(nets):
-                    current[2].append((f"{pin}[{width - 1 - position}]", plain_name(net)))
-    if current is not None:
-        raise SystemExit("power_pins: netlist ends inside an instance")
+        text = netlist.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return TOKEN.findall(text)
+
+
+def read_connection(tokens, position):
+    nets = []
+    depth = 0
+    while True:
+        token = tokens[position]
+        position += 1
+        if token == "(":
+            depth += 1
+        elif token == ")":
+            if depth == 0:
+                return nets, position
+            depth -= 1
+        elif token == "{" or token == "}" or token == ",":
+            continue
+        elif token.startswith("[") and nets:
+            nets[-1] += token
+        else:
+            nets.append(plain_name(token))
+
+
+def read_instance(tokens, position):
+    connections = []
+    while tokens[position] != ")":
+        if tokens[position] != "." or tokens[position + 2] != "(":
+            raise SystemExit(f"power_pins: unparsed pin near {' '.join(tokens[position:position + 6])}")
+        pin = tokens[position + 1]
+        nets, position = read_connection(tokens, position + 3)
+        if len(nets) == 1:
+            connections.append((pin, nets[0]))
+        else:
+            # A concatenation lists the top bit first
+            width = len(nets)
+            for index, net in enumerate(nets):
+                connections.append((f"{pin}[{width - 1 - index}]", net))
+        if tokens[position] == ",":
+            position += 1
+    if tokens[position + 1] != ";":
+        raise SystemExit(f"power_pins: unparsed instance end near {' '.join(tokens[position:position + 6])}")
+    return connections, position + 2
+
+
+def read_netlist(path):
+    tokens = tokens_of(path)
+    cells = []
+    position = 0
+    while position < len(tokens):
+        token = tokens[position]
+        if CELL_TYPE.match(token) and position + 2 < len(tokens) and tokens[position + 2] == "(":
+            name = plain_name(tokens[position + 1])
+            connections, position = read_instance(tokens, position + 3)
+            cells.append((name, token, connections))
+            continue
+        if token == "endmodule":
+            position += 1
+            continue
+        while position < len(tokens) and tokens[position] != ";":
+            position += 1
+        position += 1
     if not cells:
         raise SystemExit(f"power_pins: no cell found in {path}")
     return cells

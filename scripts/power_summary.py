@@ -23,6 +23,8 @@ SHARED_UNITS = ["u_ahb_regs", "u_config_cdc", "u_sample_in", "u_frame_ctrl", "u_
                 "u_code_store", "u_cfar", "u_det_queue", "u_estimator", "u_reset_sync"]
 SLICE_UNITS  = [f"g_slice[{index}].u_slice" for index in range(SLICES)]
 UNASSIGNED   = "top level"
+CLOCK_TREE   = "clock tree"
+CLOCK_BUFFER = re.compile(r"^clkbuf_")
 OUTPUT_PINS  = {"Y", "X", "Q", "GCLK", "L_HI", "L_LO"}
 MACRO        = re.compile(r"^RM_IHPSG13_")
 
@@ -89,10 +91,28 @@ def assign_units(netlist_path):
                     unit[name] = found
                     changed = True
 
+    # A clock-tree cell belongs to a unit only when every cell it reaches is in
+    # that unit. The trunk that serves several units is shared logic.
+    buffers = {name for name in unit if CLOCK_BUFFER.match(name)}
+    reached = {}
+
+    def units_reached(name):
+        if name not in reached:
+            found = set()
+            for net in outputs[name]:
+                for load in loads[net]:
+                    found |= units_reached(load) if load in buffers else {unit[load]}
+            reached[name] = found
+        return reached[name]
+
+    for name in buffers:
+        found = units_reached(name)
+        unit[name] = next(iter(found)) if len(found) == 1 else CLOCK_TREE
+
     macros = {name for name, cell_type, _ in cells if MACRO.match(cell_type)}
     unassigned = sum(1 for found in unit.values() if found is None)
     counts = (named, len(unit) - named - unassigned, unassigned)
-    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, counts
+    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, buffers, counts
 
 
 # ============================================================================
@@ -101,7 +121,7 @@ def assign_units(netlist_path):
 
 def read_groups(prefix):
     groups = json.loads(Path(f"{prefix}.power.json").read_text())
-    return groups["Total"]["total"], groups["Macro"]["total"]
+    return groups["Total"]["total"], groups["Macro"]["total"], groups["Clock"]["total"]
 
 
 def read_instances(prefix):
@@ -172,24 +192,30 @@ def main():
     parser.add_argument("--full", required=True, help="report prefix of the full-load run")
     parser.add_argument("--partial", required=True, help="report prefix of the two-of-six run")
     parser.add_argument("--idle", required=True, help="report prefix of the idle run")
+    parser.add_argument("--spef", help="parasitics read by the timer, if any")
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
 
     runs = {"full": arguments.full, "partial": arguments.partial, "idle": arguments.idle}
-    units, macros, counts = assign_units(arguments.netlist)
+    units, macros, buffers, counts = assign_units(arguments.netlist)
     cells = {}
     sram = {}
     by_unit = {}
     verdicts = {}
     windows = {}
+    tree = {}
+    trunk = {}
+    clock_group = {}
     for run, prefix in runs.items():
         power = read_instances(prefix)
         by_unit[run] = breakdown(power, units, macros)
         cells[run] = sum(by_unit[run].values())
         sram[run] = sum(value for name, value in power.items() if name in macros)
+        tree[run] = sum(power[name] for name in buffers)
+        trunk[run] = sum(power[name] for name in buffers if units[name] == CLOCK_TREE)
 
         # The group report carries three digits only, so it serves as a cross-check
-        total, macro = read_groups(prefix)
+        total, macro, clock_group[run] = read_groups(prefix)
         if abs(cells[run] + sram[run] - total) > 0.01 * total + 1e-6:
             raise SystemExit(f"power_summary: {run} instances sum to {cells[run] + sram[run]:.4e} W, "
                              f"the report gives {total:.4e} W")
@@ -216,6 +242,10 @@ def main():
 
     lines = []
     lines.append("Standard-cell power at typ_1p20V_25C from the testbench's activity")
+    if arguments.spef:
+        lines.append(f"Netlist {arguments.netlist} with parasitics {arguments.spef}")
+    else:
+        lines.append(f"Netlist {arguments.netlist} without clock tree or wires")
     lines.append("")
     rows = [("full", 100.0, "", ""),
             ("partial", partial_pct, f"{PARTIAL_LIMIT_PCT:.1f}%", verdict(partial_pass)),
@@ -229,7 +259,7 @@ def main():
     lines.append("Standard-cell power by unit (mW, and share of full-load standard-cell power)")
     lines.append("")
     lines.append(f"{'Unit':<22} {'Full':>9} {'Share':>7} {'Partial':>9} {'Share':>7}")
-    for unit in SHARED_UNITS + [UNASSIGNED] + SLICE_UNITS:
+    for unit in SHARED_UNITS + [CLOCK_TREE, UNASSIGNED] + SLICE_UNITS:
         full = units_full.get(unit, 0.0)
         partial = units_partial.get(unit, 0.0)
         lines.append(f"{unit:<22} {1e3 * full:>9.3f} {100.0 * full / cells['full']:>6.1f}% "
@@ -240,6 +270,17 @@ def main():
                  f"{shared_slices:.2f} times the mean slice (allowance 1.27)")
     lines.append(f"Cells placed in a unit by name: {counts[0]}, by connection: {counts[1]}, "
                  f"left at the top level: {counts[2]}")
+    lines.append("")
+    lines.append("Clock network (mW)")
+    lines.append("")
+    lines.append(f"{'Part':<34} {'Full':>9} {'Partial':>9} {'Idle':>9}")
+    shared_buffers = sum(1 for name in buffers if units[name] == CLOCK_TREE)
+    clock_rows = [(f"clock-tree cells ({len(buffers)})", tree),
+                  (f"of which shared trunk ({shared_buffers})", trunk),
+                  ("timer's clock group (with gates)", clock_group)]
+    for label, values in clock_rows:
+        lines.append(f"{label:<34} {1e3 * values['full']:>9.3f} {1e3 * values['partial']:>9.3f} "
+                     f"{1e3 * values['idle']:>9.3f}")
 
     text = "\n".join(lines) + "\n"
     Path(arguments.summary).write_text(text)
@@ -250,6 +291,7 @@ def main():
     print(f"FIGURE power_idle_mw {1e3 * cells['idle']:.3f}")
     print(f"FIGURE power_idle_pct {idle_pct:.2f}")
     print(f"FIGURE power_partial_pct {partial_pct:.2f}")
+    print(f"FIGURE power_clock_tree_mw {1e3 * tree['full']:.3f}")
 
     if not (idle_pass and partial_pass):
         print("power: a ratio exceeds its target")

@@ -1,6 +1,6 @@
 # ============================================================================
 # save_picture.tcl
-# Layout picture of a placed DEF
+# Layout picture of a placed or routed DEF
 # ============================================================================
 
 source flow/settings.tcl
@@ -17,7 +17,8 @@ gui::set_display_controls "Nets/Ground" visible false
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] { expr {double($value) / $dbu} }]
-save_image -area $area -resolution 2.0 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -area $area -resolution $resolution $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
     error "save_picture: no picture written"
 }
