@@ -107,3 +107,36 @@ reason = "asynchronous compute reset, released through the two-stage reset synch
 
 [power]
 workload = "test=workload"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizer's flip-flops are scan flip-flops whose data input is the chain, so the raw reset reaches them only through the scan multiplexer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.apply_request", "u_ahb_regs.snapshot_request",
+          "u_config_cdc.apply_done", "u_config_cdc.snapshot_done", "u_reset_sync.u_sync.q"]
+reason = "request and acknowledge levels of the apply and snapshot four-phase handshakes, and the compute reset status, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.step_word[*].step_lane[*].value", "u_ahb_regs.fabric_enable",
+          "u_ahb_regs.code_word[*].code_lane[*].value", "u_ahb_regs.factor_lane[*].value"]
+reason = "fabric configuration, held still while apply busy; the compute side loads it only on apply_load, which follows from the synchronized apply request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_cdc.count_samples", "u_config_cdc.count_detections", "u_config_cdc.count_drops",
+          "u_config_cdc.count_descriptors", "u_config_cdc.applied_sample"]
+reason = "counter snapshot and apply sample, held still while the acknowledge is high; the fabric side copies them when the synchronized acknowledge arrives"
+
+# ============================================================================
+# Structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_htrans[0]"]
+reason = "AHB-Lite: NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so only htrans[1] is read"
