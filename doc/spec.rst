@@ -378,16 +378,20 @@ utilization of 52%. The core height is the square root of a quarter of that area
 whole rows of 3.78 um, and the width is four times the height, rounded up to whole sites of
 0.48 um. The core sits 20.16 um (x) and 22.68 um (y) inside the die.
 
-The table below gives the outline of the first placement (synthesis of the RTL at the trial
-netlist, section 10).
+The outline was set at RTL freeze (commit bf4611b) from that commit's synthesis, and the floorplan
+uses these values from then on. The table below gives the derivation.
 
-=============================  ===========================
-Item                           Value
-=============================  ===========================
-Instance area                  1,159,863 um2
-Core                           2,993.76 x 748.44 um (198 rows)
-Die                            3,034.08 x 793.80 um
-=============================  ===========================
+=======================================  ===========================
+Item                                     Value
+=======================================  ===========================
+Synthesized cell area                    676,137 um2
+Cell area with scan flip-flops           790,661 um2
+SRAM area (7)                            353,424 um2
+Instance area                            1,144,085 um2
+Core area at 52%                         2,200,163 um2
+Core                                     2,978.88 x 744.66 um (197 rows)
+Die                                      3,019.20 x 790.02 um
+=======================================  ===========================
 
 The SRAMs sit in two rows along the long axis, flush with the core's long edges, which keeps the
 middle band free for the spine. Every SRAM signal pin lies on one long edge, and each row faces its
@@ -466,3 +470,7 @@ plan's means of reaching about 30,000 cells. At H = 5 the partial-load target co
 as stated, and the shared logic, a fixed cost, would weigh more against full load. The cell count
 stays 17% above the requirements' 30,000 cells; the slices and the CFAR are where it can be reduced
 without changing the function.
+
+At RTL freeze (commit bf4611b), after the CFAR's compare was split over two cycles, the synthesis
+gives 36,602 synth_cells, 35,197 logic_cells and 7,877 flip-flops, with 676,137 um2 of cells and
+1,029,561 um2 in all. The outline of section 9 follows from these figures.

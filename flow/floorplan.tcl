@@ -13,7 +13,7 @@ read_sdc flow/constraints/acq_bank.sdc
 source $platform/setRC.tcl
 
 # ============================================================================
-# Outline from the netlist area
+# Frozen outline
 # ============================================================================
 
 # Flip-flops count at the area of their scan twins, which replace them
@@ -32,16 +32,16 @@ foreach inst [$block getInsts] {
 
 set site_width  0.48
 set row_height  3.78
-set core_height [expr {sqrt($instance_area / $utilization / $aspect)}]
-set rows        [expr {int(ceil($core_height / $row_height))}]
-set sites       [expr {int(ceil($aspect * $rows * $row_height / $site_width))}]
+set rows        $frozen_rows
+set sites       $frozen_sites
 set core_width  [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set core_llx    $margin_x
 set core_lly    $margin_y
 set core_urx    [expr {$core_llx + $core_width}]
 set core_ury    [expr {$core_lly + $core_height}]
-puts [format "outline: instances %.0f um2, core %.2f x %.2f um, %d rows" $instance_area $core_width $core_height $rows]
+puts [format "outline: instances %.0f um2, core %.2f x %.2f um, %d rows, %.1f%% filled" \
+    $instance_area $core_width $core_height $rows [expr {100.0 * $instance_area / $core_width / $core_height}]]
 
 initialize_floorplan -site $site \
     -die_area  [list 0 0 [expr {$core_urx + $margin_x}] [expr {$core_ury + $margin_y}]] \

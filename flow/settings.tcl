@@ -24,6 +24,11 @@ set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 
 set utilization    0.52
 set aspect         4.0
+
+# Outline frozen at RTL freeze from 1,144,085 um2 of instances at 52%,
+# 4:1, in whole rows of 3.78 um and sites of 0.48 um
+set frozen_rows    197
+set frozen_sites   6206
 set margin_x       20.16
 set margin_y       22.68
 set site           CoreSite

@@ -70,6 +70,12 @@ set core_height [expr {$core_ury - $core_lly}]
 result aspect [expr {abs($core_width / $core_height - $target_aspect) < 0.02 * $target_aspect}] \
     [format "core %.2f x %.2f um" $core_width $core_height]
 
+# The outline frozen at RTL freeze, in rows of 3.78 um and sites of 0.48 um
+set frozen_width  [expr {$frozen_sites * 0.48}]
+set frozen_height [expr {$frozen_rows * 3.78}]
+result frozen_outline [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}] \
+    [format "core %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+
 set cell_area 0.0
 set srams {}
 foreach inst [$block getInsts] {
