@@ -278,7 +278,7 @@ $(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
 ci: ci-signoff ci-flow equiv-ci early-ci
 
 ci-signoff:
-	signoff run signoff/acq_bank.toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/acq_bank.ci
 
 # ============================================================================
@@ -287,7 +287,7 @@ ci-signoff:
 
 FINAL_NETLIST := $(CHECKS)/final.v
 
-.PHONY: routed-checks signoff
+.PHONY: routed-checks clock-report signoff
 
 $(FINAL_NETLIST): $(BUILD)/final.odb scripts/write_placed_netlist.tcl
 	mkdir -p $(CHECKS)
@@ -297,8 +297,14 @@ $(FINAL_NETLIST): $(BUILD)/final.odb scripts/write_placed_netlist.tcl
 
 $(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
 
-routed-checks: $(CHECKS)/final.scan check-routed power-routed
+routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
+
+clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
+	CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_slow.spef \
+	    openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 \
+	    || { grep -E 'FAIL|Error' $(CHECKS)/clock_report.log; exit 1; }
+	grep -E 'FIGURE|clock_report' $(CHECKS)/clock_report.log
 
 # ============================================================================
 # Sign-off

@@ -345,6 +345,18 @@ flip-flop and clock gate are checked. Setup uncertainty is 0.22 ns on ``clk`` an
 ``hclk``, hold uncertainty 0.05 ns. Setup is signed off at slow_1p08V_125C, hold at slow and fast,
 with 5% OCV. Every crossing between the clocks carries a set_max_delay of one ``clk`` period.
 
+The clock trees are held to the bounds below at the slow corner with extracted wires. The
+registers' skew bound leaves 95% of the ``clk`` period to logic, and the SRAM lead covers the
+SRAMs' hold requirement of up to 1.05 ns together with hold repair (section 7).
+
+============================================  ================
+Bound                                         Value
+============================================  ================
+Register skew, each clock                     at most 0.35 ns
+Insertion delay, each clock                   at most 2.5 ns
+SRAM clock pins ahead of the register mean    at least 0.40 ns
+============================================  ================
+
 7 Memories
 ==========
 
