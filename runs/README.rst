@@ -11,9 +11,10 @@ Denholm-ACQ acquisition bank: runs
 ======
 
 Every run that decided something has a record in this folder. The table below gives, for each, the
-stage it reached and its figures. Setup and hold are worst slacks at the slow corner with 5% OCV and
-the specification's uncertainty, in the func mode on ``clk`` unless stated. Placement figures use
-ideal clocks and estimated wires. Overflow is global routing overflow, and DRC the router's count.
+stage it reached and its figures. Setup is the worst slack at the slow corner and hold the worst of
+the slow and fast corners, with 5% OCV and the specification's uncertainty, in the func mode.
+Placement figures use ideal clocks and estimated wires, and routed figures are the sign-off
+command's. Overflow is global routing overflow, and DRC the router's count.
 
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)   Record
@@ -22,6 +23,9 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 02    detailed placement          a2f4605  -0.216    -0.216    -0.583    -         -      1,041,467    02_first_placement.rst
 03    power estimate (netlist)    a2f4605  -         -         -         -         -      1,041,467    03_power_estimate.rst
 04    RTL bench and mutants       341fa78  -         -         -         -         -      -            04_bench_mutants.rst
+05    detailed route              ec4d9f3  -0.0755   -         +0.050    1 edge    0      -            05_clock_tree_and_route.rst
+06    routed ECO                  ec4d9f3  +0.130    0         +0.109    1 edge    0      1,246,954    06_routed_eco.rst
+07    power, routed               ec4d9f3  -         -         -         -         -      -            07_routed_power.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
