@@ -30,3 +30,13 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
 fan-out, before any repair. Area is standard cells plus the seven SRAMs, from the synthesized netlist.
+
+2 RTL freeze
+============
+
+The RTL was frozen at commit bf4611b, after the CFAR's compare was split over two cycles (run 02's
+only setup miss). Its synthesis gives 36,602 synth_cells, 35,197 logic_cells and 1,029,561 um2 with
+the seven SRAMs, and 1,144,085 um2 of instances with scan flip-flops. At 52% utilization as a 4:1
+rectangle that is a core of 2,978.88 x 744.66 um in a die of 3,019.20 x 790.02 um (specification,
+section 9). The floorplan uses this outline from commit 4a12659 on, and runs 05 to 07 have
+it. An RTL change after the freeze needs a reason from a report, a review or a failing test.

@@ -7,33 +7,38 @@ correlates each stream against a programmable 256-chip QPSK code in six 64x64 SR
 finds local maxima above a CFAR threshold, and sends each detection as a 64-bit descriptor. A
 32-bit AHB-Lite slave on a 66 MHz fabric clock holds the configuration.
 
-<img src="doc/images/acq_bank_placed.png" width="600" alt="acq_bank after detailed placement">
+<img src="doc/images/acq_bank_routed.png" width="600" alt="acq_bank after routing">
 
-The picture shows the placed block (run 02): the slice SRAMs in rows along both long edges, the
-queue SRAM in the spine, and the logic between them.
+The picture shows the routed block (run 06): the slice SRAMs in rows along both long edges, the
+queue SRAM in the spine, and the logic and Metal5 wiring between them.
 
 ## Targets and results
 
-The block is **not signed off**. The table gives each target of the specification against the
-latest measured figure and the run and commit behind it. Runs are recorded in `runs/`.
+The block is **not signed off** yet: the sign-off run of the release build is recorded in run 08,
+and every item that it leaves open stands in `signoff/pending`. The table gives each target of the
+specification against the latest measured figure and the run and commit behind it. Runs are recorded
+in `runs/`; the RTL is frozen at bf4611b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | sign-off bench, f7ca388 |
-| Detection latency | 84 cycles | 73 | sign-off bench, f7ca388 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,493 synth_cells, 35,199 logic_cells | run 01, a40887f |
-| Setup, clk, slow corner | 0 ns | -0.216 ns placed, ideal clocks | run 02, a2f4605 |
-| Setup, hclk, slow corner | 0 ns | +3.505 ns placed | run 02, a2f4605 |
-| Hold, slow and fast | 0 ns | -0.583 ns placed, ideal clocks | run 02, a2f4605 |
-| Flip-flops behind clock gates | 90% | 99.8% | run 01, a40887f |
-| Idle power | 15% of full load | 1.1% (estimate, no clock tree) | run 03, a2f4605 |
-| Two of six hypotheses | 45% of full load | 38.1% (estimate, no clock tree) | run 03, a2f4605 |
-| Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, antennas | none | not run yet (no routed layout) | |
+| Throughput | 32 cycles per sample | 32.00 | sign-off bench, run 04, 341fa78 |
+| Detection latency | 84 cycles | 73 | sign-off bench, run 04, 341fa78 |
+| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 synth_cells, 35,197 logic_cells | RTL freeze, bf4611b |
+| Setup, slow corner, func and shift | 0 ns | +0.130 ns | sign-off, run 06, ec4d9f3 |
+| Hold, slow and fast corners | 0 ns | +0.109 ns (fast) | sign-off, run 06, ec4d9f3 |
+| Clock skew at registers, clk / hclk | 0.35 ns (own bound) | 0.290 / 0.086 ns | clock report, run 06, c7a7c35 |
+| Flip-flops behind clock gates | 90% | 99.81% (routed netlist) | gate share, run 06, c7a7c35 |
+| Idle standard-cell power | 15% of full load | 5.5% (1.915 of 35.039 mW) | run 07, ec4d9f3 |
+| Two of six hypotheses | 45% of full load | 42.4% (14.857 of 35.039 mW) | run 07, ec4d9f3 |
+| Static IR drop | 3% per rail | see run 08 | |
+| DRC, LVS, antennas | none | see run 08 | |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | run 04, 341fa78 |
+| Line and branch coverage | 90% | 99.1% / 97.7% | run 04, 341fa78 |
 
-Closed: the RTL and its testbench (all nine runs pass), the placed floorplan, and the first power
-estimate. Open: the clock tree, routing, the GDS and a full sign-off run; the cell count, which is
-17% above the requirements' 30,000 (specification, section 10).
+Open, besides the items of run 08: the cell count, 17% above the requirements' 30,000
+(specification, section 10), and the shared logic's power, 17.7% of full load against the plan's
+allowance of 17.5% (run 07). The clock tree is the router's balanced tree from the west-edge clock
+port with the SRAM clock pins moved to early taps, not a hand-placed spine trunk.
 
 ## Building and testing
 
@@ -41,13 +46,19 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks, the flow through global
-placement and scan stitching with the floorplan and scan check, the equivalence proof of that
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through
+global placement and scan stitching with the floorplan and scan check, the equivalence proof of that
 netlist against the RTL, and the early sign-off checks on the stitched layout.
 
-Other targets: `make synth`, `make place`, `make timing`, `make power` (standard-cell power of the
-three power runs), `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through
-every chain), `make gate-share` (share of gated flip-flops), `make equiv`.
+`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the hand-off
+views (`make views`: LEF, Liberty at the slow and fast corners, the routed and scan-inserted
+netlists, SPEF and SDC), the project's own checks on the routed layout, and the whole sign-off run.
+
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make power` and
+`make power-routed` (standard-cell power of the three power runs, before and after layout),
+`make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
+`make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
+lead and utilization), `make equiv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -61,6 +72,7 @@ is never committed.
 | `doc/spec.rst` | specification: function, timing, floorplan, size |
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | plan review findings and their cover |
+| `doc/integration.rst` | notes for placing the block in the chip |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | own test inputs, the four-state and scan testbenches, planted faults |
