@@ -30,7 +30,7 @@ exist yet are marked open.
      - high
      - Each domain's reset forces every clock-gate enable of the domain on.
      - ``test=reset_compute`` (reset while idle, then enable, no early detection); gate-level
-       runs from random starts in sign-off.
+       runs from random starts (run 08, gatesim 20 of 20).
    * - R2
      - A synchronized fabric reset leaves the slave in reset two cycles after the bus, so a write in
        the first cycle after release gets OKAY and is lost. An APPLY during a compute reset got OKAY
@@ -58,8 +58,8 @@ exist yet are marked open.
        gates were never timed.
      - medium
      - In the shift mode ``scan_en`` is a timed input on both 40 ns clocks.
-     - Placed timing in the shift mode (run 02, met); ``make scan-sim`` through all eight chains;
-       sign-off timing in the shift mode on the routed layout (open).
+     - Sign-off timing in the shift mode on the routed layout (run 08: setup +0.626 ns, hold
+       +0.109 ns); ``make scan-sim`` through all eight chains of the routed netlist.
    * - R6
      - The latency table left out the acceptance-to-frame edge, the transfer of far slices to the
        centre and a stepped local maximum, and reached 80 to 83 cycles.
@@ -81,8 +81,8 @@ exist yet are marked open.
      - One-hot code window selector, code bus held beyond the last enabled slice, every flip-flop
        gated but synchronizers and port handshakes, and a power budget for each shared unit.
      - Power of ``test=workload``, ``test=partial`` and ``test=idle`` on the synthesized netlist
-       (run 03: shared logic 12.1% of full load, two of six 38.1%); again on the routed layout
-       (open).
+       (run 03), and on the routed layout (run 07: two of six 42.4%, idle 5.5%, shared logic 17.7%
+       against 17.5%, listed as open).
    * - R9
      - H = 7 is chosen whenever H = 6 synthesizes under about 27,500 cells, and four SRAMs do not
        fit one row.
@@ -109,7 +109,8 @@ exist yet are marked open.
      - high
      - A lag is valid only when its whole window was derotated since the restart. Noise periods
        count from the first valid lag, and a lag is armed only in period 1 or later.
-     - Gate-level runs from random memory starts in sign-off; ``test=reset_compute``.
+     - Gate-level runs from three random starts and all ones, memories included, on the
+       synthesized and routed netlists (run 08, gatesim 20 of 20); ``test=reset_compute``.
    * - R13
      - A fabric reset during an apply clears the configuration registers while the compute side may
        still load them, so it loads zeros or a mix. With no apply pending, a request left high looked

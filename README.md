@@ -14,31 +14,35 @@ queue SRAM in the spine, and the logic and Metal5 wiring between them.
 
 ## Targets and results
 
-The block is **not signed off** yet: the sign-off run of the release build is recorded in run 08,
-and every item that it leaves open stands in `signoff/pending`. The table gives each target of the
-specification against the latest measured figure and the run and commit behind it. Runs are recorded
-in `runs/`; the RTL is frozen at bf4611b.
+The block is **not signed off** yet. The last `make signoff` from a clean checkout (run 08) passed
+28 of the 29 sign-off checks that apply and every one of the project's own checks; it failed only
+`record`, because the recorded figures did not exist yet. They are now committed and `record`
+passes against them, but a whole run with them has not been repeated. The table gives each target of
+the specification against the latest measured figure and the run and commit behind it. Runs are
+recorded in `runs/`; the RTL is frozen at bf4611b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | sign-off bench, run 04, 341fa78 |
-| Detection latency | 84 cycles | 73 | sign-off bench, run 04, 341fa78 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 synth_cells, 35,197 logic_cells | RTL freeze, bf4611b |
-| Setup, slow corner, func and shift | 0 ns | +0.130 ns | sign-off, run 06, ec4d9f3 |
-| Hold, slow and fast corners | 0 ns | +0.109 ns (fast) | sign-off, run 06, ec4d9f3 |
-| Clock skew at registers, clk / hclk | 0.35 ns (own bound) | 0.290 / 0.086 ns | clock report, run 06, c7a7c35 |
-| Flip-flops behind clock gates | 90% | 99.81% (routed netlist) | gate share, run 06, c7a7c35 |
-| Idle standard-cell power | 15% of full load | 5.5% (1.915 of 35.039 mW) | run 07, ec4d9f3 |
-| Two of six hypotheses | 45% of full load | 42.4% (14.857 of 35.039 mW) | run 07, ec4d9f3 |
-| Static IR drop | 3% per rail | see run 08 | |
-| DRC, LVS, antennas | none | see run 08 | |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 28 of 30 / 17 of 20 | run 04, 341fa78 |
-| Line and branch coverage | 90% | 99.1% / 97.7% | run 04, 341fa78 |
+| Throughput | 32 cycles per sample | 32.00 | run 08, 4a12659 |
+| Detection latency | 84 cycles | 73 | run 08, 4a12659 |
+| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 synth_cells, 35,197 logic_cells | run 08, 4a12659 |
+| Setup, slow corner, func / shift | 0 ns | +0.130 / +0.626 ns | run 08, 4a12659 |
+| Hold, fast / slow corner | 0 ns | +0.109 / +0.322 ns | run 08, 4a12659 |
+| Clock skew at registers, clk / hclk | 0.35 ns (own bound) | 0.290 / 0.086 ns | run 08, 4a12659 |
+| Flip-flops behind clock gates | 90% | 99.81% (routed netlist) | run 08, 4a12659 |
+| Idle standard-cell power | 15% of full load | 5.5% (1.915 of 35.039 mW) | runs 07 and 08, 4a12659 |
+| Two of six hypotheses | 45% of full load | 42.4% (14.857 of 35.039 mW) | runs 07 and 08, 4a12659 |
+| Static IR drop | 3% per rail | 0.075% (fed at the block's TopMetal1 pins) | run 08, 4a12659 |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | run 08, 4a12659 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | run 08, 4a12659 |
+| Line and branch coverage | 90% | 99.1% / 97.7% | run 08, 4a12659 |
 
-Open, besides the items of run 08: the cell count, 17% above the requirements' 30,000
+Open items stand in `signoff/pending`: the cell count, 22% above the requirements' 30,000
 (specification, section 10), and the shared logic's power, 17.7% of full load against the plan's
 allowance of 17.5% (run 07). The clock tree is the router's balanced tree from the west-edge clock
-port with the SRAM clock pins moved to early taps, not a hand-placed spine trunk.
+port with the SRAM clock pins moved to early taps (0.56 ns ahead of the registers, against the 0.8 ns
+planned), not a hand-placed spine trunk. The sign-off command does not check metal density, and the
+layout has no metal fill yet.
 
 ## Building and testing
 
