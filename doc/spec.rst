@@ -293,7 +293,9 @@ Transfer to the centre (up to 2 stages)                  74
 Local maximum over all hypotheses, flag register         76
 ======================================================  =====
 
-The margin to the limit of 84 is 8 cycles. Each accumulator adds a new partial sum every cycle, so
+The margin to the limit of 84 is 8 cycles. The RTL takes the slices' results for lag n + 1 at
+edge 72 and raises ``det_flag`` for lag n at edge 73, which the testbench measures as the largest
+latency of the workload. Each accumulator adds a new partial sum every cycle, so
 the add into it is a one-cycle loop that holds the adder and one clear gate and nothing else.
 
 5 Arithmetic widths
