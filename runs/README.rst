@@ -27,6 +27,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 06    routed ECO                  ec4d9f3  +0.130    0         +0.109    1 edge    0      1,246,954    06_routed_eco.rst
 07    power, routed               ec4d9f3  -         -         -         -         -      -            07_routed_power.rst
 08    sign-off, clean checkout    4a12659  +0.130    0         +0.109    -         0      1,246,954    08_release_signoff.rst
+09    sign-off, recorded          b903d8c  +0.130    0         +0.109    -         -      1,246,954    09_signoff_recorded.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by

@@ -17,7 +17,8 @@ queue SRAM in the spine, and the logic and Metal5 wiring between them.
 The block is **not signed off** yet. The last `make signoff` from a clean checkout (run 08) passed
 28 of the 29 sign-off checks that apply and every one of the project's own checks; it failed only
 `record`, because the recorded figures did not exist yet. They are now committed and `record`
-passes against them, but a whole run with them has not been repeated. The table gives each target of
+passes against them. A second whole run on the same build (run 09) passed 27 checks, `lock`
+included, but was ended at landing while the DRC decks were still running, so it gave no verdict. The table gives each target of
 the specification against the latest measured figure and the run and commit behind it. Runs are
 recorded in `runs/`; the RTL is frozen at bf4611b.
 
