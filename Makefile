@@ -37,8 +37,8 @@ timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summa
 $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
-$(BUILD)/global_place.odb: $(BUILD)/power_grid.odb
-$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl
+$(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
+$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl
 $(BUILD)/placed.odb:       $(BUILD)/scan_stitch.odb
 $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
@@ -64,7 +64,8 @@ check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/placed.def \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must refuse a layout whose first R0 SRAM is turned by 180 degrees.
+# The check must refuse a layout whose first R0 SRAM is turned by 180 degrees,
+# and one whose die is 3.82:1.
 check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	awk '!done && / RM_IHPSG13_1P_64x64_c2_bm_bist .* N ;$$/ { sub(/ N ;$$/, " S ;"); done = 1 } { print }' \
 	    $(BUILD)/placed.def > $(BUILD)/rotated.def
@@ -73,6 +74,12 @@ check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	    echo "check_floorplan: a rotated SRAM passed"; exit 1; \
 	fi
 	grep FAIL $(BUILD)/logs/rotated.log
+	awk '/^DIEAREA/ { $$7 = int($$8 * 3.82) } { print }' $(BUILD)/placed.def > $(BUILD)/narrow_die.def
+	if CHECK_DEF=$(BUILD)/narrow_die.def \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/narrow_die.log 2>&1; then \
+	    echo "check_floorplan: a 3.82:1 die passed"; exit 1; \
+	fi
+	grep 'FAIL  aspect' $(BUILD)/logs/narrow_die.log
 
 check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final \

@@ -67,14 +67,22 @@ set core_urx    [microns [$core xMax]]
 set core_ury    [microns [$core yMax]]
 set core_width  [expr {$core_urx - $core_llx}]
 set core_height [expr {$core_ury - $core_lly}]
-result aspect [expr {abs($core_width / $core_height - $target_aspect) < 0.02 * $target_aspect}] \
-    [format "core %.2f x %.2f um" $core_width $core_height]
+set die         [$block getDieArea]
+set die_width   [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height  [microns [expr {[$die yMax] - [$die yMin]}]]
+result aspect [expr {abs($die_width / $die_height - $target_aspect) < 0.001 * $target_aspect}] \
+    [format "die %.2f x %.2f um, %.3f:1" $die_width $die_height [expr {$die_width / $die_height}]]
 
 # The outline frozen at RTL freeze, in rows of 3.78 um and sites of 0.48 um
 set frozen_width  [expr {$frozen_sites * 0.48}]
 set frozen_height [expr {$frozen_rows * 3.78}]
 result frozen_outline [expr {abs($core_width - $frozen_width) < 0.01 && abs($core_height - $frozen_height) < 0.01}] \
     [format "core %.2f x %.2f um, frozen %.2f x %.2f um" $core_width $core_height $frozen_width $frozen_height]
+
+# The frozen instance area fills the core to the starting utilization.
+set frozen_utilization [expr {100.0 * $frozen_area / ($core_width * $core_height)}]
+result frozen_utilization [expr {abs($frozen_utilization - $target_utilization) < 0.1}] \
+    [format "%.2f %% of the core, target %.0f %%" $frozen_utilization $target_utilization]
 
 set cell_area 0.0
 set srams {}
@@ -447,6 +455,37 @@ foreach inst [$block getInsts] {
 result gate_test_enable [expr {$open_gates == 0}] "$open_gates clock gates without scan_en"
 set port_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 result scan_en_tree [expr {$port_fanout <= 8}] "scan_en port drives $port_fanout pins"
+
+# ============================================================================
+# Cells that drive nothing
+# ============================================================================
+
+# Fill, tap and antenna cells have no output. Every other cell must drive a
+# pin or a port from each of its outputs.
+set idle_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    set outputs 0
+    set loaded 0
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} {
+            continue
+        }
+        incr outputs
+        set net [$pin getNet]
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+            incr loaded
+        }
+    }
+    if {$outputs > 0 && $loaded == 0} {
+        lappend idle_cells "[$inst getName] ([$master getName])"
+    }
+}
+result idle_cells [expr {[llength $idle_cells] == 0}] \
+    "[llength $idle_cells] cells drive nothing [lrange $idle_cells 0 9]"
 
 if {$failures} {
     puts "check_floorplan: $failures failed"
