@@ -29,5 +29,10 @@ if {[file size $build_dir/reports/check_setup.rpt] > 0} {
 
 global_placement -timing_driven -density $place_density
 
+# Timing-driven placement keeps some of its trial buffers, and one can be
+# left with no load.
+source flow/idle_cells.tcl
+puts "global_place: [remove_idle_cells [ord::get_db_block]] cells that drive nothing removed"
+
 write_db  $build_dir/global_place.odb
 write_def $build_dir/global_place.def

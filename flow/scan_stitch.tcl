@@ -152,15 +152,11 @@ foreach chain $ordered {
         set net [[$inst findITerm Q] getNet]
     }
 
-    # The RTL ties scan_out low: the tie goes, and a buffer beside the last
-    # flip-flop drives the port.
+    # The RTL ties scan_out low. Its driver leaves the port, and a buffer
+    # beside the last flip-flop drives it instead.
     set out_net [$scan_out getNet]
     foreach pin [$out_net getITerms] {
-        set tie [$pin getInst]
         $pin disconnect
-        if {[llength [lmap other [$tie getITerms] { if {[$other getNet] ne "NULL"} { set other } else { continue } }]] == 0} {
-            odb::dbInst_destroy $tie
-        }
     }
     set buffer [odb::dbInst_create $block $master_buffer "scan_out_buffer_$number"]
     [$buffer findITerm A] connect $net
@@ -176,6 +172,10 @@ foreach chain $ordered {
     incr number
 }
 close $chain_file
+
+# The synthesized scan_out buffers and their tie now drive nothing.
+source flow/idle_cells.tcl
+puts "scan_stitch: [remove_idle_cells $block] cells that drive nothing removed"
 
 # ============================================================================
 # Scan enable tree

@@ -31,11 +31,21 @@ sdc  = ["flow/constraints/acq_bank.sdc"]
 # Ports the locked limits leave out
 # ============================================================================
 
+# Scan ports get the SDC's budget of each mode: a quarter of the 40 ns shift
+# period in shift, and 1 ns in func, where they are only kept timed.
 [[timing.port]]
 name      = "scan_*"
-modes     = ["func", "shift"]
+modes     = ["func"]
 input_ns  = [0.0, 1.0]
 output_ns = [0.0, 1.0]
+driver    = "sg13g2_buf_4"
+load_ff   = 10
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 driver    = "sg13g2_buf_4"
 load_ff   = 10
 

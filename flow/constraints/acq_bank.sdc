@@ -131,8 +131,9 @@ set_false_path -hold -from [get_ports rst_n]
 # ============================================================================
 
 # Chains 0 to 6 shift on clk and chain 7 on hclk. In shift the tester takes
-# a quarter of the 40 ns period. In func the ports only need to stay timed,
-# so they get a small budget of 1 ns.
+# a quarter of the 40 ns period, 10 ns each way. In func the ports carry no
+# data, since scan_en is low, and only need to stay timed, so they get 1 ns
+# each way. The sign-off configuration gives the same budget in each mode.
 set scan_budget 10.0
 if {$mode eq "func"} {
     set scan_budget 1.0
