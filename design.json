@@ -63,7 +63,8 @@
       "+test=overflow",
       "+test=ahb",
       "+test=ties",
-      "+test=threshold"
+      "+test=threshold",
+      "+test=factor_queue"
     ]
   },
   "spec": "doc/spec.rst",

@@ -302,6 +302,7 @@ module acq_bank_tb;
 
   bit          source_enable     = 1'b0;
   int          gap_percent       = 0;
+  int          spacing        [];
   int          offered           = 0;
   logic [7:0]  accepted_data  [$];
   longint      accepted_cycle [$];
@@ -344,7 +345,8 @@ module acq_bank_tb;
     if (s_axis_tvalid && !accepted) begin
       s_axis_tvalid <= 1'b1;
     end else if (source_enable && offered < stream_length &&
-                 !(gap_percent > 0 && random_below(source_state, 100) < gap_percent)) begin
+                 !(gap_percent > 0 && random_below(source_state, 100) < gap_percent) &&
+                 !held_by_spacing()) begin
       s_axis_tvalid <= 1'b1;
       s_axis_tdata  <= stream[offered];
     end else begin
@@ -352,6 +354,13 @@ module acq_bank_tb;
       s_axis_tdata  <= 8'(next_random(source_state));
     end
   end
+
+  // With spacing set, sample m is offered so that it is accepted spacing[m] edges after sample m - 1
+  function automatic bit held_by_spacing();
+    if (offered >= spacing.size() || last_accept_epoch != epoch)
+      return 1'b0;
+    return clk_edges - last_accept_cycle < spacing[offered] - 1;
+  endfunction
 
   task automatic wait_samples(int count);
     int limit;
@@ -2106,6 +2115,116 @@ module acq_bank_tb;
   endtask
 
   // ==========================================================================
+  // Test: factor_queue
+  // ==========================================================================
+
+  // A frame starts on the edge after its sample's acceptance, and a lag's results are taken 40 edges
+  // after it (specification, section 4.3). A sample accepted 39 edges after the previous one thus
+  // has its factor queued on the edge at which the previous lag takes its own.
+  localparam int          MEETING_SPACING   = 39;
+  localparam int          QUEUE_HYPOTHESIS  = 2;
+  localparam int          QUEUE_FIRST_PEAK  = 1060;
+  localparam int          QUEUE_PEAK_STEP   = 50;
+  localparam int          QUEUE_PEAKS       = 6;
+  localparam int          QUEUE_ATTEMPTS    = 8;
+  localparam logic [15:0] FACTOR_LOW        = 16'h0800;
+  localparam logic [15:0] FACTOR_HIGH       = 16'hFFFF;
+
+  function automatic int queue_peak(int k);
+    return QUEUE_FIRST_PEAK + QUEUE_PEAK_STEP * k;
+  endfunction
+
+  // Every peak must be a candidate under the low factor and none under the high one
+  function automatic bit peaks_split(acq_config_t configuration);
+    acq_reference preview;
+    for (int pass = 0; pass < 2; pass++) begin
+      preview              = new();
+      configuration.factor = (pass == 0) ? FACTOR_LOW : FACTOR_HIGH;
+      preview.apply(configuration);
+      for (int m = 0; m < stream_length; m++)
+        preview.push_sample(stream[m]);
+      for (int k = 0; k < QUEUE_PEAKS; k++)
+        if (has_candidate(preview, queue_peak(k), QUEUE_HYPOTHESIS) != (pass == 0))
+          return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic test_factor_queue();
+    longint      sample;
+    logic [31:0] value;
+    bit          error;
+    acq_config_t configuration;
+    bit          found;
+    int          meetings;
+
+    reset_both();
+    check_reset_registers();
+    make_code(0);
+    make_code(1);
+    configuration = make_config(0, HYPOTHESES'(1) << QUEUE_HYPOTHESIS, FACTOR_HIGH);
+    configuration.step[QUEUE_HYPOTHESIS] = 24'h000000;
+
+    found = 1'b0;
+    for (int attempt = 0; attempt < QUEUE_ATTEMPTS && !found; attempt++) begin
+      new_stream(queue_peak(QUEUE_PEAKS) + 20);
+      add_noise(1.5, 0, stream_length - 1);
+      for (int k = 0; k < QUEUE_PEAKS; k++)
+        add_parity_burst(queue_peak(k), 0.8, 0);
+      quantize_stream();
+      found = peaks_split(configuration);
+    end
+    if (!found) begin
+      fail("no noise draw gave peaks that only the low factor detects");
+      finish_test();
+    end
+
+    // Mostly 39 edges apart, some samples earlier or later; each peak sample meets its lag
+    spacing = new[stream_length];
+    foreach (spacing[m])
+      spacing[m] = (random_below(stimulus_state, 4) == 0) ? 32 + random_below(stimulus_state, 16)
+                                                          : MEETING_SPACING;
+    for (int k = 0; k < QUEUE_PEAKS; k++)
+      spacing[queue_peak(k)] = MEETING_SPACING;
+
+    apply_configuration(configuration, sample);
+    if (sample != 0)
+      fail($sformatf("first apply took sample %0d, expected 0", sample));
+
+    // The factor alternates at each peak, so the factor of the sample before it gives the opposite verdict
+    sink_mode     = SINK_RANDOM;
+    sink_percent  = 60;
+    source_enable = 1'b1;
+    for (int k = 0; k < QUEUE_PEAKS; k++) begin
+      write_register(ADDRESS_FACTOR, 32'((k % 2 == 0) ? FACTOR_LOW : FACTOR_HIGH), error);
+      wait_samples(queue_peak(k));
+      write_register(ADDRESS_APPLY, 32'h1, error);
+      if (error)
+        fail("APPLY refused");
+      wait_status_clear(4'b0001);
+      read_register(ADDRESS_APPLIED, value);
+      if (value != queue_peak(k))
+        fail($sformatf("apply before peak %0d took sample %0d", queue_peak(k), value));
+    end
+    wait_samples(stream_length);
+    drain_and_check();
+
+    // The case must be reached at every peak
+    meetings = 0;
+    for (int m = 1; m < accepted_cycle.size(); m++)
+      if (accepted_cycle[m] - accepted_cycle[m - 1] == MEETING_SPACING)
+        meetings++;
+    for (int k = 0; k < QUEUE_PEAKS; k++)
+      if (accepted_cycle[queue_peak(k)] - accepted_cycle[queue_peak(k) - 1] != MEETING_SPACING)
+        fail($sformatf("peak sample %0d accepted %0d edges after the previous one", queue_peak(k),
+                       accepted_cycle[queue_peak(k)] - accepted_cycle[queue_peak(k) - 1]));
+    $display("factor queue: %0d of %0d samples accepted %0d edges after the previous one",
+             meetings, accepted_cycle.size() - 1, MEETING_SPACING);
+    if (total_expected == 0)
+      fail("no peak detected");
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2129,6 +2248,7 @@ module acq_bank_tb;
       "ahb":           test_ahb();
       "ties":          test_ties();
       "threshold":     test_threshold();
+      "factor_queue":  test_factor_queue();
       default:         fail($sformatf("unknown test '%s'", test_name));
     endcase
     finish_test();
