@@ -19,7 +19,7 @@ VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
                $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 .PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early early-ci ci-flow
-.PHONY: route gds views routed-picture check-routed
+.PHONY: route gds views routed-picture check-routed check-abstract compare-views handoff
 .DELETE_ON_ERROR:
 
 # ============================================================================
@@ -112,6 +112,42 @@ $(VIEW_DIR)/acq_bank_scan.v: $(BUILD)/scan_stitch.odb scripts/write_placed_netli
 $(VIEW_DIR)/acq_bank_model.sdc: $(SDC)
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(SDC) > $@
+
+check-abstract: $(VIEW_DIR)/acq_bank.lef scripts/check_abstract.py
+	python3 scripts/check_abstract.py $(VIEW_DIR)/acq_bank.lef $(PLATFORM)/lef/sg13g2_tech.lef
+
+compare-views: $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(VIEW_DIR)/acq_bank.v scripts/compare_views.tcl
+	mkdir -p $(BUILD)/reports
+	for corner in slow fast; do \
+	    VIEW_CORNER=$$corner sta -threads 4 -no_splash -exit scripts/compare_views.tcl \
+	        > $(BUILD)/reports/compare_views_$$corner.txt 2>&1 \
+	        || { tail -20 $(BUILD)/reports/compare_views_$$corner.txt; exit 1; }; \
+	    sed -n '/^Corner/,$$p' $(BUILD)/reports/compare_views_$$corner.txt; \
+	done
+
+# ============================================================================
+# Integration tables, metal density and the unit picture
+# ============================================================================
+
+PYTHON_EXE  ?= python3
+LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+.PHONY: integration-tables density unit-picture
+
+# Writes the committed include of the integration notes from the routed layout.
+integration-tables: $(BUILD)/final.odb $(BUILD)/scan_chains.txt scripts/integration_tables.py
+	python3 scripts/integration_tables.py --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section 6 \
+	    --report $(BUILD)/reports/integration_tables.rst --include doc/integration_tables.inc
+
+density: $(BUILD)/final.gds scripts/metal_density.py
+	$(PYTHON_EXE) scripts/metal_density.py --gds $(BUILD)/final.gds --top $(DESIGN) --threads 4 \
+	    --report $(BUILD)/reports/metal_density.txt
+
+unit-picture: doc/images/acq_bank_units.png
+
+doc/images/acq_bank_units.png: $(BUILD)/final.odb scripts/unit_picture.py scripts/integration_tables.py
+	$(PYTHON_EXE) scripts/unit_picture.py --def $(BUILD)/final.def $(addprefix --lef ,$(LAYOUT_LEFS)) --png $@
 
 # ============================================================================
 # Routed picture
@@ -277,6 +313,22 @@ $(POWER_ROUTED_REPORTS): $(POWER_SPEF_power_routed)
 $(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
 
 # ============================================================================
+# Hand-off folder
+# ============================================================================
+
+# The views go to the chip under the block's name, with the routed power
+# reports in a folder of their own.
+HANDOFF_DIR   := $(BUILD)/handoff
+HANDOFF_VIEWS := $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib \
+                 $(VIEW_DIR)/acq_bank_scan.v $(VIEW_DIR)/acq_bank.v $(SPEF) \
+                 $(VIEW_DIR)/acq_bank_func.sdc $(VIEW_DIR)/acq_bank_shift.sdc
+HANDOFF_POWER := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.rpt) $(POWER_ROUTED_DIR)/summary.txt
+
+handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass check-abstract scripts/handoff.py
+	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(BUILD)/final.gds=$(DESIGN).gds \
+	    $(HANDOFF_VIEWS) $(foreach file,$(HANDOFF_POWER),$(file)=power/$(notdir $(file)))
+
+# ============================================================================
 # Test command
 # ============================================================================
 
@@ -317,7 +369,7 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 # Sign-off
 # ============================================================================
 
-# The whole sign-off from a clean checkout: layout to GDS, the hand-off views,
-# the sign-off command, and the project's own checks.
-signoff: gds views xcheck routed-checks
+# The whole sign-off from a clean checkout: layout to GDS, the hand-off views
+# and folder, the project's own checks, and the sign-off command.
+signoff: gds views handoff density xcheck routed-checks
 	signoff run signoff/acq_bank.toml -j $(THREADS)
