@@ -40,7 +40,7 @@ $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
 $(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl
 $(BUILD)/placed.odb:       $(BUILD)/scan_stitch.odb
-$(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
+$(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl flow/clock_trunk.tcl
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
 $(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl

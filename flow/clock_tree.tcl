@@ -18,7 +18,11 @@ estimate_parasitics -placement
 # ============================================================================
 
 # The kit's fanout limit of 8 holds on clock nets too, so no leaf drives more.
-clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew
+if {$clock_structure eq "trunk"} {
+    source flow/clock_trunk.tcl
+} else {
+    clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew
+}
 
 # Port budgets count from the mean arrival at the registers, which the SDC
 # reads from the built tree.
@@ -27,7 +31,7 @@ read_sdc flow/constraints/acq_bank.sdc
 estimate_parasitics -placement
 
 # ============================================================================
-# Early SRAM taps
+# SRAM clock lead
 # ============================================================================
 
 set db    [ord::get_db]
@@ -58,7 +62,8 @@ set register_mean [expr {$register_total / $register_count}]
 set target [expr {$register_mean - $sram_lead}]
 puts [format "clock_tree: registers of clk at %.3f ns on average, SRAM taps aimed at %.3f ns" $register_mean $target]
 
-# Each SRAM clock pin climbs its branch through buffers and inverter pairs
+# The trunk has given every SRAM its own early tap already. In the balanced
+# tree each SRAM clock pin climbs its branch through buffers and inverter pairs
 # up to its own clock gate (or the port) and takes the net whose driver is
 # nearest the target. A buffer beside that driver carries the tap to the
 # pin, so the tree above sees one small load.
@@ -72,6 +77,10 @@ foreach inst [$block getInsts] {
 set moves {}
 set taps  0
 foreach inst $srams {
+    if {$clock_structure eq "trunk"} {
+        lappend moves [list [$inst getName] [rise_arrival [$inst findITerm A_CLK]] trunk]
+        continue
+    }
     set clock_pin [$inst findITerm A_CLK]
     set leaf_net  [$clock_pin getNet]
     set before    [rise_arrival $clock_pin]

@@ -5,6 +5,9 @@
 
 set design     acq_bank
 set build_dir  build/acq_bank
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir $::env(BUILD_DIR)
+}
 set sram       RM_IHPSG13_1P_64x64_c2_bm_bist
 
 # Sign-off reads the flow platform's views of the kit, whose via rules
@@ -76,11 +79,19 @@ set async_inputs {rst_n}
 # Clock tree and repair
 # ============================================================================
 
-set clock_fanout   8
-set clock_skew     0.15
-set sram_lead      0.8
-set tap_buffer     sg13g2_buf_8
-set hold_margin    0.1
+# Structure of clk: balanced (one tree from the port) or trunk (a buffered
+# trunk along the spine with taps at the SRAM columns)
+set clock_structure  balanced
+set clock_fanout     8
+set clock_skew       0.15
+set sram_lead        0.8
+set tap_buffer       sg13g2_buf_8
+set trunk_buffer     sg13g2_buf_16
+set trunk_spacing    500
+set tap_rounds       30
+set tap_tolerance    0.08
+set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
+set hold_margin      0.1
 
 # ============================================================================
 # Routing
