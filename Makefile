@@ -359,11 +359,15 @@ $(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
 routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
 
+# The insertion limit holds at the slow corner. The fast corner's figures
+# are the chip's balance target there.
 clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
-	CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_slow.spef \
-	    openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock_report.log 2>&1 \
-	    || { grep -E 'FAIL|Error' $(CHECKS)/clock_report.log; exit 1; }
-	grep -E 'FIGURE|clock_report' $(CHECKS)/clock_report.log
+	for corner in slow fast; do \
+	    CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_$$corner.spef CLOCK_CORNER=$$corner \
+	        openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock_report_$$corner.log 2>&1 \
+	        || { grep -E 'FAIL|Error' $(CHECKS)/clock_report_$$corner.log; exit 1; }; \
+	    grep -E 'FIGURE|clock_report' $(CHECKS)/clock_report_$$corner.log; \
+	done
 
 # ============================================================================
 # Sign-off

@@ -386,14 +386,19 @@ hypotheses at most 45% of full load.
 9 Floorplan
 ===========
 
-The block is a 4:1 rectangle. The core area is the synthesized instance area, with every
-flip-flop counted at the area of its scan twin and the seven SRAMs included, divided by the starting
-utilization of 52%. The core height is the square root of a quarter of that area, rounded up to
-whole rows of 3.78 um, and the width is four times the height, rounded up to whole sites of
-0.48 um. The core sits 20.16 um (x) and 22.68 um (y) inside the die.
+The block's outline, which the chip reserves for it, is a 4:1 rectangle. The core area is the
+synthesized instance area, with every flip-flop counted at the area of its scan twin and the seven
+SRAMs included, divided by the starting utilization of 52%. The die is exactly four times as wide as
+it is high and lies on the row and site grid, which needs an even number of rows of 3.78 um in
+the die's height. The core sits 22.68 um (six rows) inside the die at the north and south edges,
+which leaves room for the sample and descriptor pins' wires to reach the core. The core's rows are
+the fewest for which that die holds the core at 52% with at least the same inset at the west and east
+edges. The core width is then the 52% area over that height in whole sites of 0.48 um, and the west
+and east insets take the rest of the die's width, which gives the west edge's pins room to fan in.
 
 The outline was set at RTL freeze (commit bf4611b) from that commit's synthesis, and the floorplan
-uses these values from then on. The table below gives the derivation.
+uses these values from then on. Until commit 91ff0aa only the core was 4:1, and the die of
+3,019.20 x 790.02 um was 3.82:1. The table below gives the derivation.
 
 =======================================  ===========================
 Item                                     Value
@@ -403,9 +408,16 @@ Cell area with scan flip-flops           790,661 um2
 SRAM area (7)                            353,424 um2
 Instance area                            1,144,085 um2
 Core area at 52%                         2,200,163 um2
-Core                                     2,978.88 x 744.66 um (197 rows)
-Die                                      3,019.20 x 790.02 um
+Core rows                                192, 725.76 um
+Core width at 52%                        6,316 sites, 3,031.68 um
+Core area, utilization                   2,200,272 um2, 52.00%
+Insets, north and south / west and east  22.68 um / 26.40 um
+Die                                      3,084.48 x 771.12 um (4.000:1)
+Die area                                 2,378,481 um2
 =======================================  ===========================
+
+With 190 rows the 4:1 die would be 3,054.24 um wide, narrower than the 3,063 um core that 52%
+needs at that height. The specification's limit on the die area is 2,386,000 um2.
 
 The SRAMs sit in two rows along the long axis, flush with the core's long edges, which keeps the
 middle band free for the spine. Every SRAM signal pin lies on one long edge, and each row faces its

@@ -28,6 +28,9 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 07    power, routed               ec4d9f3  -         -         -         -         -      -            07_routed_power.rst
 08    sign-off, clean checkout    4a12659  +0.130    0         +0.109    -         0      1,246,954    08_release_signoff.rst
 09    sign-off, recorded          b903d8c  +0.130    0         +0.109    -         -      1,246,954    09_signoff_recorded.rst
+10    RTL bench, factor queue     e9c7daf  -         -         -         -         -      -            10_cfar_factor_queue.rst
+11    routed ECO, exact outline   81beebf  +0.528    0         +0.115    2 edges   0      1,255,605    11_exact_outline.rst
+12    clock tree, trunk trial     81beebf  +0.29     0         +0.10     -         -      -            12_clock_distribution.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -39,6 +42,7 @@ fan-out, before any repair. Area is standard cells plus the seven SRAMs, from th
 The RTL was frozen at commit bf4611b, after the CFAR's compare was split over two cycles (run 02's
 only setup miss). Its synthesis gives 36,602 synth_cells, 35,197 logic_cells and 1,029,561 um2 with
 the seven SRAMs, and 1,144,085 um2 of instances with scan flip-flops. At 52% utilization as a 4:1
-rectangle that is a core of 2,978.88 x 744.66 um in a die of 3,019.20 x 790.02 um (specification,
-section 9). The floorplan uses this outline from commit 4a12659 on, and runs 05 to 07 have
-it. An RTL change after the freeze needs a reason from a report, a review or a failing test.
+rectangle that was first a core of 2,978.88 x 744.66 um in a die of 3,019.20 x 790.02 um, used
+from commit 4a12659 by runs 05 to 09. Only that core was 4:1, and from commit 91ff0aa on (run 11)
+the die is exactly 4:1, 3,084.48 x 771.12 um, around a core of 3,031.68 x 725.76 um at 52.00%
+(specification, section 9). An RTL change after the freeze needs a reason from a report, a review or a failing test.

@@ -7,7 +7,8 @@ source flow/settings.tcl
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-foreach lib $slow_libs {
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "slow"}]
+foreach lib [set ${corner}_libs] {
     read_liberty $lib
 }
 read_def $::env(CLOCK_DEF)
@@ -17,7 +18,8 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 read_spef $::env(CLOCK_SPEF)
 
-# Targets of the specification, section 8
+# Bounds of the specification, section 6, which hold at the slow corner.
+# At the fast corner the figures are only reported.
 set skew_limit       0.35
 set insertion_limit  2.50
 set sram_lead_least  0.40
@@ -59,20 +61,21 @@ foreach clock {clk hclk} {
     set mean  [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     puts [format "FIGURE %s_insertion_min_ns %.3f" $clock $least]
     puts [format "FIGURE %s_insertion_max_ns %.3f" $clock $most]
+    puts [format "FIGURE %s_insertion_mean_ns %.3f" $clock $mean]
     puts [format "FIGURE %s_register_skew_ns %.3f" $clock [expr {$most - $least}]]
 
     judge ${clock}_tree [expr {$least > 0.0}] \
         [format "%d registers, insertion %.3f to %.3f ns" [llength $registers] $least $most]
-    judge ${clock}_insertion [expr {$most <= $insertion_limit}] \
+    judge ${clock}_insertion [expr {$corner ne "slow" || $most <= $insertion_limit}] \
         [format "%.3f ns, limit %.2f" $most $insertion_limit]
-    judge ${clock}_skew [expr {$most - $least <= $skew_limit}] \
+    judge ${clock}_skew [expr {$corner ne "slow" || $most - $least <= $skew_limit}] \
         [format "%.3f ns, limit %.2f" [expr {$most - $least}] $skew_limit]
 
     if {[llength $srams] > 0} {
         set latest_sram [tcl::mathfunc::max {*}$srams]
         set lead        [expr {$mean - $latest_sram}]
         puts [format "FIGURE %s_sram_lead_ns %.3f" $clock $lead]
-        judge ${clock}_sram_lead [expr {$lead >= $sram_lead_least}] \
+        judge ${clock}_sram_lead [expr {$corner ne "slow" || $lead >= $sram_lead_least}] \
             [format "%d SRAMs, the latest %.3f ns ahead of the register mean %.3f ns" [llength $srams] $lead $mean]
     }
 }
@@ -95,6 +98,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
+puts "clock_report: $corner corner"
 
 if {$failures > 0} {
     puts "clock_report: $failures failed"

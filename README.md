@@ -7,10 +7,11 @@ correlates each stream against a programmable 256-chip QPSK code in six 64x64 SR
 finds local maxima above a CFAR threshold, and sends each detection as a 64-bit descriptor. A
 32-bit AHB-Lite slave on a 66 MHz fabric clock holds the configuration.
 
-<img src="doc/images/acq_bank_routed.png" width="600" alt="acq_bank after routing">
+<img src="doc/images/acq_bank_units.png" width="800" alt="acq_bank placed cells coloured by unit">
 
-The picture shows the routed block (run 06): the slice SRAMs in rows along both long edges, the
-queue SRAM in the spine, and the logic and Metal5 wiring between them.
+The picture shows the routed block's cells coloured by unit: the slice SRAMs h0 to h5 in rows
+along both long edges, the queue SRAM in the spine, the spine's units between them, and the pin
+groups on the west, north and south edges (`make unit-picture`).
 
 ## Targets and results
 
