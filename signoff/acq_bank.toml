@@ -31,23 +31,39 @@ sdc  = ["flow/constraints/acq_bank.sdc"]
 # Ports the locked limits leave out
 # ============================================================================
 
-# Scan ports get the SDC's budget of each mode: a quarter of the 40 ns shift
-# period in shift, and 1 ns in func, where they are only kept timed.
+# Scan data ports get the constraints' budget of each mode: a quarter of the
+# 40 ns shift period in shift, and 1 ns in func, where they are only kept
+# timed. scan_en is constant in func, and has 3 ns in shift to leave room for
+# its tree inside the crossing bound of 7.35 ns.
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_in*"
 modes     = ["func"]
 input_ns  = [0.0, 1.0]
-output_ns = [0.0, 1.0]
 driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+driver    = "sg13g2_buf_4"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 1.0]
 load_ff   = 10
 
 [[timing.port]]
-name      = "scan_*"
+name      = "scan_out*"
 modes     = ["shift"]
-input_ns  = [0.0, 10.0]
 output_ns = [0.0, 10.0]
-driver    = "sg13g2_buf_4"
 load_ff   = 10
+
+[[timing.port]]
+name      = "scan_en"
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+driver    = "sg13g2_buf_4"
 
 [[timing.port]]
 name   = "clk"
