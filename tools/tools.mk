@@ -83,7 +83,8 @@ constraint-matches: $(BUILD)/scan_stitch.odb
 
 # The checker refuses a path through a symbolic link and inputs in its own
 # folder, so it runs in the real build folder with its inputs one level down.
-EQUIV_DIR := $(realpath $(dir $(BUILD)))/$(notdir $(BUILD))/equiv
+# The folder is made first, since a clean checkout has none to resolve.
+EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
