@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_trunk.tcl
-# Clock trunk along the spine with column taps
+# Clock trunk along the spine above the balanced subtrees
 # ============================================================================
 
 set db    [ord::get_db]
@@ -23,28 +23,24 @@ proc add_clock_net {name} {
     return $net
 }
 
-# A chain of buffers at the given points, each driving the next
-proc add_chain {net points prefix} {
-    global trunk_buffer
-    set index 0
-    foreach point $points {
-        lassign $point x y
-        set cell [add_cell $trunk_buffer ${prefix}_$index $x $y]
-        set next [add_clock_net ${prefix}_net_$index]
-        [$cell findITerm A] connect $net
-        [$cell findITerm X] connect $next
-        set net $next
-        incr index
+proc output_of {inst} {
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} {
+            return $term
+        }
     }
-    return $net
+    return ""
 }
 
-proc pin_center {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+proc add_buffer {master name x y input} {
+    set cell [add_cell $master $name $x $y]
+    set net  [add_clock_net ${name}_net]
+    [$cell findITerm A] connect $input
+    [output_of $cell] connect $net
+    return $cell
 }
 
-proc driver_pin {net} {
+proc driver_of {net} {
     foreach pin [$net getITerms] {
         if {[$pin isOutputSignal]} {
             return $pin
@@ -53,71 +49,92 @@ proc driver_pin {net} {
     return ""
 }
 
-# The SRAM clock pin below a net, through buffers and inverters
-proc sram_below {net} {
+proc is_buffer {master} {
+    regexp {^sg13g2_(buf|inv)_} $master
+}
+
+proc is_inverter {master} {
+    string match sg13g2_inv_* $master
+}
+
+proc pin_center {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+}
+
+proc centroid {pins} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+        lassign [pin_center $pin] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+}
+
+# Clock pins and clock buffers below a gate's output, through buffers,
+# inverters and further gates
+proc subtree {net} {
+    set registers {}
+    set memories  {}
+    set buffers   0
     set nets [list $net]
     while {[llength $nets]} {
         set next {}
         foreach net $nets {
             foreach pin [$net getITerms] {
-                set master [[[$pin getInst] getMaster] getName]
-                if {$master eq $::sram} {
-                    return $pin
+                if {![$pin isInputSignal]} {
+                    continue
                 }
-                if {[$pin isInputSignal] && [regexp {^sg13g2_(buf|inv)_} $master]} {
-                    lappend next [[driver_pin_of [$pin getInst]] getNet]
+                set inst   [$pin getInst]
+                set master [[$inst getMaster] getName]
+                if {[is_buffer $master]} {
+                    incr buffers
+                    lappend next [[output_of $inst] getNet]
+                } elseif {[string match *lgcp* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+                    set gated [[$inst findITerm GCLK] getNet]
+                    if {$gated ne "NULL"} {
+                        lappend next $gated
+                    }
+                } elseif {$master eq $::sram} {
+                    lappend memories $pin
+                } elseif {[[$inst getMaster] isSequential]} {
+                    lappend registers $pin
                 }
             }
         }
         set nets $next
     }
-    return ""
+    list $registers $memories $buffers
 }
 
-proc driver_pin_of {inst} {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            return $term
+proc buffers_below {sinks} {
+    set count 0
+    foreach pin $sinks {
+        set inst [$pin getInst]
+        if {[string match *lgcp* [[$inst getMaster] getName]]} {
+            incr count [lindex [subtree [[$inst findITerm GCLK] getNet]] 2]
         }
     }
+    return $count
 }
 
 # ============================================================================
 # Balanced tree
 # ============================================================================
 
-# Each slice root gate goes to the middle of the registers and gates that it
-# clocks, since the trunk brings the clock to it from the column.
-foreach pin [[[$block findBTerm clk] getNet] getITerms] {
-    set gate [$pin getInst]
-    if {![regexp $slice_gate_pattern [$gate getName]]} {
-        continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$load isInputSignal] && [[[$load getInst] getMaster] getName] ne $sram} {
-            lassign [pin_center $load] load_x load_y
-            set sum_x [expr {$sum_x + $load_x}]
-            set sum_y [expr {$sum_y + $load_y}]
-            incr count
-        }
-    }
-    $gate setLocation [expr {round($sum_x / $count)}] [expr {round($sum_y / $count)}]
-}
-detailed_placement
-
-# The router's tree is built first on both clocks, so that every branch behind
-# a clock gate is balanced as usual. The top of the clk tree, from the port to
-# the first gates, registers and SRAMs, is then replaced by the trunk.
+# The router's tree is built first on both clocks, so that every branch
+# behind a clock gate is balanced as usual. Only the top of the clk tree,
+# from the port to the first gates, registers and SRAMs, is replaced.
 clock_tree_synthesis -sink_clustering_size $clock_fanout -max_skew $clock_skew
+set_propagated_clock [all_clocks]
 
 set clock_port [$block findBTerm clk]
 set clock_net  [$clock_port getNet]
 
 set top_cells {}
-set top_sinks {}
+set sinks     {}
 set nets [list $clock_net]
 while {[llength $nets]} {
     set next {}
@@ -127,82 +144,151 @@ while {[llength $nets]} {
                 continue
             }
             set inst [$pin getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+            if {[is_buffer [[$inst getMaster] getName]]} {
                 lappend top_cells $inst
-                foreach term [$inst getITerms] {
-                    if {[$term isOutputSignal]} {
-                        lappend next [$term getNet]
-                    }
-                }
+                lappend next [[output_of $inst] getNet]
             } else {
-                lappend top_sinks $pin
+                lappend sinks $pin
             }
         }
     }
     set nets $next
 }
-foreach pin $top_sinks {
+set buffers_before [buffers_below $sinks]
+
+# End points and subtree depth of each sink, measured on the balanced tree
+proc arrival {name} {
+    get_property [get_pins $name] arrival_max_rise
+}
+
+proc mean_arrival {names} {
+    set total 0.0
+    foreach name $names {
+        set total [expr {$total + [arrival $name]}]
+    }
+    expr {$total / [llength $names]}
+}
+
+estimate_parasitics -placement
+foreach pin $sinks {
+    set inst [$pin getInst]
+    if {[string match *lgcp* [[$inst getMaster] getName]]} {
+        set ends($pin)  [lmap end [lindex [subtree [[$inst findITerm GCLK] getNet]] 0] { $end getName }]
+        set depth($pin) [expr {[mean_arrival $ends($pin)] - [arrival [$pin getName]]}]
+    } else {
+        set ends($pin)  [list [$pin getName]]
+        set depth($pin) 0.0
+    }
+}
+
+foreach pin $sinks {
     $pin disconnect
 }
-set top_nets {}
 foreach inst $top_cells {
-    foreach term [$inst getITerms] {
-        if {[$term isOutputSignal]} {
-            lappend top_nets [$term getNet]
-        }
-    }
+    set net [[output_of $inst] getNet]
     odb::dbInst_destroy $inst
-}
-foreach net $top_nets {
     odb::dbNet_destroy $net
 }
-foreach pin $top_sinks {
-    $pin connect $clock_net
-}
-puts "clock_trunk: [llength $top_cells] cells of the tree top replaced, [llength $top_sinks] sinks below them"
+puts "clock_trunk: [llength $top_cells] cells of the tree top removed, [llength $sinks] sinks below them,\
+      $buffers_before clock buffers below the sinks"
 
 # ============================================================================
-# Sinks of the port
+# SRAM clock gates
 # ============================================================================
 
-# Slice root gates and the SRAM that each one clocks, by column
-set columns {}
-set spine_sinks {}
-set ungated_srams {}
-foreach pin [$clock_net getITerms] {
-    set inst [$pin getInst]
-    set name [$inst getName]
-    if {[[$inst getMaster] getName] eq $sram} {
-        lappend ungated_srams $pin
+# The SRAM clock must stop with its slice, so each slice SRAM leaves its
+# slice's tree for a copy of the slice root gate, with the same enable and
+# test enable, placed at the clock pin on the spine side.
+set spine_y  [expr {([$core yMin] + [$core yMax]) / 2.0}]
+set cloned   {}
+set removed  0
+foreach pin $sinks {
+    set gate [$pin getInst]
+    if {![regexp $slice_gate_pattern [$gate getName]]} {
         continue
     }
-    if {![regexp $slice_gate_pattern $name]} {
-        lappend spine_sinks $pin
-        continue
+    foreach memory [lindex [subtree [[$gate findITerm GCLK] getNet]] 1] {
+        set leaf_net [$memory getNet]
+        $memory disconnect
+
+        # A leaf left with no load goes, and so do its parents.
+        while {[llength [$leaf_net getITerms]] == 1 && [set driver [driver_of $leaf_net]] ne ""
+               && [is_buffer [[[$driver getInst] getMaster] getName]]} {
+            set parent [[[$driver getInst] findITerm A] getNet]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $leaf_net
+            set leaf_net $parent
+            incr removed
+        }
+
+        lassign [pin_center $memory] pin_x pin_y
+        set toward [expr {$spine_y > $pin_y ? 1 : -1}]
+        set clone [add_cell [[$gate getMaster] getName] [$gate getName]_sram \
+            $pin_x [expr {$pin_y + $toward * ($sram_halo + 4.0) * $dbu}]]
+        set clone_net [add_clock_net [$gate getName]_sram_clk]
+        foreach input {GATE SCE} {
+            [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
+        }
+        [$clone findITerm GCLK] connect $clone_net
+        $memory connect $clone_net
+        set pin [$clone findITerm CLK]
+        set ends($pin)  [list [$memory getName]]
+        set depth($pin) 0.0
+        lappend cloned $pin
     }
-    set memory [sram_below [[$inst findITerm GCLK] getNet]]
-    lassign [pin_center $memory] x
-    dict lappend columns [expr {round($x)}] [list $inst $memory]
 }
-set column_x [lsort -integer [dict keys $columns]]
+set sinks [concat $sinks $cloned]
+puts "clock_trunk: [llength $cloned] SRAM clock gates, $removed buffers removed with the SRAM leaves"
+
+# ============================================================================
+# Sink groups
+# ============================================================================
+
+# Every slice root gate and every SRAM clock has a tap of its own. The spine
+# units' gates and registers are grouped along the spine, a new group
+# starting wherever the next sink lies more than the tap reach from the first.
+set groups {}
+set spine  {}
+foreach pin $sinks {
+    set name [[$pin getInst] getName]
+    set master [[[$pin getInst] getMaster] getName]
+    if {[regexp $slice_gate_pattern $name] || $pin in $cloned || $master eq $sram} {
+        lappend groups [list $pin]
+    } else {
+        lappend spine [list [lindex [pin_center $pin] 0] $pin]
+    }
+}
+set group {}
+foreach entry [lsort -real -index 0 $spine] {
+    lassign $entry x pin
+    if {[llength $group] && $x - $group_x > $tap_reach * $dbu} {
+        lappend groups $group
+        set group {}
+    }
+    if {![llength $group]} {
+        set group_x $x
+    }
+    lappend group $pin
+}
+lappend groups $group
 
 # ============================================================================
 # Trunk
 # ============================================================================
 
-# The trunk runs from the port to the middle of the spine, halfway between
-# the outer columns, and splits there. Every branch gets the same number of
-# buffers, so that the centre column is timed like the outer ones.
-set spine_y [expr {([$core yMin] + [$core yMax]) / 2.0}]
-set feed_x  [expr {([lindex $column_x 0] + [lindex $column_x end]) / 2.0}]
-set spacing [expr {$trunk_spacing * $dbu}]
-
+# The trunk runs from the port to the middle band of the core and along it
+# to the easternmost tap, with one cell every trunk spacing. Inverters make
+# the faster trunk, so every other node carries the inverted clock.
+set east_x 0.0
+foreach group $groups {
+    set east_x [expr {max($east_x, [lindex [centroid $group] 0])}]
+}
+set spacing  [expr {$trunk_spacing * $dbu}]
 set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
 set start_x  [expr {[$core xMin] + 2 * $dbu}]
 
-set path [list [list $start_x $port_y] [list $start_x $spine_y] [list $feed_x $spine_y]]
+set path [list [list $start_x $port_y] [list $start_x $spine_y] [list $east_x $spine_y]]
 set points {}
 set travelled 0.0
 set next_stop 0.0
@@ -218,266 +304,169 @@ foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
     set travelled [expr {$travelled + $length}]
 }
 
-foreach pin [$clock_net getITerms] {
-    $pin disconnect
+set nodes {}
+set net $clock_net
+set inverted 0
+foreach point $points {
+    lassign $point x y
+    set cell [add_buffer $trunk_cell clock_trunk_[llength $nodes] $x $y $net]
+    set net  [[output_of $cell] getNet]
+    set inverted [expr {$inverted ^ [is_inverter $trunk_cell]}]
+    lappend nodes [list $net $x $y $inverted]
+    set loads($net) 1
 }
-set feed_net [add_chain $clock_net $points clock_trunk]
-
-set branch_length 0.0
-foreach x $column_x {
-    set branch_length [expr {max($branch_length, abs($x - $feed_x))}]
-}
-set branch_buffers [expr {max(1, int(ceil($branch_length / $spacing)))}]
+set loads($net) 0
 
 # ============================================================================
-# Column taps
+# Taps and leaves
 # ============================================================================
 
-# Each column has three taps: the slice root gates, the spine units nearest
-# the column, and the SRAM clocks. The SRAM tap sits at the column's end of
-# the branch. The other two take the branch node nearest their sinks, because
-# the slice root gates and most of their registers lie towards the middle.
-set tree_nets {}
-set nodes [list [list $feed_net $feed_x $spine_y]]
-set column_index 0
-foreach x $column_x {
-    set node $feed_net
-    for {set step 1} {$step <= $branch_buffers} {incr step} {
-        set node_x [expr {$feed_x + ($x - $feed_x) * $step / $branch_buffers}]
-        set node [add_chain $node [list [list $node_x $spine_y]] clock_branch_${column_index}_$step]
-        lappend nodes [list $node $node_x $spine_y]
-    }
-    set column_node($x) $node
-    set column_name($x) $column_index
-    incr column_index
-}
-
-proc add_tap {tap x node node_x} {
-    global tap_buffer tap_net column_name spine_y
-    set cell [add_cell $tap_buffer clock_tap_${tap}_$column_name($x) $node_x $spine_y]
-    set tap_net($tap,$x) [add_clock_net clock_tap_${tap}_net_$column_name($x)]
-    [$cell findITerm A] connect $node
-    [$cell findITerm X] connect $tap_net($tap,$x)
-}
-
-proc nearest_node {x} {
-    global nodes
-    set best [lindex $nodes 0]
+# Each tap sits at its group's centroid and hangs on the nearest trunk node
+# with room left under the fanout limit. A group of more than the limit is
+# split into leaves by subtree depth, so that sinks needing about the same
+# delay share a leaf and its padding.
+proc nearest_node {x y} {
+    global nodes loads clock_fanout
+    set best ""
     foreach node $nodes {
-        if {abs([lindex $node 1] - $x) < abs([lindex $best 1] - $x)} {
+        lassign $node net node_x node_y
+        set distance [expr {abs($node_x - $x) + abs($node_y - $y)}]
+        if {$loads($net) < $clock_fanout && ($best eq "" || $distance < $best_distance)} {
             set best $node
+            set best_distance $distance
         }
     }
+    if {$best eq ""} {
+        error "clock_trunk: every trunk node is at the fanout limit"
+    }
+    incr loads([lindex $best 0])
     return $best
 }
 
-proc mean_x {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [lindex [pin_center $pin] 0]}]
-    }
-    expr {$total / max(1, [llength $pins])}
-}
-
-proc nearest_column {x} {
-    global column_x
-    set best [lindex $column_x 0]
-    foreach column $column_x {
-        if {abs($column - $x) < abs($best - $x)} {
-            set best $column
-        }
-    }
-    return $best
-}
-
-foreach x $column_x {
-    set spine_group($x) {}
-    set slice_group($x) {}
-    foreach pair [dict get $columns $x] {
-        lappend slice_group($x) [[lindex $pair 0] findITerm CLK]
-    }
-    add_tap sram $x $column_node($x) $x
-}
-foreach pin $spine_sinks {
-    lassign [pin_center $pin] x
-    lappend spine_group([nearest_column $x]) $pin
-}
-foreach x $column_x {
-    foreach tap {slice spine} {
-        set group [set ${tap}_group($x)]
-        if {[llength $group] == 0} {
-            continue
-        }
-        lassign [nearest_node [mean_x $group]] node node_x
-        add_tap $tap $x $node $node_x
+set taps {}
+set tap_index 0
+foreach group $groups {
+    lassign [centroid $group] x y
+    lassign [nearest_node $x $y] node - - inverted
+    set master [expr {$inverted ? $tap_inverter : $tap_buffer}]
+    set tap [add_buffer $master clock_tap_$tap_index $x $y $node]
+    set tap_net [[output_of $tap] getNet]
+    set children {}
+    if {[llength $group] <= $clock_fanout} {
         foreach pin $group {
-            $pin connect $tap_net($tap,$x)
+            $pin connect $tap_net
+            lappend children [list $pin]
         }
-        lappend tree_nets $tap_net($tap,$x)
+    } else {
+        set ordered [lsort -command {apply {{a b} {
+            expr {$::depth($a) < $::depth($b) ? -1 : $::depth($a) > $::depth($b)}}}} $group]
+        set leaf_count [expr {int(ceil([llength $group] / double($clock_fanout)))}]
+        set size [expr {int(ceil([llength $group] / double($leaf_count)))}]
+        for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+            set members [lrange $ordered $first [expr {$first + $size - 1}]]
+            lassign [centroid $members] leaf_x leaf_y
+            set leaf [add_buffer $tap_buffer clock_leaf_${tap_index}_[llength $children] \
+                $leaf_x $leaf_y $tap_net]
+            foreach pin $members {
+                $pin connect [[output_of $leaf] getNet]
+            }
+            lappend children [concat [list [$leaf findITerm A]] $members]
+        }
     }
+    lappend taps [list [$tap findITerm A] $group $children]
+    incr tap_index
 }
-
-foreach pin $ungated_srams {
-    lassign [pin_center $pin] x
-    $pin connect $tap_net(sram,[nearest_column $x])
-}
-
-# ============================================================================
-# Slice root gates and SRAM clock gates
-# ============================================================================
-
-# The SRAM clock must stop with its slice, so each SRAM gets a copy of its
-# slice's root gate, with the same enable and test enable, fed from the
-# column's SRAM tap ahead of the root gate and placed at the clock pin.
-set sram_gates {}
-foreach x $column_x {
-    foreach pair [dict get $columns $x] {
-        lassign $pair gate memory
-        set leaf_net [$memory getNet]
-        $memory disconnect
-
-        # A leaf left with no load goes, and so do its parents.
-        while {[llength [$leaf_net getITerms]] == 1 && [set driver [driver_pin $leaf_net]] ne ""
-               && [regexp {^sg13g2_(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
-            set parent [[[$driver getInst] findITerm A] getNet]
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $leaf_net
-            set leaf_net $parent
-        }
-
-        lassign [pin_center $memory] pin_x pin_y
-        set toward [expr {$spine_y > $pin_y ? 1 : -1}]
-        set clone [add_cell [[$gate getMaster] getName] [$gate getName]_sram \
-            $pin_x [expr {$pin_y + $toward * ($sram_halo + 4.0) * $dbu}]]
-        set clone_net [add_clock_net [$gate getName]_sram_clk]
-        foreach input {GATE SCE} {
-            [$clone findITerm $input] connect [[$gate findITerm $input] getNet]
-        }
-        [$clone findITerm CLK] connect $tap_net(sram,$x)
-        [$clone findITerm GCLK] connect $clone_net
-        $memory connect $clone_net
-        lappend sram_gates [$clone getName]
-
-    }
-}
-puts "clock_trunk: $branch_buffers buffers a branch, [llength $column_x] columns, SRAM clock gates: $sram_gates"
+puts "clock_trunk: [llength $nodes] trunk cells, [llength $taps] taps"
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
-# Trees below the taps
+# Delay padding
 # ============================================================================
 
-# The tree builder counts the time behind the gates that hang on each tap,
-# but it balances every tap on its own. The SRAM taps are left out, so that
-# nothing is balanced onto them.
-set tree_names [lmap net $tree_nets { $net getName }]
-clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $clock_fanout -max_skew $clock_skew
-estimate_parasitics -placement
-
-# ============================================================================
-# Tap delays
-# ============================================================================
-
-# Registers below each tap, through buffers, inverters and gates
-proc tap_registers {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach pin [$net getITerms] {
-                if {![$pin isInputSignal]} {
-                    continue
-                }
-                set inst [$pin getInst]
-                set master [$inst getMaster]
-                set name [$master getName]
-                if {[string match sg13g2_buf_* $name] || [string match sg13g2_inv_* $name]
-                    || ([string match *lgcp* $name] && [[$pin getMTerm] getName] eq "CLK")} {
-                    foreach term [$inst getITerms] {
-                        if {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
-                            lappend next [$term getNet]
-                        }
-                    }
-                } elseif {[$master isSequential] && $name ne $::sram} {
-                    lappend found [$pin getName]
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
+# The aim is the latest register mean of any sink before padding. It stays
+# fixed, since an aim taken again every round ratchets up with each pad that
+# overshoots (tried: 3.92 ns after 30 rounds and 847 pads). SRAM sinks are aimed at the lead ahead of it. Arrivals are taken late, and
+# the clock report takes them midway between the 0.95 and 1.05 derates, so
+# the lead is scaled by 1.05 here.
+proc sink_mean {pin} {
+    mean_arrival $::ends($pin)
 }
 
-# SRAM clock pins below an SRAM tap, through the SRAM clock gates
-proc sram_pins {net} {
-    set found {}
-    foreach pin [$net getITerms] {
-        set inst [$pin getInst]
-        if {[[$inst getMaster] getName] eq $::sram} {
-            lappend found $pin
-        } elseif {[$pin isInputSignal]} {
-            foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-                if {[[[$load getInst] getMaster] getName] eq $::sram} {
-                    lappend found $load
-                }
-            }
+proc set_aims {} {
+    global sinks cloned sram aim latest aim_of sram_lead
+    foreach pin $sinks {
+        set master [[[$pin getInst] getMaster] getName]
+        if {$pin ni $cloned && $master ne $sram && [sink_mean $pin] > $aim} {
+            set aim [sink_mean $pin]
+            set latest [$pin getName]
         }
     }
-    return $found
+    foreach pin $sinks {
+        set master [[[$pin getInst] getMaster] getName]
+        set aim_of($pin) [expr {$pin in $cloned || $master eq $sram ? $aim - 1.05 * $sram_lead : $aim}]
+    }
 }
 
-proc mean_arrival {pins} {
-    set total 0.0
+# A pad goes at the input of the highest tap, leaf or sink whose sinks all
+# need more delay, one a round, taking the largest pad cell that fits.
+proc pad {input need} {
+    global pad_cells pad_count
+    set master [lindex $pad_cells end-1]
+    foreach {cell delay} $pad_cells {
+        if {$delay <= $need} {
+            set master $cell
+            break
+        }
+    }
+    set net [$input getNet]
+    $input disconnect
+    lassign [[$input getInst] getLocation] x y
+    set cell [add_buffer $master clock_pad_$pad_count $x $y $net]
+    $input connect [[output_of $cell] getNet]
+    incr pad_count
+}
+
+proc least_need {pins} {
+    set least 1e9
     foreach pin $pins {
-        set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
+        set least [expr {min($least, $::aim_of($pin) - [sink_mean $pin])}]
     }
-    expr {$total / [llength $pins]}
+    return $least
 }
 
-# Taps whose registers come early get buffers ahead of the tap, one a round,
-# until every tap's mean arrival is within the tolerance of the latest tap's
-# at the start. The aim stays fixed, since a moving one would ratchet up.
-# The SRAM taps are aimed at the specification's lead ahead of that.
-foreach net $tree_nets {
-    set registers([$net getName]) [tap_registers $net]
-}
-set sram_nets {}
-foreach x $column_x {
-    lappend sram_nets $tap_net(sram,$x)
-    set registers([$tap_net(sram,$x) getName]) [lmap pin [sram_pins $tap_net(sram,$x)] { $pin getName }]
-}
-set pads 0
+set aim 0.0
+set pad_count 0
+set_aims
+puts [format "clock_trunk: aim %.3f ns late at the registers, set by %s" $aim $latest]
 for {set round 0} {$round < $tap_rounds} {incr round} {
-    set means {}
-    foreach net [concat $tree_nets $sram_nets] {
-        dict set means [$net getName] [mean_arrival $registers([$net getName])]
-    }
-    if {$round == 0} {
-        set latest [tcl::mathfunc::max {*}[lmap net $tree_nets { dict get $means [$net getName] }]]
-        puts "clock_trunk: tap means before padding $means"
-    }
     set padded 0
-    foreach net [concat $tree_nets $sram_nets] {
-        set aim [expr {$net in $sram_nets ? $latest - $sram_lead : $latest}]
-        if {$aim - [dict get $means [$net getName]] < $tap_tolerance} {
+    foreach tap $taps {
+        lassign $tap input group children
+        if {[set need [least_need $group]] > $tap_tolerance} {
+            pad $input $need
+            incr padded
             continue
         }
-        set tap [[driver_pin $net] getInst]
-        set input [$tap findITerm A]
-        set node [$input getNet]
-        lassign [$tap getLocation] x y
-        set pad [add_cell $tap_buffer clock_tap_pad_$pads $x $y]
-        set pad_net [add_clock_net clock_tap_pad_net_$pads]
-        $input disconnect
-        [$pad findITerm A] connect $node
-        [$pad findITerm X] connect $pad_net
-        $input connect $pad_net
-        incr pads
-        incr padded
+        foreach child $children {
+            set members [lassign $child input]
+            if {[llength $members] == 0} {
+                set members [list $input]
+            }
+            if {[set need [least_need $members]] > $tap_tolerance} {
+                pad $input $need
+                incr padded
+                continue
+            }
+            foreach pin $members {
+                if {$pin ne $input && [set need [least_need [list $pin]]] > $tap_tolerance} {
+                    pad $pin $need
+                    incr padded
+                }
+            }
+        }
     }
     if {$padded == 0} {
         break
@@ -485,8 +474,25 @@ for {set round 0} {$round < $tap_rounds} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
-foreach name [dict keys $means] {
-    puts [format "clock_trunk: %-28s %5d clock pins at %.3f ns on average" $name \
-        [llength $registers($name)] [dict get $means $name]]
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Result
+# ============================================================================
+
+set buffers_after [buffers_below $sinks]
+puts "clock_trunk: $pad_count pad cells in $round rounds"
+foreach pin $sinks {
+    puts [format "clock_trunk: %-62s %4d end points, depth %.3f, %+.3f ns from its aim" [$pin getName] \
+        [llength $ends($pin)] $depth($pin) \
+        [expr {[sink_mean $pin] - $aim_of($pin)}]]
 }
-puts "clock_trunk: $pads pad buffers at the taps"
+puts "clock_trunk: $buffers_after clock buffers below the sinks"
+
+# The trees below the sinks are kept as built, less the SRAM leaves.
+if {$buffers_after != $buffers_before - $removed} {
+    error "clock_trunk: $buffers_after clock buffers below the sinks, expected [expr {$buffers_before - $removed}]"
+}

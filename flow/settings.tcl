@@ -79,19 +79,29 @@ set async_inputs {rst_n}
 # Clock tree and repair
 # ============================================================================
 
-# Structure of clk: balanced (one tree from the port) or trunk (a buffered
-# trunk along the spine with taps at the SRAM columns)
-set clock_structure  balanced
+# Structure of clk: balanced (one tree from the port) or trunk (an
+# inverter trunk along the spine with taps above the balanced subtrees)
+set clock_structure  trunk
 set clock_fanout     8
 set clock_skew       0.15
 set sram_lead        0.8
 set tap_buffer       sg13g2_buf_8
-set trunk_buffer     sg13g2_buf_16
-set trunk_spacing    500
+set tap_inverter     sg13g2_inv_8
+set trunk_cell       sg13g2_inv_16
+set trunk_spacing    400
+set tap_reach        300
 set tap_rounds       30
-set tap_tolerance    0.08
+set tap_tolerance    0.05
 set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
 set hold_margin      0.1
+
+# Pad cells of the trunk taps, largest first, each with about the delay in ns
+# that it adds at the slow corner into a light load
+set pad_cells {
+    sg13g2_dlygate4sd3_1  0.65
+    sg13g2_dlygate4sd1_1  0.28
+    sg13g2_buf_1          0.09
+}
 
 # ============================================================================
 # Routing
