@@ -74,16 +74,16 @@ and must give every AHB-Lite signal 7.5 ns each way, because the bridge sits far
 ``clk`` (136 MHz) and ``hclk`` (66 MHz) are asynchronous, and every path between them inside the
 block is a synchronized or qualified crossing. The chip's clock tree should deliver each clock to
 the block's clock pin early by the block's mean insertion delay below, so that the block's registers
-are clocked with the chip's. The figures come from the routed layout with extracted wires (run 11,
+are clocked with the chip's. The figures come from the routed layout with extracted wires (run 13,
 ``make clock-report``).
 
 =======  ===========  ===================  ==========  ==========
 Clock    Corner       Insertion (ns)       Mean (ns)   Skew (ns)
 =======  ===========  ===================  ==========  ==========
-clk      slow         1.985 to 2.186       2.077       0.201
-clk      fast         0.796 to 0.862       0.834       0.066
-hclk     slow         1.048 to 1.151       1.104       0.103
-hclk     fast         0.422 to 0.463       0.448       0.041
+clk      slow         2.092 to 2.377       2.223       0.284
+clk      fast         0.877 to 0.979       0.930       0.101
+hclk     slow         1.048 to 1.149       1.101       0.101
+hclk     fast         0.420 to 0.460       0.445       0.041
 =======  ===========  ===================  ==========  ==========
 
 The reset sequence is as follows. ``rst_n`` may be asserted and released at any time, and must stay
@@ -107,21 +107,21 @@ The chip's grid down to the straps adds its drop to this, so the chip's budget m
 both.
 
 The power of the routed layout at the typical corner with the testbench's activity is given below
-(run 11, ``make power-routed``). The targets of the specification are on standard-cell power. The
+(run 13, ``make power-routed``). The targets of the specification are on standard-cell power. The
 SRAM figures are the memories' own Liberty power.
 
 ==================  ==================  ==========  ========  ==========
 Run                 Standard cells      Of full     SRAMs     Total
 ==================  ==================  ==========  ========  ==========
-Full load           35.989 mW           100%        30.228    66.217 mW
-Two of six          15.227 mW           42.3%       10.049    25.276 mW
-Idle                1.934 mW            5.4%        0.000     1.934 mW
+Full load           35.844 mW           100%        30.228    66.072 mW
+Two of six          15.110 mW           42.2%       10.049    25.159 mW
+Idle                1.829 mW            5.1%        0.000     1.829 mW
 ==================  ==================  ==========  ========  ==========
 
 The block carries no metal fill, and the sign-off command does not check density. Measured on the
 block's GDS against the PDK's density rules (``make density``), every layer but GatPoly is under its
-minimum: Activ has 32.5% against 35%, Metal1 26.1% against 35%, Metal2 to Metal5 10.5% to 13.5%
-against 35% (8.0% to 15.7% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%. No layer
+minimum: Activ has 32.5% against 35%, Metal1 26.1% against 35%, Metal2 to Metal5 10.5% to 13.4%
+against 35% (8.0% to 15.6% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%. No layer
 is over a maximum. The chip's fill step must therefore fill the block's area on Activ, Metal1 to
 Metal5 and TopMetal1, on the merged GDS, since the abstract hides the block's shapes. Fill adds
 coupling capacitance that the block's SPEF does not contain, so the chip's timing must be checked

@@ -359,6 +359,41 @@ Insertion delay, each clock                   at most 2.5 ns
 SRAM clock pins ahead of the register mean    at least 0.40 ns
 ============================================  ================
 
+Clock distribution
+------------------
+
+``clk`` enters at the west edge and runs along the spine on a trunk of seven inv_16 cells about
+400 um apart, placed in the middle band of the core. Below the trunk, every first-level sink has
+a tap, a buf_8 or an inv_8 by the clock's polarity at that node, at the centroid of what it drives.
+The first-level sinks are each slice's root clock gate, the clock gate of each slice SRAM, the
+queue SRAM, and the spine's clock gates and ungated registers, which are grouped by position
+along the spine (within 300 um). Below the first-level sinks the trees are balanced by the router,
+in sink clusters of at most 8 (the kit's fanout limit) with a skew bound of 0.15 ns. Delay cells at
+the taps then bring every sink's registers within 0.05 ns of one common arrival and every SRAM
+clock 0.8 ns ahead of it. ``hclk`` has a balanced tree of its own from its west-edge port.
+
+Each slice SRAM has its own clock gate, a copy of the slice's root gate with the same enable and
+test enable, placed at the SRAM clock pin and fed from the trunk ahead of the root gate, so that
+the SRAM clock stops with its slice but can lead the slice's registers. The queue SRAM is not gated.
+
+The table below gives the routed figures with extracted wires (run 13). The register figures are
+the clock pins' arrivals, midway between early and late. A balanced tree from the port, which the
+flow can still build, gave 0.20 ns of skew but only 0.52 ns of SRAM lead, and 1.2 mW more power in
+its clock-tree cells.
+
+==================================================  ===================  ===================
+Figure                                              ``clk``              ``hclk``
+==================================================  ===================  ===================
+Insertion at registers, slow corner                 2.092 to 2.377 ns    1.048 to 1.149 ns
+Mean insertion, slow / fast corner                  2.223 / 0.930 ns     1.101 / 0.445 ns
+Register skew, slow / fast corner                   0.284 / 0.101 ns     0.101 / 0.041 ns
+SRAM clock lead on the register mean, slow corner   at least 0.778 ns    \-
+==================================================  ===================  ===================
+
+At full load, typical corner, with the testbench's activity, the clock-tree cells of both clocks
+take 6.58 mW and
+the timer's clock group, clock gates and register clock pins included, 8.43 mW.
+
 7 Memories
 ==========
 

@@ -31,6 +31,8 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 10    RTL bench, factor queue     e9c7daf  -         -         -         -         -      -            10_cfar_factor_queue.rst
 11    routed ECO, exact outline   81beebf  +0.528    0         +0.115    2 edges   0      1,255,605    11_exact_outline.rst
 12    clock tree, trunk trial     81beebf  +0.29     0         +0.10     -         -      -            12_clock_distribution.rst
+13    routed, trunk trial 2       1f6d927  +0.363    0         +0.095    1 edge    0      1,254,524    13_clock_trunk_kept_subtrees.rst
+14    hand-off views              cea46e3  -         -         -         -         -      -            14_handoff_views.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
