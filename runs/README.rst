@@ -33,6 +33,9 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 12    clock tree, trunk trial     81beebf  +0.29     0         +0.10     -         -      -            12_clock_distribution.rst
 13    routed, trunk trial 2       1f6d927  +0.363    0         +0.095    1 edge    0      1,254,524    13_clock_trunk_kept_subtrees.rst
 14    hand-off views              cea46e3  -         -         -         -         -      -            14_handoff_views.rst
+15    sign-off, balanced tree     cea46e3  -         -         -         -         -      1,255,605    15_signoff_exact_outline.rst
+16    sign-off, clean checkout    c4044fc  +0.363    0         +0.095    -         0      1,254,524    16_signoff_pass.rst
+17    release run                 c4044fc  +0.363    0         +0.095    -         0      1,254,524    17_release_run.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by

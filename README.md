@@ -15,36 +15,48 @@ groups on the west, north and south edges (`make unit-picture`).
 
 ## Targets and results
 
-The block is **not signed off** yet. The last `make signoff` from a clean checkout (run 08) passed
-28 of the 29 sign-off checks that apply and every one of the project's own checks; it failed only
-`record`, because the recorded figures did not exist yet. They are now committed and `record`
-passes against them. A second whole run on the same build (run 09) passed 27 checks, `lock`
-included, but was ended at landing while the DRC decks were still running, so it gave no verdict. The table gives each target of
-the specification against the latest measured figure and the run and commit behind it. Runs are
-recorded in `runs/`; the RTL is frozen at bf4611b.
+The block is **signed off**. `make signoff` from a clean checkout of commit c4044fc gave SIGNOFF
+PASS (run 16), and the release run on the same build gave SIGNOFF PASS with every release bar
+(run 17, release 1.0). The table gives each target of the specification against the figure of
+run 16, commit c4044fc, unless the row names another run. Runs are recorded in `runs/`; the RTL is
+frozen at bf4611b.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | run 08, 4a12659 |
-| Detection latency | 84 cycles | 73 | run 08, 4a12659 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 synth_cells, 35,197 logic_cells | run 08, 4a12659 |
-| Setup, slow corner, func / shift | 0 ns | +0.130 / +0.626 ns | run 08, 4a12659 |
-| Hold, fast / slow corner | 0 ns | +0.109 / +0.322 ns | run 08, 4a12659 |
-| Clock skew at registers, clk / hclk | 0.35 ns (own bound) | 0.290 / 0.086 ns | run 08, 4a12659 |
-| Flip-flops behind clock gates | 90% | 99.81% (routed netlist) | run 08, 4a12659 |
-| Idle standard-cell power | 15% of full load | 5.5% (1.915 of 35.039 mW) | runs 07 and 08, 4a12659 |
-| Two of six hypotheses | 45% of full load | 42.4% (14.857 of 35.039 mW) | runs 07 and 08, 4a12659 |
-| Static IR drop | 3% per rail | 0.075% (fed at the block's TopMetal1 pins) | run 08, 4a12659 |
-| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | run 08, 4a12659 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | run 08, 4a12659 |
-| Line and branch coverage | 90% | 99.1% / 97.7% | run 08, 4a12659 |
+| Throughput | 32 cycles per sample | 32.00 | run 16, c4044fc |
+| Detection latency | 84 cycles | 73 | run 16, c4044fc |
+| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 synth_cells (open, see below) | run 16, c4044fc |
+| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 2,378,504 um2, core 52.00% | run 16, c4044fc |
+| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | run 16, c4044fc |
+| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | run 16, c4044fc |
+| Register skew, clk / hclk, slow | 0.35 ns | 0.284 / 0.101 ns | run 16, c4044fc |
+| SRAM clock lead, slow | 0.40 ns (0.8 ns planned) | 0.778 ns | run 16, c4044fc |
+| Flip-flops behind clock gates | 90% | 99.8% (routed netlist) | run 16, c4044fc |
+| Idle standard-cell power | 15% of full load | 5.1% (1.829 of 35.844 mW) | run 16, c4044fc |
+| Two of six hypotheses | 45% of full load | 42.2% (15.110 of 35.844 mW) | run 16, c4044fc |
+| Static IR drop | 3% per rail | 0.076% (fed at the block's TopMetal1 pins) | run 16, c4044fc |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | run 16, c4044fc |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | run 16, c4044fc |
+| Line and branch coverage | 90% | 99.3% / 98.1% | run 16, c4044fc |
 
-Open items stand in `signoff/pending`: the cell count, 22% above the requirements' 30,000
-(specification, section 10), and the shared logic's power, 17.7% of full load against the plan's
-allowance of 17.5% (run 07). The clock tree is the router's balanced tree from the west-edge clock
-port with the SRAM clock pins moved to early taps (0.56 ns ahead of the registers, against the 0.8 ns
-planned), not a hand-placed spine trunk. The sign-off command does not check metal density, and the
-layout has no metal fill yet.
+Closed: the exact 4:1 outline, the spine clock trunk with SRAM clocks 0.78 ns ahead of the
+registers (its shared logic now takes 16.3% of full load, inside the plan's 17.5%), the removal of
+cells that drive nothing, the directed run of the CFAR's factor queue, one scan budget per mode, and
+the hand-off views (an abstract with open supply straps and antenna values, Liberty views compared
+with the block's timing, the hand-off folder and the integration notes).
+
+Open: the cell count stands in `signoff/pending`, 22% above the requirements' 30,000
+(specification, section 10). The sign-off command does not check metal density, and the block has
+no fill: every layer but GatPoly is under the kit's minimum density, which the chip's fill step
+must add (integration notes, section 5). The SPEF corners are one nominal extraction scaled by
+1.12 and 0.88. The Liberty views' clock-to-output arcs leave out the 5% OCV derate, which the chip
+must apply. Five mutant survivors change no output and are listed with their reasons in run 04.
+
+## Release
+
+Release 1.0 (tag `v1.0`) is the design of commit c4044fc, signed off by `make signoff` from a
+clean checkout (run 16) and by the release run (run 17). `doc/release.rst` gives what it closes,
+what stays open, and how to build its hand-off views (`make handoff`).
 
 ## Building and testing
 
@@ -60,11 +72,13 @@ netlist against the RTL, and the early sign-off checks on the stitched layout.
 views (`make views`: LEF, Liberty at the slow and fast corners, the routed and scan-inserted
 netlists, SPEF and SDC), the project's own checks on the routed layout, and the whole sign-off run.
 
-Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make power` and
+Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make handoff`
+(the views and the three power reports in one folder with a manifest), `make power` and
 `make power-routed` (standard-cell power of the three power runs, before and after layout),
 `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
-lead and utilization), `make equiv`.
+lead and utilization at both corners), `make check-abstract`, `make compare-views`, `make density`,
+`make integration-tables`, `make unit-picture`, `make equiv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -78,12 +92,13 @@ is never committed.
 | `doc/spec.rst` | specification: function, timing, floorplan, size |
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | plan review findings and their cover |
-| `doc/integration.rst` | notes for placing the block in the chip |
+| `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
+| `doc/release.rst` | release 1.0: commit, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
 | `tests/` | own test inputs, the four-state and scan testbenches, planted faults |
 | `flow/` | constraints by mode and the layout scripts |
-| `scripts/` | floorplan, gate-share and power checks, pictures |
+| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
