@@ -12,8 +12,9 @@ Denholm-ACQ acquisition bank: release 1.0
 
 Release 1.0 of ``acq_bank`` is the design of commit c4044fc, with the RTL frozen at bf4611b, the
 exact 4:1 outline and the spine clock trunk. The tag ``v1.0`` marks the commit that adds this
-document and the records of its sign-off runs. Every file that the build or the sign-off command
-reads is unchanged between c4044fc and the tag.
+document and the records of its sign-off runs. Between c4044fc and the tag only documents, run
+records and the unit picture changed. The RTL, testbench, constraints, flow scripts, sign-off
+configuration and recorded figures are those of c4044fc.
 
 Two runs signed it off, both from a clean checkout of c4044fc with an empty build folder:
 
