@@ -46,9 +46,9 @@ block. ``make check-abstract`` checks these properties.
 
 The Liberty views are written one corner per session, so that the fast view never takes the slow
 corner's clock-to-output delays. Their arcs agree with the routed block's own timing within about
-1 ps (``make compare-views``) once the chip applies the same 5% OCV derate as the block's
+3 ps (``make compare-views``, run 14) once the chip applies the same 5% OCV derate as the block's
 constraints. The clock-to-output arcs do not contain that derate, so without it they are up to
-0.14 ns early on late paths at the slow corner and 0.13 ns late on early paths. The views also need
+0.15 ns early on late paths at the slow corner and 0.14 ns late on early paths. The views also need
 the chip's clocks to be propagated. The two SPEF files come from one nominal extraction with the
 capacitance scaled by 1.12 and 0.88, as the sign-off command scales it, and are not separate corner
 extractions.

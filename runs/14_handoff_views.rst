@@ -60,42 +60,44 @@ The slow and fast views are written one corner per session. ``make compare-views
 their arcs in a wrapper of the view and the same arcs on the routed netlist with the corner's SPEF
 and the constraints without input drivers, one corner per session. Each arc is taken at the port
 of its interface that the block finds worst. The view's setup and hold arcs match the block within
-0.1 ps. Its clock-to-output arcs leave out the constraints' 5% OCV derate, so they differ from the
-block by that derate and agree within 2 ps once the same derate is applied to the view.
+2 ps. Its clock-to-output arcs leave out the constraints' 5% OCV derate, so they differ from the
+block by that derate and agree within 3 ps once the same derate is applied to the view.
 
+The comparison was first made on the views of run 11's layout and then repeated on those of the
+final layout, the trunk of commit c4044fc in the build of run 16, which the tables below give.
 Times are in ns and capacitances in pF. The difference is the view with the derate minus the
 block.
 
 ======================  =================  =========  =========  =========  ===========
 Arc, slow corner        Port               View       View, OCV  Block      Difference
 ======================  =================  =========  =========  =========  ===========
-Setup                   s_axis_tdata[7]    -0.8472    -0.8472    -0.8471    -0.0001
-Hold                    s_axis_tdata[0]    1.3767     1.3767     1.3766     +0.0001
-Late clock to output    m_axis_tdata[7]    2.8812     3.0252     3.0243     +0.0009
-Early clock to output   m_axis_tdata[29]   2.7333     2.5966     2.5980     -0.0014
-Setup                   ahb_haddr[7]       3.5874     3.5874     3.5871     +0.0003
-Late clock to output    ahb_hrdata[1]      2.3523     2.4700     2.4681     +0.0019
-Early clock to output   ahb_hrdata[29]     1.6709     1.5874     1.5876     -0.0002
-Pin capacitance         clk                0.0292     0.0292     0.0292     0.0000
-Pin capacitance         hclk               0.0210     0.0210     0.0210     0.0000
+Setup                   s_axis_tdata[1]    -1.0208    -1.0208    -1.0208    0.0000
+Hold                    s_axis_tdata[5]    1.4364     1.4364     1.4364     0.0000
+Late clock to output    m_axis_tdata[44]   3.1333     3.2900     3.2873     +0.0027
+Early clock to output   m_axis_tdata[45]   2.7664     2.6281     2.6281     0.0000
+Setup                   ahb_haddr[2]       3.9920     3.9920     3.9909     +0.0011
+Late clock to output    ahb_hrdata[20]     2.3928     2.5124     2.5104     +0.0020
+Early clock to output   ahb_hrdata[29]     1.6672     1.5838     1.5840     -0.0002
+Pin capacitance         clk                0.0457     0.0457     0.0457     0.0000
+Pin capacitance         hclk               0.0204     0.0204     0.0204     0.0000
 ======================  =================  =========  =========  =========  ===========
 
 ======================  =================  =========  =========  =========  ===========
 Arc, fast corner        Port               View       View, OCV  Block      Difference
 ======================  =================  =========  =========  =========  ===========
-Setup                   s_axis_tdata[7]    -0.3482    -0.3482    -0.3481    -0.0001
-Hold                    s_axis_tdata[0]    0.5465     0.5465     0.5464     +0.0001
-Late clock to output    m_axis_tdata[7]    1.1507     1.2082     1.2076     +0.0006
-Early clock to output   m_axis_tdata[8]    1.0972     1.0423     1.0422     +0.0001
-Setup                   ahb_haddr[10]      1.3562     1.3562     1.3562     0.0000
-Late clock to output    ahb_hrdata[1]      0.8856     0.9298     0.9297     +0.0002
-Early clock to output   ahb_hrdata[29]     0.6660     0.6327     0.6327     0.0000
-Pin capacitance         clk                0.0303     0.0303     0.0303     0.0000
-Pin capacitance         hclk               0.0202     0.0202     0.0202     0.0000
+Setup                   s_axis_tdata[7]    -0.4466    -0.4466    -0.4465    -0.0001
+Hold                    s_axis_tdata[3]    0.6058     0.6058     0.6057     +0.0001
+Late clock to output    m_axis_tdata[44]   1.3135     1.3791     1.3777     +0.0014
+Early clock to output   m_axis_tdata[45]   1.1645     1.1063     1.1062     +0.0001
+Setup                   ahb_haddr[5]       1.4009     1.4009     1.3989     +0.0019
+Late clock to output    ahb_hrdata[20]     0.8947     0.9394     0.9393     +0.0001
+Early clock to output   ahb_hrdata[29]     0.6624     0.6292     0.6293     -0.0001
+Pin capacitance         clk                0.0498     0.0498     0.0498     0.0000
+Pin capacitance         hclk               0.0197     0.0197     0.0197     0.0000
 ======================  =================  =========  =========  =========  ===========
 
-Without the derate, the view's late clock-to-output is up to 0.143 ns early at the slow corner and
-its early clock-to-output up to 0.135 ns late, which the integration notes state. The comparison
+Without the derate, the view's late clock-to-output is up to 0.154 ns early at the slow corner and
+its early clock-to-output up to 0.138 ns late, which the integration notes state. The comparison
 is a report and has no pass bound.
 
 3 Hand-off folder and density
