@@ -4,7 +4,8 @@
 # ============================================================================
 
 DESIGN      := acq_bank
-BUILD       := build/$(DESIGN)
+RELEASE_BUILD := build/$(DESIGN)
+BUILD       := $(RELEASE_BUILD)
 RTL         ?= $(sort $(wildcard rtl/acq_*.sv))
 SDC         := flow/constraints/acq_bank.sdc
 NETLIST     := $(BUILD)/synth/acq_bank.v
@@ -17,6 +18,17 @@ SPEF        := $(VIEW_DIR)/acq_bank_slow.spef $(VIEW_DIR)/acq_bank_fast.spef
 CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+
+TB          ?= tb
+
+# The change is a patch to a copy of the RTL and testbench. Its netlist is
+# synthesized with the same script, and the ECO stage brings the changed
+# cones into the released routed database.
+ECO         := build/acq_bank_eco1
+ECO_SRC     := $(ECO)/src
+ECO_PATCHES := eco/gap_flag/rtl.patch eco/gap_flag/tb.patch
+ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/acq_*.sv)))
+ECO_NETLIST := $(ECO)/synth/acq_bank.v
 
 .PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early early-ci ci-flow
 .PHONY: route gds views routed-picture check-routed check-abstract compare-views handoff
@@ -34,6 +46,7 @@ place: $(BUILD)/placed.odb timing picture check-floorplan
 
 timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summary
 
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
@@ -44,6 +57,10 @@ $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_e
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
 $(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl
+else
+# An ECO's folder takes its routed database and chains from the ECO stage.
+$(BUILD)/final.odb $(BUILD)/scan_chains.txt: ;
+endif
 
 route: $(BUILD)/final.odb $(BUILD)/reports/timing_routed.summary routed-picture check-routed
 
@@ -153,9 +170,11 @@ doc/images/acq_bank_units.png: $(BUILD)/final.odb scripts/unit_picture.py script
 # Routed picture
 # ============================================================================
 
-routed-picture: doc/images/acq_bank_routed.png
+ROUTED_PICTURE ?= doc/images/acq_bank_routed.png
 
-doc/images/acq_bank_routed.png: $(BUILD)/final.odb scripts/save_picture.tcl
+routed-picture: $(ROUTED_PICTURE)
+
+$(ROUTED_PICTURE): $(BUILD)/final.odb scripts/save_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 \
 	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/save_picture.tcl > $(BUILD)/logs/routed_picture.log 2>&1
@@ -222,7 +241,9 @@ scan-sim: $(CHECKS)/placed.scan
 
 $(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
 
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+endif
 
 $(PLACED_NETLIST): $(BUILD)/placed.odb scripts/write_placed_netlist.tcl
 	mkdir -p $(CHECKS)
@@ -239,7 +260,7 @@ gate-share: $(NETLIST) $(PLACED_NETLIST) scripts/gate_share.py
 
 POWER_DIR     := $(BUILD)/power
 POWER_NETLIST ?= $(NETLIST)
-POWER_TB      := tb/acq_model.sv tb/acq_bank_tb.sv
+POWER_TB      := $(TB)/acq_model.sv $(TB)/acq_bank_tb.sv
 POWER_RUNS    := workload partial idle
 POWER_SCOPE   := acq_bank_tb/dut
 
@@ -313,6 +334,58 @@ $(POWER_ROUTED_REPORTS): $(POWER_SPEF_power_routed)
 $(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
 
 # ============================================================================
+# Hold buffer census
+# ============================================================================
+
+.PHONY: hold-census hold-census-fails
+
+HOLD_REPORT_DIR := $(BUILD)/reports
+HOLD_PROBE      := $(BUILD)/hold_probe
+HOLD_STAGES     := $(BUILD)/clock_tree.odb $(BUILD)/global_route.odb $(BUILD)/final.odb
+
+hold-census: $(HOLD_REPORT_DIR)/hold_census.pass
+
+$(HOLD_REPORT_DIR)/hold_census.pass: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_census.tcl $(SDC)
+	mkdir -p $(BUILD)/logs
+	HOLD_BUILD=$(BUILD) HOLD_REPORT_DIR=$(HOLD_REPORT_DIR) \
+	    sta -threads 4 -no_splash -exit scripts/hold_census.tcl > $(BUILD)/logs/hold_census.log 2>&1 \
+	    || { grep hold_census $(BUILD)/logs/hold_census.log; tail -5 $(BUILD)/logs/hold_census.log; exit 1; }
+	grep hold_census: $(BUILD)/logs/hold_census.log
+	touch $@
+
+# The probe is a copy of the routed folder in which two buffers take hold
+# names: the first leaf of a clock tree, which drives only clock pins, and
+# the buffer ahead of a status synchronizer's first stage, whose endpoint is
+# captured on hclk from a clk launch.
+hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_census.tcl
+	rm -rf $(HOLD_PROBE)
+	mkdir -p $(HOLD_PROBE)/power_routed
+	ln -s $(abspath $(BUILD))/clock_tree.def $(abspath $(BUILD))/global_route.def $(HOLD_PROBE)
+	ln -s $(abspath $(POWER_ROUTED_DIR))/acq_bank.v $(abspath $(POWER_ROUTED_DIR))/typical.spef $(HOLD_PROBE)/power_routed
+	ln -s $(abspath $(BUILD))/final.def $(HOLD_PROBE)
+	if HOLD_BUILD=$(HOLD_PROBE) HOLD_REPORT_DIR=$(HOLD_PROBE)/reports \
+	    sta -threads 4 -no_splash -exit scripts/hold_census.tcl > $(HOLD_PROBE)/missing.log 2>&1; then \
+	    echo "hold_census: a missing activity file passed"; exit 1; \
+	fi
+	grep FAIL $(HOLD_PROBE)/missing.log
+	clock_leaf=$$(awk '/^ *- clkbuf_leaf_/ { print $$2; exit }' $(BUILD)/final.def); \
+	crossing=$$(grep -m1 -oE '\( [A-Za-z0-9_]+ X \)( \( [^)]+ \))* \( [^ ]*u_status_sync\.first_stage[^ ]* D \)' $(BUILD)/final.def \
+	    | awk '{ print $$2 }'); \
+	test -n "$$clock_leaf" -a -n "$$crossing" || { echo "hold_census: no probe buffers found"; exit 1; }; \
+	rm $(HOLD_PROBE)/final.def $(HOLD_PROBE)/power_routed/acq_bank.v $(HOLD_PROBE)/power_routed/typical.spef; \
+	for file in final.def power_routed/acq_bank.v power_routed/typical.spef power_routed/workload.pins.saif; do \
+	    sed -e "s/\b$$clock_leaf\b/hold_probe_clock/g" -e "s/\b$$crossing\b/hold_probe_crossing/g" \
+	        $(BUILD)/$$file > $(HOLD_PROBE)/$$file || exit 1; \
+	done
+	if HOLD_BUILD=$(HOLD_PROBE) HOLD_REPORT_DIR=$(HOLD_PROBE)/reports \
+	    sta -threads 4 -no_splash -exit scripts/hold_census.tcl > $(HOLD_PROBE)/probe.log 2>&1; then \
+	    echo "hold_census: a buffer without data endpoints passed"; exit 1; \
+	fi
+	grep -E 'FAIL [0-9]+ unclassified' $(HOLD_PROBE)/probe.log
+	grep '^  hold_probe_clock serves no classified endpoint' $(HOLD_PROBE)/reports/hold_census.txt
+	grep -E '^hold_probe_crossing( [^ ]+){3} [^ ]*crossing' $(HOLD_PROBE)/reports/hold_census.list | cut -c1-100
+
+# ============================================================================
 # Hand-off folder
 # ============================================================================
 
@@ -332,13 +405,18 @@ handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass chec
 # Test command
 # ============================================================================
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-eco1
 
-ci: ci-signoff ci-flow equiv-ci early-ci
+ci: ci-signoff ci-eco1 ci-flow equiv-ci early-ci
 
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/acq_bank.ci
+
+# The ECO's patched RTL and testbench
+ci-eco1: eco-source
+	signoff run signoff/acq_bank_eco1.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_eco1.ci
 
 # ============================================================================
 # Checks on the routed layout
@@ -373,7 +451,93 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 # Sign-off
 # ============================================================================
 
-# The whole sign-off from a clean checkout: layout to GDS, the hand-off views
-# and folder, the project's own checks, and the sign-off command.
-signoff: gds views handoff density xcheck routed-checks
+# The whole sign-off from a clean checkout: the released layout to GDS, its
+# hand-off views and folder, the project's own checks and the sign-off
+# command, then the same for the layout of each ECO.
+signoff: signoff-release signoff-eco1
+
+# ============================================================================
+# Functional ECO 1: gap flag on the released layout
+# ============================================================================
+
+# Stages after the ECO reuse the targets above on the ECO's folder. Its
+# routed database and chains come from the ECO stage alone.
+ECO_MAKE := BUILD_DIR=$(ECO) $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" TB=$(ECO_SRC)/tb \
+            ROUTED_PICTURE=doc/images/acq_bank_eco1_routed.png
+
+.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks signoff-release signoff-eco1
+
+ifeq ($(BUILD),$(RELEASE_BUILD))
+
+eco-source: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(RTL) tb/acq_model.sv tb/acq_bank_tb.sv design.json $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_SRC)/design.json
+
+$(ECO_RTL): $(ECO_SRC)/design.json
+
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_NETLIST): $(ECO_SRC)/design.json $(SDC) tools/synth.tcl
+	$(ECO_MAKE) synth
+
+# Layout edits: the changed cones of the new netlist against the released one
+$(ECO)/edits.tcl: $(NETLIST) $(BUILD)/final.odb $(ECO_NETLIST) scripts/eco_patch.py
+	python3 scripts/eco_patch.py --base $(NETLIST) --layout $(BUILD)/final.def --changed $(ECO_NETLIST) \
+	    --lib $(SLOW_LIB) --lib $(SRAM_LIB) --prefix eco1_gap --tcl $@ --report $(ECO)/edits.rpt
+
+eco-patch: $(ECO)/final.odb
+
+eco-route: $(ECO)/final.odb
+	$(ECO_MAKE) $(ECO)/reports/timing_routed.summary routed-picture check-routed
+
+eco-views: $(ECO)/final.odb
+	$(ECO_MAKE) gds views
+
+eco-handoff: eco-views
+	$(ECO_MAKE) handoff density
+
+eco-checks: $(ECO)/final.odb
+	$(ECO_MAKE) xcheck routed-checks
+
+signoff-release: gds views handoff density xcheck routed-checks
 	signoff run signoff/acq_bank.toml -j $(THREADS)
+
+signoff-eco1: eco-route eco-handoff eco-checks eco-mutants
+	signoff run signoff/acq_bank_eco1.toml -j $(THREADS)
+
+endif
+
+# ============================================================================
+# Gap flag mutants
+# ============================================================================
+
+GAP_FLAG     := eco/gap_flag
+GAP_FLAG_DIR := $(ECO)/mutants
+
+.PHONY: eco-mutants eco-mutants-fails
+
+eco-mutants: $(GAP_FLAG)/rtl.patch $(GAP_FLAG)/tb.patch $(wildcard $(GAP_FLAG)/mutants/*.patch)
+	MUTANT_WORK=$(GAP_FLAG_DIR)/mutants $(GAP_FLAG)/run_mutants.sh
+
+# A mutant that changes only a comment must survive, so the run must fail.
+eco-mutants-fails: $(GAP_FLAG)/rtl.patch $(GAP_FLAG)/tb.patch
+	rm -rf $(GAP_FLAG_DIR)/noop
+	mkdir -p $(GAP_FLAG_DIR)/noop/a $(GAP_FLAG_DIR)/noop/b
+	cp -r rtl $(GAP_FLAG_DIR)/noop/a/
+	patch -d $(GAP_FLAG_DIR)/noop/a -p1 --quiet < $(GAP_FLAG)/rtl.patch
+	cp -r $(GAP_FLAG_DIR)/noop/a/rtl $(GAP_FLAG_DIR)/noop/b/
+	sed -i 's|// Port arbitration$$|// Port arbitration of the queue|' $(GAP_FLAG_DIR)/noop/b/rtl/acq_det_queue.sv
+	{ echo '# deliberate test bug: none, only a comment changes'; \
+	  cd $(GAP_FLAG_DIR)/noop && diff -u --label a/rtl/acq_det_queue.sv --label b/rtl/acq_det_queue.sv \
+	      a/rtl/acq_det_queue.sv b/rtl/acq_det_queue.sv; test $$? -eq 1; } > $(GAP_FLAG_DIR)/noop_mutant.patch
+	if MUTANT_WORK=$(GAP_FLAG_DIR)/noop/runs $(GAP_FLAG)/run_mutants.sh $(GAP_FLAG_DIR)/noop_mutant.patch \
+	    > $(GAP_FLAG_DIR)/noop.log 2>&1; then \
+	    echo "run_mutants: a mutant that changes nothing was killed"; exit 1; \
+	fi
+	grep -E '^unmutated +pass' $(GAP_FLAG_DIR)/noop.log
+	grep -E '^noop_mutant +SURVIVED' $(GAP_FLAG_DIR)/noop.log

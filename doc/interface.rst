@@ -53,8 +53,26 @@ the RTL the scan outputs are driven low; the chains are stitched in the layout.
 Both streams follow AXI4-Stream: a transfer happens on a rising ``clk`` edge at which valid and
 ready are both high. ``s_axis_tready`` does not depend on ``s_axis_tvalid`` and is high in the last
 cycle of a frame and whenever no frame runs (Denholm-ACQ specification, section 4.1).
-``m_axis_tvalid``, once high, stays high with ``m_axis_tdata`` unchanged until the transfer. The
-descriptor format is in the specification, section 2.8.
+``m_axis_tvalid``, once high, stays high with ``m_axis_tdata`` unchanged until the transfer.
+
+Each descriptor on ``m_axis_tdata`` has the fields below from release 1.1. The specification,
+section 2.8, defines the values.
+
+=========  ========================================================
+Bits       Field
+=========  ========================================================
+31:0       time stamp n
+34:32      hypothesis h
+38:35      shift s
+47:39      fine timing, two's complement
+56:48      fine frequency, two's complement
+57         gap: a candidate was dropped since the previous descriptor's candidate entered the
+           queue, or since the compute reset
+63:58      Pc[15:10], the centre's level
+=========  ========================================================
+
+In the format of release 1.0, bits 63:57 carry Pc[15:9] and there is no gap flag. The order of
+descriptors, ``det_flag`` and the counters are the same in both.
 
 ``det_flag`` pulses high for one cycle for each lag with at least one candidate, in lag order,
 whether or not the queue has room.

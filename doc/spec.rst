@@ -173,7 +173,8 @@ the quotient truncated toward zero::
 Both lie in -128 to 128, in units of 1/256 of a sample (timing) and of one hypothesis spacing
 (frequency). A positive value places the true peak toward the later lag or the higher hypothesis.
 
-Each candidate that is not dropped is sent as one 64-bit descriptor, in the order found:
+Each candidate that is not dropped is sent as one 64-bit descriptor, in the order found. From
+release 1.1 its fields are these:
 
 =========  ========================================================
 Bits       Field
@@ -183,8 +184,19 @@ Bits       Field
 38:35      shift s
 47:39      fine timing, two's complement
 56:48      fine frequency, two's complement
-63:57      Pc[15:9], the centre's level
+57         gap
+63:58      Pc[15:10], the centre's level
 =========  ========================================================
+
+``gap`` is 1 when at least one candidate was dropped after the previous candidate that entered the
+queue, or after the compute reset for the first one, and 0 otherwise. It lets a receiver see where
+descriptors are missing. The flag is taken when the candidate enters the queue and travels with it
+in reserved bit 39 of its first queue word, which release 1.0 wrote as 0. The queue drops only
+while it is full, so a drop and the write of a first word never fall on one edge. A compute reset
+clears the memory of drops.
+
+In the format of release 1.0, bits 63:57 carry Pc[15:9] and there is no gap flag. Every other
+field is the same in both.
 
 2.9 Detection flag, queue and counters
 --------------------------------------

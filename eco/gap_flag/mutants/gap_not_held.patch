@@ -1,0 +1,12 @@
+# deliberate test bug: the gap flag is not held after the cycle of the drop
+--- a/rtl/acq_det_queue.sv
++++ b/rtl/acq_det_queue.sv
+@@ -123,7 +123,7 @@
+             held_count        <= held_count + 6'(write_done) - 6'(pop);
+             capture_first     <= read_first;
+             candidate_dropped <= drop;
+-            drop_seen         <= drop | (drop_seen & ~write_word);
++            drop_seen         <= drop;
+ 
+             case (fetch_state)
+                 FETCH_IDLE: begin
