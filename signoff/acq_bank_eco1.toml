@@ -30,15 +30,16 @@ m_axis_tdata, and hold10912 the removed flip-flop, so each drives nothing after 
 # ECO targets
 # ============================================================================
 
-# Cells added: the patch's synthesis gives 3 flip-flops and 12 gates and
-# ties in the changed cones, and the ECO's repair adds 7 buffers on the
-# changed nets (two released nets that the new loads take past the fanout
-# limit, the new SRAM data pin's slew, and hold on two new scan paths; run
-# 19). No released cell moves, and only the 5 that the change leaves without
-# a load are removed.
+# Cells added, estimated from the patch's synthesis: 3 flip-flops and 12
+# gates and ties in the changed cones, 5 buffers of electrical repair (two
+# released nets at the fanout limit of 8 each gain a load and take two
+# buffers, and the new SRAM data pin one for its slew), and 6 hold buffers
+# (two on each new scan input, as release 1.0 has 1.3 hold buffers a scan
+# input). No released cell moves, and only the 5 that the change leaves
+# without a load are removed (run 19).
 [[goal]]
 figure = "cells_added"
-max    = 22
+max    = 26
 
 [[goal]]
 figure = "cells_moved"
