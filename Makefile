@@ -119,9 +119,17 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	    -rd lef_paths="$(VIEW_LEFS)" -rd gds_paths="$(CELL_GDS)" \
 	    -rd def_path=$(BUILD)/final.def -rd out_path=$@ -r scripts/merge_gds.py
 
-$(VIEW_DIR)/acq_bank_scan.v: $(BUILD)/scan_stitch.odb scripts/write_placed_netlist.tcl
+# The scan-inserted netlist is that of the stitched layout. An ECO has no
+# such stage, and its routed netlist, which holds the chains, stands in.
+ifeq ($(BUILD),$(RELEASE_BUILD))
+SCAN_VIEW_DEF := $(BUILD)/scan_stitch
+else
+SCAN_VIEW_DEF := $(BUILD)/final
+endif
+
+$(VIEW_DIR)/acq_bank_scan.v: $(SCAN_VIEW_DEF).odb scripts/write_placed_netlist.tcl
 	mkdir -p $(VIEW_DIR)
-	NETLIST_DEF=$(BUILD)/scan_stitch.def NETLIST_OUT=$@ \
+	NETLIST_DEF=$(SCAN_VIEW_DEF).def NETLIST_OUT=$@ \
 	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $(BUILD)/logs/scan_netlist.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/scan_netlist.log; exit 1; }
 
@@ -465,7 +473,8 @@ signoff: signoff-release signoff-eco1
 ECO_MAKE := BUILD_DIR=$(ECO) $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" TB=$(ECO_SRC)/tb \
             ROUTED_PICTURE=doc/images/acq_bank_eco1_routed.png
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks signoff-release signoff-eco1
+.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks eco-integration-tables
+.PHONY: signoff-release signoff-eco1
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 
@@ -503,6 +512,10 @@ eco-handoff: eco-views
 
 eco-checks: $(ECO)/final.odb
 	$(ECO_MAKE) xcheck routed-checks
+
+# The integration notes' tables follow the layout of the latest release.
+eco-integration-tables: $(ECO)/final.odb
+	$(ECO_MAKE) integration-tables
 
 signoff-release: gds views handoff density xcheck routed-checks
 	signoff run signoff/acq_bank.toml -j $(THREADS)

@@ -7,13 +7,15 @@
 released layout and writes the edits that bring the changed cones into the
 layout database.
 
-Each net of both netlists gets a structural signature: the cell, its output
-pin and the signatures of its inputs, down to flip-flop outputs, ports and
-macro outputs, which are known by name. An endpoint (a flip-flop or macro
-input, or an output port) whose signature differs, or that only one netlist
-has, is changed. The cone of a changed endpoint is copied from the new
-netlist until it meets a net whose signature the released netlist also has,
-and that net is then taken from the layout by the pin of its driver.
+Synthesis restructures logic far from the change, so nets are compared by
+function, not by structure: each net gets its values over 1,024 random
+patterns, in which every flip-flop output, macro output and input port is an
+independent source named alike in both netlists. An endpoint (a flip-flop or
+macro input, or an output port) whose values differ, or that only one
+netlist has, is changed. Its cone is copied from the new netlist until it
+meets a net whose values a driver in the released layout also gives.
+Equal values are not a proof; the equivalence check of the sign-off proves
+the result.
 """
 
 import argparse
