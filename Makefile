@@ -473,7 +473,7 @@ signoff: signoff-release signoff-eco1
 ECO_MAKE := BUILD_DIR=$(ECO) $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" TB=$(ECO_SRC)/tb \
             ROUTED_PICTURE=doc/images/acq_bank_eco1_routed.png
 
-.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks eco-integration-tables
+.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks eco-integration-tables eco-picture
 .PHONY: signoff-release signoff-eco1
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
@@ -512,6 +512,11 @@ eco-handoff: eco-views
 
 eco-checks: $(ECO)/final.odb
 	$(ECO_MAKE) xcheck routed-checks
+
+# The cells that the ECO added and removed, over the released layout
+eco-picture: $(ECO)/final.odb $(BUILD)/final.odb scripts/eco_picture.py
+	$(PYTHON_EXE) scripts/eco_picture.py --before $(BUILD)/final.def --after $(ECO)/final.def \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --png doc/images/acq_bank_eco1_cells.png
 
 # The integration notes' tables follow the layout of the latest release.
 eco-integration-tables: $(ECO)/final.odb

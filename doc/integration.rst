@@ -23,6 +23,14 @@ into ``build/acq_bank/handoff/`` under the block's name, with a manifest of each
 SHA-256 and the commit they were built from. None of them is committed, because every one is a
 build product of the committed scripts.
 
+These notes describe release 1.1 (release notes, section 2). Its views come from the ECO layout:
+``make eco-handoff`` builds the same files under ``build/acq_bank_eco1/`` and gathers them into
+``build/acq_bank_eco1/handoff/``. Its ports, pins, straps, outline and clock tree are those of
+release 1.0, so only the timing views, netlists, SPEF and GDS differ, and a chip floorplanned
+against release 1.0 takes release 1.1 in place. The descriptor's fields changed (interface
+document, section 2). Release 1.1's scan-inserted netlist is its routed netlist, since the ECO has
+no stitching stage.
+
 =========================  =============================================  ===========
 View                       File under ``build/acq_bank/``                 Target
 =========================  =============================================  ===========
@@ -46,7 +54,7 @@ block. ``make check-abstract`` checks these properties.
 
 The Liberty views are written one corner per session, so that the fast view never takes the slow
 corner's clock-to-output delays. Their arcs agree with the routed block's own timing within about
-3 ps (``make compare-views``, run 14) once the chip applies the same 5% OCV derate as the block's
+3 ps (``make compare-views``, run 14, and on release 1.1's views in run 19) once the chip applies the same 5% OCV derate as the block's
 constraints. The clock-to-output arcs do not contain that derate, so without it they are up to
 0.15 ns early on late paths at the slow corner and 0.14 ns late on early paths. The views also need
 the chip's clocks to be propagated. The two SPEF files come from one nominal extraction with the
@@ -74,13 +82,14 @@ and must give every AHB-Lite signal 7.5 ns each way, because the bridge sits far
 ``clk`` (136 MHz) and ``hclk`` (66 MHz) are asynchronous, and every path between them inside the
 block is a synchronized or qualified crossing. The chip's clock tree should deliver each clock to
 the block's clock pin early by the block's mean insertion delay below, so that the block's registers
-are clocked with the chip's. The figures come from the routed layout with extracted wires (run 13,
-``make clock-report``).
+are clocked with the chip's. The figures come from the routed layout of release 1.1 with
+extracted wires (run 20, ``make clock-report`` on the ECO layout). They equal release 1.0's but for
+the slow corner's clk mean, which is 1 ps later.
 
 =======  ===========  ===================  ==========  ==========
 Clock    Corner       Insertion (ns)       Mean (ns)   Skew (ns)
 =======  ===========  ===================  ==========  ==========
-clk      slow         2.092 to 2.377       2.223       0.284
+clk      slow         2.092 to 2.377       2.224       0.284
 clk      fast         0.877 to 0.979       0.930       0.101
 hclk     slow         1.048 to 1.149       1.101       0.101
 hclk     fast         0.420 to 0.460       0.445       0.041
@@ -106,15 +115,16 @@ The block has one supply pair, VDD and VSS, at 1.2 V nominal, brought in on TopM
 The chip's grid down to the straps adds its drop to this, so the chip's budget must leave room for
 both.
 
-The power of the routed layout at the typical corner with the testbench's activity is given below
-(run 13, ``make power-routed``). The targets of the specification are on standard-cell power. The
-SRAM figures are the memories' own Liberty power.
+The power of the routed layout of release 1.1 at the typical corner with the testbench's activity
+is given below (run 20, ``make power-routed`` on the ECO layout). The targets of the specification
+are on standard-cell power. The SRAM figures are the memories' own Liberty power. Release 1.0's
+standard cells took 35.844, 15.110 and 1.829 mW (run 16).
 
 ==================  ==================  ==========  ========  ==========
 Run                 Standard cells      Of full     SRAMs     Total
 ==================  ==================  ==========  ========  ==========
-Full load           35.844 mW           100%        30.228    66.072 mW
-Two of six          15.110 mW           42.2%       10.049    25.159 mW
+Full load           35.847 mW           100%        30.228    66.075 mW
+Two of six          15.111 mW           42.2%       10.049    25.160 mW
 Idle                1.829 mW            5.1%        0.000     1.829 mW
 ==================  ==================  ==========  ========  ==========
 

@@ -1,20 +1,22 @@
 .. ============================================================================
 .. release.rst
-.. Release 1.0 of the acq_bank block
+.. Releases of the acq_bank block
 .. ============================================================================
 
-=========================================
-Denholm-ACQ acquisition bank: release 1.0
-=========================================
+======================================
+Denholm-ACQ acquisition bank: releases
+======================================
 
-1 Release
-=========
+Each release is named by the commit of its design. The repository holds no release tags.
+
+1 Release 1.0
+=============
 
 Release 1.0 of ``acq_bank`` is the design of commit c4044fc, with the RTL frozen at bf4611b, the
-exact 4:1 outline and the spine clock trunk. The tag ``v1.0`` marks the commit that adds this
-document and the records of its sign-off runs. Between c4044fc and the tag only documents, run
-records and the unit picture changed. The RTL, testbench, constraints, flow scripts, sign-off
-configuration and recorded figures are those of c4044fc.
+exact 4:1 outline and the spine clock trunk. Commit f018f6e adds this document and the records of
+its sign-off runs. Between c4044fc and f018f6e only documents, run records and the unit picture
+changed. The RTL, testbench, constraints, flow scripts, sign-off configuration and recorded
+figures are those of c4044fc.
 
 Two runs signed it off, both from a clean checkout of c4044fc with an empty build folder:
 
@@ -31,8 +33,8 @@ The release run applies the release bars, under which nothing may be open, and l
 kit's extra DRC rules for a block of over 10,000 cells; run 16 ran them. Runs 16 and 17 are
 recorded in the run records.
 
-2 Figures
-=========
+1.1 Figures
+-----------
 
 The main figures of run 16 are given below. Power is at the typical corner with the testbench's
 activity.
@@ -53,8 +55,8 @@ DRC, LVS, antennas                       0, pass, 0
 Throughput, latency                      32.00 cycles per sample, 73 cycles
 =======================================  ==============================================
 
-3 Closed and open
-=================
+1.2 Closed and open
+-------------------
 
 Closed in this release: the exact 4:1 outline at 52% of the frozen instance area, the spine clock
 trunk with each slice SRAM on its own copy of the slice's clock gate, the removal of cells that
@@ -75,8 +77,8 @@ Open in this release:
 * The SRAMs are black boxes in DRC and LVS, and the equivalence proof rests on random cycles for
   249 of 25,714 compare points.
 
-4 Hand-off views
-================
+1.3 Hand-off views
+------------------
 
 ``make handoff`` builds the views from a clean checkout and gathers them into
 ``build/acq_bank/handoff/`` with ``MANIFEST.txt``, which gives each file's size, SHA-256 and the
@@ -84,3 +86,88 @@ commit. The folder holds the GDS, the LEF abstract, the Liberty views at the slo
 the scan-inserted and routed netlists, the SPEF at both corners, the SDC of the func and shift
 modes, and the three power reports (full load, two of six, idle) with their summary. The
 integration notes say how the chip uses them.
+
+2 Release 1.1
+=============
+
+Release 1.1 adds the gap flag to the descriptor: bit 57 tells that at least one candidate was
+dropped since the previous candidate entered the queue, and bits 63:58 carry Pc[15:10]
+(specification, section 2.8). It is made as a functional ECO on the routed database of release
+1.0, which stays unchanged. The design of release 1.1 is commit a94803c: release 1.0's RTL,
+testbench, constraints, flow scripts and sign-off configuration with the patches in
+``eco/gap_flag/``, the ECO stage ``flow/eco_patch.tcl`` and the sign-off configuration
+``signoff/acq_bank_eco1.toml``. Later commits add only documents, run records, the generated
+integration tables, and the picture of the ECO's cells with its script and make target.
+
+Two runs signed it off:
+
+=====  =====================================================  ===============================
+Run    Command                                                Verdict
+=====  =====================================================  ===============================
+20     ``make signoff`` from a clean checkout of a94803c:     SIGNOFF PASS on both (30 and
+       release 1.0 rebuilt and signed off again, the ECO      31 checks passed), with the
+       applied, and the ECO layout signed off                 kit's extra DRC rules
+21     ``signoff run signoff/acq_bank_eco1.toml --release``   SIGNOFF PASS, 31 checks passed,
+       on the build of run 20                                 3 not applicable
+=====  =====================================================  ===============================
+
+Run 19 records the change and the ECO stage, and run 18 the hold buffers of release 1.0 by the
+endpoints they serve, as the input to a later power and area recovery.
+
+2.1 Figures
+-----------
+
+The table compares the main figures of release 1.1 with those of release 1.0, both from run 20.
+Release 1.0's figures there equal those of run 16. Power is at the typical corner with the
+testbench's activity.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.0                Release 1.1 (ECO)
+=======================================  =========================  =========================
+Setup slack, slow, func / shift          +0.770 / +0.363 ns         +0.769 / +0.362 ns
+Hold slack, fast / slow                  +0.095 / +0.342 ns         +0.095 / +0.333 ns
+Clock latency, skew, slew (sign-off)     2.287 ns, 0.300 ns, 52 ps  2.288 ns, 0.300 ns, 94 ps
+Register skew, clk / hclk, slow (own)    0.284 / 0.101 ns           0.284 / 0.101 ns
+SRAM clock lead, slow (own)              0.778 ns                   0.779 ns
+Static IR drop                           0.076% (0.92 mV)           0.076% (0.92 mV)
+Standard cells, full load                35.844 mW                  35.847 mW
+Two of six, of full load                 15.110 mW, 42.2%           15.111 mW, 42.2%
+Idle, of full load                       1.829 mW, 5.1%             1.829 mW, 5.1%
+Power at the sign-off workload           64.65 mW                   64.65 mW
+DRC, LVS, antennas, router               0, pass, 0, 0              0, pass, 0, 0
+Cell area, wire length                   901,100 um2, 2,600,360 um  901,358 um2, 2,606,632 um
+Synthesized cells                        36,602                     36,729
+Mutants, all / control                   93.3% / 85.0%              93.3% / 85.0%
+Lines, branches                          99.33% / 98.05%            99.33% / 98.05%
+Cells added, removed, moved, resized     -                          24, 5, 0, 0
+Nets rerouted                            -                          58
+=======================================  =========================  =========================
+
+2.2 Closed and open
+-------------------
+
+Closed in this release: the gap flag, with the directed testbench run ``test=gap`` and a check of
+the flag in every run, seven mutants of the new logic each killed by a run (``make eco-mutants``),
+the ECO on the released layout with no released cell moved, and the census of release 1.0's hold
+buffers (run 18). The documents now name each release by its commit, since the repository holds
+no tags.
+
+Open in this release: every open item of release 1.0 stays open. In addition:
+
+* The ECO's netlist difference rests on random patterns. The sign-off's equivalence checks prove
+  the result against the patched netlist, and against the patched RTL with 251 of 25,720 compare
+  points on random cycles (249 of 25,714 in release 1.0).
+* The drop memory's clock pin has a slew of 94 ps, under the limit of 150 ps, where release 1.0's
+  worst was 52 ps. It hangs on the nearest leaf of its clock gate that had room under the fanout
+  limit (run 20).
+* The flow script ``flow/idle_cells.tcl`` of release 1.0 can visit a cell after removing it when a
+  removal leaves its driver without a load. Release 1.0 never met that case, and the ECO stage
+  uses its own removal instead. The script stays unchanged, since release 1.0 must rebuild exactly.
+
+2.3 Hand-off views
+------------------
+
+``make eco-handoff`` builds the views of release 1.1 from the ECO layout and gathers them into
+``build/acq_bank_eco1/handoff/``, with the same files and manifest as release 1.0. The
+scan-inserted netlist of release 1.1 is its routed netlist, since an ECO has no stitching stage.
+The integration notes give the figures and tables of release 1.1.

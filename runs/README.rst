@@ -36,6 +36,10 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 15    sign-off, balanced tree     cea46e3  -         -         -         -         -      1,255,605    15_signoff_exact_outline.rst
 16    sign-off, clean checkout    c4044fc  +0.363    0         +0.095    -         0      1,254,524    16_signoff_pass.rst
 17    release run                 c4044fc  +0.363    0         +0.095    -         0      1,254,524    17_release_run.rst
+18    hold buffer census          f018f6e  -         -         -         -         -      1,254,524    18_hold_buffers.rst
+19    ECO 1, gap flag, routed     383d26a  +0.362    0         +0.095    -         0      1,254,782    19_eco_gap_flag.rst
+20    sign-off, release and ECO   a94803c  +0.362    0         +0.095    -         0      1,254,782    20_signoff_both.rst
+21    release run, ECO 1          a94803c  +0.362    0         +0.095    -         0      1,254,782    21_release_eco1.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
