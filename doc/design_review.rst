@@ -121,3 +121,32 @@ exist yet are marked open.
        arrives earlier gets wait states. After a compute reset the compute side waits to see the
        request low before it can load.
      - ``test=reset_fabric`` (fabric reset with an apply pending).
+
+2 Findings on release 1.0
+=========================
+
+The release was read again before the first change after it. The findings below follow the same
+form as those on the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R14
+     - The documents named release 1.0 by a tag that the repository does not carry, so a reader
+       could not find the release from them.
+     - low
+     - Every release is named by the commit of its design, and no document mentions a tag.
+     - Release notes, sections 1 and 2, and the README.
+   * - R15
+     - Release 1.0 carries 2,031 hold buffers, 4% of its 49,002 placed cells, and no record said
+       which endpoints they serve, so a later power and area recovery had nothing to start from.
+     - low
+     - A census sorts them by the endpoints they serve (SRAM inputs, scan data, crossings, other
+       registers and output ports), with their area and power at full load. The design is unchanged.
+     - ``make hold-census`` (run 18).
