@@ -34,17 +34,6 @@ $(BUILD)/routed.odb: flow/detail_route.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD)/logs/detail_route.log flow/detail_route.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/detail_route.log; exit 1; }
 
-# Functional ECO on the released routed database, made only from the
-# release's build folder
-ifeq ($(BUILD),$(RELEASE_BUILD))
-$(ECO)/final.odb $(ECO)/final.def $(ECO)/scan_chains.txt &: $(BUILD)/final.odb $(ECO)/edits.tcl flow/eco_patch.tcl \
-        flow/read_corners.tcl $(FLOW_COMMON)
-	mkdir -p $(ECO)/logs
-	ECO_DIR=$(ECO) $(LAYOUT) -log $(ECO)/logs/eco_patch.log flow/eco_patch.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(ECO)/logs/eco_patch.log; exit 1; }
-	grep '^eco_patch:' $(ECO)/logs/eco_patch.log
-endif
-
 $(BUILD)/reports/timing_func.summary: $(BUILD)/placed.odb flow/report_timing.tcl $(FLOW_COMMON)
 	SIGNOFF_MODE=func $(LAYOUT) -log $(BUILD)/logs/report_timing_func.log flow/report_timing.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/report_timing_func.log; exit 1; }
