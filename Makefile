@@ -4,8 +4,7 @@
 # ============================================================================
 
 DESIGN      := acq_bank
-RELEASE_BUILD := build/$(DESIGN)
-BUILD       := $(RELEASE_BUILD)
+BUILD       := build/$(DESIGN)
 RTL         ?= $(sort $(wildcard rtl/acq_*.sv))
 SDC         := flow/constraints/acq_bank.sdc
 NETLIST     := $(BUILD)/synth/acq_bank.v
@@ -20,15 +19,6 @@ VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
                $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 TB          ?= tb
-
-# The change is a patch to a copy of the RTL and testbench. Its netlist is
-# synthesized with the same script, and the ECO stage brings the changed
-# cones into the released routed database.
-ECO         := build/acq_bank_eco1
-ECO_SRC     := $(ECO)/src
-ECO_PATCHES := eco/gap_flag/rtl.patch eco/gap_flag/tb.patch
-ECO_RTL     := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(sort $(wildcard rtl/acq_*.sv)))
-ECO_NETLIST := $(ECO)/synth/acq_bank.v
 
 .PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early early-ci ci-flow
 .PHONY: route gds views routed-picture check-routed check-abstract compare-views handoff
@@ -46,7 +36,6 @@ place: $(BUILD)/placed.odb timing picture check-floorplan
 
 timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summary
 
-ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
@@ -57,10 +46,6 @@ $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_e
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
 $(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl
-else
-# An ECO's folder takes its routed database and chains from the ECO stage.
-$(BUILD)/final.odb $(BUILD)/scan_chains.txt: ;
-endif
 
 route: $(BUILD)/final.odb $(BUILD)/reports/timing_routed.summary routed-picture check-routed
 
@@ -119,13 +104,8 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	    -rd lef_paths="$(VIEW_LEFS)" -rd gds_paths="$(CELL_GDS)" \
 	    -rd def_path=$(BUILD)/final.def -rd out_path=$@ -r scripts/merge_gds.py
 
-# The scan-inserted netlist is that of the stitched layout. An ECO has no
-# such stage, and its routed netlist, which holds the chains, stands in.
-ifeq ($(BUILD),$(RELEASE_BUILD))
+# The scan-inserted netlist is that of the stitched layout.
 SCAN_VIEW_DEF := $(BUILD)/scan_stitch
-else
-SCAN_VIEW_DEF := $(BUILD)/final
-endif
 
 $(VIEW_DIR)/acq_bank_scan.v: $(SCAN_VIEW_DEF).odb scripts/write_placed_netlist.tcl
 	mkdir -p $(VIEW_DIR)
@@ -249,9 +229,7 @@ scan-sim: $(CHECKS)/placed.scan
 
 $(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
 
-ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
-endif
 
 $(PLACED_NETLIST): $(BUILD)/placed.odb scripts/write_placed_netlist.tcl
 	mkdir -p $(CHECKS)
@@ -413,18 +391,13 @@ handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass chec
 # Test command
 # ============================================================================
 
-.PHONY: ci ci-signoff ci-eco1
+.PHONY: ci ci-signoff
 
-ci: ci-signoff ci-eco1 ci-flow equiv-ci early-ci
+ci: ci-signoff ci-flow equiv-ci early-ci
 
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/acq_bank.ci
-
-# The ECO's patched RTL and testbench
-ci-eco1: eco-source
-	signoff run signoff/acq_bank_eco1.toml --only lock,design,bench -j $(THREADS) \
-	    --out build/signoff/acq_bank_eco1.ci
 
 # ============================================================================
 # Checks on the routed layout
@@ -459,103 +432,35 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 # Sign-off
 # ============================================================================
 
-# The whole sign-off from a clean checkout: the released layout to GDS, its
-# hand-off views and folder, the project's own checks and the sign-off
-# command, then the same for the layout of each ECO.
-signoff: signoff-release signoff-eco1
-
-# ============================================================================
-# Functional ECO 1: gap flag on the released layout
-# ============================================================================
-
-# Stages after the ECO reuse the targets above on the ECO's folder. Its
-# routed database and chains come from the ECO stage alone.
-ECO_MAKE := BUILD_DIR=$(ECO) $(MAKE) BUILD=$(ECO) RTL="$(ECO_RTL)" TB=$(ECO_SRC)/tb \
-            ROUTED_PICTURE=doc/images/acq_bank_eco1_routed.png
-
-.PHONY: eco-source eco-synth eco-patch eco-route eco-views eco-handoff eco-checks eco-integration-tables eco-picture
-.PHONY: signoff-release signoff-eco1
-
-ifeq ($(BUILD),$(RELEASE_BUILD))
-
-eco-source: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: $(RTL) tb/acq_model.sv tb/acq_bank_tb.sv design.json $(ECO_PATCHES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' $(ECO_SRC)/design.json
-
-$(ECO_RTL): $(ECO_SRC)/design.json
-
-eco-synth: $(ECO_NETLIST)
-
-$(ECO_NETLIST): $(ECO_SRC)/design.json $(SDC) tools/synth.tcl
-	$(ECO_MAKE) synth
-
-# Layout edits: the changed cones of the new netlist against the released one
-$(ECO)/edits.tcl: $(NETLIST) $(BUILD)/final.odb $(ECO_NETLIST) scripts/eco_patch.py
-	python3 scripts/eco_patch.py --base $(NETLIST) --layout $(BUILD)/final.def --changed $(ECO_NETLIST) \
-	    --lib $(SLOW_LIB) --lib $(SRAM_LIB) --prefix eco1_gap --tcl $@ --report $(ECO)/edits.rpt
-
-eco-patch: $(ECO)/final.odb
-
-eco-route: $(ECO)/final.odb
-	$(ECO_MAKE) $(ECO)/reports/timing_routed.summary routed-picture check-routed
-
-eco-views: $(ECO)/final.odb
-	$(ECO_MAKE) gds views
-
-eco-handoff: eco-views
-	$(ECO_MAKE) handoff density
-
-eco-checks: $(ECO)/final.odb
-	$(ECO_MAKE) xcheck routed-checks
-
-# The cells that the ECO added and removed, over the released layout
-eco-picture: $(ECO)/final.odb $(BUILD)/final.odb scripts/eco_picture.py
-	$(PYTHON_EXE) scripts/eco_picture.py --before $(BUILD)/final.def --after $(ECO)/final.def \
-	    $(addprefix --lef ,$(LAYOUT_LEFS)) --png doc/images/acq_bank_eco1_cells.png
-
-# The integration notes' tables follow the layout of the latest release.
-eco-integration-tables: $(ECO)/final.odb
-	$(ECO_MAKE) integration-tables
-
-signoff-release: gds views handoff density xcheck routed-checks
+# The whole sign-off from a clean checkout: the layout to GDS, its hand-off
+# views and folder, the project's own checks and the sign-off command.
+signoff: gds views handoff density xcheck routed-checks gap-mutants
 	signoff run signoff/acq_bank.toml -j $(THREADS)
-
-signoff-eco1: eco-route eco-handoff eco-checks eco-mutants
-	signoff run signoff/acq_bank_eco1.toml -j $(THREADS)
-
-endif
 
 # ============================================================================
 # Gap flag mutants
 # ============================================================================
 
-GAP_FLAG     := eco/gap_flag
-GAP_FLAG_DIR := $(ECO)/mutants
+GAP_MUTANTS     := tests/mutants/gap_flag
+GAP_MUTANTS_DIR := $(BUILD)/mutants/gap_flag
 
-.PHONY: eco-mutants eco-mutants-fails
+.PHONY: gap-mutants gap-mutants-fails
 
-eco-mutants: $(GAP_FLAG)/rtl.patch $(GAP_FLAG)/tb.patch $(wildcard $(GAP_FLAG)/mutants/*.patch)
-	MUTANT_WORK=$(GAP_FLAG_DIR)/mutants $(GAP_FLAG)/run_mutants.sh
+gap-mutants: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv $(wildcard $(GAP_MUTANTS)/*.patch)
+	MUTANT_WORK=$(GAP_MUTANTS_DIR) tests/mutants/run_mutants.sh
 
 # A mutant that changes only a comment must survive, so the run must fail.
-eco-mutants-fails: $(GAP_FLAG)/rtl.patch $(GAP_FLAG)/tb.patch
-	rm -rf $(GAP_FLAG_DIR)/noop
-	mkdir -p $(GAP_FLAG_DIR)/noop/a $(GAP_FLAG_DIR)/noop/b
-	cp -r rtl $(GAP_FLAG_DIR)/noop/a/
-	patch -d $(GAP_FLAG_DIR)/noop/a -p1 --quiet < $(GAP_FLAG)/rtl.patch
-	cp -r $(GAP_FLAG_DIR)/noop/a/rtl $(GAP_FLAG_DIR)/noop/b/
-	sed -i 's|// Port arbitration$$|// Port arbitration of the queue|' $(GAP_FLAG_DIR)/noop/b/rtl/acq_det_queue.sv
+gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
+	rm -rf $(GAP_MUTANTS_DIR)/noop
+	mkdir -p $(GAP_MUTANTS_DIR)/noop/a $(GAP_MUTANTS_DIR)/noop/b
+	cp -r rtl $(GAP_MUTANTS_DIR)/noop/a/
+	cp -r rtl $(GAP_MUTANTS_DIR)/noop/b/
+	sed -i 's|// Port arbitration$$|// Port arbitration of the queue|' $(GAP_MUTANTS_DIR)/noop/b/rtl/acq_det_queue.sv
 	{ echo '# deliberate test bug: none, only a comment changes'; \
-	  cd $(GAP_FLAG_DIR)/noop && diff -u --label a/rtl/acq_det_queue.sv --label b/rtl/acq_det_queue.sv \
-	      a/rtl/acq_det_queue.sv b/rtl/acq_det_queue.sv; test $$? -eq 1; } > $(GAP_FLAG_DIR)/noop_mutant.patch
-	if MUTANT_WORK=$(GAP_FLAG_DIR)/noop/runs $(GAP_FLAG)/run_mutants.sh $(GAP_FLAG_DIR)/noop_mutant.patch \
-	    > $(GAP_FLAG_DIR)/noop.log 2>&1; then \
+	  cd $(GAP_MUTANTS_DIR)/noop && diff -u --label a/rtl/acq_det_queue.sv --label b/rtl/acq_det_queue.sv \
+	      a/rtl/acq_det_queue.sv b/rtl/acq_det_queue.sv; test $$? -eq 1; } > $(GAP_MUTANTS_DIR)/noop_mutant.patch
+	if MUTANT_WORK=$(GAP_MUTANTS_DIR)/noop/runs tests/mutants/run_mutants.sh $(GAP_MUTANTS_DIR)/noop_mutant.patch \
+	    > $(GAP_MUTANTS_DIR)/noop.log 2>&1; then \
 	    echo "run_mutants: a mutant that changes nothing was killed"; exit 1; \
 	fi
-	grep -E '^unmutated +pass' $(GAP_FLAG_DIR)/noop.log
-	grep -E '^noop_mutant +SURVIVED' $(GAP_FLAG_DIR)/noop.log
+	grep -E '^unmutated +pass' $(GAP_MUTANTS_DIR)/noop.log

@@ -64,7 +64,8 @@
       "+test=ahb",
       "+test=ties",
       "+test=threshold",
-      "+test=factor_queue"
+      "+test=factor_queue",
+      "+test=gap"
     ]
   },
   "spec": "doc/spec.rst",

@@ -171,3 +171,30 @@ Open in this release: every open item of release 1.0 stays open. In addition:
 ``build/acq_bank_eco1/handoff/``, with the same files and manifest as release 1.0. The
 scan-inserted netlist of release 1.1 is its routed netlist, since an ECO has no stitching stage.
 The integration notes give the figures and tables of release 1.1.
+
+3 Rebuilding releases 1.0 and 1.1
+=================================
+
+Main now holds release 1.1's function in its RTL and testbench: the RTL and testbench patches of
+the ECO are folded in, the bench runs ``test=gap`` as its twelfth run, and the ECO build (the
+patches, the ECO stage, its sign-off configuration and make targets) has left main. The mutants of
+the gap flag logic moved to ``tests/mutants/`` and run on the folded RTL (``make gap-mutants``).
+
+Each earlier release rebuilds from a clean checkout of its commit with an empty build folder:
+
+=======  ========  ===============================================================================
+Release  Commit    Command
+=======  ========  ===============================================================================
+1.0      c4044fc   ``make signoff``: the layout, views, own checks and the sign-off of
+                   ``signoff/acq_bank.toml``
+1.1      a94803c   ``make -j2 signoff``: release 1.0 as above, then the ECO on its routed database
+                   and the sign-off of ``signoff/acq_bank_eco1.toml``
+=======  ========  ===============================================================================
+
+The locked testbench and model are now those of release 1.1 (release 1.0's testbench with the
+gap flag patch applied). A sign-off of either commit therefore reports the testbench files
+``tb/acq_bank_tb.sv`` and ``tb/acq_model.sv`` as changed against the lock, and its lock check
+fails. For release 1.0 this is the expected difference, the gap flag. For release 1.1 the commit's
+``tb/`` is release 1.0's, and its ECO configuration runs the patched copy under
+``build/acq_bank_eco1/src/tb/``, which equals the lock. The figures of runs 16, 17, 20 and 21 were
+taken before the lock changed.

@@ -47,6 +47,8 @@ module acq_det_queue (
     logic        read_second;
     logic        capture_first;
     logic        pop;
+    logic        drop_seen;
+    logic [63:0] first_word;
 
     logic        sram_select;
     logic [5:0]  sram_address;
@@ -76,7 +78,12 @@ module acq_det_queue (
 
     assign sram_select     = write_word | read_first | read_second;
     assign sram_address    = write_word ? {write_pointer, write_phase} : {read_pointer, read_second};
-    assign sram_write_data = write_phase ? candidate_record[127:64] : candidate_record[63:0];
+    assign sram_write_data = write_phase ? candidate_record[127:64] : first_word;
+
+    // The gap flag takes reserved bit 39 of the first word. A drop and the
+    // write of a first word never meet on one edge, since drops need a full
+    // queue.
+    assign first_word = {candidate_record[63:40], drop_seen, candidate_record[38:0]};
 
     acq_sram_64x64 u_sram (
         .clk        (clk),
@@ -108,6 +115,7 @@ module acq_det_queue (
             fetch_state       <= FETCH_IDLE;
             capture_first     <= 1'b0;
             candidate_dropped <= 1'b0;
+            drop_seen         <= 1'b0;
         end else begin
             write_phase       <= candidate_valid & ~write_phase & ~full;
             write_pointer     <= write_pointer + 5'(write_done);
@@ -115,6 +123,7 @@ module acq_det_queue (
             held_count        <= held_count + 6'(write_done) - 6'(pop);
             capture_first     <= read_first;
             candidate_dropped <= drop;
+            drop_seen         <= drop | (drop_seen & ~write_word);
 
             case (fetch_state)
                 FETCH_IDLE: begin

@@ -42,7 +42,8 @@ module acq_estimator (
     logic [15:0]        record_later;
     logic [15:0]        record_lower;
     logic [15:0]        record_upper;
-    logic [8:0]         unused_reserved;
+    logic               record_gap;
+    logic [7:0]         unused_reserved;
 
     logic               accept;
     logic signed [16:0] timing_numerator;
@@ -53,7 +54,10 @@ module acq_estimator (
     logic [31:0]        held_count;
     logic [2:0]         held_hypothesis;
     logic [3:0]         held_shift;
-    logic [6:0]         held_level;
+    // The level keeps the bit numbers of the seven-bit level before it, so
+    // its registers keep their names in the layout.
+    logic [6:1]         held_level;
+    logic               held_gap;
     logic signed [16:0] held_numerator;
     logic [17:0]        held_denominator;
     logic signed [8:0]  fine_timing;
@@ -84,7 +88,8 @@ module acq_estimator (
     assign record_later      = record[95:80];
     assign record_lower      = record[111:96];
     assign record_upper      = record[127:112];
-    assign unused_reserved   = record[47:39];
+    assign unused_reserved   = record[47:40];
+    assign record_gap        = record[39];
 
     // The centre is never below a neighbour, so both denominators are at
     // least 0 and every quotient lies within -128 to 128.
@@ -149,7 +154,8 @@ module acq_estimator (
         held_count       <= record_count;
         held_hypothesis  <= record_hypothesis;
         held_shift       <= record_shift;
-        held_level       <= record_centre[15:9];
+        held_level       <= record_centre[15:10];
+        held_gap         <= record_gap;
         held_numerator   <= frequency_numerator;
         held_denominator <= frequency_denominator;
     end
@@ -191,7 +197,7 @@ module acq_estimator (
 
     // The quotient of the frequency division stays in the divider while the
     // descriptor waits in DELIVER.
-    assign descriptor = {held_level, divider_quotient, fine_timing, held_shift, held_hypothesis, held_count};
+    assign descriptor = {held_level, held_gap, divider_quotient, fine_timing, held_shift, held_hypothesis, held_count};
     assign push       = ~skid_valid & (((state == FREQUENCY) & divider_done) | (state == DELIVER));
 
     // m_axis_tready reaches only this stage, because the sequence sees the

@@ -15,6 +15,7 @@ package acq_model;
   localparam int PERIOD_LAGS  = 512;
   localparam int HISTORY      = 1024;
   localparam int FACTOR_RESET = 16'h0800;
+  localparam int GAP_BIT      = 57;
 
   // ==========================================================================
   // Types
@@ -310,7 +311,11 @@ package acq_model;
         candidate.descriptor[38:35]   = candidate.shift[3:0];
         candidate.descriptor[47:39]   = candidate.fine_timing[8:0];
         candidate.descriptor[56:48]   = candidate.fine_frequency[8:0];
-        candidate.descriptor[63:57]   = candidate.centre[15:9];
+        candidate.descriptor[63:58]   = candidate.centre[15:10];
+
+        // The gap bit stays 0 here. It follows from drops in the queue,
+        // which this model has no timing for, so the bench derives it.
+        candidate.descriptor[GAP_BIT] = 1'b0;
 
         candidates.push_back(candidate);
         found = 1'b1;

@@ -1,13 +1,13 @@
 #!/usr/bin/env bash
 # ============================================================================
 # run_mutants.sh
-# Gap flag mutants against the patched testbench
+# Mutants of the gap flag logic against the testbench
 # ============================================================================
 
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-eco=$root/eco/gap_flag
+mutant_dir=$root/tests/mutants/gap_flag
 work=$(realpath -m "${MUTANT_WORK:-$root/build/gap_flag_mutants}")
 run_limit=${MUTANT_RUN_SECONDS:-120}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -15,7 +15,7 @@ kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 if [ $# -gt 0 ]; then
     mutants=("$@")
 else
-    mutants=("$eco"/mutants/*.patch)
+    mutants=("$mutant_dir"/*.patch)
 fi
 for i in "${!mutants[@]}"; do
     [ -f "${mutants[$i]}" ] || { echo "run_mutants: no mutant ${mutants[$i]}"; exit 1; }
@@ -26,16 +26,13 @@ done
 # Copies
 # ============================================================================
 
-# A copy holds the 1.0 sources with both patches of the change applied, and
-# a mutant on top where one is given.
+# A copy holds the sources, with a mutant on top where one is given.
 make_copy() {
     local copy=$1
     local mutant=${2:-}
     rm -rf "$copy"
     mkdir -p "$copy"
     cp -r "$root/rtl" "$root/tb" "$root/design.json" "$copy/"
-    patch -d "$copy" -p1 --quiet --forward --no-backup-if-mismatch < "$eco/rtl.patch" || return 1
-    patch -d "$copy" -p1 --quiet --forward --no-backup-if-mismatch < "$eco/tb.patch" || return 1
     if [ -n "$mutant" ]; then
         patch -d "$copy" -p1 --quiet --forward --no-backup-if-mismatch < "$mutant" || return 1
     fi

@@ -26,8 +26,10 @@ The block is **signed off** in two releases, each named by the commit of its des
 
 The table gives each target of the specification against the figures of both releases: run 16 at
 c4044fc for release 1.0 and run 20 at a94803c for release 1.1. Runs are recorded in `runs/`. The
-RTL of release 1.0 is frozen at bf4611b, and release 1.1 changes it only through the patch in
-`eco/gap_flag/`.
+RTL of release 1.0 is frozen at bf4611b, and release 1.1 changed it only through a patch applied
+as an ECO. Main now holds release 1.1's function in its RTL and testbench: the patch is folded in,
+and the ECO build stays in the tree of a94803c (`doc/release.rst`, section 3, says how to rebuild
+both releases).
 
 | Target | Limit | Release 1.0 (run 16) | Release 1.1 (run 20) |
 |---|---|---|---|
@@ -45,7 +47,7 @@ RTL of release 1.0 is frozen at bf4611b, and release 1.1 changes it only through
 | Two of six hypotheses | 45% of full load | 42.2% (15.110 of 35.844 mW) | 42.2% (15.111 of 35.847 mW) |
 | Static IR drop | 3% per rail | 0.076% (fed at the block's TopMetal1 pins) | 0.076% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the new logic (`make eco-mutants`) |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the new logic (`make gap-mutants`) |
 | Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% |
 
 Closed in release 1.0: the exact 4:1 outline, the spine clock trunk with SRAM clocks 0.78 ns ahead
@@ -68,8 +70,7 @@ run 04.
 ## Release
 
 `doc/release.rst` gives, for each release, its commit, its sign-off runs, what it closes and leaves
-open, and how to build its hand-off views (`make handoff` for release 1.0 and `make eco-handoff`
-for release 1.1).
+open, how to build its hand-off views, and how to rebuild each release from its commit.
 
 ## Building and testing
 
@@ -77,18 +78,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the same lock,
-design and bench checks on the ECO's patched RTL and testbench, the flow through global placement
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement
 and scan stitching with the floorplan and scan check, the equivalence proof of that netlist against
 the RTL, and the early sign-off checks on the stitched layout.
 
-`make signoff` rebuilds everything from a clean checkout. For release 1.0 that is synthesis, layout
-to GDS, the hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
-scan-inserted netlists, SPEF and SDC), the project's own checks on the routed layout, and the whole
-sign-off run. For release 1.1 it then applies the patches of `eco/gap_flag/` to a copy under
-`build/acq_bank_eco1/`, synthesizes it, runs the ECO stage on release 1.0's routed database, and
-repeats the views, checks, mutants of the new logic and sign-off run on the ECO layout
-(`signoff/acq_bank_eco1.toml`).
+`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the hand-off
+views (`make views`: LEF, Liberty at the slow and fast corners, the routed and scan-inserted
+netlists, SPEF and SDC), the project's own checks on the routed layout, the gap flag mutants, and
+the whole sign-off run.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make handoff`
 (the views and the three power reports in one folder with a manifest), `make power` and
@@ -97,9 +94,9 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
 lead and utilization at both corners), `make check-abstract`, `make compare-views`, `make density`,
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
-the endpoints they serve). The ECO's own targets are `make eco-source`, `eco-synth`, `eco-patch`,
-`eco-route`, `eco-views`, `eco-handoff`, `eco-checks`, `eco-mutants`, `eco-integration-tables` and
-`eco-picture`.
+the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
+a bench run; `make gap-mutants-fails` shows that the script fails on a mutant that changes
+nothing).
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -115,12 +112,11 @@ is never committed.
 | `doc/design_review.rst` | plan review findings and their cover |
 | `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
 | `doc/release.rst` | releases 1.0 and 1.1: commits, sign-off runs, closed and open items, views |
-| `rtl/` | the RTL of release 1.0, one module per file |
-| `eco/` | the patches of each ECO to the RTL and testbench, and the mutants of its new logic |
+| `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own test inputs, the four-state and scan testbenches, planted faults |
-| `flow/` | constraints by mode, the layout scripts and the ECO stage |
-| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, ECO netlist difference, hold census |
+| `tests/` | own test inputs, the four-state and scan testbenches, planted faults, gap flag mutants |
+| `flow/` | constraints by mode and the layout scripts |
+| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
