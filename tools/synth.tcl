@@ -45,6 +45,11 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# The census keeps every module apart, so that cells can be counted by unit.
+if {[info exists census]} {
+    set_keep_hierarchy -all
+}
+
 read_rtl -top acq_bank $rtl_files
 link_design acq_bank
 
@@ -62,8 +67,12 @@ set_clock_gating -cells sg13g2_slgcp_1
 # ============================================================================
 
 file mkdir $out_dir
-synthesize -stages $out_dir/stages
-write_hints $out_dir/hints
+if {[info exists census]} {
+    synthesize
+} else {
+    synthesize -stages $out_dir/stages
+    write_hints $out_dir/hints
+}
 write_netlist $out_dir/acq_bank.v
 report_results
 
