@@ -81,20 +81,10 @@ module acq_filter_slice #(
     logic [15:0]         operand_code;
     logic [63:0]         staged_word;
     logic [7:0][7:0]     tap_operand;
-
-    logic                product_active;
-    logic                product_first;
-    logic                product_last;
     logic [7:0][5:0]     product_in_phase;
     logic [7:0][5:0]     product_quadrature;
-    logic [7:0][5:0]     next_in_phase;
-    logic [7:0][5:0]     next_quadrature;
-
-    logic                partial_active;
-    logic                partial_first;
-    logic                partial_last;
-    logic [1:0][7:0]     partial_in_phase;
-    logic [1:0][7:0]     partial_quadrature;
+    logic signed [8:0]   next_in_phase;
+    logic signed [8:0]   next_quadrature;
 
     logic                tap_sum_active;
     logic                tap_sum_first;
@@ -109,10 +99,10 @@ module acq_filter_slice #(
     logic                correlation_done;
 
     logic                square_clk;
-    logic signed [24:0]  extended_in_phase;
-    logic signed [24:0]  extended_quadrature;
+    logic signed [24:0]  square_operand;
+    logic [24:0]         square_value;
     logic [24:0]         square_in_phase;
-    logic [24:0]         square_quadrature;
+    logic signed [13:0]  held_quadrature;
     logic                square_done;
 
     logic                power_clk;
@@ -133,8 +123,8 @@ module acq_filter_slice #(
 
     // The root stays open after the hypothesis is disabled until its last
     // enabled lag has left the pipeline and lag_valid has been cleared.
-    assign pipeline_busy = read_pending | operand_active | product_active | partial_active
-                         | tap_sum_active | correlation_done | square_done | power_done;
+    assign pipeline_busy = read_pending | operand_active | tap_sum_active | correlation_done
+                         | square_done | power_done;
 
     assign root_enable = rst | restart | pipeline_busy
                        | (frame_running & (enable | frame_enable | lag_valid));
@@ -244,12 +234,6 @@ module acq_filter_slice #(
             operand_active   <= 1'b0;
             operand_first    <= 1'b0;
             operand_last     <= 1'b0;
-            product_active   <= 1'b0;
-            product_first    <= 1'b0;
-            product_last     <= 1'b0;
-            partial_active   <= 1'b0;
-            partial_first    <= 1'b0;
-            partial_last     <= 1'b0;
             tap_sum_active   <= 1'b0;
             tap_sum_first    <= 1'b0;
             tap_sum_last     <= 1'b0;
@@ -261,15 +245,9 @@ module acq_filter_slice #(
             operand_active   <= tap_start;
             operand_first    <= tap_start & tap_first;
             operand_last     <= tap_start & tap_last;
-            product_active   <= operand_active;
-            product_first    <= operand_first;
-            product_last     <= operand_last;
-            partial_active   <= product_active;
-            partial_first    <= product_first;
-            partial_last     <= product_last;
-            tap_sum_active   <= partial_active;
-            tap_sum_first    <= partial_first;
-            tap_sum_last     <= partial_last;
+            tap_sum_active   <= operand_active;
+            tap_sum_first    <= operand_first;
+            tap_sum_last     <= operand_last;
             correlation_done <= tap_sum_last;
             square_done      <= correlation_done;
             power_done       <= square_done;
@@ -282,7 +260,7 @@ module acq_filter_slice #(
 
     acq_clock_gate u_tap_gate (
         .clk         (root_clk),
-        .enable      (rst | tap_start | operand_active | product_active | partial_active),
+        .enable      (rst | tap_start | operand_active),
         .test_enable (scan_en),
         .gated_clk   (tap_clk)
     );
@@ -318,33 +296,29 @@ module acq_filter_slice #(
             sample_q = 6'(signed'(tap_operand[lane][7:4]));
             chip_i   = operand_code[2*lane];
             chip_q   = operand_code[2*lane+1];
-            next_in_phase[lane]   = (chip_i ? -sample_i : sample_i) + (chip_q ? -sample_q : sample_q);
-            next_quadrature[lane] = (chip_i ? -sample_q : sample_q) + (chip_q ? sample_i : -sample_i);
+            product_in_phase[lane]   = (chip_i ? -sample_i : sample_i) + (chip_q ? -sample_q : sample_q);
+            product_quadrature[lane] = (chip_i ? -sample_q : sample_q) + (chip_q ? sample_i : -sample_i);
         end
-    end
-
-    always_ff @(posedge tap_clk) begin
-        product_in_phase   <= next_in_phase;
-        product_quadrature <= next_quadrature;
     end
 
     // ========================================================================
     // Adder tree
     // ========================================================================
 
-    always_ff @(posedge tap_clk) begin
-        for (int half = 0; half < 2; half++) begin
-            partial_in_phase[half]   <= 8'(signed'(product_in_phase[4*half]))
-                                      + 8'(signed'(product_in_phase[4*half+1]))
-                                      + 8'(signed'(product_in_phase[4*half+2]))
-                                      + 8'(signed'(product_in_phase[4*half+3]));
-            partial_quadrature[half] <= 8'(signed'(product_quadrature[4*half]))
-                                      + 8'(signed'(product_quadrature[4*half+1]))
-                                      + 8'(signed'(product_quadrature[4*half+2]))
-                                      + 8'(signed'(product_quadrature[4*half+3]));
+    // Products and tree share the cycle after the operand register. The sum
+    // of eight 6-bit products fits in 9 bits.
+    always_comb begin
+        next_in_phase   = '0;
+        next_quadrature = '0;
+        for (int lane = 0; lane < 8; lane++) begin
+            next_in_phase   = next_in_phase + 9'(signed'(product_in_phase[lane]));
+            next_quadrature = next_quadrature + 9'(signed'(product_quadrature[lane]));
         end
-        tap_sum_in_phase   <= 9'(signed'(partial_in_phase[0])) + 9'(signed'(partial_in_phase[1]));
-        tap_sum_quadrature <= 9'(signed'(partial_quadrature[0])) + 9'(signed'(partial_quadrature[1]));
+    end
+
+    always_ff @(posedge tap_clk) begin
+        tap_sum_in_phase   <= next_in_phase;
+        tap_sum_quadrature <= next_quadrature;
     end
 
     // ========================================================================
@@ -370,8 +344,11 @@ module acq_filter_slice #(
     // Squared magnitude
     // ========================================================================
 
-    assign extended_in_phase   = 25'(correlation_in_phase);
-    assign extended_quadrature = 25'(correlation_quadrature);
+    // One squarer serves both parts. The in-phase square is taken when the
+    // correlation is done and the quadrature part is held for the next cycle,
+    // in which the next lag's first tap sum may already overwrite it.
+    assign square_operand = square_done ? 25'(held_quadrature) : 25'(correlation_in_phase);
+    assign square_value   = square_operand * square_operand;
 
     acq_clock_gate u_square_gate (
         .clk         (root_clk),
@@ -381,8 +358,8 @@ module acq_filter_slice #(
     );
 
     always_ff @(posedge square_clk) begin
-        square_in_phase   <= extended_in_phase * extended_in_phase;
-        square_quadrature <= extended_quadrature * extended_quadrature;
+        square_in_phase <= square_value;
+        held_quadrature <= correlation_quadrature;
     end
 
     // The power is also cleared when lag_valid falls, which happens in frame
@@ -398,7 +375,7 @@ module acq_filter_slice #(
         if (rst | ~lag_valid | (frame_last & ~frame_valid)) begin
             lag_power <= 26'd0;
         end else begin
-            lag_power <= 26'(square_in_phase) + 26'(square_quadrature);
+            lag_power <= 26'(square_in_phase) + 26'(square_value);
         end
     end
 
