@@ -464,3 +464,33 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 	    echo "run_mutants: a mutant that changes nothing was killed"; exit 1; \
 	fi
 	grep -E '^unmutated +pass' $(GAP_MUTANTS_DIR)/noop.log
+
+# ============================================================================
+# Idle cell removal
+# ============================================================================
+
+IDLE_CELLS_DIR  := $(BUILD)/idle_cells
+IDLE_CELLS_TEST := tests/idle_cells/idle_cells_test.tcl tests/idle_cells/idle_chain.v
+
+.PHONY: idle-cells-test idle-cells-test-fails
+
+idle-cells-test: flow/idle_cells.tcl $(IDLE_CELLS_TEST)
+	mkdir -p $(IDLE_CELLS_DIR)
+	IDLE_CELLS_SCRIPT=flow/idle_cells.tcl $(LAYOUT) -log $(IDLE_CELLS_DIR)/current.log \
+	    tests/idle_cells/idle_cells_test.tcl > /dev/null 2>&1 || { tail -5 $(IDLE_CELLS_DIR)/current.log; exit 1; }
+	grep '^idle_cells_test: PASS' $(IDLE_CELLS_DIR)/current.log
+
+# The script of commit 849180a queues a driver again once its load is gone,
+# removes it and then meets its older entry, which the database refuses. The
+# run must stop inside the removal, after its first cells went.
+idle-cells-test-fails: $(IDLE_CELLS_TEST)
+	mkdir -p $(IDLE_CELLS_DIR)
+	git show 849180a:flow/idle_cells.tcl > $(IDLE_CELLS_DIR)/idle_cells_849180a.tcl
+	if IDLE_CELLS_SCRIPT=$(IDLE_CELLS_DIR)/idle_cells_849180a.tcl $(LAYOUT) -log $(IDLE_CELLS_DIR)/849180a.log \
+	    tests/idle_cells/idle_cells_test.tcl > /dev/null 2>&1; then \
+	    echo "idle_cells_test: the script of 849180a passed"; exit 1; \
+	fi
+	grep '^removed .*, which drives nothing' $(IDLE_CELLS_DIR)/849180a.log
+	if grep '^idle_cells_test:' $(IDLE_CELLS_DIR)/849180a.log; then \
+	    echo "idle_cells_test: the script of 849180a failed outside the removal"; exit 1; \
+	fi

@@ -4,13 +4,18 @@
 # ============================================================================
 
 # A cell goes when none of its outputs reaches a pin or a port, and so does
-# each driver that its removal leaves without a load.
+# each driver that its removal leaves without a load. The queue holds names,
+# since a driver can enter it again and be removed before its older entry
+# comes up, and the database refuses a destroyed instance.
 proc remove_idle_cells {block} {
-    set queue [$block getInsts]
+    set queue [lmap inst [$block getInsts] { $inst getName }]
     set removed 0
     while {[llength $queue] > 0} {
-        set inst  [lindex $queue end]
+        set inst  [$block findInst [lindex $queue end]]
         set queue [lrange $queue 0 end-1]
+        if {$inst eq "NULL"} {
+            continue
+        }
         set master [$inst getMaster]
         if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
             continue
@@ -52,7 +57,7 @@ proc remove_idle_cells {block} {
             }
             foreach pin [$net getITerms] {
                 if {[$pin isOutputSignal]} {
-                    lappend queue [$pin getInst]
+                    lappend queue [[$pin getInst] getName]
                 }
             }
         }

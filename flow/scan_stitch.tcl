@@ -77,38 +77,145 @@ puts "scan_stitch: [llength [dict get $flops clk]] on clk, [llength [dict get $f
 # Chain order
 # ============================================================================
 
-# Each chain takes a band of rows, runs east along its upper half and back
-# west along its lower half, so that it starts and ends near the west edge.
+# The tree builder gives each clock gate's flip-flops a subtree of their own,
+# and the skew between two subtrees costs hold buffers on every scan path
+# that joins them. So each gate's flip-flops (or the root clock's) stay
+# together on the chain, cut into pieces no wider than scan_piece_reach, so
+# that a gate spread across the die does not drag its chain along.
+proc clock_gate_of {iterm} {
+    for {set step 0} {$step < 64} {incr step} {
+        set net [$iterm getNet]
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver $pin
+            }
+        }
+        if {$driver eq ""} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set iterm [$inst findITerm A]
+    }
+    error "scan_stitch: no clock gate found within 64 cells"
+}
+
 proc placed {insts} {
     lmap inst $insts { list $inst {*}[$inst getLocation] }
 }
 
-proc band_order {insts} {
-    set by_y  [lsort -integer -index 2 [placed $insts]]
-    set half  [expr {[llength $by_y] / 2}]
-    set lower [lsort -integer -decreasing -index 1 [lrange $by_y 0 [expr {$half - 1}]]]
-    set upper [lsort -integer -increasing -index 1 [lrange $by_y $half end]]
-    lmap entry [concat $upper $lower] { lindex $entry 0 }
+proc centroid {entries} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $entries {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    list [expr {$sum_x / [llength $entries]}] [expr {$sum_y / [llength $entries]}]
 }
 
-proc split_bands {insts count} {
-    set by_y  [lsort -integer -index 2 [placed $insts]]
-    set total [llength $by_y]
-    set bands {}
-    for {set band 0} {$band < $count} {incr band} {
-        set from [expr {$band * $total / $count}]
-        set to   [expr {($band + 1) * $total / $count - 1}]
-        lappend bands [lmap entry [lrange $by_y $from $to] { lindex $entry 0 }]
+# Halves along the longer side until each piece fits the reach
+proc pieces {entries reach} {
+    set by_x [lsort -integer -index 1 $entries]
+    set by_y [lsort -integer -index 2 $entries]
+    set width  [expr {[lindex $by_x end 1] - [lindex $by_x 0 1]}]
+    set height [expr {[lindex $by_y end 2] - [lindex $by_y 0 2]}]
+    if {$width + $height <= $reach || [llength $entries] < 2} {
+        return [list $entries]
     }
+    set sorted [expr {$width >= $height ? $by_x : $by_y}]
+    set half   [expr {[llength $sorted] / 2}]
+    concat [pieces [lrange $sorted 0 [expr {$half - 1}]] $reach] [pieces [lrange $sorted $half end] $reach]
+}
+
+proc gate_pieces {insts reach} {
+    set groups {}
+    foreach entry [placed $insts] {
+        dict lappend groups [clock_gate_of [[lindex $entry 0] findITerm CLK]] $entry
+    }
+    set result {}
+    foreach gate [lsort [dict keys $groups]] {
+        lappend result {*}[pieces [dict get $groups $gate] $reach]
+    }
+    return $result
+}
+
+proc by_centroid {pieces axis} {
+    set keyed [lmap piece $pieces { list [lindex [centroid $piece] $axis] $piece }]
+    lmap entry [lsort -real -index 0 $keyed] { lindex $entry 1 }
+}
+
+# Pieces go to bands by their centre, south to north, and only the piece on a
+# band's boundary is split, so that the chains stay equal in length.
+proc split_bands {pieces count} {
+    set total 0
+    foreach piece $pieces {
+        incr total [llength $piece]
+    }
+    set bands {}
+    set band  {}
+    set taken 0
+    set limit [expr {$total / $count}]
+    foreach piece [by_centroid $pieces 1] {
+        set piece [lsort -integer -index 2 $piece]
+        while {[llength $piece] > 0} {
+            set room [expr {min([llength $piece], $limit - $taken)}]
+            lappend band [lrange $piece 0 [expr {$room - 1}]]
+            set piece [lrange $piece $room end]
+            incr taken $room
+            if {$taken == $limit && [llength $bands] < $count - 1} {
+                lappend bands $band
+                set band  {}
+                set limit [expr {([llength $bands] + 1) * $total / $count}]
+            }
+        }
+    }
+    lappend bands $band
     return $bands
 }
 
+# Each chain takes a band of rows, runs east along its upper half and back
+# west along its lower half, so that it starts and ends near the west edge.
+proc band_order {pieces} {
+    set total 0
+    foreach piece $pieces {
+        incr total [llength $piece]
+    }
+    set lower {}
+    set upper {}
+    set count 0
+    foreach piece [by_centroid $pieces 1] {
+        if {$count + [llength $piece] / 2.0 < $total / 2.0} {
+            lappend lower $piece
+        } else {
+            lappend upper $piece
+        }
+        incr count [llength $piece]
+    }
+    set order {}
+    foreach piece [by_centroid $upper 0] {
+        foreach entry [lsort -integer -increasing -index 1 $piece] {
+            lappend order [lindex $entry 0]
+        }
+    }
+    foreach piece [lreverse [by_centroid $lower 0]] {
+        foreach entry [lsort -integer -decreasing -index 1 $piece] {
+            lappend order [lindex $entry 0]
+        }
+    }
+    return $order
+}
+
 # Chains 0 to 6 on clk from south to north, chain 7 on hclk.
+set reach [expr {round($scan_piece_reach * [$block getDbUnitsPerMicron])}]
 set chains {}
-foreach band [split_bands [dict get $flops clk] $clk_chains] {
+foreach band [split_bands [gate_pieces [dict get $flops clk] $reach] $clk_chains] {
     lappend chains [band_order $band]
 }
-foreach band [split_bands [dict get $flops hclk] $hclk_chains] {
+foreach band [split_bands [gate_pieces [dict get $flops hclk] $reach] $hclk_chains] {
     lappend chains [band_order $band]
 }
 

@@ -65,6 +65,9 @@ set place_density  0.60
 set clk_chains     7
 set hclk_chains    1
 
+# Widest run in um (half-perimeter) of one clock gate's flip-flops on a chain
+set scan_piece_reach  100
+
 # Flip-flops and their scan twins, also used to size the outline
 set scan_twins {
     sg13g2_dfrbpq_1  sg13g2_sdfrbpq_1
@@ -84,7 +87,6 @@ set async_inputs {rst_n}
 set clock_structure  trunk
 set clock_fanout     8
 set clock_skew       0.15
-set sram_lead        0.8
 set tap_buffer       sg13g2_buf_8
 set tap_inverter     sg13g2_inv_8
 set trunk_cell       sg13g2_inv_16
@@ -94,6 +96,12 @@ set tap_rounds       30
 set tap_tolerance    0.05
 set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
 set hold_margin      0.1
+
+# The SRAM data pins need up to 0.41 ns of hold at the fast corner, where
+# the trees are 2.4 times quicker and the derates take their share, so that
+# a slow-corner lead of 0.8 ns leaves only 0.25 ns there. The SRAM taps give
+# up their pad cells for a larger lead, and the registers keep their aim.
+set sram_lead        1.1
 
 # Pad cells of the trunk taps, largest first, each with about the delay in ns
 # that it adds at the slow corner into a light load

@@ -201,6 +201,8 @@ foreach cell $buffers {
                 set kind scan
             } elseif {[string match sg13g2_*df* $reference] && $pin eq "D"} {
                 set kind register
+            } elseif {[string match sg13g2_*lgcp_* $reference] && $pin eq "GATE"} {
+                set kind gate
             } else {
                 set kind "unknown $reference/$pin"
             }
@@ -233,12 +235,13 @@ foreach cell $buffers {
 # its hold buffers runs on the other clock. Hold is false between clk and
 # hclk, so such a buffer pads no checked path. Endpoints with launches on
 # both clocks keep the class of their pin and are counted apart.
-set classes {sram register port scan crossing}
+set classes {sram register gate port scan crossing}
 array set title {
     sram      "SRAM inputs"
     scan      "Scan data (SCD)"
     crossing  "Crossings clk/hclk"
     register  "Other registers (D)"
+    gate      "Clock-gate enables"
     port      "Output ports"
 }
 
@@ -271,6 +274,7 @@ dict for {end entry} $kinds {
         sram*    { dict set class_of_endpoint $end sram }
         scan     { dict set class_of_endpoint $end scan }
         register { dict set class_of_endpoint $end register }
+        gate     { dict set class_of_endpoint $end gate }
         port     { dict set class_of_endpoint $end port }
         default  { lappend unclassified "$end has no class ([lindex $kind 1])" }
     }
@@ -376,7 +380,7 @@ set total_count 0
 set total_ends  0
 set total_area  0.0
 set total_power 0.0
-foreach class {sram scan crossing register port} {
+foreach class {sram scan crossing register gate port} {
     puts $report [format "%-22s %8d %10d %12.2f %11.4f" $title($class) $count($class) $ends($class) \
         $area($class) $power($class)]
     incr total_count $count($class)
@@ -412,7 +416,7 @@ puts $report "Buffers by stage of insertion"
 puts $report [format "  %-14s %8s %8s %8s %8s %8s" Stage sram scan crossing register port]
 foreach stage [dict keys $stage_defs] {
     set row {}
-    foreach class {sram scan crossing register port} {
+    foreach class {sram scan crossing register gate port} {
         set number 0
         dict for {name buffer_class} $class_of_buffer {
             if {$buffer_class eq $class && [dict get $stage_of $name] eq $stage} {
