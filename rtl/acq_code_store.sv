@@ -26,8 +26,12 @@ module acq_code_store #(
     logic [31:0][15:0]       code_word;
 
     logic                    pointer_clk;
+    logic [4:0]              word_index;
     logic [31:0]             word_pointer;
     logic [2:0]              chip_shift;
+    logic [15:0]             selected_word;
+    logic [15:0]             previous_word;
+    logic                    previous_clk;
     logic [31:0]             word_pair;
     logic [15:0]             window;
 
@@ -65,22 +69,46 @@ module acq_code_store #(
 
     always_ff @(posedge pointer_clk) begin
         if (rst) begin
-            word_pointer <= 32'd1 << 30;
-            chip_shift   <= 3'd7;
+            word_index <= 5'd30;
+            chip_shift <= 3'd7;
         end else begin
-            word_pointer <= 32'd1 << code_offset[7:3];
-            chip_shift   <= code_offset[2:0];
+            word_index <= code_offset[7:3];
+            chip_shift <= code_offset[2:0];
         end
     end
 
-    // AND-OR over word pairs, so only the words entering and leaving the
-    // window toggle. Word 31 pairs with word 0 for windows that wrap.
+    // The index is kept binary, since it steps at every edge of a frame
+    assign word_pointer = 32'd1 << word_index;
+
     always_comb begin
-        word_pair = 32'd0;
+        selected_word = 16'd0;
         for (int word = 0; word < 32; word++) begin
-            word_pair = word_pair | ({code_word[(word + 1) % 32], code_word[word]} & {32{word_pointer[word]}});
+            selected_word = selected_word | (code_word[word] & {16{word_pointer[word]}});
         end
     end
+
+    // The pointer steps down by one word at every edge, also from one frame
+    // into the next, and rests on word 30 between frames. The upper word of
+    // the pair is therefore the word selected one step earlier. An apply
+    // only comes while the pointer rests, so it loads word 31 of the new code.
+    acq_clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (rst | frame_running | apply_load),
+        .test_enable (scan_en),
+        .gated_clk   (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
+        if (rst) begin
+            previous_word <= 16'd0;
+        end else if (apply_load) begin
+            previous_word <= fabric_code[16*31 +: 16];
+        end else begin
+            previous_word <= selected_word;
+        end
+    end
+
+    assign word_pair = {previous_word, selected_word};
 
     assign window = 16'(word_pair >> {chip_shift, 1'b0});
 
