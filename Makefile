@@ -467,7 +467,7 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 
 # ============================================================================
 # Idle cell removal
-# ============================================================================
+# =====================================================================
 
 IDLE_CELLS_DIR  := $(BUILD)/idle_cells
 IDLE_CELLS_TEST := tests/idle_cells/idle_cells_test.tcl tests/idle_cells/idle_chain.v
@@ -493,4 +493,43 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	grep '^removed .*, which drives nothing' $(IDLE_CELLS_DIR)/849180a.log
 	if grep '^idle_cells_test:' $(IDLE_CELLS_DIR)/849180a.log; then \
 	    echo "idle_cells_test: the script of 849180a failed outside the removal"; exit 1; \
+=======
+# Port traces against the reference function
+# ============================================================================
+
+TRACE_DIR       := $(BUILD)/trace
+TRACE_REFERENCE ?= 849180a
+TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv
+
+.PHONY: trace-compare trace-compare-fails
+
+trace-compare: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv $(TRACE_SOURCES)
+	TRACE_WORK=$(TRACE_DIR) TRACE_REFERENCE=$(TRACE_REFERENCE) tests/trace/run_trace.sh
+
+# Two copies of rtl/ must fail. The first inverts the gap flag of every
+# queued descriptor, which the testbench sees too. The second loads the
+# descriptor register while m_axis_tvalid is low, which every bench run
+# accepts, so only the traces can fail it.
+trace-compare-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv $(TRACE_SOURCES)
+	rm -rf $(TRACE_DIR)/inverted_gap $(TRACE_DIR)/idle_data
+	mkdir -p $(TRACE_DIR)/inverted_gap $(TRACE_DIR)/idle_data
+	cp -r rtl $(TRACE_DIR)/inverted_gap/
+	cp -r rtl $(TRACE_DIR)/idle_data/
+	sed -i 's/drop_seen, candidate_record\[38:0\]}/~drop_seen, candidate_record[38:0]}/' \
+	    $(TRACE_DIR)/inverted_gap/rtl/acq_det_queue.sv
+	sed -i 's/end else if (output_free & push) begin/end else if (output_free) begin/' \
+	    $(TRACE_DIR)/idle_data/rtl/acq_estimator.sv
+	for copy in inverted_gap idle_data; do \
+	    if diff -rq rtl $(TRACE_DIR)/$$copy/rtl > /dev/null; then \
+	        echo "run_trace: the $$copy copy does not differ from rtl/"; exit 1; \
+	    fi; \
+	    if TRACE_WORK=$(TRACE_DIR)/$$copy/runs TRACE_REFERENCE=$(TRACE_REFERENCE) \
+	        tests/trace/run_trace.sh $(TRACE_DIR)/$$copy/rtl > $(TRACE_DIR)/$$copy.log 2>&1; then \
+	        echo "run_trace: the $$copy copy passed"; exit 1; \
+	    fi; \
+	    grep -m2 -E '^test_[a-z_]+ .* differs from line' $(TRACE_DIR)/$$copy.log || exit 1; \
+	    tail -1 $(TRACE_DIR)/$$copy.log; \
+	done
+	if grep -E '^test_' $(TRACE_DIR)/idle_data.log | grep -vE '^test_[a-z_]+ +pass +pass '; then \
+	    echo "run_trace: a bench run did not pass on the idle_data copy"; exit 1; \
 	fi
