@@ -32,6 +32,8 @@ module acq_cfar #(
 
     output logic                     candidate_valid,
     input  logic                     candidate_ready,
+    // Bits 127:64 are complete from the second cycle of a record, in which
+    // the queue writes them
     output logic [127:0]             candidate_record,
     // Registered, one cycle after a record is loaded
     output logic                     candidate_found
@@ -44,9 +46,11 @@ module acq_cfar #(
     logic                   queue_clk;
     logic                   order_clk;
     logic                   window_clk;
+    logic                   side_clk;
     logic                   threshold_clk;
     logic                   detect_clk;
     logic                   record_clk;
+    logic                   second_clk;
 
     logic [15:0]            factor_working;
     logic [15:0]            factor_slot [2];
@@ -64,9 +68,7 @@ module acq_cfar #(
     logic [HYPOTHESES-1:0]  later_high_equal;
     logic [HYPOTHESES-1:0]  later_low_order;
     logic [HYPOTHESES-1:0]  later_order;
-    logic [LAST-1:0]        side_high_greater;
-    logic [LAST-1:0]        side_high_equal;
-    logic [LAST-1:0]        side_low_order;
+    logic [HYPOTHESES-1:0]  side_step;
     logic [LAST-1:0]        side_order;
     logic [HYPOTHESES-1:0]  over_lower;
     logic [HYPOTHESES-1:0]  over_upper;
@@ -82,10 +84,9 @@ module acq_cfar #(
     logic                   product_valid;
     logic                   product_high;
     logic [33:0]            product;
-    logic [25:0]            low_product;
+    logic [33:0]            carried_product;
     logic                   threshold_check;
     logic [HYPOTHESES-1:0]  check_select;
-    logic [33:0]            threshold_value;
     logic [25:0]            check_power;
     logic [25:0]            power_operand;
 
@@ -97,16 +98,17 @@ module acq_cfar #(
     logic [HYPOTHESES-1:0]  selected;
     logic                   load_record;
 
-    logic [25:0]            lower_power [HYPOTHESES];
-    logic [25:0]            upper_power [HYPOTHESES];
+    logic [HYPOTHESES-1:0]  record_select;
+    logic [HYPOTHESES-1:0]  centre_select;
+    logic [HYPOTHESES-1:0]  neighbour_select;
     logic [25:0]            pick_centre;
-    logic [25:0]            pick_earlier;
-    logic [25:0]            pick_later;
-    logic [25:0]            pick_lower;
-    logic [25:0]            pick_upper;
+    logic [25:0]            pick_neighbour;
+    logic [25:0]            pick_lag;
     logic [2:0]             pick_hypothesis;
     logic [3:0]             pick_shift;
+    logic [3:0]             length_shift;
     logic [3:0]             centre_shift [HYPOTHESES];
+    logic [3:0]             field_shift;
 
     logic [31:0]            record_count;
     logic [2:0]             record_hypothesis;
@@ -196,35 +198,9 @@ module acq_cfar #(
             later_high_equal[h]   <= centre_power[h][25:SPLIT] == newest_power[h][25:SPLIT];
             later_low_order[h]    <= centre_power[h][SPLIT-1:0] >= newest_power[h][SPLIT-1:0];
         end
-        for (int h = 0; h < LAST; h++) begin
-            side_high_greater[h] <= newest_power[h][25:SPLIT] > newest_power[h + 1][25:SPLIT];
-            side_high_equal[h]   <= newest_power[h][25:SPLIT] == newest_power[h + 1][25:SPLIT];
-            side_low_order[h]    <= newest_power[h][SPLIT-1:0] >= newest_power[h + 1][SPLIT-1:0];
-        end
     end
 
     assign later_order = later_high_greater | (later_high_equal & later_low_order);
-    assign side_order  = side_high_greater | (side_high_equal & side_low_order);
-
-    // The lowest hypothesis skips its lower test, because P > T already
-    // rules out a zero power.
-    for (genvar h = 0; h < HYPOTHESES; h++) begin : g_neighbour
-        if (h == 0) begin : g_first
-            assign over_lower[h]  = 1'b1;
-            assign lower_power[h] = 26'd0;
-        end else begin : g_inner_lower
-            assign over_lower[h]  = ~side_order[h - 1];
-            assign lower_power[h] = centre_power[h - 1];
-        end
-
-        if (h == LAST) begin : g_last
-            assign over_upper[h]  = 1'b1;
-            assign upper_power[h] = 26'd0;
-        end else begin : g_inner_upper
-            assign over_upper[h]  = side_order[h];
-            assign upper_power[h] = centre_power[h + 1];
-        end
-    end
 
     // ========================================================================
     // Lag window
@@ -247,7 +223,7 @@ module acq_cfar #(
         if (rst) begin
             centre_peak <= '0;
         end else begin
-            centre_peak <= lag_armed & ~later_order & over_lower & over_upper;
+            centre_peak <= lag_armed & ~later_order;
         end
     end
 
@@ -258,15 +234,67 @@ module acq_cfar #(
         end
     end
 
+    // The neighbour tests and record shifts of the new centre are found
+    // after the window shift, one hypothesis a cycle, through the record's
+    // selectors. These stay idle until the next lag is evaluated.
+    acq_clock_gate u_side_gate (
+        .clk         (clk),
+        .enable      (rst | window_shift | (side_step != '0)),
+        .test_enable (scan_en),
+        .gated_clk   (side_clk)
+    );
+
+    always_ff @(posedge side_clk) begin
+        if (rst) begin
+            side_step <= '0;
+        end else if (window_shift) begin
+            side_step <= HYPOTHESES'(1);
+        end else begin
+            side_step <= side_step << 1;
+        end
+    end
+
+    always_ff @(posedge side_clk) begin
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            if (side_step[h]) begin
+                centre_shift[h] <= length_shift;
+            end
+        end
+        for (int h = 0; h < LAST; h++) begin
+            if (side_step[h]) begin
+                side_order[h] <= pick_centre >= pick_neighbour;
+            end
+        end
+    end
+
+    // The lowest hypothesis skips its lower test, because P > T already
+    // rules out a zero power.
+    for (genvar h = 0; h < HYPOTHESES; h++) begin : g_neighbour
+        if (h == 0) begin : g_first
+            assign over_lower[h] = 1'b1;
+        end else begin : g_inner_lower
+            assign over_lower[h] = ~side_order[h - 1];
+        end
+
+        if (h == LAST) begin : g_last
+            assign over_upper[h] = 1'b1;
+        end else begin : g_inner_upper
+            assign over_upper[h] = side_order[h];
+        end
+    end
+
     // ========================================================================
     // Threshold
     // ========================================================================
 
     // One 26 x 8 multiplier takes two steps per hypothesis, low factor byte
     // first: T = N x F[15:8] + ((N x F[7:0]) >> 8), which equals (N x F) >> 8.
-    // Operand, product, sum and compare are each registered, so the last
-    // hypothesis is done 2H + 3 cycles after lag_done.
-    assign factor_operand = operand_high ? lag_factor[15:8] : lag_factor[7:0];
+    // The high step adds the low product into its own sum, so the product
+    // register holds T for the compare that follows, and the last hypothesis
+    // is done 2H + 2 cycles after lag_done.
+    assign factor_operand  = operand_high ? lag_factor[15:8] : lag_factor[7:0];
+    assign carried_product = operand_high ? 34'(product[33:8]) : 34'd0;
+    assign threshold_check = product_valid & product_high;
 
     always_comb begin
         step_noise  = 26'd0;
@@ -283,21 +311,19 @@ module acq_cfar #(
 
     acq_clock_gate u_threshold_gate (
         .clk         (clk),
-        .enable      (rst | lag_done | threshold_busy | operand_valid | product_valid | threshold_check),
+        .enable      (rst | lag_done | threshold_busy | operand_valid | product_valid),
         .test_enable (scan_en),
         .gated_clk   (threshold_clk)
     );
 
     always_ff @(posedge threshold_clk) begin
         if (rst) begin
-            threshold_busy  <= 1'b0;
-            operand_valid   <= 1'b0;
-            product_valid   <= 1'b0;
-            threshold_check <= 1'b0;
+            threshold_busy <= 1'b0;
+            operand_valid  <= 1'b0;
+            product_valid  <= 1'b0;
         end else begin
-            operand_valid   <= threshold_busy;
-            product_valid   <= operand_valid;
-            threshold_check <= product_valid & product_high;
+            operand_valid <= threshold_busy;
+            product_valid <= operand_valid;
             if (lag_done) begin
                 threshold_busy <= 1'b1;
             end else if (step_select[LAST] & step_high) begin
@@ -324,16 +350,11 @@ module acq_cfar #(
         end
 
         if (operand_valid) begin
-            product      <= {8'd0, noise_operand} * {26'd0, factor_operand};
+            product      <= {8'd0, noise_operand} * {26'd0, factor_operand} + carried_product;
             product_high <= operand_high;
         end
-
-        if (product_valid & ~product_high) begin
-            low_product <= product[33:8];
-        end
-        if (product_valid & product_high) begin
-            threshold_value <= product + 34'(low_product);
-            power_operand   <= check_power;
+        if (operand_valid & operand_high) begin
+            power_operand <= check_power;
         end
 
         if (lag_done) begin
@@ -343,7 +364,7 @@ module acq_cfar #(
         end
         for (int h = 0; h < HYPOTHESES; h++) begin
             if (threshold_check & check_select[h]) begin
-                above[h] <= 34'(power_operand) > threshold_value;
+                above[h] <= 34'(power_operand) > product;
             end
         end
     end
@@ -353,8 +374,8 @@ module acq_cfar #(
     // ========================================================================
 
     // above still holds the centre's results here, because the newest lag
-    // overwrites them from the fifth cycle after lag_done on.
-    assign candidate_mask = centre_peak & above & later_order;
+    // overwrites them from the fourth cycle after lag_done on.
+    assign candidate_mask = centre_peak & over_lower & over_upper & above & later_order;
 
     assign selected    = pending & (~pending + 1'b1);
     assign load_record = (pending != '0) & (~candidate_valid | candidate_ready);
@@ -393,36 +414,54 @@ module acq_cfar #(
     // Candidate record
     // ========================================================================
 
-    // Shift to the bit length of the centre less 16. It is found for every
-    // hypothesis beside the selection, to keep it off the mux path.
+    // Shift to the bit length of the centre less 16
     always_comb begin
-        for (int h = 0; h < HYPOTHESES; h++) begin
-            centre_shift[h] = 4'd0;
-            for (int b = 16; b < 26; b++) begin
-                if (centre_power[h][b]) begin
-                    centre_shift[h] = 4'(b - 15);
-                end
+        length_shift = 4'd0;
+        for (int b = 16; b < 26; b++) begin
+            if (pick_centre[b]) begin
+                length_shift = 4'(b - 15);
             end
         end
     end
 
+    // The queue writes the first word of a record in the cycle after the load
+    // and the second word one cycle later, so the later and upper levels are
+    // shifted in that second cycle, by the hypothesis and shift that the
+    // record already holds. Three shifters then serve five levels. A load can
+    // fall in that second cycle only when the queue is full, and the record
+    // before it is then dropped unwritten.
+    always_comb begin
+        record_select = '0;
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            if (record_hypothesis == 3'(h)) begin
+                record_select[h] = 1'b1;
+            end
+        end
+    end
+
+    assign centre_select    = selected | side_step;
+    assign neighbour_select = load_record     ? (selected >> 1)
+                            : candidate_found ? (record_select << 1)
+                            :                   (side_step << 1);
+    assign field_shift      = load_record ? pick_shift : record_shift;
+
     always_comb begin
         pick_centre     = 26'd0;
-        pick_earlier    = 26'd0;
-        pick_later      = 26'd0;
-        pick_lower      = 26'd0;
-        pick_upper      = 26'd0;
+        pick_neighbour  = 26'd0;
+        pick_lag        = 26'd0;
         pick_hypothesis = 3'd0;
         pick_shift      = 4'd0;
         for (int h = 0; h < HYPOTHESES; h++) begin
-            if (selected[h]) begin
+            if (centre_select[h]) begin
                 pick_centre     = pick_centre | centre_power[h];
-                pick_earlier    = pick_earlier | earlier_power[h];
-                pick_later      = pick_later | newest_power[h];
-                pick_lower      = pick_lower | lower_power[h];
-                pick_upper      = pick_upper | upper_power[h];
                 pick_hypothesis = pick_hypothesis | 3'(h);
                 pick_shift      = pick_shift | centre_shift[h];
+            end
+            if (neighbour_select[h]) begin
+                pick_neighbour = pick_neighbour | centre_power[h];
+            end
+            if (load_record ? selected[h] : record_select[h]) begin
+                pick_lag = pick_lag | (load_record ? earlier_power[h] : newest_power[h]);
             end
         end
     end
@@ -439,10 +478,20 @@ module acq_cfar #(
         record_hypothesis <= pick_hypothesis;
         record_shift      <= pick_shift;
         record_centre     <= 16'(pick_centre >> pick_shift);
-        record_earlier    <= 16'(pick_earlier >> pick_shift);
-        record_later      <= 16'(pick_later >> pick_shift);
-        record_lower      <= 16'(pick_lower >> pick_shift);
-        record_upper      <= 16'(pick_upper >> pick_shift);
+        record_earlier    <= 16'(pick_lag >> field_shift);
+        record_lower      <= 16'(pick_neighbour >> field_shift);
+    end
+
+    acq_clock_gate u_second_gate (
+        .clk         (clk),
+        .enable      (rst | candidate_found),
+        .test_enable (scan_en),
+        .gated_clk   (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+        record_later <= 16'(pick_lag >> field_shift);
+        record_upper <= 16'(pick_neighbour >> field_shift);
     end
 
     assign candidate_record = {record_upper, record_lower, record_later, record_earlier,
