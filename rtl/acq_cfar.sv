@@ -77,11 +77,14 @@ module acq_cfar #(
     logic [HYPOTHESES-1:0]  step_select;
     logic                   step_high;
     logic [25:0]            step_noise;
+    logic                   step_armed;
     logic                   operand_valid;
+    logic                   operand_armed;
     logic                   operand_high;
     logic [25:0]            noise_operand;
     logic [7:0]             factor_operand;
     logic                   product_valid;
+    logic                   product_armed;
     logic                   product_high;
     logic [33:0]            product;
     logic [33:0]            carried_product;
@@ -296,6 +299,11 @@ module acq_cfar #(
     assign carried_product = operand_high ? 34'(product[33:8]) : 34'd0;
     assign threshold_check = product_valid & product_high;
 
+    // The steps of a hypothesis whose newest lag is not armed leave the
+    // operands as they are. Its compare result is then stale, which is never
+    // seen: that lag enters the centre without a peak.
+    assign step_armed = (step_select & lag_armed) != '0;
+
     always_comb begin
         step_noise  = 26'd0;
         check_power = 26'd0;
@@ -320,10 +328,14 @@ module acq_cfar #(
         if (rst) begin
             threshold_busy <= 1'b0;
             operand_valid  <= 1'b0;
+            operand_armed  <= 1'b0;
             product_valid  <= 1'b0;
+            product_armed  <= 1'b0;
         end else begin
             operand_valid <= threshold_busy;
+            operand_armed <= threshold_busy & step_armed;
             product_valid <= operand_valid;
+            product_armed <= operand_armed;
             if (lag_done) begin
                 threshold_busy <= 1'b1;
             end else if (step_select[LAST] & step_high) begin
@@ -345,15 +357,19 @@ module acq_cfar #(
         end
 
         if (threshold_busy) begin
+            operand_high <= step_high;
+        end
+        if (threshold_busy & step_armed) begin
             noise_operand <= step_noise;
-            operand_high  <= step_high;
         end
 
         if (operand_valid) begin
-            product      <= {8'd0, noise_operand} * {26'd0, factor_operand} + carried_product;
             product_high <= operand_high;
         end
-        if (operand_valid & operand_high) begin
+        if (operand_armed) begin
+            product <= {8'd0, noise_operand} * {26'd0, factor_operand} + carried_product;
+        end
+        if (operand_armed & operand_high) begin
             power_operand <= check_power;
         end
 
@@ -363,7 +379,7 @@ module acq_cfar #(
             check_select <= check_select << 1;
         end
         for (int h = 0; h < HYPOTHESES; h++) begin
-            if (threshold_check & check_select[h]) begin
+            if (threshold_check & product_armed & check_select[h]) begin
                 above[h] <= 34'(power_operand) > product;
             end
         end

@@ -79,12 +79,13 @@ module acq_frame_ctrl (
     end
 
     // Idle after 64 cycles without a sample, so that no frame or lag is in
-    // flight when an apply loads between samples
+    // flight when an apply loads between samples. The count stands still
+    // while a frame runs and takes up its 32 cycles when the frame ends.
     assign idle = idle_count[6];
 
     acq_clock_gate u_idle_gate (
         .clk         (clk),
-        .enable      (rst | sample_accepted | ~idle),
+        .enable      (rst | sample_accepted | frame_last | (~idle & ~frame_running)),
         .test_enable (scan_en),
         .gated_clk   (idle_clk)
     );
@@ -94,6 +95,8 @@ module acq_frame_ctrl (
             idle_count <= 7'd64;
         end else if (sample_accepted) begin
             idle_count <= 7'd0;
+        end else if (frame_last) begin
+            idle_count <= 7'd32;
         end else begin
             idle_count <= idle_count + 7'd1;
         end
