@@ -24,6 +24,7 @@ module acq_code_store #(
 
     logic                    copy_clk;
     logic [31:0][15:0]       code_word;
+    logic                    copy_loaded;
 
     logic                    pointer_clk;
     logic [4:0]              word_index;
@@ -48,10 +49,11 @@ module acq_code_store #(
         .gated_clk   (copy_clk)
     );
 
+    // The copy reads as zeros from reset until the first apply. One flag
+    // stands for the reset of its 512 flip-flops, which then need no clear.
     always_ff @(posedge copy_clk) begin
-        for (int word = 0; word < 32; word++) begin
-            code_word[word] <= rst ? 16'd0 : fabric_code[16*word +: 16];
-        end
+        code_word   <= fabric_code;
+        copy_loaded <= ~rst;
     end
 
     // ========================================================================
@@ -110,7 +112,7 @@ module acq_code_store #(
 
     assign word_pair = {previous_word, selected_word};
 
-    assign window = 16'(word_pair >> {chip_shift, 1'b0});
+    assign window = {16{copy_loaded}} & 16'(word_pair >> {chip_shift, 1'b0});
 
     // ========================================================================
     // Code bus segments
