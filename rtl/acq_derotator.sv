@@ -33,11 +33,21 @@ module acq_derotator #(
     logic                    config_clk;
     logic                    restart_clk;
     logic [23:0]             step [HYPOTHESES];
+    logic                    step_loaded;
+    logic [HYPOTHESES-1:0]   step_differs;
     logic [HYPOTHESES-1:0]   changed;
 
+    // The steps read as zero from reset until the first apply, which the
+    // flag step_loaded stands for. Only an enabled hypothesis reads its step,
+    // and that needs an apply.
     always_comb begin
         for (int h = 0; h < HYPOTHESES; h++) begin
-            changed[h] = (fabric_step[24*h +: 24] != step[h]) | (fabric_enable[h] != enable[h]);
+            if (step_loaded) begin
+                step_differs[h] = (fabric_step[24*h +: 24] != step[h]);
+            end else begin
+                step_differs[h] = (fabric_step[24*h +: 24] != 24'd0);
+            end
+            changed[h] = step_differs[h] | (fabric_enable[h] != enable[h]);
         end
     end
 
@@ -50,9 +60,10 @@ module acq_derotator #(
 
     always_ff @(posedge config_clk) begin
         for (int h = 0; h < HYPOTHESES; h++) begin
-            step[h] <= rst ? 24'd0 : fabric_step[24*h +: 24];
+            step[h] <= fabric_step[24*h +: 24];
         end
-        enable <= rst ? '0 : fabric_enable;
+        step_loaded <= ~rst;
+        enable      <= rst ? '0 : fabric_enable;
     end
 
     acq_clock_gate u_restart_gate (
@@ -121,12 +132,31 @@ module acq_derotator #(
     // Phase accumulators
     // ========================================================================
 
-    logic [23:0] phase [HYPOTHESES];
-    logic [5:0]  phase_index;
+    logic [23:0]           phase [HYPOTHESES];
+    logic [HYPOTHESES-1:0] phase_select;
+    logic [23:0]           phase_picked;
+    logic [23:0]           step_picked;
+    logic [23:0]           phase_next;
+    logic [5:0]            phase_index;
+
+    // One adder serves every hypothesis, since at most one is picked a cycle
+    always_comb begin
+        phase_picked = '0;
+        step_picked  = '0;
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            phase_picked = phase_picked | ({24{phase_select[h]}} & phase[h]);
+            step_picked  = step_picked | ({24{pick[h]}} & step[h]);
+        end
+    end
+
+    assign phase_next  = phase_picked + step_picked;
+    assign phase_index = phase_picked[23:18];
 
     for (genvar h = 0; h < HYPOTHESES; h++) begin : accumulator
-        logic phase_clk;
-        logic clear;
+        logic        phase_clk;
+        logic        clear;
+        logic        cleared;
+        logic [23:0] value;
 
         // An apply never meets a pick, because every hypothesis of a frame
         // is stepped by frame cycle 6 and an apply needs a new frame edge.
@@ -139,97 +169,67 @@ module acq_derotator #(
             .gated_clk   (phase_clk)
         );
 
-        logic [23:0] value;
-
+        // A clear sets the flag cleared and leaves the value as it was. The
+        // value reads as zero while the flag is set, so the 24 flip-flops
+        // need no clear gating.
         always_ff @(posedge phase_clk) begin
-            value <= clear ? 24'd0 : value + step[h];
+            value   <= phase_next;
+            cleared <= clear;
         end
 
-        assign phase[h] = value;
-    end
-
-    always_comb begin
-        phase_index = '0;
-        for (int h = 0; h < HYPOTHESES; h++) begin
-            phase_index = phase_index | ({6{pick[h]}} & phase[h][23:18]);
-        end
+        assign phase[h]        = value;
+        assign phase_select[h] = pick[h] & ~cleared;
     end
 
     // ========================================================================
     // Cosine and sine table
     // ========================================================================
 
-    // C(k) = round(127 cos(2 pi k / 64)), S(k) = round(127 sin(2 pi k / 64))
+    // C(k) = round(127 cos(2 pi k / 64)), S(k) = round(127 sin(2 pi k / 64)).
+    // The table holds the first quadrant, and the quadrant turns it by a
+    // multiple of 90 degrees with a swap and a negation, which is exact.
+    logic [1:0]  quadrant;
+    logic [3:0]  offset;
+    logic [6:0]  quarter_cosine;
+    logic [6:0]  quarter_sine;
+    logic [6:0]  cosine_magnitude;
+    logic [6:0]  sine_magnitude;
+    logic        cosine_negative;
+    logic        sine_negative;
     logic [15:0] table_entry;
 
+    assign quadrant = phase_index[5:4];
+    assign offset   = phase_index[3:0];
+
     always_comb begin
-        case (phase_index)
-            6'd0  : table_entry = { 8'sd127,    8'sd0};
-            6'd1  : table_entry = { 8'sd126,   8'sd12};
-            6'd2  : table_entry = { 8'sd125,   8'sd25};
-            6'd3  : table_entry = { 8'sd122,   8'sd37};
-            6'd4  : table_entry = { 8'sd117,   8'sd49};
-            6'd5  : table_entry = { 8'sd112,   8'sd60};
-            6'd6  : table_entry = { 8'sd106,   8'sd71};
-            6'd7  : table_entry = {  8'sd98,   8'sd81};
-            6'd8  : table_entry = {  8'sd90,   8'sd90};
-            6'd9  : table_entry = {  8'sd81,   8'sd98};
-            6'd10 : table_entry = {  8'sd71,  8'sd106};
-            6'd11 : table_entry = {  8'sd60,  8'sd112};
-            6'd12 : table_entry = {  8'sd49,  8'sd117};
-            6'd13 : table_entry = {  8'sd37,  8'sd122};
-            6'd14 : table_entry = {  8'sd25,  8'sd125};
-            6'd15 : table_entry = {  8'sd12,  8'sd126};
-            6'd16 : table_entry = {   8'sd0,  8'sd127};
-            6'd17 : table_entry = { -8'sd12,  8'sd126};
-            6'd18 : table_entry = { -8'sd25,  8'sd125};
-            6'd19 : table_entry = { -8'sd37,  8'sd122};
-            6'd20 : table_entry = { -8'sd49,  8'sd117};
-            6'd21 : table_entry = { -8'sd60,  8'sd112};
-            6'd22 : table_entry = { -8'sd71,  8'sd106};
-            6'd23 : table_entry = { -8'sd81,   8'sd98};
-            6'd24 : table_entry = { -8'sd90,   8'sd90};
-            6'd25 : table_entry = { -8'sd98,   8'sd81};
-            6'd26 : table_entry = {-8'sd106,   8'sd71};
-            6'd27 : table_entry = {-8'sd112,   8'sd60};
-            6'd28 : table_entry = {-8'sd117,   8'sd49};
-            6'd29 : table_entry = {-8'sd122,   8'sd37};
-            6'd30 : table_entry = {-8'sd125,   8'sd25};
-            6'd31 : table_entry = {-8'sd126,   8'sd12};
-            6'd32 : table_entry = {-8'sd127,    8'sd0};
-            6'd33 : table_entry = {-8'sd126,  -8'sd12};
-            6'd34 : table_entry = {-8'sd125,  -8'sd25};
-            6'd35 : table_entry = {-8'sd122,  -8'sd37};
-            6'd36 : table_entry = {-8'sd117,  -8'sd49};
-            6'd37 : table_entry = {-8'sd112,  -8'sd60};
-            6'd38 : table_entry = {-8'sd106,  -8'sd71};
-            6'd39 : table_entry = { -8'sd98,  -8'sd81};
-            6'd40 : table_entry = { -8'sd90,  -8'sd90};
-            6'd41 : table_entry = { -8'sd81,  -8'sd98};
-            6'd42 : table_entry = { -8'sd71, -8'sd106};
-            6'd43 : table_entry = { -8'sd60, -8'sd112};
-            6'd44 : table_entry = { -8'sd49, -8'sd117};
-            6'd45 : table_entry = { -8'sd37, -8'sd122};
-            6'd46 : table_entry = { -8'sd25, -8'sd125};
-            6'd47 : table_entry = { -8'sd12, -8'sd126};
-            6'd48 : table_entry = {   8'sd0, -8'sd127};
-            6'd49 : table_entry = {  8'sd12, -8'sd126};
-            6'd50 : table_entry = {  8'sd25, -8'sd125};
-            6'd51 : table_entry = {  8'sd37, -8'sd122};
-            6'd52 : table_entry = {  8'sd49, -8'sd117};
-            6'd53 : table_entry = {  8'sd60, -8'sd112};
-            6'd54 : table_entry = {  8'sd71, -8'sd106};
-            6'd55 : table_entry = {  8'sd81,  -8'sd98};
-            6'd56 : table_entry = {  8'sd90,  -8'sd90};
-            6'd57 : table_entry = {  8'sd98,  -8'sd81};
-            6'd58 : table_entry = { 8'sd106,  -8'sd71};
-            6'd59 : table_entry = { 8'sd112,  -8'sd60};
-            6'd60 : table_entry = { 8'sd117,  -8'sd49};
-            6'd61 : table_entry = { 8'sd122,  -8'sd37};
-            6'd62 : table_entry = { 8'sd125,  -8'sd25};
-            6'd63 : table_entry = { 8'sd126,  -8'sd12};
+        case (offset)
+            4'd0  : {quarter_cosine, quarter_sine} = {7'd127,   7'd0};
+            4'd1  : {quarter_cosine, quarter_sine} = {7'd126,  7'd12};
+            4'd2  : {quarter_cosine, quarter_sine} = {7'd125,  7'd25};
+            4'd3  : {quarter_cosine, quarter_sine} = {7'd122,  7'd37};
+            4'd4  : {quarter_cosine, quarter_sine} = {7'd117,  7'd49};
+            4'd5  : {quarter_cosine, quarter_sine} = {7'd112,  7'd60};
+            4'd6  : {quarter_cosine, quarter_sine} = {7'd106,  7'd71};
+            4'd7  : {quarter_cosine, quarter_sine} = { 7'd98,  7'd81};
+            4'd8  : {quarter_cosine, quarter_sine} = { 7'd90,  7'd90};
+            4'd9  : {quarter_cosine, quarter_sine} = { 7'd81,  7'd98};
+            4'd10 : {quarter_cosine, quarter_sine} = { 7'd71, 7'd106};
+            4'd11 : {quarter_cosine, quarter_sine} = { 7'd60, 7'd112};
+            4'd12 : {quarter_cosine, quarter_sine} = { 7'd49, 7'd117};
+            4'd13 : {quarter_cosine, quarter_sine} = { 7'd37, 7'd122};
+            4'd14 : {quarter_cosine, quarter_sine} = { 7'd25, 7'd125};
+            4'd15 : {quarter_cosine, quarter_sine} = { 7'd12, 7'd126};
         endcase
     end
+
+    // Quadrants 1 to 3 give (-S, C), (-C, -S) and (S, -C)
+    assign cosine_magnitude = quadrant[0] ? quarter_sine : quarter_cosine;
+    assign sine_magnitude   = quadrant[0] ? quarter_cosine : quarter_sine;
+    assign cosine_negative  = quadrant[1] ^ quadrant[0];
+    assign sine_negative    = quadrant[1];
+
+    assign table_entry[15:8] = cosine_negative ? -{1'b0, cosine_magnitude} : {1'b0, cosine_magnitude};
+    assign table_entry[7:0]  = sine_negative ? -{1'b0, sine_magnitude} : {1'b0, sine_magnitude};
 
     logic               table_clk;
     logic signed [7:0]  cosine;
@@ -257,28 +257,11 @@ module acq_derotator #(
     logic signed [3:0]  sample_q;
     logic signed [11:0] sum_i;
     logic signed [11:0] sum_q;
-    logic               product_clk;
-    logic signed [11:0] product_i;
-    logic signed [11:0] product_q;
-    logic [2:0]         product_hypothesis;
 
     assign sample_i = sample_data[3:0];
     assign sample_q = sample_data[7:4];
     assign sum_i    = sample_i * cosine + sample_q * sine;
     assign sum_q    = sample_q * cosine - sample_i * sine;
-
-    acq_clock_gate u_product_gate (
-        .clk         (clk),
-        .enable      (rst | table_valid),
-        .test_enable (scan_en),
-        .gated_clk   (product_clk)
-    );
-
-    always_ff @(posedge product_clk) begin
-        product_i          <= sum_i;
-        product_q          <= sum_q;
-        product_hypothesis <= rst ? 3'd0 : table_hypothesis;
-    end
 
     // ========================================================================
     // Rounding and saturation
@@ -298,6 +281,28 @@ module acq_derotator #(
         return rounded[5] ? 4'b1000 : 4'b0111;
     endfunction
 
+    logic        product_clk;
+    logic [7:0]  product_sample;
+    logic [2:0]  product_hypothesis;
+
+    // The sample is rounded in the product cycle and the last stage only
+    // holds it, so the output keeps its cycle with 8 flip-flops, not 24.
+    acq_clock_gate u_product_gate (
+        .clk         (clk),
+        .enable      (rst | table_valid),
+        .test_enable (scan_en),
+        .gated_clk   (product_clk)
+    );
+
+    always_ff @(posedge product_clk) begin
+        product_sample     <= {round_saturate(sum_q), round_saturate(sum_i)};
+        product_hypothesis <= rst ? 3'd0 : table_hypothesis;
+    end
+
+    // ========================================================================
+    // Output
+    // ========================================================================
+
     logic output_clk;
 
     acq_clock_gate u_output_gate (
@@ -308,7 +313,7 @@ module acq_derotator #(
     );
 
     always_ff @(posedge output_clk) begin
-        rotated_sample     <= {round_saturate(product_q), round_saturate(product_i)};
+        rotated_sample     <= product_sample;
         rotated_hypothesis <= rst ? 3'd0 : product_hypothesis;
     end
 
