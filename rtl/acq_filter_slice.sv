@@ -81,8 +81,6 @@ module acq_filter_slice #(
     logic [15:0]         operand_code;
     logic [63:0]         staged_word;
     logic [7:0][7:0]     tap_operand;
-    logic [7:0][5:0]     product_in_phase;
-    logic [7:0][5:0]     product_quadrature;
     logic signed [8:0]   next_in_phase;
     logic signed [8:0]   next_quadrature;
 
@@ -285,34 +283,33 @@ module acq_filter_slice #(
         end
     end
 
-    // Sample times the conjugate chip, a set code bit standing for -1
-    always_comb begin
-        for (int lane = 0; lane < 8; lane++) begin
-            logic signed [5:0] sample_i;
-            logic signed [5:0] sample_q;
-            logic              chip_i;
-            logic              chip_q;
-            sample_i = 6'(signed'(tap_operand[lane][3:0]));
-            sample_q = 6'(signed'(tap_operand[lane][7:4]));
-            chip_i   = operand_code[2*lane];
-            chip_q   = operand_code[2*lane+1];
-            product_in_phase[lane]   = (chip_i ? -sample_i : sample_i) + (chip_q ? -sample_q : sample_q);
-            product_quadrature[lane] = (chip_i ? -sample_q : sample_q) + (chip_q ? sample_i : -sample_i);
-        end
-    end
-
     // ========================================================================
-    // Adder tree
+    // Products and adder tree
     // ========================================================================
 
-    // Products and tree share the cycle after the operand register. The sum
-    // of eight 6-bit products fits in 9 bits.
+    // Sample times the conjugate chip, a set code bit standing for -1. A
+    // negation is taken as the inverted sample plus the chip bit, so that
+    // products and tree form one sum of 16 samples and 16 single bits. The
+    // sum of eight products fits in 9 bits. Products and tree share the
+    // cycle after the operand register.
     always_comb begin
         next_in_phase   = '0;
         next_quadrature = '0;
         for (int lane = 0; lane < 8; lane++) begin
-            next_in_phase   = next_in_phase + 9'(signed'(product_in_phase[lane]));
-            next_quadrature = next_quadrature + 9'(signed'(product_quadrature[lane]));
+            logic [8:0] sample_i;
+            logic [8:0] sample_q;
+            logic       chip_i;
+            logic       chip_q;
+            logic       chip_q_clear;
+            sample_i = 9'(signed'(tap_operand[lane][3:0]));
+            sample_q = 9'(signed'(tap_operand[lane][7:4]));
+            chip_i   = operand_code[2*lane];
+            chip_q   = operand_code[2*lane+1];
+            chip_q_clear = ~chip_q;
+            next_in_phase   = next_in_phase + (sample_i ^ {9{chip_i}}) + (sample_q ^ {9{chip_q}})
+                            + 9'(chip_i) + 9'(chip_q);
+            next_quadrature = next_quadrature + (sample_q ^ {9{chip_i}}) + (sample_i ^ {9{chip_q_clear}})
+                            + 9'(chip_i) + 9'(chip_q_clear);
         end
     end
 
