@@ -434,8 +434,11 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 
 # The whole sign-off from a clean checkout: the layout to GDS, its hand-off
 # views and folder, the project's own checks and the sign-off command.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
+SIGNOFF_ARGS ?=
+
 signoff: gds views handoff density xcheck routed-checks gap-mutants
-	signoff run signoff/acq_bank.toml -j $(THREADS)
+	signoff run signoff/acq_bank.toml -j $(THREADS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Gap flag mutants

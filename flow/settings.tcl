@@ -28,11 +28,11 @@ set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 set utilization    0.52
 set aspect         4.0
 
-# Outline frozen at RTL freeze from 1,144,085 um2 of instances at 52%, in a
-# 4:1 die of whole rows of 3.78 um and sites of 0.48 um
-set frozen_area    1144085
-set frozen_rows    192
-set frozen_sites   6316
+# Outline frozen at RTL freeze from 1,043,027 um2 of instances at 52%, in a
+# 4:1 die of whole rows of 3.78 um and sites of 0.48 um (scripts/outline.py)
+set frozen_area    1043027
+set frozen_rows    183
+set frozen_sites   6037
 set margin_x       26.40
 set margin_y       22.68
 set site           CoreSite

@@ -166,3 +166,26 @@ reason = "counter snapshot and apply sample, held still while the acknowledge is
 what   = "unread_input"
 names  = ["ahb_htrans[0]"]
 reason = "AHB-Lite: NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so only htrans[1] is read"
+
+# ============================================================================
+# Release 2.0 goals
+# ============================================================================
+
+# Size: at most 5% over the requirements' 30,000 cells
+[[goal]]
+figure = "synth_cells"
+max    = 31500
+
+# Outline frozen at the release 2.0 RTL freeze: 183 rows by 6,037 sites, a
+# 2,950.56 x 737.10 um die (4.003:1) that the frozen instance area of
+# 1,043,027 um2 fills to 52.03%
+[[goal]]
+figure = "die_area_um2"
+max    = 2175000
+
+# Standard-cell power at the sign-off workload, 10% under release 1.1's
+# 34.495 mW (64.650 mW less 30.155 mW of SRAMs, run 20)
+[[goal]]
+figure = "cell_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 31.05
