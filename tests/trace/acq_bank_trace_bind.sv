@@ -1,6 +1,8 @@
 // ============================================================================
 // acq_bank_trace_bind.sv
-// Attaches the port trace probe to every bank
+// Attaches the trace probe to every bank
 // ============================================================================
 
-bind acq_bank acq_bank_trace_probe trace_probe (.*);
+bind acq_bank acq_bank_trace_probe trace_probe (.*, .lag_done(lag_done), .lag_count(lag_count),
+                                                .lag_power(lag_power), .lag_armed(lag_armed),
+                                                .lag_noise(lag_noise));

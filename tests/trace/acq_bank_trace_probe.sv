@@ -33,7 +33,14 @@ module acq_bank_trace_probe (
 
     input  logic        scan_en,
     input  logic [7:0]  scan_in,
-    input  logic [7:0]  scan_out
+    input  logic [7:0]  scan_out,
+
+    // The slices' lag bundle as the CFAR takes it
+    input  logic         lag_done,
+    input  logic [31:0]  lag_count,
+    input  logic [155:0] lag_power,
+    input  logic [5:0]   lag_armed,
+    input  logic [155:0] lag_noise
 );
 
     int    trace_file;
@@ -61,5 +68,14 @@ module acq_bank_trace_probe (
 
     final
         $fclose(trace_file);
+
+    // Lag lines
+    // The bundle is written at the falling edge of each lag_done cycle, where
+    // it holds what the CFAR takes at the next rising edge. The slices may
+    // write it in other cycles, so only these values are compared.
+    always @(negedge clk)
+        if (lag_done)
+            $fdisplay(trace_file, "lag %0.3f %h | %h | %b | %h", $realtime, lag_count, lag_power, lag_armed,
+                      lag_noise);
 
 endmodule
