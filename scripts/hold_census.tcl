@@ -153,6 +153,13 @@ proc capture_clocks {pin} {
     }
     set cell [get_cells -of_objects $pin]
     set clocks {}
+    # A clock gate's enable is checked against the clock at its clock pin
+    if {[string match sg13g2_*lgcp_* [get_property $cell ref_name]]} {
+        foreach clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"] {
+            lappend clocks {*}[clock_names $clock_pin]
+        }
+        return [lsort -unique $clocks]
+    }
     foreach clock_pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $clock_pin is_register_clock]} {
             lappend clocks {*}[clock_names $clock_pin]
@@ -413,7 +420,7 @@ foreach end $mixed {
 puts $report [format "Buffers reaching endpoints through logic gates  %d" [llength $through_logic]]
 puts $report ""
 puts $report "Buffers by stage of insertion"
-puts $report [format "  %-14s %8s %8s %8s %8s %8s" Stage sram scan crossing register port]
+puts $report [format "  %-14s %8s %8s %8s %8s %8s %8s" Stage sram scan crossing register gate port]
 foreach stage [dict keys $stage_defs] {
     set row {}
     foreach class {sram scan crossing register gate port} {
@@ -425,7 +432,7 @@ foreach stage [dict keys $stage_defs] {
         }
         lappend row $number
     }
-    puts $report [format "  %-14s %8d %8d %8d %8d %8d" $stage {*}$row]
+    puts $report [format "  %-14s %8d %8d %8d %8d %8d %8d" $stage {*}$row]
 }
 puts $report ""
 puts $report "Buffers by cell"
