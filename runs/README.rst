@@ -40,6 +40,11 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 19    ECO 1, gap flag, routed     383d26a  +0.362    0         +0.095    -         0      1,254,782    19_eco_gap_flag.rst
 20    sign-off, release and ECO   a94803c  +0.362    0         +0.095    -         0      1,254,782    20_signoff_both.rst
 21    release run, ECO 1          a94803c  +0.362    0         +0.095    -         0      1,254,782    21_release_eco1.rst
+22    unit census, release 1.1    849180a  -1.50     -         -         -         -      1,029,885    22_census_by_unit.rst
+23    RTL recovery, bench, trace  1fcefd8  -0.93     -         -         -         -      941,999      23_recovery_steps.rst
+24    routed, release 2.0 freeze  9915652  +0.523    0         +0.124    5 edges   0      1,139,990    24_freeze_and_layout.rst
+25    hold census, release 2.0    9949a98  -         -         -         -         -      1,139,990    25_hold_census.rst
+26    sign-off, clean checkout    9915652  +0.523    0         +0.124    -         0      1,139,990    26_signoff_clean.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -55,3 +60,13 @@ rectangle that was first a core of 2,978.88 x 744.66 um in a die of 3,019.20 x 7
 from commit 4a12659 by runs 05 to 09. Only that core was 4:1, and from commit 91ff0aa on (run 11)
 the die is exactly 4:1, 3,084.48 x 771.12 um, around a core of 3,031.68 x 725.76 um at 52.00%
 (specification, section 9). An RTL change after the freeze needs a reason from a report, a review or a failing test.
+
+3 RTL freeze of release 2.0
+===========================
+
+The RTL of release 2.0 was frozen at commit 9915652, after the recovery of run 23. Its synthesis
+gives 30,902 synth_cells, 29,962 logic_cells and 941,999 um2 with the seven SRAMs, and 1,043,027
+um2 of instances with scan flip-flops. The outline is a core of 2,897.76 x 691.74 um (183 rows by
+6,037 sites, 52.03%) in a die of 2,950.56 x 737.10 um (4.003:1), found by ``scripts/outline.py``
+(specification, section 9). Runs 01 to 21 used the outline of release 1.0. Runs 22 and 23 are RTL
+and synthesis runs, whose WNS is the synthesis estimate.
