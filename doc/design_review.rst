@@ -150,3 +150,59 @@ form as those on the plan.
      - A census sorts them by the endpoints they serve (SRAM inputs, scan data, crossings, other
        registers and output ports), with their area and power at full load. The design is unchanged.
      - ``make hold-census`` (run 18).
+
+3 Findings on release 1.1
+=========================
+
+Release 1.1 was read again before the recovery of release 2.0. The findings below follow the same
+form. R20 was found during that recovery.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R16
+     - ``flow/idle_cells.tcl`` can visit a cell it has already removed, when a removal leaves that
+       cell's driver without a load and the driver's older queue entry comes up later. The ECO
+       stage of release 1.1 crashed on it, and release 1.0 never met the case.
+     - medium
+     - The queue holds instance names and skips a name whose cell is gone.
+     - ``make idle-cells-test`` on a netlist with a chain of cells that end in nothing, and
+       ``make idle-cells-test-fails``, which shows the script of 849180a failing on it.
+   * - R17
+     - The ECO stage of release 1.1 repeated the floorplan check's rule for cells that drive
+       nothing, in a second copy that could drift from the first.
+     - low
+     - The ECO build left main with the fold of release 1.1, so the rule stands once, in
+       ``flow/idle_cells.tcl``, which the floorplan check's rule mirrors.
+     - ``duplicates`` on the tree of release 2.0 (release notes, section 4).
+   * - R18
+     - 754 hold buffers sat on 392 SRAM data pins in release 1.0, although the SRAM clocks led the
+       registers by 0.78 ns, and no record gave a cause.
+     - medium
+     - The 0.78 ns lead is a slow-corner figure. At the fast corner the trees are 2.4 times quicker
+       and the derates take 0.09 ns, which leaves 0.25 ns against the SRAMs' data hold of 0.37 to
+       0.41 ns, and the flow's 0.1 ns hold margin then padded 231 of 448 data pins. The lead is now
+       1.1 ns at the slow corner.
+     - Run 24, section 3, and the hold census of release 2.0 (run 25): 49 buffers on SRAM inputs.
+   * - R19
+     - Once the gap flag patch was folded into the RTL, the ECO build of release 1.1 had nothing
+       left in main to test it against.
+     - low
+     - The ECO build left main. Releases 1.0 and 1.1 rebuild from their commits, and the gap flag
+       mutants run on the folded RTL.
+     - Release notes, section 3; ``make gap-mutants``.
+   * - R20
+     - The testbench's twelve runs passed a shared staging-word selector that gives the wrong word
+       to the merged tap cycle when a sample is accepted one cycle after a frame's end. The wrong
+       lag power never reached a descriptor, so a port trace passed it too.
+     - medium
+     - The selector was not taken into the RTL. The trace check now also compares the slices' lag
+       bundle at every ``lag_done``. The testbench is locked, so the case has no directed run.
+     - ``make trace-compare``: the broken selector differs in run ``factor_queue`` (run 23,
+       section 3). Open: a directed run with a one-cycle gap at a word start.

@@ -23,13 +23,10 @@ into ``build/acq_bank/handoff/`` under the block's name, with a manifest of each
 SHA-256 and the commit they were built from. None of them is committed, because every one is a
 build product of the committed scripts.
 
-These notes describe release 1.1 (release notes, section 2). Its views come from the ECO layout:
-``make eco-handoff`` builds the same files under ``build/acq_bank_eco1/`` and gathers them into
-``build/acq_bank_eco1/handoff/``. Its ports, pins, straps, outline and clock tree are those of
-release 1.0, so only the timing views, netlists, SPEF and GDS differ, and a chip floorplanned
-against release 1.0 takes release 1.1 in place. The descriptor's fields changed (interface
-document, section 2). Release 1.1's scan-inserted netlist is its routed netlist, since the ECO has
-no stitching stage.
+These notes describe release 2.0 (release notes, section 4). Its function and ports are release
+1.1's, but it is a new layout: the outline is smaller, and the pin positions, supply straps, clock
+tree and scan chains all differ from those of releases 1.0 and 1.1. A chip floorplanned against
+release 1.1 must therefore take the new outline and pins of sections 3 and 6.
 
 =========================  =============================================  ===========
 View                       File under ``build/acq_bank/``                 Target
@@ -54,7 +51,8 @@ block. ``make check-abstract`` checks these properties.
 
 The Liberty views are written one corner per session, so that the fast view never takes the slow
 corner's clock-to-output delays. Their arcs agree with the routed block's own timing within about
-3 ps (``make compare-views``, run 14, and on release 1.1's views in run 19) once the chip applies the same 5% OCV derate as the block's
+3 ps (``make compare-views``, run 14, on release 1.1's views in run 19, and within 1.4 ps on
+release 2.0's in run 26) once the chip applies the same 5% OCV derate as the block's
 constraints. The clock-to-output arcs do not contain that derate, so without it they are up to
 0.15 ns early on late paths at the slow corner and 0.14 ns late on early paths. The views also need
 the chip's clocks to be propagated. The two SPEF files come from one nominal extraction with the
@@ -64,8 +62,9 @@ extractions.
 3 Placement in the chip
 =======================
 
-The block's outline is a 4:1 rectangle of 3,084.48 x 771.12 um, with the core 22.68 um inside the
-north and south edges and 26.40 um inside the west and east edges. The block sits between the
+The block's outline is a rectangle of 2,950.56 x 737.10 um (4.003:1), with the core 22.68 um
+inside the north and south edges and 26.40 um inside the west and east edges. Releases 1.0 and 1.1
+were 3,084.48 x 771.12 um. The block sits between the
 channelizer on its north long edge and the demodulator bank on its south long edge. The sample port
 (``s_axis_*``) is on the north edge in the gap between the first two north SRAMs, and the
 descriptor port with ``det_flag`` on the south edge between the last two south SRAMs. The AHB-Lite
@@ -82,17 +81,16 @@ and must give every AHB-Lite signal 7.5 ns each way, because the bridge sits far
 ``clk`` (136 MHz) and ``hclk`` (66 MHz) are asynchronous, and every path between them inside the
 block is a synchronized or qualified crossing. The chip's clock tree should deliver each clock to
 the block's clock pin early by the block's mean insertion delay below, so that the block's registers
-are clocked with the chip's. The figures come from the routed layout of release 1.1 with
-extracted wires (run 20, ``make clock-report`` on the ECO layout). They equal release 1.0's but for
-the slow corner's clk mean, which is 1 ps later.
+are clocked with the chip's. The figures come from the routed layout of release 2.0 with
+extracted wires (run 26, ``make clock-report``).
 
 =======  ===========  ===================  ==========  ==========
 Clock    Corner       Insertion (ns)       Mean (ns)   Skew (ns)
 =======  ===========  ===================  ==========  ==========
-clk      slow         2.092 to 2.377       2.224       0.284
-clk      fast         0.877 to 0.979       0.930       0.101
-hclk     slow         1.048 to 1.149       1.101       0.101
-hclk     fast         0.420 to 0.460       0.445       0.041
+clk      slow         2.014 to 2.342       2.194       0.329
+clk      fast         0.847 to 0.958       0.914       0.111
+hclk     slow         0.840 to 0.902       0.871       0.062
+hclk     fast         0.352 to 0.379       0.366       0.027
 =======  ===========  ===================  ==========  ==========
 
 The reset sequence is as follows. ``rst_n`` may be asserted and released at any time, and must stay
@@ -115,23 +113,24 @@ The block has one supply pair, VDD and VSS, at 1.2 V nominal, brought in on TopM
 The chip's grid down to the straps adds its drop to this, so the chip's budget must leave room for
 both.
 
-The power of the routed layout of release 1.1 at the typical corner with the testbench's activity
-is given below (run 20, ``make power-routed`` on the ECO layout). The targets of the specification
-are on standard-cell power. The SRAM figures are the memories' own Liberty power. Release 1.0's
-standard cells took 35.844, 15.110 and 1.829 mW (run 16).
+The power of the routed layout of release 2.0 at the typical corner with the testbench's activity
+is given below (run 26, ``make power-routed``). The targets of the specification are on
+standard-cell power. The SRAM figures are the memories' own Liberty power. Release 1.1's standard
+cells took 35.847, 15.111 and 1.829 mW (run 20).
 
 ==================  ==================  ==========  ========  ==========
 Run                 Standard cells      Of full     SRAMs     Total
 ==================  ==================  ==========  ========  ==========
-Full load           35.847 mW           100%        30.228    66.075 mW
-Two of six          15.111 mW           42.2%       10.049    25.160 mW
-Idle                1.829 mW            5.1%        0.000     1.829 mW
+Full load           25.492 mW           100%        30.227    55.719 mW
+Two of six          11.221 mW           44.0%       10.048    21.269 mW
+Idle                1.739 mW            6.8%        0.000     1.739 mW
 ==================  ==================  ==========  ========  ==========
 
 The block carries no metal fill, and the sign-off command does not check density. Measured on the
 block's GDS against the PDK's density rules (``make density``), every layer but GatPoly is under its
-minimum: Activ has 32.5% against 35%, Metal1 26.1% against 35%, Metal2 to Metal5 10.5% to 13.4%
-against 35% (8.0% to 15.6% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%. No layer
+minimum: Activ has 32.3% against 35%, Metal1 25.9% against 35%, Metal2 to Metal5 11.2% to 14.2%
+against 35% (9.5% to 16.3% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%
+(release 2.0, run 26). No layer
 is over a maximum. The chip's fill step must therefore fill the block's area on Activ, Metal1 to
 Metal5 and TopMetal1, on the merged GDS, since the abstract hides the block's shapes. Fill adds
 coupling capacitance that the block's SPEF does not contain, so the chip's timing must be checked

@@ -291,7 +291,8 @@ cycle comes last, so the reads do not depend on the new sample. Lane i of word W
 so every tap cycle uses 8 consecutive chips (modulo 256) at an offset set by d and l. The offset is
 the same in every slice, and one 16-bit code bus serves all of them.
 
-The table below counts edges from the acceptance of sample n for the flag of lag n.
+The table below counts edges from the acceptance of sample n for the flag of lag n, in the RTL of
+release 2.0.
 
 ======================================================  =====
 Step                                                     Edge
@@ -299,16 +300,21 @@ Step                                                     Edge
 Sample n + 1 accepted into the input register            32
 Frame slot 0 (write)                                     33
 Last SRAM read issued (slot 31)                          64
-Read register, tap products, tree (2 stages), add        69
-Squared magnitude (2 stages), threshold compare          72
-Transfer to the centre (up to 2 stages)                  74
-Local maximum over all hypotheses, flag register         76
+Read register and tap operands                           65
+Tap products and tree, one stage                         66
+Accumulator add                                          67
+Squared magnitude, in-phase part                         68
+Squared magnitude, quadrature part and power             69
+Slice results taken by the CFAR (``lag_done``)           72
+Local maximum over all hypotheses, flag register         73
 ======================================================  =====
 
-The margin to the limit of 84 is 8 cycles. The RTL takes the slices' results for lag n + 1 at
-edge 72 and raises ``det_flag`` for lag n at edge 73, which the testbench measures as the largest
-latency of the workload. Each accumulator adds a new partial sum every cycle, so
-the add into it is a one-cycle loop that holds the adder and one clear gate and nothing else.
+The CFAR takes the slices' results for lag n + 1 at edge 72 and raises ``det_flag`` for lag n at
+edge 73, which the testbench measures as the largest latency of the workload. The margin to the
+limit of 84 is 11 cycles. The frame sequencer raises ``lag_done`` in frame cycle 39 as in release
+1.1, whose tree had two more stages, so the slices' results wait three cycles for it and the flag
+comes at the same edge as before. Each accumulator adds a new partial sum every cycle, so the add
+into it is a one-cycle loop that holds the adder and one clear gate and nothing else.
 
 5 Arithmetic widths
 ===================
@@ -382,29 +388,32 @@ queue SRAM, and the spine's clock gates and ungated registers, which are grouped
 along the spine (within 300 um). Below the first-level sinks the trees are balanced by the router,
 in sink clusters of at most 8 (the kit's fanout limit) with a skew bound of 0.15 ns. Delay cells at
 the taps then bring every sink's registers within 0.05 ns of one common arrival and every SRAM
-clock 0.8 ns ahead of it. ``hclk`` has a balanced tree of its own from its west-edge port.
+clock 1.1 ns ahead of it. ``hclk`` has a balanced tree of its own from its west-edge port.
+Release 1.0 aimed the SRAM clocks 0.8 ns ahead. At the fast corner that left about 0.25 ns
+against the SRAMs' data hold of 0.37 to 0.41 ns there, and hold repair then padded half the SRAM
+data pins (run 24).
 
 Each slice SRAM has its own clock gate, a copy of the slice's root gate with the same enable and
 test enable, placed at the SRAM clock pin and fed from the trunk ahead of the root gate, so that
 the SRAM clock stops with its slice but can lead the slice's registers. The queue SRAM is not gated.
 
-The table below gives the routed figures with extracted wires (run 13). The register figures are
-the clock pins' arrivals, midway between early and late. A balanced tree from the port, which the
+The table below gives the routed figures of release 2.0 with extracted wires (run 26). The register
+figures are the clock pins' arrivals, midway between early and late. A balanced tree from the port, which the
 flow can still build, gave 0.20 ns of skew but only 0.52 ns of SRAM lead, and 1.2 mW more power in
 its clock-tree cells.
 
 ==================================================  ===================  ===================
 Figure                                              ``clk``              ``hclk``
 ==================================================  ===================  ===================
-Insertion at registers, slow corner                 2.092 to 2.377 ns    1.048 to 1.149 ns
-Mean insertion, slow / fast corner                  2.223 / 0.930 ns     1.101 / 0.445 ns
-Register skew, slow / fast corner                   0.284 / 0.101 ns     0.101 / 0.041 ns
-SRAM clock lead on the register mean, slow corner   at least 0.778 ns    \-
+Insertion at registers, slow corner                 2.014 to 2.342 ns    0.840 to 0.902 ns
+Mean insertion, slow / fast corner                  2.194 / 0.914 ns     0.871 / 0.366 ns
+Register skew, slow / fast corner                   0.329 / 0.111 ns     0.062 / 0.027 ns
+SRAM clock lead on the register mean, slow / fast   1.023 / 0.414 ns     \-
 ==================================================  ===================  ===================
 
 At full load, typical corner, with the testbench's activity, the clock-tree cells of both clocks
-take 6.58 mW and
-the timer's clock group, clock gates and register clock pins included, 8.43 mW.
+take 4.44 mW and the timer's clock group, clock gates and register clock pins included, 6.28 mW.
+Release 1.1 took 6.58 and 8.44 mW.
 
 7 Memories
 ==========
@@ -422,8 +431,8 @@ Every flip-flop except synchronizers and port handshake registers sits behind a 
 (``acq_clock_gate``, on sg13g2_slgcp_1 with its test enable on ``scan_en``). Each filter slice has
 a root gate, enabled while its hypothesis is enabled and a frame runs, with finer gates below it.
 The derotator steps only over enabled hypotheses, and the SRAM of a disabled hypothesis is never
-accessed. The code store changes only at an apply and is read through a one-hot word pointer and an
-AND-OR selector. The code bus beyond the last enabled slice is held still, and the tap inputs of a
+accessed. The code store changes only at an apply and is read through a decoded word index and an AND-OR
+selector of one word, beside a register that holds the word selected one step earlier. The code bus beyond the last enabled slice is held still, and the tap inputs of a
 disabled slice are held at 0. With no valid input, no frame starts and every slice gate is closed.
 
 The targets, at the typical corner with the testbench's activity, are: at least 90% of flip-flops
@@ -435,36 +444,37 @@ hypotheses at most 45% of full load.
 
 The block's outline, which the chip reserves for it, is a 4:1 rectangle. The core area is the
 synthesized instance area, with every flip-flop counted at the area of its scan twin and the seven
-SRAMs included, divided by the starting utilization of 52%. The die is exactly four times as wide as
-it is high and lies on the row and site grid, which needs an even number of rows of 3.78 um in
-the die's height. The core sits 22.68 um (six rows) inside the die at the north and south edges,
-which leaves room for the sample and descriptor pins' wires to reach the core. The core's rows are
-the fewest for which that die holds the core at 52% with at least the same inset at the west and east
-edges. The core width is then the 52% area over that height in whole sites of 0.48 um, and the west
-and east insets take the rest of the die's width, which gives the west edge's pins room to fan in.
+SRAMs included, divided by the starting utilization of 52%. The core sits 22.68 um (six rows)
+inside the die at the north and south edges, which leaves room for the sample and descriptor pins'
+wires to reach the core, and 26.40 um inside at the west and east edges, which gives the west
+edge's pins room to fan in. The die lies on the row and site grid of 3.78 um rows and 0.48 um
+sites, within 0.1% of 4:1. Of those outlines, ``scripts/outline.py`` takes the core nearest 52%.
 
-The outline was set at RTL freeze (commit bf4611b) from that commit's synthesis, and the floorplan
-uses these values from then on. Until commit 91ff0aa only the core was 4:1, and the die of
-3,019.20 x 790.02 um was 3.82:1. The table below gives the derivation.
+The outline is set at each RTL freeze from that freeze's synthesis, and the floorplan uses these
+values from then on. Release 2.0 froze at commit 9915652. The table below gives its derivation
+beside that of release 1.0 (RTL freeze bf4611b), which releases 1.0 and 1.1 used.
 
-=======================================  ===========================
-Item                                     Value
-=======================================  ===========================
-Synthesized cell area                    676,137 um2
-Cell area with scan flip-flops           790,661 um2
-SRAM area (7)                            353,424 um2
-Instance area                            1,144,085 um2
-Core area at 52%                         2,200,163 um2
-Core rows                                192, 725.76 um
-Core width at 52%                        6,316 sites, 3,031.68 um
-Core area, utilization                   2,200,272 um2, 52.00%
-Insets, north and south / west and east  22.68 um / 26.40 um
-Die                                      3,084.48 x 771.12 um (4.000:1)
-Die area                                 2,378,481 um2
-=======================================  ===========================
+=======================================  ===========================  ===========================
+Item                                     Release 2.0                  Releases 1.0 and 1.1
+=======================================  ===========================  ===========================
+Synthesized cell area                    588,575 um2                  676,137 um2
+Cell area with scan flip-flops           689,603 um2                  790,661 um2
+SRAM area (7)                            353,424 um2                  353,424 um2
+Instance area                            1,043,027 um2                1,144,085 um2
+Core area at 52%                         2,005,821 um2                2,200,163 um2
+Core rows                                183, 691.74 um               192, 725.76 um
+Core width                               6,037 sites, 2,897.76 um     6,316 sites, 3,031.68 um
+Core area, utilization                   2,004,497 um2, 52.03%        2,200,272 um2, 52.00%
+Insets, north and south / west and east  22.68 um / 26.40 um          22.68 um / 26.40 um
+Die                                      2,950.56 x 737.10 um         3,084.48 x 771.12 um
+                                         (4.003:1)                    (4.000:1)
+Die area                                 2,174,858 um2                2,378,504 um2
+=======================================  ===========================  ===========================
 
-With 190 rows the 4:1 die would be 3,054.24 um wide, narrower than the 3,063 um core that 52%
-needs at that height. The specification's limit on the die area is 2,386,000 um2.
+At 183 rows, 6,036 sites would fill the core to 52.04% and 6,038 to 52.03%, with dies of 4.002:1
+and 4.004:1. 6,037 sites gives 52.03% at 4.003:1, the nearer to 4:1 of the two at 52.03%. No
+exact 4:1 die on the grid comes within 0.1% of 52% for this area. The specification's limit on the die area is
+2,386,000 um2, and the sign-off configuration holds release 2.0 to 2,175,000 um2.
 
 The SRAMs sit in two rows along the long axis, flush with the core's long edges, which keeps the
 middle band free for the spine. Every SRAM signal pin lies on one long edge, and each row faces its
@@ -546,4 +556,25 @@ without changing the function.
 
 At RTL freeze (commit bf4611b), after the CFAR's compare was split over two cycles, the synthesis
 gives 36,602 synth_cells, 35,197 logic_cells and 7,877 flip-flops, with 676,137 um2 of cells and
-1,029,561 um2 in all. The outline of section 9 follows from these figures.
+1,029,561 um2 in all. The outline of releases 1.0 and 1.1 in section 9 follows from these figures.
+
+Release 2.0 recovers the excess at the same function (runs 22 and 23). The slices lose the adder
+tree's two pipeline stages and one of their two squarers, and their products and tree become one
+sum. The CFAR, the derotator and the code store lose registers, shifters, adders and clear gates
+that the 32-cycle sample period leaves idle or that flags can stand for. At the RTL freeze of
+release 2.0 (commit 9915652) the synthesis gives the figures below, and the outline of release
+2.0 in section 9 follows from them.
+
+=============================  ==============  ==============
+Figure                         Release 1.1     Release 2.0
+=============================  ==============  ==============
+synth_cells                    36,729          30,902
+logic_cells                    35,354          29,962
+Flip-flops                     7,879           6,949
+Flip-flops behind clock gates  99.8%           99.8%
+Cell area                      676,461 um2     588,575 um2
+Total area                     1,029,885 um2   941,999 um2
+=============================  ==============  ==============
+
+At 30,902 cells the block is 3% above the requirements' 30,000 and within the 5% that release
+2.0 set itself.

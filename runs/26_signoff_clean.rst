@@ -90,6 +90,8 @@ Abstract (``check-abstract``)  ``check_abstract: all passed``
 Gap flag mutants               ``run_mutants: PASS, every mutant killed`` (7 of 7)
 Metal density (``density``)    7 layers under their minimum, none over a maximum
 Hold census                    999 buffers, 472 on scan data (run 25)
+View comparison                Liberty arcs within 1.4 ps of the block's timing with the 5%
+(``compare-views``)            OCV derate, up to 0.154 ns apart without it
 =============================  ==============================================================
 
 The routed power splits as below; the shared logic takes 20.1% of full load, over the plan's
