@@ -5,6 +5,11 @@
 
 THREADS ?= 8
 
+# Compile command of the simulator for the bench's own scripts (gap flag
+# mutants, trace check). It takes Verilator's options.
+SIM_COMPILE := poppy verilate
+export SIM_COMPILE
+
 # ============================================================================
 # Synthesis
 # ============================================================================
