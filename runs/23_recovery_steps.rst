@@ -15,9 +15,14 @@ chose them.
 1 Cover
 =======
 
-No change keeps its unit's registers in line with the release 1.1 form: pipeline stages go, results
-are taken in other cycles, and clears become flags. An equivalence proof of a unit against its
-earlier form therefore does not apply, and the cover of every step is the following:
+Most changes do not keep their unit's registers in line with the release 1.1 form: pipeline
+stages go, results are taken in other cycles, and clears become flags. Unit equivalence proofs were
+tried where the registers come close, once each in a scratch build whose job files are not
+committed. The code store's loaded flag (step 5) was proved equal to its earlier form from reset
+(exit 0). The derotator's shared adder, moved rounding and quarter-wave table were proved equal from
+reset (exit 0), and a mutant of the rounding failed that proof (exit 1), but the final derotator with
+its flags ended without an answer twice, after about 12 and 15 minutes (exit 2), so step 6 rests
+on the cover below. The cover of every step is the following:
 
 * The locked testbench, all twelve runs (``signoff run --only design,bench``).
 * The port trace check (``make trace-compare``, ``tests/trace/``): the testbench is built once
@@ -111,7 +116,9 @@ Census total               38,314, 32,927  7,879, 6,949  28.94, 19.07  11.17, 7.
 * Step 6. One 24-bit adder serves the six phase accumulators through a phase and a step selector,
   since at most one hypothesis is stepped a cycle. A cleared accumulator and the step copy after
   reset read as zero through flags. The cosine and sine table holds the first quadrant and turns it
-  by the phase's top two bits, which gives the same entries.
+  by the phase's top two bits, which gives the same entries. Rounding and saturation move into the
+  product cycle, so the product register holds the 8-bit sample instead of two 12-bit sums, and
+  the output stage only passes it on.
 * Step 4. The idle counter stands still while a frame runs and takes up the frame's 32 cycles at
   its end, which gives the same idle flag with its seven flip-flops clocked only between frames.
 

@@ -10,6 +10,14 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 mutant_dir=$root/tests/mutants/gap_flag
 work=$(realpath -m "${MUTANT_WORK:-$root/build/gap_flag_mutants}")
 run_limit=${MUTANT_RUN_SECONDS:-120}
+
+# The simulator's compile command, Verilator's options, comes from make
+if [ -z "${SIM_COMPILE:-}" ]; then
+    echo "run_mutants: FAIL, SIM_COMPILE is not set"
+    exit 1
+fi
+read -r -a sim_compile <<< "$SIM_COMPILE"
+command -v "${sim_compile[0]}" > /dev/null || { echo "run_mutants: FAIL, no ${sim_compile[0]} on the path"; exit 1; }
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 
 if [ $# -gt 0 ]; then
@@ -45,7 +53,7 @@ build_copy() {
     sources=$(jq -r '.files[], .bench.files[]' "$copy/design.json")
     (
         cd "$copy"
-        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+        "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
             --timescale "$(jq -r '.bench.timescale' design.json)" -j 4 \
             --top-module "$(jq -r '.bench.top' design.json)" -Mdir obj \
             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

@@ -28,7 +28,10 @@ fail() {
 # Tools and inputs
 # ============================================================================
 
-for tool in git tar jq verilator timeout cmp; do
+# The simulator's compile command, Verilator's options, comes from make
+[ -n "${SIM_COMPILE:-}" ] || fail "SIM_COMPILE is not set"
+read -r -a sim_compile <<< "$SIM_COMPILE"
+for tool in git tar jq "${sim_compile[0]}" timeout cmp; do
     command -v "$tool" > /dev/null || fail "no $tool on the path"
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
@@ -75,7 +78,7 @@ build_copy() {
     mapfile -t sources < <(jq -r '.files[]' "$copy/design.json")
     (
         cd "$copy"
-        verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+        "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
             --timescale "$(jq -r '.bench.timescale' "$root/design.json")" -j "$jobs_limit" \
             --top-module "$bench_top" -Mdir obj \
             "${kit_models[@]}" "${sources[@]}" "${bench_files[@]}" \
