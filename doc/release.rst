@@ -147,7 +147,8 @@ Nets rerouted                            -                          58
 -------------------
 
 Closed in this release: the gap flag, with the directed testbench run ``test=gap`` and a check of
-the flag in every run, seven mutants of the new logic each killed by a run (``make eco-mutants``),
+the flag in every run, seven mutants of the new logic each killed by a run (``make eco-mutants`` at
+a94803c, ``make gap-mutants`` on main),
 the ECO on the released layout with no released cell moved, and the census of release 1.0's hold
 buffers (run 18). The documents now name each release by its commit, since the repository holds
 no tags.
@@ -162,13 +163,14 @@ Open in this release: every open item of release 1.0 stays open. In addition:
   limit (run 20).
 * The flow script ``flow/idle_cells.tcl`` of release 1.0 can visit a cell after removing it when a
   removal leaves its driver without a load. Release 1.0 never met that case, and the ECO stage
-  uses its own removal instead. The script stays unchanged, since release 1.0 must rebuild exactly.
+  uses its own removal instead. The script stays unchanged in this release, since release 1.0 must
+  rebuild exactly. Release 2.0 mends it.
 
 2.3 Hand-off views
 ------------------
 
-``make eco-handoff`` builds the views of release 1.1 from the ECO layout and gathers them into
-``build/acq_bank_eco1/handoff/``, with the same files and manifest as release 1.0. The
+At a94803c, ``make eco-handoff`` builds the views of release 1.1 from the ECO layout and gathers
+them into ``build/acq_bank_eco1/handoff/``, with the same files and manifest as release 1.0. The
 scan-inserted netlist of release 1.1 is its routed netlist, since an ECO has no stitching stage.
 The integration notes give the figures and tables of release 1.1.
 
@@ -198,3 +200,107 @@ fails. For release 1.0 this is the expected difference, the gap flag. For releas
 ``tb/`` is release 1.0's, and its ECO configuration runs the patched copy under
 ``build/acq_bank_eco1/src/tb/``, which equals the lock. The figures of runs 16, 17, 20 and 21 were
 taken before the lock changed.
+
+4 Release 2.0
+=============
+
+Release 2.0 is release 1.1's function at 16% fewer cells and 29% less standard-cell power, laid out
+again on a smaller outline. Every output of the block, at every clock edge, equals that of release
+1.1 in the testbench's twelve runs (``make trace-compare`` against commit 849180a). The design of
+release 2.0 is commit 9915652, whose RTL froze there. Later commits add documents, run records, the
+recorded sign-off figures and generated pictures and tables, and change only the project's own
+check scripts outside the build of the layout: the hold census, the trace check's lag lines, and
+the simulator command of the trace and mutant scripts.
+
+What changed against release 1.1:
+
+* RTL (run 23): the slices lose the adder tree's two pipeline stages and one of their two
+  squarers, and their products and tree become one sum. The CFAR's threshold, record and neighbour
+  logic is rebuilt around fewer registers and shifters, and its threshold steps leave unarmed
+  hypotheses still. The derotator has one phase adder, the code store a one-word selector with the
+  previous word held, and wide configuration copies take flags in place of clear gates.
+* Flow (run 24): scan chains are stitched piece by piece, each piece one clock gate's flip-flops,
+  and the SRAM clocks lead the registers by 1.1 ns at the slow corner instead of 0.8 ns. The
+  idle-cell removal no longer revisits a removed cell.
+* Outline: 2,950.56 x 737.10 um (4.003:1, 2,174,858 um2) around a core of 183 rows by 6,037 sites
+  at 52.03%, against 3,084.48 x 771.12 um before. The pins keep their edges and their gaps between
+  SRAMs, at new positions (integration notes, section 6).
+* Checks: the port and lag-bundle trace check against the reference commit, the unit census, the
+  hold census with a class for clock-gate enables, and the idle-cell test with its failing case.
+* Sign-off configuration: goals on synth_cells (31,500), die area (2,175,000 um2) and standard-cell
+  power at the sign-off workload (31.05 mW). The cell count no longer stands in the pending list.
+
+Runs 22 to 27 record the work.
+
+4.1 Figures
+-----------
+
+The table gives the main figures of release 2.0 from its clean-checkout sign-off (run 26) beside
+those of release 1.1 (run 20). Power is at the typical corner with the testbench's activity.
+
+=======================================  =========================  =========================
+Figure                                   Release 1.1                Release 2.0
+=======================================  =========================  =========================
+Synthesized cells                        36,729                     30,902 (goal 31,500)
+Die                                      3,084.48 x 771.12 um       2,950.56 x 737.10 um
+Die area, core utilization               2,378,504 um2, 52.00%      2,174,858 um2, 52.03%
+Setup slack, slow, func / shift          +0.769 / +0.362 ns         +0.762 / +0.523 ns
+Hold slack, fast / slow                  +0.095 / +0.333 ns         +0.124 / +0.376 ns
+Register skew, clk / hclk, slow (own)    0.284 / 0.101 ns           0.329 / 0.062 ns
+SRAM clock lead, slow (own)              0.779 ns                   1.023 ns
+Static IR drop                           0.076%                     0.086%
+Standard cells, full load                35.847 mW                  25.492 mW (target 32.3)
+Two of six, of full load                 15.111 mW, 42.2%           11.221 mW, 44.0%
+Idle, of full load                       1.829 mW, 5.1%             1.739 mW, 6.8%
+Standard cells at the sign-off workload  34.50 mW                   25.12 mW (goal 31.05)
+Hold buffers, of them on scan data       2,031, 1,056 (in 1.0)      999, 472 (target 528)
+DRC, LVS, antennas, router               0, pass, 0, 0              0, pass, 0, 0
+Mutants, all / control                   93.3% / 85.0%              93.3% / 85.0%
+Lines, branches                          99.33% / 98.05%            99.31% / 97.95%
+Throughput, latency                      32.00 cycles, 73 cycles    32.00 cycles, 73 cycles
+=======================================  =========================  =========================
+
+Two runs signed it off:
+
+=====  =====================================================  ===============================
+Run    Command                                                Verdict
+=====  =====================================================  ===============================
+26     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS, 29 checks passed,
+       clean checkout of 9915652                              with the kit's extra DRC rules
+27     ``signoff run signoff/acq_bank.toml --release`` on     SIGNOFF PASS, 30 checks passed,
+       the build of run 26, with the recorded figures         the record check among them
+=====  =====================================================  ===============================
+
+4.2 Closed and open
+-------------------
+
+Closed in this release: the cell count, now 3% above the requirements' 30,000 and within the
+release's 5%; standard-cell power 29% under release 1.1; hold buffers on scan data halved (472
+against 1,056); the cause of the SRAM-input hold buffers, found and removed (49 against 754); the
+idle-cell removal's double visit (review table, R16); and the ECO build's duplicate rule and
+untested scripts, which left main with the fold (R17, R19).
+
+Open in this release:
+
+* Every open item of release 1.0 but the cell count stays open: no metal fill, SPEF corners scaled
+  from one extraction, no OCV derate in the Liberty views' clock-to-output arcs, and five mutant
+  survivors (run 26 lists them).
+* Two of six takes 44.0% of full load, under the limit of 45% by one point. The shared logic takes
+  20.1% of full load against the plan's allowance of 17.5%, since the slices lost a third of their
+  power and the shared units little (run 23, section 4).
+* The clk register skew is 0.329 ns at the slow corner, under the bound of 0.35 ns by 21 ps.
+* The testbench has no run with a sample accepted one cycle after a frame's end at a word start,
+  the case that a rejected shared staging selector got wrong unseen (R20).
+* Hold buffers on other registers and output ports rose from 183 and 38 to 335 and 143, for a
+  cause not traced (run 25).
+* The derotator's flags and the CFAR's rebuilt logic have no unit equivalence proof against their
+  release 1.1 forms, since their registers do not line up. The testbench, the trace check and the
+  sign-off's proofs of the netlist against the RTL cover them.
+
+4.3 Hand-off views
+------------------
+
+``make handoff`` builds the views of release 2.0 from a clean checkout of its commit and gathers
+them into ``build/acq_bank/handoff/`` with ``MANIFEST.txt``, as for release 1.0. The integration
+notes give the outline, pins, clock figures and power of release 2.0.
+

@@ -87,7 +87,9 @@ Gate share                     ``gate_share: PASS, at least 90% on every netlist
 Routed power                   25.492 mW full load, 44.0% two of six, 6.8% idle
 (``power-routed``)
 Abstract (``check-abstract``)  ``check_abstract: all passed``
-Gap flag mutants               ``run_mutants: PASS, every mutant killed`` (7 of 7)
+Gap flag mutants               ``run_mutants: PASS, every mutant killed`` (7 of 7), compiled
+                               with Verilator at 9915652; from aca110b the script compiles
+                               with the team's simulator and passes again
 Metal density (``density``)    7 layers under their minimum, none over a maximum
 Hold census                    999 buffers, 472 on scan data (run 25)
 View comparison                Liberty arcs within 1.4 ps of the block's timing with the 5%

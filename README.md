@@ -15,62 +15,59 @@ groups on the west, north and south edges (`make unit-picture`).
 
 ## Targets and results
 
-The block is **signed off** in two releases, each named by the commit of its design.
+The block is **signed off** in three releases, each named by the commit of its design.
 
 - Release 1.0 is commit c4044fc. `make signoff` from a clean checkout gave SIGNOFF PASS (run 16),
   and so did the release run on the same build (run 17).
-- Release 1.1 is commit a94803c. It adds the descriptor's gap flag as a functional ECO on release
-  1.0's routed database, which stays as it was. `make signoff` from a clean checkout rebuilt
-  release 1.0 (same routed DEF as before), applied the ECO and gave SIGNOFF PASS for both layouts
-  (run 20). The release run of the ECO configuration gave SIGNOFF PASS with every release bar (run 21).
+- Release 1.1 is commit a94803c. It added the descriptor's gap flag as a functional ECO on release
+  1.0's routed database. `make signoff` from a clean checkout gave SIGNOFF PASS for both layouts
+  (run 20), and the release run of the ECO configuration gave SIGNOFF PASS (run 21).
+- Release 2.0 is commit 9915652. It keeps release 1.1's function, with the gap flag folded into the
+  RTL, at 16% fewer cells and 29% less standard-cell power, on a new, smaller outline. `make signoff`
+  from a clean checkout gave SIGNOFF PASS (run 26), and so did the release run on the same build
+  (run 27).
 
-The table gives each target of the specification against the figures of both releases: run 16 at
-c4044fc for release 1.0 and run 20 at a94803c for release 1.1. Runs are recorded in `runs/`. The
-RTL of release 1.0 is frozen at bf4611b, and release 1.1 changed it only through a patch applied
-as an ECO. Main now holds release 1.1's function in its RTL and testbench: the patch is folded in,
-and the ECO build stays in the tree of a94803c (`doc/release.rst`, section 3, says how to rebuild
-both releases).
+The table gives each target of the specification against the figures of the three releases: run
+16 for release 1.0, run 20 for release 1.1 and run 26 for release 2.0. Runs are recorded in
+`runs/`. Every output of release 2.0, at every clock edge of the testbench's twelve runs, equals
+that of release 1.1 (`make trace-compare`).
 
-| Target | Limit | Release 1.0 (run 16) | Release 1.1 (run 20) |
-|---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | 32.00 |
-| Detection latency | 84 cycles | 73 | 73 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling | 36,602 (open, see below) | 36,729 for the patched RTL; the layout gains 24 cells and loses 5 |
-| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 2,378,504 um2, core 52.00% | unchanged (frozen) |
-| ECO: released cells moved, removed, added | 0, as the change needs, estimate | - | 0, 5 (goal 5), 24 (goal 26) |
-| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns |
-| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns |
-| Register skew, clk / hclk, slow | 0.35 ns | 0.284 / 0.101 ns | 0.284 / 0.101 ns |
-| SRAM clock lead, slow | 0.40 ns (0.8 ns planned) | 0.778 ns | 0.779 ns |
-| Flip-flops behind clock gates | 90% | 99.8% (routed netlist) | 99.8% |
-| Idle standard-cell power | 15% of full load | 5.1% (1.829 of 35.844 mW) | 5.1% (1.829 of 35.847 mW) |
-| Two of six hypotheses | 45% of full load | 42.2% (15.110 of 35.844 mW) | 42.2% (15.111 of 35.847 mW) |
-| Static IR drop | 3% per rail | 0.076% (fed at the block's TopMetal1 pins) | 0.076% |
-| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the new logic (`make gap-mutants`) |
-| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% |
+| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) |
+|---|---|---|---|---|
+| Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 |
+| Detection latency | 84 cycles | 73 | 73 | 73 |
+| Cells (synthesized) | about 30,000; 60,000 ceiling; 31,500 for 2.0 | 36,602 (open) | 36,729 for the patched RTL | 30,902 |
+| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 52.00% | unchanged (frozen) | 2,950.56 x 737.10 um (4.003:1), 2,174,858 um2, 52.03% |
+| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns | +0.762 / +0.523 ns |
+| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns | +0.124 / +0.376 ns |
+| Register skew, clk / hclk, slow | 0.35 ns | 0.284 / 0.101 ns | 0.284 / 0.101 ns | 0.329 / 0.062 ns |
+| SRAM clock lead, slow | 0.40 ns | 0.778 ns | 0.779 ns | 1.023 ns |
+| Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% |
+| Standard-cell power, full load | 32.3 mW for 2.0 | 35.844 mW | 35.847 mW | 25.492 mW |
+| Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) |
+| Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) |
+| Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) |
+| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% |
 
-Closed in release 1.0: the exact 4:1 outline, the spine clock trunk with SRAM clocks 0.78 ns ahead
-of the registers (its shared logic takes 16.3% of full load, inside the plan's 17.5%), the removal
-of cells that drive nothing, the directed run of the CFAR's factor queue, one scan budget per mode,
-and the hand-off views (an abstract with open supply straps and antenna values, Liberty views
-compared with the block's timing, the hand-off folder and the integration notes). Closed in
-release 1.1: the gap flag with its directed run and mutants, the ECO on the released layout with
-its own sign-off and hand-off views, and the census of release 1.0's hold buffers by the endpoints
-they serve (run 18).
-
-Open in both releases: the cell count stands in `signoff/pending`, 22% above the requirements'
-30,000 (specification, section 10). The sign-off command does not check metal density, and the
-block has no fill: every layer but GatPoly is under the kit's minimum density, which the chip's
-fill step must add (integration notes, section 5). The SPEF corners are one nominal extraction
-scaled by 1.12 and 0.88. The Liberty views' clock-to-output arcs leave out the 5% OCV derate, which
-the chip must apply. Five mutant survivors change no output and are listed with their reasons in
-run 04.
+Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
+scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
+idle-cell removal's double visit. Open in release 2.0: the sign-off command does not check metal
+density, and the block has no fill: every layer but GatPoly is under the kit's minimum density,
+which the chip's fill step must add (integration notes, section 5). The SPEF corners are one
+nominal extraction scaled by 1.12 and 0.88. The Liberty views' clock-to-output arcs leave out the
+5% OCV derate, which the chip must apply. Five mutant survivors change no output (run 26). Two of
+six stands one point under its limit, the clk register skew 21 ps under its bound, and the shared
+logic takes 20.1% of full load against the plan's allowance of 17.5%. The testbench, which is
+locked, has no run with a sample accepted one cycle after a frame's end at a word start (review
+table, R20). `doc/release.rst` lists every open item.
 
 ## Release
 
 `doc/release.rst` gives, for each release, its commit, its sign-off runs, what it closes and leaves
-open, how to build its hand-off views, and how to rebuild each release from its commit.
+open, how to build its hand-off views, and how to rebuild releases 1.0 and 1.1 from their commits.
 
 ## Building and testing
 
@@ -96,7 +93,13 @@ lead and utilization at both corners), `make check-abstract`, `make compare-view
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
 the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
 a bench run; `make gap-mutants-fails` shows that the script fails on a mutant that changes
-nothing).
+nothing), `make trace-compare` (every port and the slices' lag bundle at every clock edge of the
+twelve bench runs, against the RTL of commit 849180a; `make trace-compare-fails` shows it failing on
+two broken copies), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell removal on a
+netlist whose cells end in nothing, and the old script failing on it). `tools/census.tcl` with
+`scripts/unit_census.py` counts cells by unit (run 22), and `scripts/outline.py` derives the frozen
+outline from the instance area. `make signoff SIGNOFF_ARGS=--record` also renews
+`runs/signoff.csv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -111,12 +114,12 @@ is never committed.
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | plan review findings and their cover |
 | `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
-| `doc/release.rst` | releases 1.0 and 1.1: commits, sign-off runs, closed and open items, views |
+| `doc/release.rst` | releases 1.0, 1.1 and 2.0: commits, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own test inputs, the four-state and scan testbenches, planted faults, gap flag mutants |
+| `tests/` | own test inputs, the four-state and scan testbenches, planted faults, gap flag mutants, the trace check, the idle-cell test |
 | `flow/` | constraints by mode and the layout scripts |
-| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census |
+| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census, unit census, outline |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
