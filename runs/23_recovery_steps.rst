@@ -82,10 +82,11 @@ Census total               38,314, 32,927  7,879, 6,949  28.94, 19.07  11.17, 7.
   ``lag_done``, which the frame sequencer still raises in frame cycle 39, so the latency stays 73
   cycles. One squarer takes the in-phase part when the correlation is done and the held 14-bit
   quadrature part in the next cycle, beside the power adder. The accumulators keep their one-cycle
-  loop of a clear gate and an adder.
+  loop of a clear gate and an adder. Census: slice 3,899 to 3,394 cells, 730 to 585 flip-flops.
 * Step 7. A negated sample is taken as its inverse plus one, and the sixteen plus-ones join the sum
   as single bits, so that products and tree form one multi-operand adder. The flat synthesis
-  gained 764 cells and 0.33 ns of worst slack from it.
+  gained 764 cells and 0.33 ns of worst slack from it, the census only 100 cells a slice (3,440 to
+  3,340), since the kept borders hold the tree apart from its neighbours.
 
 2.2 Code store
 --------------
@@ -93,9 +94,10 @@ Census total               38,314, 32,927  7,879, 6,949  28.94, 19.07  11.17, 7.
 * Step 2. The window pointer steps down by one word at every edge of a frame, also across frames,
   and rests on word 30 between frames, where every apply comes. The upper word of the 32-bit pair
   is therefore the word selected one step earlier, held in a 16-bit register, and an apply loads
-  that register with word 31 of the new code. The one-hot pointer becomes a 5-bit index.
+  that register with word 31 of the new code. The one-hot pointer becomes a 5-bit index. Census:
+  code store 2,219 to 1,886 cells.
 * Step 5. The working copy reads as zeros from compute reset to the first apply through one flag,
-  so its 512 flip-flops need no clear gate.
+  so its 512 flip-flops need no clear gate. Census: code store 1,886 to 1,289 cells.
 
 2.3 CFAR detector
 -----------------
@@ -105,10 +107,12 @@ Census total               38,314, 32,927  7,879, 6,949  28.94, 19.07  11.17, 7.
   fields load one cycle after the first three, when the detection queue writes the second word,
   so three shifters serve five fields. The neighbour tests run one hypothesis a cycle after the
   window shift, through the record's selectors, which are idle then, and the record shift of each
-  hypothesis is found in the same steps.
+  hypothesis is found in the same steps. Census: CFAR 4,703 to 4,109 cells, 718 to 677 flip-flops.
 * Step 4. The threshold steps of a hypothesis whose newest lag is not armed leave the operand,
   product and power registers still. That lag enters the centre without a peak, so its stale
   compare result is never read. This step cuts power that two of six pays as fully as full load.
+  Census: CFAR 4,109 to 4,140 cells, for two flags and the enables; synthesis power of the CFAR at
+  two of six 0.90 mW at 849180a and 0.59 mW at the freeze, steps 3 and 4 together.
 
 2.4 Derotator and frame sequencer
 ---------------------------------
@@ -118,7 +122,8 @@ Census total               38,314, 32,927  7,879, 6,949  28.94, 19.07  11.17, 7.
   reset read as zero through flags. The cosine and sine table holds the first quadrant and turns it
   by the phase's top two bits, which gives the same entries. Rounding and saturation move into the
   product cycle, so the product register holds the 8-bit sample instead of two 12-bit sums, and
-  the output stage only passes it on.
+  the output stage only passes it on. Census: derotator 2,321 to 1,753 cells, 365 to 356
+  flip-flops.
 * Step 4. The idle counter stands still while a frame runs and takes up the frame's 32 cycles at
   its end, which gives the same idle flag with its seven flip-flops clocked only between frames.
 
