@@ -230,7 +230,7 @@ What changed against release 1.1:
 * Sign-off configuration: goals on synth_cells (31,500), die area (2,175,000 um2) and standard-cell
   power at the sign-off workload (31.05 mW). The cell count no longer stands in the pending list.
 
-Runs 22 to 27 record the work.
+Runs 22 to 28 record the work.
 
 4.1 Figures
 -----------
@@ -260,7 +260,7 @@ Lines, branches                          99.33% / 98.05%            99.31% / 97.
 Throughput, latency                      32.00 cycles, 73 cycles    32.00 cycles, 73 cycles
 =======================================  =========================  =========================
 
-Two runs signed it off:
+Three runs signed it off:
 
 =====  =====================================================  ===============================
 Run    Command                                                Verdict
@@ -269,6 +269,8 @@ Run    Command                                                Verdict
        clean checkout of 9915652                              with the kit's extra DRC rules
 27     ``signoff run signoff/acq_bank.toml --release`` on     SIGNOFF PASS, 30 checks passed,
        the build of run 26, with the recorded figures         the record check among them
+28     ``make -j2 signoff`` from a clean checkout of          SIGNOFF PASS, 30 checks passed,
+       aca110b, the last commit that touches a script         the same DEF as run 26
 =====  =====================================================  ===============================
 
 4.2 Closed and open

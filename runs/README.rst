@@ -46,6 +46,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 25    hold census, release 2.0    9949a98  -         -         -         -         -      1,139,990    25_hold_census.rst
 26    sign-off, clean checkout    9915652  +0.523    0         +0.124    -         0      1,139,990    26_signoff_clean.rst
 27    release run, release 2.0    15e24bf  +0.523    0         +0.124    -         0      1,139,990    27_release_run.rst
+28    sign-off, clean, again      aca110b  +0.523    0         +0.124    -         0      1,139,990    28_signoff_clean_again.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by

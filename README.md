@@ -25,7 +25,8 @@ The block is **signed off** in three releases, each named by the commit of its d
 - Release 2.0 is commit 9915652. It keeps release 1.1's function, with the gap flag folded into the
   RTL, at 16% fewer cells and 29% less standard-cell power, on a new, smaller outline. `make signoff`
   from a clean checkout gave SIGNOFF PASS (run 26), and so did the release run on the same build
-  (run 27).
+  (run 27) and `make signoff` again from a clean checkout of aca110b, the last commit that touches
+  a script (run 28).
 
 The table gives each target of the specification against the figures of the three releases: run
 16 for release 1.0, run 20 for release 1.1 and run 26 for release 2.0. Runs are recorded in
