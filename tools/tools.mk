@@ -161,3 +161,23 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 	grep -q '^finish' $*.status || { cat $*.status; tail -20 $*.sim.log; exit 1; }
 	grep -E '^(FIGURE|BENCH)' $*.sim.log
 	mv $@.part $@
+
+# ============================================================================
+# Unit census
+# ============================================================================
+
+# Synthesis with every module kept, counted by unit at the period in
+# CLK_PERIOD. The folder is named after the period.
+CENSUS_DIR := build/census/$(CLK_PERIOD)
+
+.PHONY: census
+
+census: $(CENSUS_DIR)/census.txt
+
+$(CENSUS_DIR)/census.txt: $(RTL) $(SDC) tools/synth.tcl tools/census.tcl scripts/unit_census.py
+	mkdir -p $(CENSUS_DIR)
+	gatesyn tools/census.tcl $(CENSUS_DIR)/out $(RTL) > $(CENSUS_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(CENSUS_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_census.py --netlist $(CENSUS_DIR)/out/acq_bank.v --lib $(SLOW_LIB) > $@.part
+	mv $@.part $@
+	cat $@
