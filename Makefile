@@ -20,6 +20,11 @@ VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
 
 TB          ?= tb
 
+# The layout is built for the 160 MHz grade, and each grade's sign-off reads
+# the same SDC at its own period.
+CLK_PERIOD  ?= 6.25
+export CLK_PERIOD
+
 .PHONY: synth floorplan place timing picture check-floorplan check-floorplan-fails equiv equiv-ci early early-ci ci-flow
 .PHONY: route gds views routed-picture check-routed check-abstract compare-views handoff
 .DELETE_ON_ERROR:
@@ -36,7 +41,7 @@ place: $(BUILD)/placed.odb timing picture check-floorplan
 
 timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summary
 
-$(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
+$(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl flow/pins.txt
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
@@ -88,6 +93,24 @@ check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_routed.log 2>&1 \
 	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }
 	tail -1 $(BUILD)/logs/check_routed.log
+
+# Every signal pin must stand at its release 2.0 position (flow/pins.txt).
+PIN_DEF ?= $(BUILD)/final.def
+
+.PHONY: check-pins check-pins-fails
+
+check-pins: $(PIN_DEF) scripts/pin_table.py flow/pins.txt
+	python3 scripts/pin_table.py --def $(PIN_DEF) --compare flow/pins.txt
+
+# The check must refuse a layout whose first west pin is one track higher.
+check-pins-fails: $(PIN_DEF) scripts/pin_table.py flow/pins.txt
+	mkdir -p $(BUILD)/logs
+	awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ { signal = 1 } signal && !done && /PLACED|FIXED/ { $$5 = $$5 + 420; done = 1 } { print }' \
+	    $(PIN_DEF) > $(BUILD)/moved_pin.def
+	if python3 scripts/pin_table.py --def $(BUILD)/moved_pin.def --compare flow/pins.txt > $(BUILD)/logs/moved_pin.log; then \
+	    echo "check_pins: a moved pin passed"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/logs/moved_pin.log
 
 # ============================================================================
 # Hand-off views
@@ -191,6 +214,7 @@ early: $(BUILD)/placed.odb
 
 early-ci: $(BUILD)/scan_stitch.odb
 	signoff run signoff/acq_bank.toml --early $(BUILD)/scan_stitch.def --out build/signoff/acq_bank.early
+	signoff run signoff/acq_bank_160.toml --early $(BUILD)/scan_stitch.def --out build/signoff/acq_bank_160.early
 
 # ============================================================================
 # Continuous integration
@@ -199,6 +223,7 @@ early-ci: $(BUILD)/scan_stitch.odb
 ci-flow: $(BUILD)/scan_stitch.odb constraint-matches
 	CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_STAGE=stitched \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
+	$(MAKE) check-pins check-pins-fails PIN_DEF=$(BUILD)/scan_stitch.def
 
 # ============================================================================
 # Project checks
@@ -398,6 +423,8 @@ ci: ci-signoff ci-flow equiv-ci early-ci
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/acq_bank.ci
+	signoff run signoff/acq_bank_160.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_160.ci
 
 # ============================================================================
 # Checks on the routed layout
@@ -501,7 +528,7 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 # ============================================================================
 
 TRACE_DIR       := $(BUILD)/trace
-TRACE_REFERENCE ?= 849180a
+TRACE_REFERENCE ?= 9915652
 TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv
 
 .PHONY: trace-compare trace-compare-fails

@@ -159,7 +159,7 @@ unset_dont_touch [get_cells $scan_tree]
 # ============================================================================
 
 # Shift launches scan_en 3 ns after the mean arrival of either clock and
-# bounds it by 7.35 ns into the other clock's gates. Only the tree changes
+# bounds it by one func clk period into the other clock's gates. Only the tree changes
 # for setup, and hold repair pads the scan data paths.
 unset_case_analysis [get_ports scan_en]
 set SIGNOFF_MODE shift

@@ -113,26 +113,27 @@ cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 # Pins
 # ============================================================================
 
-# Sample pins sit in the north gap west of centre and the descriptor pins in
-# the south gap east of centre, each kept a halo away from the SRAMs.
-set west_gap_from [expr {[lindex $column_x 0] + $sram_width + $sram_halo}]
-set west_gap_to   [expr {[lindex $column_x 1] - $sram_halo}]
-set east_gap_from [expr {[lindex $column_x 1] + $sram_width + $sram_halo}]
-set east_gap_to   [expr {[lindex $column_x 2] - $sram_halo}]
+# Every signal pin stands where release 2.0 put it, so that the chip takes
+# either grade without a floorplan change. The table holds the sample pins in
+# the north gap west of centre, the descriptor pins in the south gap east of
+# centre and all other pins on the west edge.
+set pin_file  [open $pin_table]
+set pin_names {}
+foreach line [split [read $pin_file] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    lappend pin_names $name
+}
+close $pin_file
 
-set north_pins [get_ports s_axis_*]
-set south_pins [get_ports {m_axis_* det_flag}]
-set west_pins  {}
 foreach port [get_ports *] {
-    if {$port ni $north_pins && $port ni $south_pins} {
-        lappend west_pins $port
+    if {[get_full_name $port] ni $pin_names} {
+        error "floorplan: port [get_full_name $port] has no position in $pin_table"
     }
 }
-
-set_io_pin_constraint -pin_names $north_pins -region top:$west_gap_from-$west_gap_to
-set_io_pin_constraint -pin_names $south_pins -region bottom:$east_gap_from-$east_gap_to
-set_io_pin_constraint -pin_names $west_pins  -region left:*
-place_pins -hor_layers $pin_layer_hor -ver_layers $pin_layer_ver
 
 write_db  $build_dir/floorplan.odb
 write_def $build_dir/floorplan.def

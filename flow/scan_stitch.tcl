@@ -300,8 +300,8 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 
-# The tree that repair builds for fan-out alone is too deep for the 7.35 ns
-# crossing bound on scan_en. Timing repair in shift mode would also resize
+# The tree that repair builds for fan-out alone is too deep for the crossing
+# bound on scan_en. Timing repair in shift mode would also resize
 # functional logic against the 40 ns period, so everything outside the tree
 # is held untouched while it runs.
 source flow/scan_enable_tree.tcl

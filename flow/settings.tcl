@@ -38,8 +38,7 @@ set margin_y       22.68
 set site           CoreSite
 set sram_halo      10.0
 set queue_offset   0.10
-set pin_layer_hor  Metal3
-set pin_layer_ver  Metal2
+set pin_table      flow/pins.txt
 
 # ============================================================================
 # Power grid

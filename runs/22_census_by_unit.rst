@@ -14,14 +14,12 @@ finds where those cells and the power go, by unit, as the input to the recovery 
 1 Cells by unit
 ===============
 
-The census synthesis (``tools/census.tcl``) is the release synthesis script with every module
-kept apart. ``scripts/unit_census.py`` then counts the leaf cells under each unit instance of the
-top, with flip-flops, clock gates, buffers and area from the slow-corner Liberty. Kept borders
-cost cells, so the census total of 38,314 exceeds the flat count by 1,585. The table gives the
-census at 849180a::
-
-   gatesyn tools/census.tcl build/census/out rtl/acq_*.sv
-   python3 scripts/unit_census.py --netlist build/census/out/acq_bank.v --lib SLOW_LIB
+The census synthesis is the release synthesis with every module kept apart.
+``scripts/unit_census.py`` then counts the leaf cells under each unit instance of the top, with
+flip-flops, clock gates, buffers and area from the slow-corner Liberty. Kept borders cost cells,
+so the census total of 38,314 exceeds the flat count by 1,585. ``make census`` runs both steps
+(``tools/README.rst`` names the synthesis command). The table gives the census at 849180a, at
+7.35 ns.
 
 =========================  ===============  ======  =====  =======  ==================
 Unit                       Cells            Flops   Gates  Buffers  Area (um2)

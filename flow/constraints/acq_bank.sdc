@@ -18,8 +18,20 @@ if {$mode ni {func shift}} {
 # Compute clock clk
 # ============================================================================
 
+# The compute clock runs at 160 MHz (6.25 ns) or 136 MHz (7.35 ns), each
+# grade set by CLK_PERIOD. The crossing bounds follow it.
+if {[info exists ::CLK_PERIOD]} {
+    set clk_func_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_func_period $::env(CLK_PERIOD)
+} else {
+    set clk_func_period 7.35
+}
+if {$clk_func_period ni {6.25 7.35}} {
+    error "acq_bank.sdc: no grade at $clk_func_period ns"
+}
 if {$mode eq "func"} {
-    set clk_period 7.35
+    set clk_period $clk_func_period
 } else {
     set clk_period 40.0
 }
@@ -58,8 +70,8 @@ set_timing_derate -late  1.05
 # The two clocks are asynchronous, and every crossing goes through a two-stage
 # synchronizer or a qualified handshake. Each direction is bounded to one clk
 # period so the handshake latency holds, and hold has no meaning across them.
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
-set_max_delay 7.35 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks hclk]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
@@ -123,7 +135,7 @@ set_output_delay {*}$on_hclk -min 0.0 [get_ports {ahb_hrdata[*] ahb_hreadyout ah
 # carries a bound to the first stage instead of a port budget, and no hold.
 # The zero input delay only gives the bound a start point.
 set_input_delay {*}$on_clk 0.0 [get_ports rst_n]
-set_max_delay 7.35 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_func_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # ============================================================================
@@ -148,10 +160,11 @@ set_output_delay {*}$on_hclk -max $scan_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$on_hclk -min 0.0          [get_ports {scan_out[7]}]
 
 # scan_en is timed on both clocks, so its launch on one clock reaches the
-# other clock's flip-flops under the crossing bound of 7.35 ns. Its budget
-# of 3 ns leaves room for the buffer tree inside that bound.
+# other clock's flip-flops under the crossing bound of one func clk period.
+# Its budget is 3 ns at 7.35 ns and 1.1 ns less at 6.25 ns, so that the
+# buffer tree keeps the same time inside that bound at both grades.
 if {$mode eq "shift"} {
-    set scan_enable_budget 3.0
+    set scan_enable_budget [expr {$clk_func_period - 4.35}]
     set_input_delay {*}$on_clk  -max $scan_enable_budget            [get_ports scan_en]
     set_input_delay {*}$on_clk  -min 0.0                            [get_ports scan_en]
     set_input_delay {*}$on_hclk -max $scan_enable_budget -add_delay [get_ports scan_en]

@@ -1,0 +1,146 @@
+#!/usr/bin/env python3
+# ============================================================================
+# pin_table.py
+# Signal pin positions of a DEF as a table
+# ============================================================================
+
+import argparse
+import hashlib
+import re
+import sys
+
+PIN = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$")
+SHAPE = re.compile(r"\+\s+LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACE = re.compile(r"\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+UNITS = re.compile(r"^UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;")
+
+
+def read_pins(path):
+    units = None
+    pins = {}
+    section = False
+    entry = None
+    with open(path) as source:
+        for line in source:
+            match = UNITS.match(line)
+            if match:
+                units = int(match.group(1))
+            if line.startswith("PINS "):
+                section = True
+                continue
+            if line.startswith("END PINS"):
+                break
+            if not section:
+                continue
+            match = PIN.match(line)
+            if match:
+                entry = {"name": match.group(1), "special": "SPECIAL" in match.group(3) or "USE POWER" in line
+                         or "USE GROUND" in line, "shapes": [], "places": []}
+                pins[entry["name"]] = entry
+                continue
+            if entry is None:
+                continue
+            if "USE POWER" in line or "USE GROUND" in line or "+ SPECIAL" in line:
+                entry["special"] = True
+            shape = SHAPE.search(line)
+            if shape:
+                entry["shapes"].append((shape.group(1),) + tuple(int(value) for value in shape.groups()[1:]))
+            place = PLACE.search(line)
+            if place:
+                entry["places"].append((int(place.group(2)), int(place.group(3)), place.group(4)))
+    if units is None:
+        raise ValueError("no UNITS DISTANCE MICRONS line")
+    if not section:
+        raise ValueError("no PINS section")
+    return units, pins
+
+
+def table(units, pins):
+    rows = []
+    for name in sorted(pins):
+        entry = pins[name]
+        if entry["special"]:
+            continue
+        if len(entry["shapes"]) != 1 or len(entry["places"]) != 1:
+            raise ValueError(f"pin {name} has {len(entry['shapes'])} shapes and {len(entry['places'])} places")
+        layer, llx, lly, urx, ury = entry["shapes"][0]
+        x, y, orientation = entry["places"][0]
+        if orientation != "N":
+            raise ValueError(f"pin {name} is turned to {orientation}")
+        rows.append((name, layer, (x + (llx + urx) / 2) / units, (y + (lly + ury) / 2) / units,
+                     (urx - llx) / units, (ury - lly) / units))
+    return rows
+
+
+def compare(rows, path):
+    expected = {}
+    try:
+        with open(path) as source:
+            for line in source:
+                if not line.strip() or line.startswith("#"):
+                    continue
+                fields = line.split()
+                if len(fields) != 6:
+                    print(f"pin_table: FAIL unreadable line in {path}: {line.strip()}")
+                    return 1
+                expected[fields[0]] = (fields[1],) + tuple(round(float(value), 3) for value in fields[2:])
+    except (OSError, ValueError) as error:
+        print(f"pin_table: FAIL {error}")
+        return 1
+    found = {name: (layer, round(x, 3), round(y, 3), round(width, 3), round(height, 3))
+             for name, layer, x, y, width, height in rows}
+    misses = 0
+    for name in sorted(set(expected) | set(found)):
+        if name not in found:
+            print(f"pin_table: FAIL {name} is missing from the layout")
+        elif name not in expected:
+            print(f"pin_table: FAIL {name} has no position in {path}")
+        elif found[name] != expected[name]:
+            print(f"pin_table: FAIL {name} at {found[name]}, table {expected[name]}")
+        else:
+            continue
+        misses += 1
+    if misses:
+        print(f"pin_table: FAIL {misses} of {len(expected)} pins differ from {path}")
+        return 1
+    print(f"pin_table: PASS {len(found)} signal pins as in {path}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--source", help="what the DEF is, for the table's header")
+    parser.add_argument("--out", help="table to write")
+    parser.add_argument("--compare", help="table that the DEF's pins must match")
+    args = parser.parse_args()
+    if bool(args.out) == bool(args.compare) or (args.out and not args.source):
+        parser.error("give --out with --source, or --compare")
+
+    try:
+        units, pins = read_pins(args.def_path)
+        rows = table(units, pins)
+    except (OSError, ValueError) as error:
+        print(f"pin_table: FAIL {error}")
+        return 1
+    if not rows:
+        print("pin_table: FAIL no signal pins")
+        return 1
+
+    if args.compare:
+        return compare(rows, args.compare)
+
+    with open(args.def_path, "rb") as source:
+        digest = hashlib.md5(source.read()).hexdigest()
+    with open(args.out, "w") as out:
+        out.write("# Generated by scripts/pin_table.py; do not edit.\n")
+        out.write(f"# Source: {args.source}, DEF MD5 {digest}\n")
+        out.write("# name layer x_um y_um width_um height_um (centre of the pin shape)\n")
+        for name, layer, x, y, width, height in rows:
+            out.write(f"{name:20s} {layer:7s} {x:10.3f} {y:10.3f} {width:6.3f} {height:6.3f}\n")
+    print(f"pin_table: {len(rows)} signal pins written to {args.out}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
