@@ -76,7 +76,6 @@ module acq_bank #(
     logic                       frame_last;
     logic                       frame_parity;
     logic [2:0]                 frame_lane;
-    logic                       frame_word_odd;
     logic                       sram_select;
     logic                       sram_write;
     logic [5:0]                 sram_address;
@@ -203,7 +202,6 @@ module acq_bank #(
         .frame_last      (frame_last),
         .frame_parity    (frame_parity),
         .frame_lane      (frame_lane),
-        .frame_word_odd  (frame_word_odd),
         .sram_select     (sram_select),
         .sram_write      (sram_write),
         .sram_address    (sram_address),
@@ -270,7 +268,6 @@ module acq_bank #(
             .frame_last         (frame_last),
             .frame_parity       (frame_parity),
             .frame_lane         (frame_lane),
-            .frame_word_odd     (frame_word_odd),
             .sram_select        (sram_select),
             .sram_write         (sram_write),
             .sram_address       (sram_address),

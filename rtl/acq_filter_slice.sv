@@ -24,7 +24,6 @@ module acq_filter_slice #(
     input  logic        frame_last,
     input  logic        frame_parity,
     input  logic [2:0]  frame_lane,
-    input  logic        frame_word_odd,
     input  logic        sram_select,
     input  logic        sram_write,
     input  logic [5:0]  sram_address,
@@ -59,7 +58,8 @@ module acq_filter_slice #(
     logic                frame_enable;
     logic                frame_valid;
 
-    logic [3:0]          stage_clk;
+    logic [1:0]          partial_clk;
+    logic [1:0]          complete_clk;
     logic                sample_store;
     logic [3:0][63:0]    stage_word;
 
@@ -168,29 +168,45 @@ module acq_filter_slice #(
     // Staging words
     // ========================================================================
 
-    // Word {parity, word bit 0} holds the newest partial word of that parity,
-    // and the other word of the parity the last complete one.
+    // Each parity has a partial word W, which takes the samples, and a
+    // complete word W-1. When the sample of lane 0 opens word W, slot 0
+    // writes the complete word W-2 to the SRAM and, at the same edge, moves
+    // the partial word W-1 into the complete word. Word {parity, 1} is the
+    // partial one.
     assign sample_store = rotated_valid & (rotated_hypothesis == 3'(INDEX));
 
-    for (genvar word = 0; word < 4; word++) begin : g_stage
-        logic [63:0] lanes;
+    for (genvar parity = 0; parity < 2; parity++) begin : g_stage
+        logic [63:0] partial;
+        logic [63:0] complete;
 
-        acq_clock_gate u_stage_gate (
+        acq_clock_gate u_partial_gate (
             .clk         (root_clk),
-            .enable      (rst | (sample_store & ({frame_parity, frame_word_odd} == 2'(word)))),
+            .enable      (rst | (sample_store & (frame_parity == 1'(parity)))),
             .test_enable (scan_en),
-            .gated_clk   (stage_clk[word])
+            .gated_clk   (partial_clk[parity])
         );
 
-        always_ff @(posedge stage_clk[word]) begin
+        always_ff @(posedge partial_clk[parity]) begin
             for (int lane = 0; lane < 8; lane++) begin
                 if (sample_store & (frame_lane == 3'(lane))) begin
-                    lanes[8*lane +: 8] <= rotated_sample;
+                    partial[8*lane +: 8] <= rotated_sample;
                 end
             end
         end
 
-        assign stage_word[word] = lanes;
+        acq_clock_gate u_complete_gate (
+            .clk         (root_clk),
+            .enable      (rst | (memory_write & (frame_parity == 1'(parity)))),
+            .test_enable (scan_en),
+            .gated_clk   (complete_clk[parity])
+        );
+
+        always_ff @(posedge complete_clk[parity]) begin
+            complete <= partial;
+        end
+
+        assign stage_word[2*parity]     = complete;
+        assign stage_word[2*parity + 1] = partial;
     end
 
     // ========================================================================
@@ -205,7 +221,7 @@ module acq_filter_slice #(
         .select     (memory_select),
         .write      (memory_write),
         .address    (sram_address),
-        .write_data (stage_word[{frame_parity, frame_word_odd}]),
+        .write_data (stage_word[{frame_parity, 1'b0}]),
         .read_data  (memory_data)
     );
 

@@ -19,7 +19,6 @@ module acq_frame_ctrl (
     output logic        frame_last,
     output logic        frame_parity,
     output logic [2:0]  frame_lane,
-    output logic        frame_word_odd,
 
     // Slot j of the frame in frame cycle j
     output logic        sram_select,
@@ -126,7 +125,6 @@ module acq_frame_ctrl (
             frame_cycle    <= 5'd0;
             frame_parity   <= 1'b0;
             frame_lane     <= 3'd0;
-            frame_word_odd <= 1'b0;
             sram_select    <= 1'b0;
             sram_write     <= 1'b0;
             sram_address   <= 6'd0;
@@ -137,7 +135,6 @@ module acq_frame_ctrl (
             frame_cycle    <= 5'd0;
             frame_parity   <= sample_count[0];
             frame_lane     <= sample_count[3:1];
-            frame_word_odd <= sample_count[4];
             sram_select    <= (sample_count[3:1] == 3'd0);
             sram_write     <= (sample_count[3:1] == 3'd0);
             sram_address   <= {sample_count[0], sample_count[8:4] - 5'd2};
@@ -163,8 +160,8 @@ module acq_frame_ctrl (
     // Tap cycle control
     // ========================================================================
 
-    // Slot 0 takes the staged word W-1. Slot 31 is the merged cycle: lanes 0
-    // to l come from the partial word W, the others from word W-32.
+    // Slot 0 takes the complete staged word W-1. Slot 31 is the merged cycle:
+    // lanes 0 to l come from the partial word W, the others from word W-32.
     assign merged_lanes = 8'((9'd2 << frame_lane) - 9'd1);
 
     always_ff @(posedge frame_clk) begin
@@ -180,13 +177,13 @@ module acq_frame_ctrl (
             tap_last        <= frame_last;
             if (frame_running & (frame_cycle == 5'd0)) begin
                 tap_lane_select <= 8'hFF;
-                tap_word        <= {frame_parity, ~frame_word_odd};
+                tap_word        <= {frame_parity, 1'b0};
             end else if (frame_last) begin
                 tap_lane_select <= merged_lanes;
-                tap_word        <= {frame_parity, frame_word_odd};
+                tap_word        <= {frame_parity, 1'b1};
             end else begin
                 tap_lane_select <= 8'd0;
-                tap_word        <= {frame_parity, frame_word_odd};
+                tap_word        <= {frame_parity, 1'b1};
             end
         end
     end
