@@ -152,10 +152,12 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 
 # Activity is written from POWER_FROM_<run> (in ps) to the bench's finish. A
 # run that ends any other way (crash, time limit) leaves no activity file.
+# The bench's clk period is that of the folder's grade, POWER_PERIOD_<folder>.
 %.activity.saif:
 	mkdir -p $(@D)
+	[ -n "$(POWER_PERIOD_$(notdir $(@D)))" ] || { echo "power: no period for $(@D)"; exit 1; }
 	$(SIMULATE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
-	    +test=$(notdir $*) --activity $@.part --activity-scope acq_bank_tb.dut \
+	    +test=$(notdir $*) +period_ns=$(POWER_PERIOD_$(notdir $(@D))) --activity $@.part --activity-scope acq_bank_tb.dut \
 	    --activity-from $(POWER_FROM_$(notdir $*)) --status $*.status --status-ended \
 	    > $*.sim.log 2>&1 || { tail -20 $*.sim.log; exit 1; }
 	grep -q '^finish' $*.status || { cat $*.status; tail -20 $*.sim.log; exit 1; }
