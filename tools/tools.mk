@@ -67,9 +67,16 @@ $(VIEW_DIR)/acq_bank_%.lib: $(VIEW_DIR)/acq_bank_%.spef $(VIEW_DIR)/acq_bank_mod
 	    $(LAYOUT) -log $(BUILD)/logs/timing_view_$*.log flow/timing_view.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
 
-$(VIEW_DIR)/acq_bank_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
-	SIGNOFF_MODE=$* $(LAYOUT) -log $(BUILD)/logs/write_constraints_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
-	    || { tail -20 $(BUILD)/logs/write_constraints_$*.log; exit 1; }
+# Each grade's constraints of each mode
+$(VIEW_DIR)/acq_bank_160_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
+	CLK_PERIOD=6.25 SIGNOFF_MODE=$* CONSTRAINTS_OUT=$@ \
+	    $(LAYOUT) -log $(BUILD)/logs/write_constraints_160_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/write_constraints_160_$*.log; exit 1; }
+
+$(VIEW_DIR)/acq_bank_136_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
+	CLK_PERIOD=7.35 SIGNOFF_MODE=$* CONSTRAINTS_OUT=$@ \
+	    $(LAYOUT) -log $(BUILD)/logs/write_constraints_136_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD)/logs/write_constraints_136_$*.log; exit 1; }
 
 # A constraint that matches nothing is only a warning of the timer, so the
 # logs of the stages that read the SDC are searched for those warnings.
