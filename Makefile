@@ -13,6 +13,7 @@ SLOW_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB    := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl $(SDC)
 VIEW_DIR    := $(BUILD)/views
+VIEW_SDCS   := $(foreach grade,160 136,$(foreach mode,func shift,$(VIEW_DIR)/acq_bank_$(grade)_$(mode).sdc))
 SPEF        := $(VIEW_DIR)/acq_bank_slow.spef $(VIEW_DIR)/acq_bank_fast.spef
 CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -120,7 +121,7 @@ gds: $(BUILD)/final.gds
 
 views: $(BUILD)/final.gds $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank.v $(VIEW_DIR)/acq_bank_scan.v \
        $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(SPEF) \
-       $(VIEW_DIR)/acq_bank_func.sdc $(VIEW_DIR)/acq_bank_shift.sdc
+       $(VIEW_SDCS)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 	klayout -zz -rd tech_path=$(PLATFORM)/sg13g2.lyt -rd map_path=$(PLATFORM)/sg13g2.map \
@@ -281,9 +282,11 @@ POWER_FROM_workload := 150000000
 POWER_FROM_partial  := 150000000
 POWER_FROM_idle     := 5000000
 
-# Netlist and parasitics of each measurement, by the name of its folder
+# Netlist, parasitics and clk period of each measurement, by the name of
+# its folder
 POWER_NETLIST_power := $(POWER_NETLIST)
 POWER_SPEF_power    :=
+POWER_PERIOD_power  := $(CLK_PERIOD)
 
 POWER_ACTIVITY := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).activity.saif)
 POWER_PINS     := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).pins.saif)
@@ -302,6 +305,7 @@ $(BUILD)/%.pins.saif: $(BUILD)/%.activity.saif scripts/power_pins.py
 	python3 scripts/power_pins.py $(POWER_NETLIST_$(notdir $(@D))) $< $(POWER_SCOPE) $@
 
 $(BUILD)/%.power.json: $(BUILD)/%.pins.saif scripts/power.tcl $(SDC)
+	CLK_PERIOD=$(POWER_PERIOD_$(notdir $(@D))) \
 	POWER_NETLIST=$(POWER_NETLIST_$(notdir $(@D))) POWER_SPEF=$(POWER_SPEF_$(notdir $(@D))) \
 	POWER_ACTIVITY=$< POWER_SCOPE=$(POWER_SCOPE) POWER_REPORT_DIR=$(@D) POWER_RUN=$(notdir $*) \
 	    sta -threads 4 -no_splash -exit scripts/power.tcl > $(BUILD)/$*.sta.log 2>&1 \
@@ -317,20 +321,30 @@ $(BUILD)/%/power.pass: scripts/power_summary.py
 # ============================================================================
 
 # The DEF is the layout of record. A copy can be measured instead with
-# POWER_ROUTED_DEF=FILE and make -o $(BUILD)/final.odb.
+# POWER_ROUTED_DEF=FILE and make -o $(BUILD)/final.odb. power_routed holds
+# the 160 MHz grade and power_routed_136 the 136 MHz grade, from the same
+# netlist and parasitics.
 POWER_ROUTED_DIR           := $(BUILD)/power_routed
+POWER_ROUTED_136_DIR       := $(BUILD)/power_routed_136
 POWER_ROUTED_DEF           ?= $(BUILD)/final.def
 POWER_NETLIST_power_routed := $(POWER_ROUTED_DIR)/acq_bank.v
 POWER_SPEF_power_routed    := $(POWER_ROUTED_DIR)/typical.spef
+POWER_PERIOD_power_routed  := 6.25
 
-POWER_ROUTED_ACTIVITY := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).activity.saif)
-POWER_ROUTED_PINS     := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).pins.saif)
+POWER_NETLIST_power_routed_136 := $(POWER_NETLIST_power_routed)
+POWER_SPEF_power_routed_136    := $(POWER_SPEF_power_routed)
+POWER_PERIOD_power_routed_136  := 7.35
+
+POWER_ROUTED_ACTIVITY := $(foreach dir,$(POWER_ROUTED_DIR) $(POWER_ROUTED_136_DIR), \
+                             $(foreach run,$(POWER_RUNS),$(dir)/$(run).activity.saif))
+POWER_ROUTED_PINS     := $(POWER_ROUTED_ACTIVITY:.activity.saif=.pins.saif)
 POWER_ROUTED_REPORTS  := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.json)
+POWER_136_REPORTS     := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_136_DIR)/$(run).power.json)
 
 .PHONY: power-routed
 .SECONDARY: $(POWER_ROUTED_PINS)
 
-power-routed: $(POWER_ROUTED_DIR)/power.pass
+power-routed: $(POWER_ROUTED_DIR)/power.pass $(POWER_ROUTED_136_DIR)/power.pass
 
 $(POWER_NETLIST_power_routed) $(POWER_SPEF_power_routed) &: $(BUILD)/final.odb scripts/power_extract.tcl
 	mkdir -p $(POWER_ROUTED_DIR)
@@ -340,9 +354,11 @@ $(POWER_NETLIST_power_routed) $(POWER_SPEF_power_routed) &: $(BUILD)/final.odb s
 
 $(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB)
 
-$(POWER_ROUTED_REPORTS): $(POWER_SPEF_power_routed)
+$(POWER_ROUTED_REPORTS) $(POWER_136_REPORTS): $(POWER_SPEF_power_routed)
 
 $(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
+
+$(POWER_ROUTED_136_DIR)/power.pass: $(POWER_136_REPORTS)
 
 # ============================================================================
 # Hold buffer census
@@ -405,12 +421,16 @@ hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_ce
 HANDOFF_DIR   := $(BUILD)/handoff
 HANDOFF_VIEWS := $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib \
                  $(VIEW_DIR)/acq_bank_scan.v $(VIEW_DIR)/acq_bank.v $(SPEF) \
-                 $(VIEW_DIR)/acq_bank_func.sdc $(VIEW_DIR)/acq_bank_shift.sdc
+                 $(VIEW_SDCS)
 HANDOFF_POWER := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.rpt) $(POWER_ROUTED_DIR)/summary.txt
+HANDOFF_136   := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_136_DIR)/$(run).power.rpt) $(POWER_ROUTED_136_DIR)/summary.txt
 
-handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass check-abstract scripts/handoff.py
+# Power reports go into power/160 and power/136, one folder for each grade.
+handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass $(POWER_ROUTED_136_DIR)/power.pass \
+         check-abstract scripts/handoff.py
 	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(BUILD)/final.gds=$(DESIGN).gds \
-	    $(HANDOFF_VIEWS) $(foreach file,$(HANDOFF_POWER),$(file)=power/$(notdir $(file)))
+	    $(HANDOFF_VIEWS) $(foreach file,$(HANDOFF_POWER),$(file)=power/160/$(notdir $(file))) \
+	    $(foreach file,$(HANDOFF_136),$(file)=power/136/$(notdir $(file)))
 
 # ============================================================================
 # Test command
@@ -448,12 +468,14 @@ routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 # The insertion limit holds at the slow corner. The fast corner's figures
 # are the chip's balance target there.
 clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
-	for corner in slow fast; do \
-	    CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_$$corner.spef CLOCK_CORNER=$$corner \
-	        openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $(CHECKS)/clock_report_$$corner.log 2>&1 \
-	        || { grep -E 'FAIL|Error' $(CHECKS)/clock_report_$$corner.log; exit 1; }; \
-	    grep -E 'FIGURE|clock_report' $(CHECKS)/clock_report_$$corner.log; \
-	done
+	mkdir -p $(CHECKS)
+	for period in 6.25 7.35; do for corner in slow fast; do \
+	    log=$(CHECKS)/clock_report_$${period}_$$corner.log; \
+	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_$$corner.spef \
+	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
+	        || { grep -E 'FAIL|Error' $$log; exit 1; }; \
+	    grep -E 'FIGURE|clock_report' $$log; \
+	done; done
 
 # ============================================================================
 # Sign-off

@@ -17,7 +17,7 @@ to an output port.
 ========================  =====  =====  ======  =====  ===========================================
 Port                      Dir    Width  Clock   Edge   Function
 ========================  =====  =====  ======  =====  ===========================================
-``clk``                   in     1              west   compute clock, 136 MHz
+``clk``                   in     1              west   compute clock, 136 or 160 MHz
 ``rst_n``                 in     1      async   west   compute reset, active low
 ``hclk``                  in     1              west   fabric clock, 66 MHz
 ``ahb_hresetn``           in     1      hclk    west   fabric reset, active low
@@ -179,6 +179,12 @@ snapshot is dropped (its busy bit clears without an acknowledge), counters valid
 SNAPSHOT writes get ERROR, and every other access completes normally. After the reset, the compute
 side ignores a request that it finds already high until it has seen the request low, so a dropped
 apply is never loaded late. Software must apply again after a compute reset.
+
+A compute reset that begins while a snapshot's acknowledge is crossing to ``hclk`` can clear the
+compute-side copies inside the window in which the fabric side copies them. Counters valid is then
+set for one ``hclk`` cycle, before STATUS.compute reset follows, with counts that are 0 or partly
+cleared. The same holds for APPLIED_SAMPLE after an apply. Software must discard counter values
+that it reads in the same poll as a compute reset.
 
 5.2 Fabric reset
 ----------------

@@ -32,9 +32,9 @@ The block has the following characteristics.
 ==================================  ==============================================
 Item                                Value
 ==================================  ==============================================
-Compute clock ``clk``               136 MHz (7.35 ns)
+Compute clock ``clk``               136 or 160 MHz (7.35 or 6.25 ns)
 Fabric clock ``hclk``               66 MHz (15.15 ns), asynchronous to ``clk``
-Sample rate                         4.25 Msps, one sample every 32 ``clk`` cycles
+Sample rate                         4.25 or 5.00 Msps, one every 32 ``clk`` cycles
 Hypotheses H                        6 (parameter ``HYPOTHESES``, 4 to 7)
 Code                                256 QPSK chips, 2 samples per chip
 Correlations                        H per sample, exact arithmetic
@@ -578,3 +578,120 @@ Total area                     1,029,885 um2   941,999 um2
 
 At 30,902 cells the block is 3% above the requirements' 30,000 and within the 5% that release
 2.0 set itself.
+
+11 160 MHz grade
+================
+
+Release 3.0 is one layout signed off at two grades of the compute clock: 136 MHz (7.35 ns), as
+before, and 160 MHz (6.25 ns) for terminals at 2.5 Mchip/s. At 160 MHz the block takes 5.00 Msps,
+still one sample every 32 cycles. The function, the ports and their cycle timing, the die and
+every pin position are those of release 2.0, so that the chip takes either grade without a
+floorplan change. The layout is built and closed at 6.25 ns, and the 136 MHz grade is the same
+layout timed at 7.35 ns. Every reader of the SDC names the grade by ``CLK_PERIOD``, and the SDC
+refuses any other value and a missing one.
+
+11.1 Clocks and modes
+---------------------
+
+Only the functional period of ``clk`` changes. ``hclk`` stays at 15.15 ns, and shift stays at 40 ns
+on both clocks. Uncertainty, corners and OCV are as in section 6.
+
+=========  =====================  ===========  ==================  ===============================
+Mode       ``clk``                ``hclk``     Case analysis       Purpose
+=========  =====================  ===========  ==================  ===============================
+func       6.25 ns (160 MHz)      15.15 ns     ``scan_en`` = 0     functional and capture
+shift      40 ns                  40 ns        none                scan shift at 25 MHz
+=========  =====================  ===========  ==================  ===============================
+
+The clock structure of section 6 is kept: the trunk, the taps, the balanced subtrees and the SRAM
+lead of 1.1 ns. The register skew bound leaves 95% of the period to logic, as at 136 MHz, which
+gives 0.31 ns at 6.25 ns. Release 2.0 measured 0.329 ns at the slow corner, so its tree would not
+meet this bound. One layout serves both grades, so the clock report holds it to 0.31 ns at both.
+
+============================================  =================
+Bound                                         Value
+============================================  =================
+Register skew, each clock, slow corner        at most 0.31 ns
+Insertion delay, each clock                   at most 2.5 ns
+SRAM clock pins ahead of the register mean    at least 0.40 ns
+============================================  =================
+
+11.2 Port and crossing budgets
+------------------------------
+
+The port budgets of the specification stay the same in nanoseconds, so the time left inside the
+block shrinks by the 1.10 ns of the period. The table below gives what is left for the logic
+between a port and its register at the slow corner, after the setup uncertainty of 0.22 ns and
+before clock-to-output, setup and the OCV derate.
+
+=============================================  ==========  ==========  ==========
+Path                                           Budget      136 MHz     160 MHz
+=============================================  ==========  ==========  ==========
+Sample input to register or clock-gate enable  3.3 ns      3.83 ns     2.73 ns
+Register to ``s_axis_tready``                  3.3 ns      3.83 ns     2.73 ns
+``m_axis_tready`` to register                  2.9 ns      4.23 ns     3.13 ns
+Register to descriptor output, ``det_flag``    2.9 ns      4.23 ns     3.13 ns
+AHB-Lite input or output, ``hclk``             7.5 ns      7.20 ns     7.20 ns
+=============================================  ==========  ==========  ==========
+
+The sample input is the tightest. The acceptance of a sample (``s_axis_tvalid`` and
+``s_axis_tready``) reaches the frame sequencer's write controls and the enables of the data,
+frame, count, event and code-store copy gates in the same cycle. A clock gate samples its enable
+at its own clock pin, which leads the register mean by up to 1.36 ns at the gates nearest the
+trunk, so those enables have less than the table gives. On release 2.0's layout these paths missed
+by up to 0.23 ns at 6.25 ns (section 11.5).
+
+Every crossing between ``clk`` and ``hclk``, and the reset input into its synchronizer, is bounded
+by one ``clk`` period, 6.25 ns, so that the handshakes of section 3 keep their latency in ``clk``
+cycles. The configuration data lead the apply request by at least one ``hclk`` cycle and are
+loaded two ``clk`` cycles after the request at the earliest, so they have at least 27.65 ns, well
+beyond that bound. In shift, ``scan_en`` is timed from the mean ``clk`` arrival, about 2.3 ns
+at the slow corner, so its buffer tree has the bound less that arrival, the port budget and the
+0.35 ns setup of a scan flip-flop. Its budget is 3 ns at 7.35 ns and 1.9 ns at 6.25 ns, which
+leaves the tree the same 1.7 ns at both grades.
+
+11.3 SRAM timing
+----------------
+
+The SRAM clock pins lead the register mean by the lead L, 1.02 ns at the slow corner and 0.41 ns
+at the fast corner on release 2.0. Read data leave the SRAM 5.15 to 5.46 ns after its clock at the
+slow corner and are captured one period after the register clock, so the lead adds to the read
+path and takes from the write path. With T the period and a register setup of 0.35 ns, the read
+register sees
+
+    T + L - 0.22 ns - 0.35 ns - 1.05 x 5.46 ns
+
+which is about 1.0 ns at 6.25 ns with the lead of 1.02 ns, 0.4 ns at the lead's lower bound of
+0.40 ns, and nothing without a lead, before the clock path's OCV. The address, data and enables,
+launched by registers, reach the SRAM at its next clock, T - L after their own, less the SRAM's
+setup of up to 0.97 ns and the uncertainty: about 4.0 ns at 6.25 ns. Hold into the SRAM does not
+depend on the period. At the fast corner the register clock-to-output and the 0.41 ns lead cover
+the SRAM's data hold of 0.37 to 0.41 ns, and at the slow corner 1.02 ns of lead covers up to
+1.05 ns together with the clock-to-output.
+
+11.4 Power estimate
+-------------------
+
+Standard-cell power is almost all switching, which grows with the clock at the same activity per
+cycle, and leakage is under 0.1 mW. Release 2.0's routed full-load figure of 25.49 mW (run 26)
+gives 29.99 mW at 160 MHz, and two of six 13.20 mW, 44.0%. Any power that is added to the shared
+logic, which runs at partial load too, raises that share: 0.54 mW of it reaches 45%. Repair at
+6.25 ns, the tighter skew bound and any RTL change for timing therefore have a budget of 0.5 mW in
+logic that runs at partial load, and the routed power is measured by unit before the RTL freeze.
+The grade's targets are full load at most 32.3 mW, two of six at most 45% and idle at most 15% of
+it, all at the typical corner with the testbench's activity at 6.25 ns (the power runs pass the
+grade's period to the testbench).
+
+11.5 Closure at 6.25 ns
+-----------------------
+
+Release 2.0's routed layout, timed at 6.25 ns, missed setup by 0.31 ns on 202 ``clk`` endpoints: the
+detection queue into the divider's remainder, the slices' tap sums and power stages, the CFAR's
+threshold product, the derotator's accumulators, the sample input into the code store's copy gate,
+and the counter snapshot of the configuration crossing. Built anew at 6.25 ns from synthesis on,
+the same RTL meets the period with no change, but synthesis at 6.25 ns builds the slices' squarers
+and adders in their fast forms and gives 31,584 cells, over the size target of 31,500. Release 3.0
+therefore gives each parity of a slice's staging registers a partial and a complete word with fixed
+roles, in place of two words that swap roles at each word start. The SRAM write then takes the
+complete word through a 2:1 selector in place of a 4:1 one, and the complete word needs no lane
+selector. Synthesis at 6.25 ns gives 30,716 cells. The run records give the figures.

@@ -11,6 +11,5 @@ set SIGNOFF_MODE $::env(SIGNOFF_MODE)
 set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 
-set view_dir $build_dir/views
-file mkdir $view_dir
-write_sdc -map_hpins $view_dir/${design}_$SIGNOFF_MODE.sdc
+file mkdir [file dirname $::env(CONSTRAINTS_OUT)]
+write_sdc -map_hpins $::env(CONSTRAINTS_OUT)

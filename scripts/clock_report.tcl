@@ -18,9 +18,10 @@ set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 read_spef $::env(CLOCK_SPEF)
 
-# Bounds of the specification, section 6, which hold at the slow corner.
-# At the fast corner the figures are only reported.
-set skew_limit       0.35
+# Bounds of the specification, sections 6 and 11, which hold at the slow
+# corner. The skew bound of the 160 MHz grade binds the one layout of both
+# grades. At the fast corner the figures are only reported.
+set skew_limit       0.31
 set insertion_limit  2.50
 set sram_lead_least  0.40
 
@@ -98,7 +99,7 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 puts [format "FIGURE utilization_pct %.1f" $utilization]
-puts "clock_report: $corner corner"
+puts "clock_report: $corner corner, clk period [get_property [get_clocks clk] period] ns"
 
 if {$failures > 0} {
     puts "clock_report: $failures failed"

@@ -18,14 +18,14 @@ if {$mode ni {func shift}} {
 # Compute clock clk
 # ============================================================================
 
-# The compute clock runs at 160 MHz (6.25 ns) or 136 MHz (7.35 ns), each
-# grade set by CLK_PERIOD. The crossing bounds follow it.
+# The compute clock runs at 160 MHz (6.25 ns) or 136 MHz (7.35 ns), and
+# every reader names its grade by CLK_PERIOD. The crossing bounds follow it.
 if {[info exists ::CLK_PERIOD]} {
     set clk_func_period $::CLK_PERIOD
 } elseif {[info exists ::env(CLK_PERIOD)]} {
     set clk_func_period $::env(CLK_PERIOD)
 } else {
-    set clk_func_period 7.35
+    error "acq_bank.sdc: CLK_PERIOD names no grade"
 }
 if {$clk_func_period ni {6.25 7.35}} {
     error "acq_bank.sdc: no grade at $clk_func_period ns"
