@@ -470,7 +470,7 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 
 # ============================================================================
 # Idle cell removal
-# =====================================================================
+# ============================================================================
 
 IDLE_CELLS_DIR  := $(BUILD)/idle_cells
 IDLE_CELLS_TEST := tests/idle_cells/idle_cells_test.tcl tests/idle_cells/idle_chain.v
@@ -496,7 +496,9 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	grep '^removed .*, which drives nothing' $(IDLE_CELLS_DIR)/849180a.log
 	if grep '^idle_cells_test:' $(IDLE_CELLS_DIR)/849180a.log; then \
 	    echo "idle_cells_test: the script of 849180a failed outside the removal"; exit 1; \
-=======
+	fi
+
+# ============================================================================
 # Port traces against the reference function
 # ============================================================================
 
