@@ -40,7 +40,7 @@ $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
-$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl
+$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl flow/clock_source.tcl
 $(BUILD)/placed.odb:       $(BUILD)/scan_stitch.odb
 $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl flow/clock_trunk.tcl
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
@@ -62,13 +62,13 @@ doc/images/acq_bank_placed.png: $(BUILD)/placed.odb scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ \
 	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/save_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	CHECK_DEF=$(BUILD)/placed.def \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a layout whose first R0 SRAM is turned by 180 degrees,
 # and one whose die is 3.82:1.
-check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
+check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	awk '!done && / RM_IHPSG13_1P_64x64_c2_bm_bist .* N ;$$/ { sub(/ N ;$$/, " S ;"); done = 1 } { print }' \
 	    $(BUILD)/placed.def > $(BUILD)/rotated.def
 	if CHECK_DEF=$(BUILD)/rotated.def \
@@ -83,7 +83,7 @@ check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	fi
 	grep 'FAIL  aspect' $(BUILD)/logs/narrow_die.log
 
-check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl
+check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_routed.log 2>&1 \
 	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }

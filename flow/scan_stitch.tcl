@@ -13,38 +13,7 @@ set block [ord::get_db_block]
 # Flip-flops by clock
 # ============================================================================
 
-# Walks back from a pin through buffers, inverters and clock gates to the
-# port that drives it, or to the flip-flop whose output it is.
-proc source_of {iterm} {
-    for {set step 0} {$step < 64} {incr step} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
-            }
-        }
-        if {$driver eq ""} {
-            foreach port [$net getBTerms] {
-                return [list port [$port getName]]
-            }
-            return ""
-        }
-        set inst   [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
-            set iterm [$inst findITerm A]
-        } elseif {$master eq "sg13g2_slgcp_1"} {
-            set iterm [$inst findITerm CLK]
-        } else {
-            return [list inst $inst]
-        }
-    }
-    error "scan_stitch: no source found within 64 cells"
-}
+source flow/clock_source.tcl
 
 set scan_masters [dict values $scan_twins]
 set flops [dict create clk {} hclk {}]
@@ -58,17 +27,8 @@ foreach inst [$block getInsts] {
         error "scan_stitch: [$inst getName] is clocked by neither clk nor hclk"
     }
     dict lappend flops $clock $inst
-
-    # A first stage samples an asynchronous input or a flip-flop of the
-    # other clock.
-    lassign [source_of [$inst findITerm D]] kind origin
-    if {$kind eq "port" && $origin in $async_inputs} {
+    if {[is_first_stage $inst $clock]} {
         lappend first_stages $inst
-    } elseif {$kind eq "inst" && [[$origin getMaster] getName] in $scan_masters} {
-        lassign [source_of [$origin findITerm CLK]] origin_kind origin_clock
-        if {$origin_clock ne $clock} {
-            lappend first_stages $inst
-        }
     }
 }
 puts "scan_stitch: [llength [dict get $flops clk]] on clk, [llength [dict get $flops hclk]] on hclk, [llength $first_stages] synchronizer first stages"
@@ -76,32 +36,6 @@ puts "scan_stitch: [llength [dict get $flops clk]] on clk, [llength [dict get $f
 # ============================================================================
 # Chain order
 # ============================================================================
-
-# The tree builder gives each clock gate's flip-flops a subtree of their own,
-# and the skew between two subtrees costs hold buffers on every scan path
-# that joins them. So each gate's flip-flops (or the root clock's) stay
-# together on the chain, cut into pieces no wider than scan_piece_reach, so
-# that a gate spread across the die does not drag its chain along.
-proc clock_gate_of {iterm} {
-    for {set step 0} {$step < 64} {incr step} {
-        set net [$iterm getNet]
-        set driver ""
-        foreach pin [$net getITerms] {
-            if {[$pin isOutputSignal]} {
-                set driver $pin
-            }
-        }
-        if {$driver eq ""} {
-            return [[lindex [$net getBTerms] 0] getName]
-        }
-        set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
-            return [$inst getName]
-        }
-        set iterm [$inst findITerm A]
-    }
-    error "scan_stitch: no clock gate found within 64 cells"
-}
 
 proc placed {insts} {
     lmap inst $insts { list $inst {*}[$inst getLocation] }
@@ -131,10 +65,19 @@ proc pieces {entries reach} {
     concat [pieces [lrange $sorted 0 [expr {$half - 1}]] $reach] [pieces [lrange $sorted $half end] $reach]
 }
 
+# The tree builder gives each clock gate's flip-flops a subtree of their own,
+# and the skew between two subtrees costs hold buffers on every scan path
+# that joins them. So each gate's flip-flops (or the root clock's) stay
+# together on the chain, cut into pieces no wider than scan_piece_reach, so
+# that a gate spread across the die does not drag its chain along.
 proc gate_pieces {insts reach} {
     set groups {}
     foreach entry [placed $insts] {
-        dict lappend groups [clock_gate_of [[lindex $entry 0] findITerm CLK]] $entry
+        lassign [source_of [[lindex $entry 0] findITerm CLK] stop] kind gate
+        if {$kind eq "inst"} {
+            set gate [$gate getName]
+        }
+        dict lappend groups $gate $entry
     }
     set result {}
     foreach gate [lsort [dict keys $groups]] {

@@ -326,42 +326,7 @@ foreach net {VDD VSS} {
 # Scan chains
 # ============================================================================
 
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
-# Follows a pin back through buffers, hold delay cells, inverters and clock
-# gates to a port or a flip-flop.
-proc source_of {iterm} {
-    for {set step 0} {$step < 64} {incr step} {
-        set net [$iterm getNet]
-        if {$net eq "NULL"} {
-            return ""
-        }
-        set driver [driver_of $net]
-        if {$driver eq ""} {
-            foreach port [$net getBTerms] {
-                return [list port [$port getName]]
-            }
-            return ""
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} $master]} {
-            set iterm [$inst findITerm A]
-        } elseif {$master eq "sg13g2_slgcp_1"} {
-            set iterm [$inst findITerm CLK]
-        } else {
-            return [list inst $inst]
-        }
-    }
-    return ""
-}
+source flow/clock_source.tcl
 
 set scan_masters [dict values $scan_twins]
 set all_flops 0
@@ -420,16 +385,8 @@ for {set number 0} {$number < [llength $chain_clocks]} {incr number} {
     }
 
     # The last flip-flop is no synchronizer's first stage.
-    if {$last ne ""} {
-        lassign [source_of [$last findITerm D]] kind origin
-        if {$kind eq "port" && $origin in $async_inputs} {
-            lappend problems "ends on a first stage"
-        } elseif {$kind eq "inst" && [[$origin getMaster] getName] in $scan_masters} {
-            lassign [source_of [$origin findITerm CLK]] kind origin_clock
-            if {$origin_clock ne $clock} {
-                lappend problems "ends on a first stage"
-            }
-        }
+    if {$last ne "" && [is_first_stage $last $clock]} {
+        lappend problems "ends on a first stage"
     }
     lappend lengths $length
     incr covered $length
