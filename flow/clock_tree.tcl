@@ -166,9 +166,13 @@ set SIGNOFF_MODE shift
 read_sdc flow/constraints/acq_bank.sdc
 estimate_parasitics -placement
 
+# Cells that are held already, the spare gates, stay out of the list, since
+# unset_dont_touch would free them as well.
 set held {}
 foreach inst [$block getInsts] {
-    lappend held [$inst getName]
+    if {![$inst isDoNotTouch]} {
+        lappend held [$inst getName]
+    }
 }
 set held [lmap name $held { if {$name in $scan_tree} { continue } else { set name } }]
 set_dont_touch [get_cells $held]

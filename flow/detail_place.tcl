@@ -5,7 +5,7 @@
 
 source flow/settings.tcl
 source flow/read_views.tcl
-read_db $build_dir/scan_stitch.odb
+read_db $build_dir/spare_cells.odb
 
 detailed_placement
 optimize_mirroring

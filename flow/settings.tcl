@@ -78,6 +78,29 @@ set scan_twins {
 # Inputs that reach a synchronizer's first stage without a clock
 set async_inputs {rst_n}
 
+# Spare cells for metal-only changes, one group beside each filter slice and
+# spine_spare_groups along the spine, each group with one tie cell. Eight
+# groups of 19 cells give spare_count.
+set spare_prefix         spare_
+set spare_slice_pattern  {^g_slice\\\[(\d+)\\\]\.u_slice\.}
+set spine_spare_groups   2
+set spare_tie            sg13g2_tielo
+set spare_group {
+    sg13g2_nand2_1    3
+    sg13g2_nor2_1     3
+    sg13g2_a21oi_1    1
+    sg13g2_o21ai_1    1
+    sg13g2_xor2_1     1
+    sg13g2_mux2_1     1
+    sg13g2_inv_2      3
+    sg13g2_buf_2      3
+    sg13g2_sdfrbpq_1  2
+}
+set spare_count          152
+
+# Width in um of the rows in which a group is laid out around its site
+set spare_row_width      40.0
+
 # ============================================================================
 # Clock tree and repair
 # ============================================================================
