@@ -486,7 +486,9 @@ idle-cells-test: flow/idle_cells.tcl $(IDLE_CELLS_TEST)
 
 # The script of commit 849180a queues a driver again once its load is gone,
 # removes it and then meets its older entry, which the database refuses. The
-# run must stop inside the removal, after its first cells went.
+# run must stop inside the removal, after its first cells went. The script of
+# commit 304d7a4, which knows no spare cells, must remove the spare gate and
+# fail the test.
 idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	mkdir -p $(IDLE_CELLS_DIR)
 	git show 849180a:flow/idle_cells.tcl > $(IDLE_CELLS_DIR)/idle_cells_849180a.tcl
@@ -498,6 +500,13 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	if grep '^idle_cells_test:' $(IDLE_CELLS_DIR)/849180a.log; then \
 	    echo "idle_cells_test: the script of 849180a failed outside the removal"; exit 1; \
 	fi
+	git show 304d7a4:flow/idle_cells.tcl > $(IDLE_CELLS_DIR)/idle_cells_304d7a4.tcl
+	if IDLE_CELLS_SCRIPT=$(IDLE_CELLS_DIR)/idle_cells_304d7a4.tcl $(LAYOUT) -log $(IDLE_CELLS_DIR)/304d7a4.log \
+	    tests/idle_cells/idle_cells_test.tcl > /dev/null 2>&1; then \
+	    echo "idle_cells_test: the script of 304d7a4 passed"; exit 1; \
+	fi
+	grep '^removed spare_test_nand2_0' $(IDLE_CELLS_DIR)/304d7a4.log
+	grep '^idle_cells_test: FAIL' $(IDLE_CELLS_DIR)/304d7a4.log
 
 # ============================================================================
 # Port traces against the reference function

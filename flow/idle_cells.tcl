@@ -20,6 +20,13 @@ proc remove_idle_cells {block} {
         if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
             continue
         }
+
+        # Spare cells drive nothing until a metal-only change wires them in,
+        # so they are kept by name.
+        if {[string match ${::spare_prefix}* [$inst getName]]} {
+            continue
+        }
+
         set outputs 0
         set loaded  0
         set inputs  {}

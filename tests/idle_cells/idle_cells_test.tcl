@@ -16,8 +16,8 @@ set removed [remove_idle_cells $block]
 
 set left [lsort [lmap inst [$block getInsts] { $inst getName }]]
 puts "idle_cells_test: $removed removed, left: $left"
-if {$removed != 4 || $left ne "kept"} {
-    puts "idle_cells_test: FAIL, expected 4 removed and only kept left"
+if {$removed != 4 || $left ne "kept spare_test_nand2_0 spare_test_tie"} {
+    puts "idle_cells_test: FAIL, expected 4 removed and kept with the spare gate and its tie left"
     exit 1
 }
 puts "idle_cells_test: PASS"
