@@ -68,7 +68,7 @@ check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_sour
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a layout whose first R0 SRAM is turned by 180 degrees,
-# and one whose die is 3.82:1.
+# one whose die is 3.82:1, and one in which a spare gate has lost its name.
 check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	awk '!done && / RM_IHPSG13_1P_64x64_c2_bm_bist .* N ;$$/ { sub(/ N ;$$/, " S ;"); done = 1 } { print }' \
 	    $(BUILD)/placed.def > $(BUILD)/rotated.def
@@ -83,6 +83,15 @@ check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/cloc
 	    echo "check_floorplan: a 3.82:1 die passed"; exit 1; \
 	fi
 	grep 'FAIL  aspect' $(BUILD)/logs/narrow_die.log
+	spare=$$(awk '/^ *- spare_[a-z0-9]+_nand2_/ { print $$2; exit }' $(BUILD)/placed.def); \
+	test -n "$$spare" || { echo "check_floorplan: no spare gate in placed.def"; exit 1; }; \
+	sed "s/\b$$spare\b/unlisted_$$spare/g" $(BUILD)/placed.def > $(BUILD)/renamed_spare.def
+	if CHECK_DEF=$(BUILD)/renamed_spare.def \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/renamed_spare.log 2>&1; then \
+	    echo "check_floorplan: a renamed spare gate passed"; exit 1; \
+	fi
+	grep 'FAIL  spare_cells' $(BUILD)/logs/renamed_spare.log
+	grep -o 'FAIL  idle_cells.\{0,80\}' $(BUILD)/logs/renamed_spare.log
 
 check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final \
@@ -197,8 +206,8 @@ early-ci: $(BUILD)/scan_stitch.odb
 # Continuous integration
 # ============================================================================
 
-ci-flow: $(BUILD)/scan_stitch.odb constraint-matches
-	CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_STAGE=stitched \
+ci-flow: $(BUILD)/spare_cells.odb constraint-matches
+	CHECK_DEF=$(BUILD)/spare_cells.def CHECK_STAGE=spared \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # ============================================================================

@@ -12,7 +12,7 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set stage [expr {[info exists ::env(CHECK_STAGE)] ? $::env(CHECK_STAGE) : "placed"}]
-set legal [expr {$stage ne "stitched"}]
+set legal [expr {$stage ni {stitched spared}}]
 set failures 0
 
 proc result {name passed detail} {
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
     }
 }
 # The target holds for the first placement, before the tree and repairs.
-if {$stage in {stitched placed}} {
+if {$stage in {stitched spared placed}} {
     set measured [expr {100.0 * $cell_area / ($core_width * $core_height)}]
     result utilization [expr {abs($measured - $target_utilization) <= $utilization_band}] \
         [format "%.1f %% of the core, target %.0f %% within %.0f" $measured $target_utilization $utilization_band]
@@ -328,10 +328,16 @@ foreach net {VDD VSS} {
 
 source flow/clock_source.tcl
 
+# Spare flip-flops stay out of the chains until a change wires them in.
 set scan_masters [dict values $scan_twins]
-set all_flops 0
+set all_flops   0
+set spare_flops 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] in $scan_masters} {
+    if {[[$inst getMaster] getName] ni $scan_masters} {
+        continue
+    } elseif {[string match ${spare_prefix}* [$inst getName]]} {
+        incr spare_flops
+    } else {
         incr all_flops
     }
 }
@@ -397,7 +403,8 @@ for {set number 0} {$number < [llength $chain_clocks]} {incr number} {
 set clk_lengths [lrange $lengths 0 end-1]
 set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
 result chain_balance [expr {$spread <= 1}] "clk chains differ by $spread"
-result chain_cover [expr {$covered == $all_flops}] "$covered of $all_flops flip-flops in chains"
+result chain_cover [expr {$covered == $all_flops}] \
+    "$covered of $all_flops flip-flops in chains, $spare_flops spare flip-flops outside"
 
 # Every clock gate shifts with scan_en, and scan_en is buffered.
 set open_gates 0
@@ -414,15 +421,47 @@ set port_fanout [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 result scan_en_tree [expr {$port_fanout <= 8}] "scan_en port drives $port_fanout pins"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares come in at their own stage after scan stitching, each input held by
+# a tie cell or, on a flip-flop's clock pin, by a clock gate.
+set spare_cells  0
+set spare_groups {}
+set floating     {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name]} {
+        continue
+    }
+    incr spare_cells
+    dict incr spare_groups [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
+    foreach pin [$inst getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] eq "NULL"} {
+            lappend floating "$name/[[$pin getMTerm] getName]"
+        }
+    }
+}
+set spares_wanted [expr {$stage eq "stitched" ? 0 : $spare_count}]
+result spare_cells [expr {$spare_cells == $spares_wanted}] \
+    "$spare_cells spare cells in [dict size $spare_groups] groups, $spares_wanted configured"
+result spare_inputs [expr {[llength $floating] == 0}] \
+    "[llength $floating] spare inputs open [lrange $floating 0 4]"
+
+# ============================================================================
 # Cells that drive nothing
 # ============================================================================
 
-# Fill, tap and antenna cells have no output. Every other cell must drive a
-# pin or a port from each of its outputs.
+# Fill, tap and antenna cells have no output, and spare cells drive nothing
+# until a change wires them in. Every other cell must drive a pin or a port
+# from each of its outputs.
 set idle_cells {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller] || [$master getType] in {CORE_ANTENNACELL CORE_WELLTAP ENDCAP}} {
+        continue
+    }
+    if {[string match ${spare_prefix}* [$inst getName]]} {
         continue
     }
     set outputs 0

@@ -76,9 +76,9 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement
-and scan stitching with the floorplan and scan check, the equivalence proof of that netlist against
-the RTL, and the early sign-off checks on the stitched layout.
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement,
+scan stitching and the spare cells with the floorplan and scan check, the equivalence proof of the
+stitched netlist against the RTL, and the early sign-off checks on the stitched layout.
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the hand-off
 views (`make views`: LEF, Liberty at the slow and fast corners, the routed and scan-inserted
