@@ -136,9 +136,51 @@ Metal5 and TopMetal1, on the merged GDS, since the abstract hides the block's sh
 coupling capacitance that the block's SPEF does not contain, so the chip's timing must be checked
 with the fill in place.
 
-6 Pins, straps and scan chains
-==============================
+6 Pins, straps, scan chains and spare cells
+===========================================
 
 The tables of this section are generated from the routed layout by ``make integration-tables``.
 
 .. include:: integration_tables.inc
+
+7 Spare cells
+=============
+
+The block carries 152 spare cells for a metal-only change, in eight groups of 19. One group is
+placed beside the logic of each filter slice (``slice0`` to ``slice5``), at the median position of
+the slice's cells. The spine's cells are divided by x into two halves of equal count, with a group
+at the median position of each (``spine0`` in the west, ``spine1`` in the east). A group that
+would fall within reach of an SRAM is moved clear of its halo. Table 6.6 gives the extent of each
+group in the routed layout.
+
+Every group contains the cells below. A cell is named ``spare_<group>_<type>_<n>`` (for example
+``spare_slice2_nand2_1``), and the group's tie cell ``spare_<group>_tie``.
+
+======================  ===============================  =========
+Cell                    Function                         Per group
+======================  ===============================  =========
+``sg13g2_nand2_1``      2-input NAND                     3
+``sg13g2_nor2_1``       2-input NOR                      3
+``sg13g2_a21oi_1``      AND-OR-invert, 2 and 1 inputs    1
+``sg13g2_o21ai_1``      OR-AND-invert, 2 and 1 inputs    1
+``sg13g2_xor2_1``       2-input XOR                      1
+``sg13g2_mux2_1``       2-to-1 multiplexer               1
+``sg13g2_inv_2``        inverter                         3
+``sg13g2_buf_2``        buffer                           3
+``sg13g2_sdfrbpq_1``    scan flip-flop with reset        2
+``sg13g2_tielo``        tie low                          1
+======================  ===============================  =========
+
+Every input of a group is tied low by the group's own ``sg13g2_tielo``, so the flip-flops are held
+in reset and their scan enables are off, and every output is left open. The gates, buffers,
+inverters and tie cells are held against optimization (dont_touch) through the flow. The
+flip-flops are not, because the clock tree builder refuses a held sink. A change that uses a spare
+flip-flop must move its ``RESET_B`` from the tie to the reset it needs.
+
+The clock pin of each spare flip-flop is connected to the nearest clock gate whose flip-flops all
+belong to the group's unit. The spare flip-flops are therefore balanced in the clock tree with that
+unit's registers, and take no clock while its gate is closed. A tied clock pin was not used,
+because the timer then reports an unclocked register, which neither the flow's constraint check
+nor the sign-off accepts. The flip-flops of ``spine0`` are on ``hclk``, behind a clock gate of the
+AHB-Lite register file, and all others are on ``clk``. The spare flip-flops are outside the scan
+chains.

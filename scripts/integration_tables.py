@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # integration_tables.py
-# Outline, pin, strap and scan tables of the layout
+# Outline, pin, strap, scan and spare tables of the layout
 # ============================================================================
 
 import argparse
@@ -12,6 +12,9 @@ import sys
 
 EDGES      = ("north", "south", "west", "east")
 MAX_DEPTH  = 64
+SPARE      = re.compile(r"spare_([a-z0-9]+)_")
+FLOP       = re.compile(r"sg13g2_s?df\w*$")
+TIE        = re.compile(r"sg13g2_tie(hi|lo)$")
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 USE        = re.compile(r"\+\s+USE\s+(\w+)")
 SECTIONS   = {"COMPONENTS", "PINS", "SPECIALNETS", "NETS", "VIAS", "NONDEFAULTRULES", "BLOCKAGES",
@@ -451,6 +454,44 @@ def bus_name(port):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+def spare_groups(layout, netlist):
+    """Spare cells by group, with their extent, ties and clock."""
+    groups = {}
+    for name, component in layout["components"].items():
+        match = SPARE.match(name)
+        if match:
+            groups.setdefault(match.group(1), []).append(component)
+    if not groups:
+        raise InputError("the layout has no spare cells")
+    masters = netlist.masters
+    result = []
+    for group, cells in groups.items():
+        boxes = []
+        for cell in cells:
+            if cell["status"] == "UNPLACED":
+                raise InputError(f"spare cell {cell['name']} is not placed")
+            width, height = (round(value * layout["units"]) for value in masters[cell["master"]]["size"])
+            if cell["orient"] in ("W", "E", "FW", "FE"):
+                width, height = height, width
+            boxes.append((cell["origin"][0], cell["origin"][1], cell["origin"][0] + width, cell["origin"][1] + height))
+        flops = [cell["name"] for cell in cells if FLOP.match(cell["master"])]
+        ties  = [cell for cell in cells if TIE.match(cell["master"])]
+        clocks = sorted({netlist.clock_port(flop) for flop in flops})
+        result.append({"group": group,
+                       "box": (min(box[0] for box in boxes), min(box[1] for box in boxes),
+                               max(box[2] for box in boxes), max(box[3] for box in boxes)),
+                       "cells": len(cells), "flops": len(flops),
+                       "ties": ", ".join(sorted(tie["master"] for tie in ties)) or "none",
+                       "clocks": "/".join(clocks) or "none",
+                       "masters": [cell["master"] for cell in cells]})
+    return sorted(result, key=lambda group: (group["group"].rstrip("0123456789"),
+                                             int(re.sub(r"\D", "", group["group"]) or 0)))
+
+
+# ============================================================================
 # Geometry
 # ============================================================================
 
@@ -543,7 +584,7 @@ def um(value, units):
     return f"{value / units:.2f}"
 
 
-def render(layout, geometry, straps_layer, straps, chains, section):
+def render(layout, geometry, straps_layer, straps, chains, spares, section):
     units = layout["units"]
     die   = layout["die"]
     core  = geometry["core"]
@@ -624,6 +665,22 @@ def render(layout, geometry, straps_layer, straps, chains, section):
                         [[chain["index"], f"``{chain['clock']}``", chain["length"], f"``{chain['scan_in']}``",
                           f"``{chain['scan_out']}``"] for chain in chains],
                         ["<", "<", ">", "<", "<"]))
+
+    blocks.append(heading("Spare cells", "-", label()))
+    blocks.append("The spare cell groups are listed below as placed in the layout, with the extent of each group "
+                  "in um from the die's lower left corner and the clock of its flip-flops.")
+    blocks.append(table(["Group", "Lower left", "Upper right", "Cells", "Flip-flops", "Tie cell", "Clock"],
+                        [[group["group"], f"({um(group['box'][0], units)}, {um(group['box'][1], units)})",
+                          f"({um(group['box'][2], units)}, {um(group['box'][3], units)})", group["cells"],
+                          group["flops"], group["ties"], f"``{group['clocks']}``"] for group in spares],
+                        ["<", ">", ">", ">", ">", "<", "<"]))
+    totals = {}
+    for group in spares:
+        for master in group["masters"]:
+            totals[master] = totals.get(master, 0) + 1
+    blocks.append(f"The {sum(totals.values())} spare cells are counted by type in the table below.")
+    blocks.append(table(["Cell", "Per group", "Total"],
+                        [[f"``{master}``", f"{count / len(spares):g}", count] for master, count in sorted(totals.items())]))
     return "\n\n".join(blocks) + "\n"
 
 
@@ -647,8 +704,10 @@ def main():
         layout = read_def(args.def_path)
         geometry = outline(layout, sites)
         straps_layer, straps = supply_straps(layout)
-        trace_chains(chains, Netlist(layout, masters), args.chains)
-        body = render(layout, geometry, straps_layer, straps, chains, args.section)
+        netlist = Netlist(layout, masters)
+        trace_chains(chains, netlist, args.chains)
+        spares = spare_groups(layout, netlist)
+        body = render(layout, geometry, straps_layer, straps, chains, spares, args.section)
     except (InputError, KeyError, ValueError, IndexError) as error:
         print(f"integration_tables: FAIL {error}", file=sys.stderr)
         return 1
@@ -671,7 +730,8 @@ def main():
 
     pins = sum(1 for pin in layout["pins"].values() if pin["use"] not in ("POWER", "GROUND"))
     print(f"integration_tables: {pins} signal pins, {len(straps)} straps on {straps_layer}, "
-          f"{len(chains)} scan chains, written to {args.report}" + (f" and {args.include}" if args.include else ""))
+          f"{len(chains)} scan chains, {sum(group['cells'] for group in spares)} spare cells in {len(spares)} groups, "
+          f"written to {args.report}" + (f" and {args.include}" if args.include else ""))
     return 0
 
 
