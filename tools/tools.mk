@@ -75,9 +75,9 @@ $(VIEW_DIR)/acq_bank_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW
 # logs of the stages that read the SDC are searched for those warnings.
 UNMATCHED := STA-0351|STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-0471|STA-3399|SDC-002
 
-constraint-matches: $(BUILD)/scan_stitch.odb
+constraint-matches: $(BUILD)/spare_cells.odb
 	@if grep -E '$(UNMATCHED)' $(BUILD)/logs/synth.log $(BUILD)/logs/floorplan.log \
-	    $(BUILD)/logs/global_place.log $(BUILD)/logs/scan_stitch.log; then \
+	    $(BUILD)/logs/global_place.log $(BUILD)/logs/scan_stitch.log $(BUILD)/logs/spare_cells.log; then \
 	    echo "constraints: some objects match nothing"; exit 1; \
 	fi
 	@echo "constraints: every object matched"
