@@ -46,8 +46,9 @@ $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl flow/pins.txt
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
-$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl
-$(BUILD)/placed.odb:       $(BUILD)/scan_stitch.odb
+$(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl flow/clock_source.tcl
+$(BUILD)/spare_cells.odb:  $(BUILD)/scan_stitch.odb flow/clock_source.tcl
+$(BUILD)/placed.odb:       $(BUILD)/spare_cells.odb
 $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl flow/clock_trunk.tcl
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
@@ -68,13 +69,13 @@ doc/images/acq_bank_placed.png: $(BUILD)/placed.odb scripts/save_picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ \
 	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/save_picture.tcl > $(BUILD)/logs/picture.log 2>&1
 
-check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl
+check-floorplan: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	CHECK_DEF=$(BUILD)/placed.def \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 # The check must refuse a layout whose first R0 SRAM is turned by 180 degrees,
-# and one whose die is 3.82:1.
-check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
+# one whose die is 3.82:1, and one in which a spare gate has lost its name.
+check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	awk '!done && / RM_IHPSG13_1P_64x64_c2_bm_bist .* N ;$$/ { sub(/ N ;$$/, " S ;"); done = 1 } { print }' \
 	    $(BUILD)/placed.def > $(BUILD)/rotated.def
 	if CHECK_DEF=$(BUILD)/rotated.def \
@@ -88,8 +89,17 @@ check-floorplan-fails: $(BUILD)/placed.odb scripts/check_floorplan.tcl
 	    echo "check_floorplan: a 3.82:1 die passed"; exit 1; \
 	fi
 	grep 'FAIL  aspect' $(BUILD)/logs/narrow_die.log
+	spare=$$(awk '/^ *- spare_[a-z0-9]+_nand2_/ { print $$2; exit }' $(BUILD)/placed.def); \
+	test -n "$$spare" || { echo "check_floorplan: no spare gate in placed.def"; exit 1; }; \
+	sed "s/\b$$spare\b/unlisted_$$spare/g" $(BUILD)/placed.def > $(BUILD)/renamed_spare.def
+	if CHECK_DEF=$(BUILD)/renamed_spare.def \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/renamed_spare.log 2>&1; then \
+	    echo "check_floorplan: a renamed spare gate passed"; exit 1; \
+	fi
+	grep 'FAIL  spare_cells' $(BUILD)/logs/renamed_spare.log
+	grep -o 'FAIL  idle_cells.\{0,80\}' $(BUILD)/logs/renamed_spare.log
 
-check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl
+check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl flow/clock_source.tcl
 	CHECK_DEF=$(BUILD)/final.def CHECK_STAGE=final \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(BUILD)/logs/check_routed.log 2>&1 \
 	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }
@@ -221,8 +231,8 @@ early-ci: $(BUILD)/scan_stitch.odb
 # Continuous integration
 # ============================================================================
 
-ci-flow: $(BUILD)/scan_stitch.odb constraint-matches
-	CHECK_DEF=$(BUILD)/scan_stitch.def CHECK_STAGE=stitched \
+ci-flow: $(BUILD)/spare_cells.odb constraint-matches
+	CHECK_DEF=$(BUILD)/spare_cells.def CHECK_STAGE=spared \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) check-pins check-pins-fails PIN_DEF=$(BUILD)/scan_stitch.def
 
@@ -519,7 +529,7 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 
 # ============================================================================
 # Idle cell removal
-# =====================================================================
+# ============================================================================
 
 IDLE_CELLS_DIR  := $(BUILD)/idle_cells
 IDLE_CELLS_TEST := tests/idle_cells/idle_cells_test.tcl tests/idle_cells/idle_chain.v
@@ -534,7 +544,9 @@ idle-cells-test: flow/idle_cells.tcl $(IDLE_CELLS_TEST)
 
 # The script of commit 849180a queues a driver again once its load is gone,
 # removes it and then meets its older entry, which the database refuses. The
-# run must stop inside the removal, after its first cells went.
+# run must stop inside the removal, after its first cells went. The script of
+# commit 304d7a4, which knows no spare cells, must remove the spare gate and
+# fail the test.
 idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	mkdir -p $(IDLE_CELLS_DIR)
 	git show 849180a:flow/idle_cells.tcl > $(IDLE_CELLS_DIR)/idle_cells_849180a.tcl
@@ -545,7 +557,16 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 	grep '^removed .*, which drives nothing' $(IDLE_CELLS_DIR)/849180a.log
 	if grep '^idle_cells_test:' $(IDLE_CELLS_DIR)/849180a.log; then \
 	    echo "idle_cells_test: the script of 849180a failed outside the removal"; exit 1; \
-=======
+	fi
+	git show 304d7a4:flow/idle_cells.tcl > $(IDLE_CELLS_DIR)/idle_cells_304d7a4.tcl
+	if IDLE_CELLS_SCRIPT=$(IDLE_CELLS_DIR)/idle_cells_304d7a4.tcl $(LAYOUT) -log $(IDLE_CELLS_DIR)/304d7a4.log \
+	    tests/idle_cells/idle_cells_test.tcl > /dev/null 2>&1; then \
+	    echo "idle_cells_test: the script of 304d7a4 passed"; exit 1; \
+	fi
+	grep '^removed spare_test_nand2_0' $(IDLE_CELLS_DIR)/304d7a4.log
+	grep '^idle_cells_test: FAIL' $(IDLE_CELLS_DIR)/304d7a4.log
+
+# ============================================================================
 # Port traces against the reference function
 # ============================================================================
 
