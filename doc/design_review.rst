@@ -206,3 +206,76 @@ form. R20 was found during that recovery.
        bundle at every ``lag_done``. The testbench is locked, so the case has no directed run.
      - ``make trace-compare``: the broken selector differs in run ``factor_queue`` (run 23,
        section 3). Open: a directed run with a one-cycle gap at a word start.
+
+4 Findings on the 160 MHz grade
+===============================
+
+The specification's section 11 was read against the requirements by a reviewer who had no part in
+it, working concrete cases through it. R21 to R28 are that review's findings. R29 to R32 were found
+in a reading of release 2.0's records and flow before the work on release 3.0 began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R21
+     - ``scan_en`` is timed from the mean ``clk`` arrival, about 2.34 ns, plus its 3 ns budget, and
+       reaches the ``hclk`` flip-flops under the crossing bound of one func period. At 6.25 ns that
+       leaves its tree 0.56 ns, and shift setup failed by 1.09 ns on 1,060 endpoints.
+     - high
+     - The shift budget of ``scan_en`` is the project's own: 3 ns at 7.35 ns and 1.9 ns at
+       6.25 ns, which leaves the tree 1.66 ns at both grades (specification, section 11.2).
+     - Run 29, section 2; each grade's sign-off, slack in shift mode.
+   * - R22
+     - The release 2.0 RTL synthesized at 6.25 ns gives 31,584 cells, over the size target of
+       31,500, and the section gave no budget for it.
+     - high
+     - The staging words of each slice take fixed roles, so the SRAM write takes a 2:1 selector:
+       30,716 cells at 6.25 ns.
+     - Run 30; ``synth_cells`` goal in both grades' sign-off.
+   * - R23
+     - Two of six stood at 44.0% in release 2.0. Power added to logic that runs at partial load
+       reaches 45% at 0.54 mW, and repair at 6.25 ns or a tighter tree could add that much.
+     - medium
+     - The section budgets 0.5 mW of such power, and the routed power is measured by unit at
+       both grades.
+     - ``make power-routed`` at both grades (run 31).
+   * - R24
+     - The project's power runs simulated the testbench at its default 7.35 ns, so a 160 MHz figure
+       would have been 136 MHz activity.
+     - medium
+     - Each power folder has its grade's period, which the activity run passes to the testbench
+       and the power analysis to the SDC.
+     - ``make power-routed``: ``power_routed`` at 6.25 ns and ``power_routed_136`` at 7.35 ns.
+   * - R25
+     - The skew bound read 0.31 ns in the text and 0.35 ns for 136 MHz in the table, and the clock
+       report still held 0.35 ns.
+     - low
+     - One layout serves both grades, so the bound is 0.31 ns at both.
+     - ``make clock-report``, which runs at both periods.
+   * - R26
+     - The table of port budgets left out ``s_axis_tready``, ``m_axis_tready`` and the clock-gate
+       enables that the sample acceptance reaches in the same cycle.
+     - low
+     - Rows added, with the gates' lead over the register mean.
+     - Each grade's sign-off, slack and port budgets.
+   * - R27
+     - The interface document still gave ``clk`` as 136 MHz, and the SDC fell back to 7.35 ns when
+       no grade was named, while the layout is built at 6.25 ns.
+     - low
+     - The interface document gives 136 or 160 MHz, and the SDC stops when ``CLK_PERIOD`` is
+       missing.
+     - Every make target and sign-off mode names its grade; a reader without one stops.
+   * - R28
+     - A compute reset that begins while a snapshot's acknowledge crosses to ``hclk`` can clear the
+       copies as the fabric side takes them, so counters valid reads 1 with cleared counts for one
+       ``hclk`` cycle. The same holds for APPLIED_SAMPLE. This stands in every release.
+     - low
+     - Documented in the interface document, section 5.1. The function of release 3.0 is that of
+       release 2.0, bit for bit, so the RTL is unchanged.
+     - None: no testbench run places a compute reset in that window.
