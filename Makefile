@@ -469,6 +469,38 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 	grep -E '^unmutated +pass' $(GAP_MUTANTS_DIR)/noop.log
 
 # ============================================================================
+# Frame spacing bench
+# ============================================================================
+
+# The project's own bench beside the locked testbench. The sign-off runs it
+# as an extra bench, with the same runs as FRAMES_RUNS.
+FRAMES_DIR   := $(BUILD)/frames
+FRAMES_BENCH := $(TB)/acq_model.sv tests/frames/acq_bank_frames_tb.sv
+FRAMES_RUNS  := word_gap frame_drain
+
+.PHONY: frames-bench
+
+frames-bench: $(RTL) $(FRAMES_BENCH)
+	rm -rf $(FRAMES_DIR)
+	mkdir -p $(FRAMES_DIR)
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
+	    --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
+	    > $(FRAMES_DIR)/build.log 2>&1 || { grep -E '%Error' $(FRAMES_DIR)/build.log | head -20; exit 1; }
+	status=0; \
+	for run in $(FRAMES_RUNS); do \
+	    $(FRAMES_DIR)/obj/Vacq_bank_frames_tb +test=$$run +period_ns=7.35 > $(FRAMES_DIR)/$$run.log 2>&1; \
+	    if [ "$$(grep -v '^- ' $(FRAMES_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] && \
+	       ! grep -qE 'BENCH FAIL|%Error' $(FRAMES_DIR)/$$run.log; then \
+	        echo "frames: $$run pass"; \
+	    else \
+	        grep -m5 'MISMATCH' $(FRAMES_DIR)/$$run.log; \
+	        echo "frames: $$run FAIL"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ============================================================================
 # Idle cell removal
 # =====================================================================
 
