@@ -189,3 +189,22 @@ max    = 2175000
 figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 31.05
+
+# ============================================================================
+# Own bench and faults
+# ============================================================================
+
+# Directed runs of frame spacings that the locked testbench leaves out
+[[extra_bench]]
+top       = "acq_bank_frames_tb"
+files     = ["tb/acq_model.sv", "tests/frames/acq_bank_frames_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=word_gap", "+test=frame_drain"]
+
+# The sign-off's checks stop with an error, not a failed item, when an extra
+# bench fails on the RTL, so the fault is shown by the bench's own target.
+[[fault]]
+name    = "staging_selector_shared"
+patch   = "tests/faults/staging_selector_shared.patch"
+command = "make frames-bench"
+says    = "for lag 1215 h 4"
