@@ -203,6 +203,47 @@ form. R20 was found during that recovery.
        lag power never reached a descriptor, so a port trace passed it too.
      - medium
      - The selector was not taken into the RTL. The trace check now also compares the slices' lag
-       bundle at every ``lag_done``. The testbench is locked, so the case has no directed run.
+       bundle at every ``lag_done``. The testbench is locked, so the directed run is in the
+       project's own bench (R21).
      - ``make trace-compare``: the broken selector differs in run ``factor_queue`` (run 23,
-       section 3). Open: a directed run with a one-cycle gap at a word start.
+       section 3). Run ``word_gap`` of the frame spacing bench (R21).
+
+4 Findings on release 2.0
+=========================
+
+The testbench of release 2.0 was read again against its open items. The findings below follow the
+same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R21
+     - No run accepts a word-start sample one cycle after a frame's end with a peak on the lag
+       whose merged tap falls in that cycle, so the shared selector of R20 changed no descriptor.
+     - medium
+     - The frame spacing bench (``acq_bank_frames_tb``), an extra bench of the sign-off's coverage
+       and mutant checks, accepts every word-start sample 33 edges after the previous one and puts
+       a peak on lag 1215 of hypothesis 4 (eight merged lanes) and on lag 1472 of hypothesis 1
+       (one merged lane). Every descriptor and ``det_flag`` pulse is compared with the reference
+       model.
+     - Run ``word_gap`` (``make frames-bench``). With the shared selector the descriptors of both
+       peaks differ in their level and fine frequency (fault ``staging_selector_shared``).
+   * - R22
+     - Two mutants that drop the first three or four busy terms of a slice's root gate enable
+       (``pipeline_busy``), in slices 4 and 1, survived the testbench and were taken for changes
+       without effect (run 26, section 3). The root clock then closes in the cycle after a frame
+       when no frame follows, and the slice loses its merged tap.
+     - low
+     - Both survivors fail ``word_gap``. Run ``frame_drain`` puts a peak on each hypothesis and
+       pauses the frames for 7 to 12 cycles after it, so that a root gate that closes at any stage
+       of the drain leaves the previous lag's power at ``lag_done``. ``read_pending``,
+       ``operand_active`` or ``power_done`` dropped alone changes no output, since another busy term
+       covers the first two in every cycle after a frame, and the noise sum then waits for the next
+       frame with the same operands.
+     - Runs ``word_gap`` and ``frame_drain``, and the sign-off's mutant check with the extra bench.
