@@ -203,16 +203,20 @@ form. R20 was found during that recovery.
        lag power never reached a descriptor, so a port trace passed it too.
      - medium
      - The selector was not taken into the RTL. The trace check now also compares the slices' lag
-       bundle at every ``lag_done``. The testbench is locked, so the case has no directed run.
+       bundle at every ``lag_done``. The testbench is locked, so the directed run is in the
+       project's own frame spacing bench, an extra bench of the sign-off's coverage and mutant
+       checks. It accepts every word-start sample 33 edges after the previous one and puts a peak
+       on the lags whose merged tap falls in that cycle.
      - ``make trace-compare``: the broken selector differs in run ``factor_queue`` (run 23,
-       section 3). Open: a directed run with a one-cycle gap at a word start.
+       section 3). Run ``word_gap`` of the frame spacing bench, ``make frames-bench``, which
+       fails on the shared selector (fault ``staging_selector_shared``).
 
 4 Findings on the 160 MHz grade
 ===============================
 
 The specification's section 11 was read against the requirements by a reviewer who had no part in
-it, working concrete cases through it. R21 to R28 are that review's findings. R29 to R32 were found
-in a reading of release 2.0's records and flow before the work on release 3.0 began.
+it, working concrete cases through it. R21 to R28 are that review's findings. R29 to R33 were found
+in a reading of release 2.0's records, testbench and flow before the work on release 3.0 began.
 
 .. list-table::
    :header-rows: 1
@@ -279,3 +283,16 @@ in a reading of release 2.0's records and flow before the work on release 3.0 be
      - Documented in the interface document, section 5.1. The function of release 3.0 is that of
        release 2.0, bit for bit, so the RTL is unchanged.
      - None: no testbench run places a compute reset in that window.
+   * - R29
+     - Two mutants that drop the first three or four busy terms of a slice's root gate enable
+       (``pipeline_busy``), in slices 4 and 1, survived the testbench and were taken for changes
+       without effect (run 26, section 3). The root clock then closes in the cycle after a frame
+       when no frame follows, and the slice loses its merged tap.
+     - low
+     - Both survivors fail ``word_gap``. Run ``frame_drain`` puts a peak on each hypothesis and
+       pauses the frames for 7 to 12 cycles after it, so that a root gate that closes at any stage
+       of the drain leaves the previous lag's power at ``lag_done``. ``read_pending``,
+       ``operand_active`` or ``power_done`` dropped alone changes no output, since another busy term
+       covers the first two in every cycle after a frame, and the noise sum then waits for the next
+       frame with the same operands.
+     - Runs ``word_gap`` and ``frame_drain``, and the sign-off's mutant check with the extra bench.
