@@ -496,8 +496,22 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 SIGNOFF_ARGS ?=
 
-signoff: gds views handoff density xcheck routed-checks gap-mutants
-	signoff run signoff/acq_bank.toml -j $(THREADS) $(SIGNOFF_ARGS)
+# Both grades are signed off on the one layout, each into its own folder.
+# They can run side by side (make -j2), but not with --record, since both
+# write runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+
+.PHONY: signoff-136 signoff-160 signoff-checks
+
+signoff: signoff-136 signoff-160
+
+signoff-checks: gds views handoff density xcheck routed-checks gap-mutants frames-bench check-pins
+
+signoff-136: signoff-checks
+	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-160: signoff-checks
+	signoff run signoff/acq_bank_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ============================================================================
 # Gap flag mutants
