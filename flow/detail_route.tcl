@@ -11,6 +11,9 @@ set SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 source $platform/setRC.tcl
+foreach {layer ohms} $via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ============================================================================

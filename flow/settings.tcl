@@ -155,3 +155,15 @@ set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set rcx_rules          $platform/rcx_patterns.rules
 set capacitance_scale  {slow 1.12 fast 0.88}
+
+# The platform's RC file gives the vias a tenth of the kit's resistance, which
+# made the flow's routed hold up to 67 ps more optimistic than sign-off's,
+# mostly in the clock trunk. Stages on routes set the kit's values back, in ohms.
+set via_resistance {
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
