@@ -26,6 +26,12 @@ $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 
 LAYOUT := laypnr -threads $(THREADS) -exit -no_splash
 
+# laypnr's hold repair also pads ends that already meet the margin, up to about
+# twice the margin, unless -hold_missed_only is given. The layout scripts pass
+# these options to every hold repair.
+HOLD_REPAIR_OPTIONS := -hold_missed_only
+export HOLD_REPAIR_OPTIONS
+
 $(BUILD)/%.odb: flow/%.tcl $(FLOW_COMMON)
 	mkdir -p $(BUILD)/logs
 	$(LAYOUT) -log $(BUILD)/logs/$*.log flow/$*.tcl > /dev/null 2>&1 \
