@@ -151,7 +151,7 @@ source flow/scan_enable_tree.tcl
 set scan_tree [scan_enable_tree $block]
 set_dont_touch [get_cells $scan_tree]
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 unset_dont_touch [get_cells $scan_tree]
 
 # ============================================================================
@@ -178,7 +178,7 @@ set held [lmap name $held { if {$name in $scan_tree} { continue } else { set nam
 set_dont_touch [get_cells $held]
 repair_timing -setup
 unset_dont_touch [get_cells $held]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement
 estimate_parasitics -placement

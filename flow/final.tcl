@@ -50,7 +50,7 @@ global_route -start_incremental
 repair_design
 set eco_setup_margin 0.05
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 unset_dont_touch [get_cells $scan_tree]

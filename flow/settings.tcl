@@ -117,7 +117,16 @@ set tap_reach        300
 set tap_rounds       30
 set tap_tolerance    0.05
 set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
-set hold_margin      0.1
+
+# Hold slack that every repair keeps. With the kit's via resistance the flow's
+# routed hold agrees with sign-off's within 11 ps at the fast corner (run 32).
+set hold_margin      0.03
+
+# Options of the router's own for its hold repair, from the tool include
+set hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set hold_repair_options $::env(HOLD_REPAIR_OPTIONS)
+}
 
 # The SRAM data pins need up to 0.41 ns of hold at the fast corner, where
 # the trees are 2.4 times quicker and the derates take their share, so that
