@@ -48,7 +48,10 @@ set_dont_touch [get_cells $scan_tree]
 remove_fillers
 global_route -start_incremental
 repair_design
-set eco_setup_margin 0.05
+
+# Sign-off reads some setup paths up to 44 ps lower than this extraction, so
+# the ECO aims at 0.2 ns to leave the 160 MHz grade 0.15 ns there.
+set eco_setup_margin 0.2
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
