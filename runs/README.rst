@@ -47,6 +47,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 26    sign-off, clean checkout    9915652  +0.523    0         +0.124    -         0      1,139,990    26_signoff_clean.rst
 27    release run, release 2.0    15e24bf  +0.523    0         +0.124    -         0      1,139,990    27_release_run.rst
 28    sign-off, clean, again      aca110b  +0.523    0         +0.124    -         0      1,139,990    28_signoff_clean_again.rst
+32    hold census, 160 MHz        d970ff1  +0.226    0         +0.049    7 edges   0      1,116,437    32_hold_census.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
