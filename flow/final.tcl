@@ -11,6 +11,9 @@ set SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 source $platform/setRC.tcl
+foreach {layer ohms} $via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ============================================================================
@@ -45,9 +48,12 @@ set_dont_touch [get_cells $scan_tree]
 remove_fillers
 global_route -start_incremental
 repair_design
-set eco_setup_margin 0.05
+
+# Sign-off reads some setup paths up to 44 ps lower than this extraction, so
+# the ECO aims at 0.2 ns to leave the 160 MHz grade 0.15 ns there.
+set eco_setup_margin 0.2
 repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 unset_dont_touch [get_cells $scan_tree]

@@ -11,6 +11,9 @@ set SIGNOFF_MODE func
 set ::clock_tree_built 1
 read_sdc flow/constraints/acq_bank.sdc
 source $platform/setRC.tcl
+foreach {layer ohms} $via_resistance {
+    set_layer_rc -via $layer -resistance [expr {$ohms * 1e-3}]
+}
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
 # ============================================================================
@@ -40,7 +43,7 @@ set_dont_touch [get_cells $scan_tree]
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 global_connect

@@ -117,7 +117,16 @@ set tap_reach        300
 set tap_rounds       30
 set tap_tolerance    0.05
 set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
-set hold_margin      0.1
+
+# Hold slack that every repair keeps. With the kit's via resistance the flow's
+# routed hold agrees with sign-off's within 11 ps at the fast corner (run 32).
+set hold_margin      0.03
+
+# Options of the router's own for its hold repair, from the tool include
+set hold_repair_options {}
+if {[info exists ::env(HOLD_REPAIR_OPTIONS)]} {
+    set hold_repair_options $::env(HOLD_REPAIR_OPTIONS)
+}
 
 # The SRAM data pins need up to 0.41 ns of hold at the fast corner, where
 # the trees are 2.4 times quicker and the derates take their share, so that
@@ -155,3 +164,15 @@ set fill_cells      {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 set rcx_rules          $platform/rcx_patterns.rules
 set capacitance_scale  {slow 1.12 fast 0.88}
+
+# The platform's RC file gives the vias a tenth of the kit's resistance, which
+# made the flow's routed hold up to 67 ps more optimistic than sign-off's,
+# mostly in the clock trunk. Stages on routes set the kit's values back, in ohms.
+set via_resistance {
+    Via1     20.0
+    Via2     20.0
+    Via3     20.0
+    Via4     20.0
+    TopVia1   4.0
+    TopVia2   2.2
+}
