@@ -63,8 +63,8 @@ global routing and +0.070 ns at the routed ECO.
 ------------------------------
 
 Every repair kept a margin of 0.1 ns, and the router's hold repair also pads every end whose slack
-lies within about twice the margin, although it meets the margin (tool notes, section 3). The
-routed ECO found 11 endpoints under 0.1 ns and put in 607 buffers. Of the 225 endpoints that
+lies within about twice the margin, although it meets the margin (Denholm-ACQ tools, section
+3). The routed ECO found 11 endpoints under 0.1 ns and put in 607 buffers. Of the 225 endpoints that
 stood between +0.09 and +0.14 ns before it, 208 were padded, and the endpoints that it padded ended
 at a median of +0.201 ns. The same ECO on a copy of the routed database put in 147 buffers with the
 margin at 0.05 ns, and 4 at 0.0 ns.
