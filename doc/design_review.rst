@@ -296,3 +296,32 @@ in a reading of release 2.0's records, testbench and flow before the work on rel
        covers the first two in every cycle after a frame, and the noise sum then waits for the next
        frame with the same operands.
      - Runs ``word_gap`` and ``frame_drain``, and the sign-off's mutant check with the extra bench.
+   * - R30
+     - The record of run 22 gave the synthesis tool's own command line, which belongs only in
+       ``tools/``.
+     - low
+     - ``make census`` runs the census (``tools/tools.mk``), and the record names the target and
+       points to the tool notes.
+     - Run 22, section 1; ``make census``.
+   * - R31
+     - Hold buffers on other registers rose from 183 to 335 and on output ports from 38 to 143
+       (runs 18 and 25), and no record gave a cause.
+     - medium
+     - Nearly all were padding: the router pads every end within about twice its margin, and the
+       0.1 ns margin covered the platform's via resistance, a tenth of the kit's. The routed
+       stages now take the kit's vias, the margin is 0.03 ns and only ends under it are padded.
+     - Run 32: 843 buffers down to 52, with sign-off hold of +0.049 ns at the fast corner.
+   * - R32
+     - ``flow/scan_stitch.tcl`` and ``scripts/check_floorplan.tcl`` each walked a flip-flop back to
+       its clock source, in two copies that could drift apart.
+     - low
+     - One walk in ``flow/clock_source.tcl``, which both source.
+     - The stitched DEF and the chains came out identical before and after, and the floorplan
+       check printed the same lines; ``duplicates`` finds no copy of the walk.
+   * - R33
+     - The ``clk`` register skew of release 2.0, 0.329 ns, stood 21 ps inside its bound of
+       0.35 ns, which no document had derived for a faster clock.
+     - low
+     - The bound is derived for 6.25 ns as 0.31 ns (specification, section 11.1), and holds at
+       both grades on the one layout.
+     - ``make clock-report`` at both periods (run 31).
