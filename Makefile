@@ -49,7 +49,8 @@ $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
 $(BUILD)/scan_stitch.odb:  $(BUILD)/global_place.odb flow/scan_enable_tree.tcl flow/idle_cells.tcl flow/clock_source.tcl
 $(BUILD)/spare_cells.odb:  $(BUILD)/scan_stitch.odb flow/clock_source.tcl
 $(BUILD)/placed.odb:       $(BUILD)/spare_cells.odb
-$(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl flow/clock_trunk.tcl
+$(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_enable_tree.tcl flow/clock_trunk.tcl \
+                           flow/clock_source.tcl
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
 $(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl

@@ -5,6 +5,7 @@
 
 source flow/settings.tcl
 source flow/read_corners.tcl
+source flow/clock_source.tcl
 read_db $build_dir/placed.odb
 
 set SIGNOFF_MODE func
@@ -37,14 +38,6 @@ estimate_parasitics -placement
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return ""
-}
 
 proc rise_arrival {iterm} {
     get_property [get_pins [$iterm getName]] arrival_max_rise

@@ -40,15 +40,6 @@ proc add_buffer {master name x y input} {
     return $cell
 }
 
-proc driver_of {net} {
-    foreach pin [$net getITerms] {
-        if {[$pin isOutputSignal]} {
-            return $pin
-        }
-    }
-    return ""
-}
-
 proc is_buffer {master} {
     regexp {^sg13g2_(buf|inv)_} $master
 }
