@@ -514,6 +514,10 @@ signoff-136: signoff-checks
 signoff-160: signoff-checks
 	signoff run signoff/acq_bank_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
+signoff-160: signoff-136
+endif
+
 # ============================================================================
 # Gap flag mutants
 # ============================================================================
