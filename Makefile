@@ -106,16 +106,18 @@ check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl flow/clock_source.t
 	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }
 	tail -1 $(BUILD)/logs/check_routed.log
 
-# Every signal pin must stand at its release 2.0 position (flow/pins.txt).
-PIN_DEF ?= $(BUILD)/final.def
+# Every signal pin must stand at its release 2.0 position (flow/pins.txt),
+# checked on the DEF of the stage PIN_STAGE.
+PIN_STAGE ?= final
+PIN_DEF   := $(BUILD)/$(PIN_STAGE).def
 
 .PHONY: check-pins check-pins-fails
 
-check-pins: $(PIN_DEF) scripts/pin_table.py flow/pins.txt
+check-pins: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py flow/pins.txt
 	python3 scripts/pin_table.py --def $(PIN_DEF) --compare flow/pins.txt
 
 # The check must refuse a layout whose first west pin is one track higher.
-check-pins-fails: $(PIN_DEF) scripts/pin_table.py flow/pins.txt
+check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py flow/pins.txt
 	mkdir -p $(BUILD)/logs
 	awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ { signal = 1 } signal && !done && /PLACED|FIXED/ { $$5 = $$5 + 420; done = 1 } { print }' \
 	    $(PIN_DEF) > $(BUILD)/moved_pin.def
@@ -235,7 +237,7 @@ early-ci: $(BUILD)/scan_stitch.odb
 ci-flow: $(BUILD)/spare_cells.odb constraint-matches
 	CHECK_DEF=$(BUILD)/spare_cells.def CHECK_STAGE=spared \
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
-	$(MAKE) check-pins check-pins-fails PIN_DEF=$(BUILD)/scan_stitch.def
+	$(MAKE) check-pins check-pins-fails PIN_STAGE=scan_stitch
 
 # ============================================================================
 # Project checks
