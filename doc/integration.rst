@@ -23,10 +23,14 @@ into ``build/acq_bank/handoff/`` under the block's name, with a manifest of each
 SHA-256 and the commit they were built from. None of them is committed, because every one is a
 build product of the committed scripts.
 
-These notes describe release 2.0 (release notes, section 4). Its function and ports are release
-1.1's, but it is a new layout: the outline is smaller, and the pin positions, supply straps, clock
-tree and scan chains all differ from those of releases 1.0 and 1.1. A chip floorplanned against
-release 1.1 must therefore take the new outline and pins of sections 3 and 6.
+These notes describe release 3.0 (release notes, section 5). It is one layout, signed off at two
+grades of the compute clock: 160 MHz (6.25 ns) and 136 MHz (7.35 ns). Its function and ports are
+those of release 2.0, and so are its outline and every signal pin's position, layer and size:
+``make check-pins`` compares the pins of the routed DEF with the table taken from release 2.0's
+routed DEF (``flow/pins.txt``) and finds all 184 equal (run 33). A chip floorplanned against
+release 2.0 therefore takes release 3.0 at either grade without a floorplan change. The supply
+straps, clock tree and scan chains are new. The views of each grade differ only in the SDC and the
+power reports, and the table says which file is which.
 
 =========================  =============================================  ===========
 View                       File under ``build/acq_bank/``                 Target
@@ -37,9 +41,12 @@ Liberty, slow and fast     ``views/acq_bank_slow.lib``, ``_fast.lib``     ``view
 Routed netlist             ``views/acq_bank.v``                           ``views``
 Scan-inserted netlist      ``views/acq_bank_scan.v``                      ``views``
 SPEF, slow and fast        ``views/acq_bank_slow.spef``, ``_fast``        ``views``
-SDC, per mode              ``views/acq_bank_func.sdc``, ``_shift``        ``views``
-Power reports (3)          ``power_routed/*.power.rpt``, ``summary.txt``  ``power-routed``
-All of the above           ``handoff/``                                   ``handoff``
+SDC, 160 MHz, per mode     ``views/acq_bank_160_func.sdc``, ``_shift``    ``views``
+SDC, 136 MHz, per mode     ``views/acq_bank_136_func.sdc``, ``_shift``    ``views``
+Power reports, 160 MHz     ``power_routed/*.power.rpt``, ``summary.txt``  ``power-routed``
+Power reports, 136 MHz     ``power_routed_136/*.power.rpt``, summary      ``power-routed``
+All of the above           ``handoff/`` (power under ``power/160`` and    ``handoff``
+                           ``power/136``)
 =========================  =============================================  ===========
 
 The abstract obstructs every layer that the block uses, Metal1 to TopMetal1, over the whole die
@@ -50,7 +57,10 @@ and the diffusion area that drives an output, on the highest layer that its net 
 block. ``make check-abstract`` checks these properties.
 
 The Liberty views are written one corner per session, so that the fast view never takes the slow
-corner's clock-to-output delays. Their arcs agree with the routed block's own timing within about
+corner's clock-to-output delays. They are written from the constraints of the 160 MHz grade, and
+their arcs (setup, hold, clock-to-output) do not depend on the clock period: the slow view written
+with the constraints at 7.35 ns equals the one at 6.25 ns line for line (run 33). The same views
+serve both grades. Their arcs agree with the routed block's own timing within about
 3 ps (``make compare-views``, run 14, on release 1.1's views in run 19, and within 1.4 ps on
 release 2.0's in run 26) once the chip applies the same 5% OCV derate as the block's
 constraints. The clock-to-output arcs do not contain that derate, so without it they are up to
@@ -63,34 +73,37 @@ extractions.
 =======================
 
 The block's outline is a rectangle of 2,950.56 x 737.10 um (4.003:1), with the core 22.68 um
-inside the north and south edges and 26.40 um inside the west and east edges. Releases 1.0 and 1.1
-were 3,084.48 x 771.12 um. The block sits between the
+inside the north and south edges and 26.40 um inside the west and east edges, as in release 2.0.
+Releases 1.0 and 1.1 were 3,084.48 x 771.12 um. The block sits between the
 channelizer on its north long edge and the demodulator bank on its south long edge. The sample port
 (``s_axis_*``) is on the north edge in the gap between the first two north SRAMs, and the
 descriptor port with ``det_flag`` on the south edge between the last two south SRAMs. The AHB-Lite
 port, both clocks, both resets and the scan ports are on the west edge. Section 6 gives every pin's
 position and layer.
 
-The port budgets are counted from the mean clock arrival at the block's registers. The chip must
-deliver the sample inputs within 3.3 ns of ``clk`` and take the descriptor outputs with 2.9 ns left,
-and must give every AHB-Lite signal 7.5 ns each way, because the bridge sits far away.
+The port budgets are counted from the mean clock arrival at the block's registers, and are the
+same in nanoseconds at both grades. The chip must deliver the sample inputs within 3.3 ns of
+``clk`` and take the descriptor outputs with 2.9 ns left, and must give every AHB-Lite signal
+7.5 ns each way, because the bridge sits far away. In shift, ``scan_en`` has 3 ns at the 136 MHz
+grade and 1.9 ns at the 160 MHz grade (specification, section 11.2).
 
 4 Clocks, resets and scan
 =========================
 
-``clk`` (136 MHz) and ``hclk`` (66 MHz) are asynchronous, and every path between them inside the
-block is a synchronized or qualified crossing. The chip's clock tree should deliver each clock to
-the block's clock pin early by the block's mean insertion delay below, so that the block's registers
-are clocked with the chip's. The figures come from the routed layout of release 2.0 with
-extracted wires (run 26, ``make clock-report``).
+``clk`` (160 or 136 MHz) and ``hclk`` (66 MHz) are asynchronous, and every path between them
+inside the block is a synchronized or qualified crossing, bounded by one ``clk`` period of the
+grade. The chip's clock tree should deliver each clock to the block's clock pin early by the block's
+mean insertion delay below, so that the block's registers are clocked with the chip's. The figures
+come from the routed layout of release 3.0 with extracted wires and do not depend on the grade
+(run 33, ``make clock-report``).
 
 =======  ===========  ===================  ==========  ==========
 Clock    Corner       Insertion (ns)       Mean (ns)   Skew (ns)
 =======  ===========  ===================  ==========  ==========
-clk      slow         2.014 to 2.342       2.194       0.329
-clk      fast         0.847 to 0.958       0.914       0.111
-hclk     slow         0.840 to 0.902       0.871       0.062
-hclk     fast         0.352 to 0.379       0.366       0.027
+clk      slow         2.101 to 2.395       2.248       0.293
+clk      fast         0.908 to 1.056       0.978       0.148
+hclk     slow         0.855 to 0.929       0.885       0.074
+hclk     fast         0.380 to 0.424       0.400       0.044
 =======  ===========  ===================  ==========  ==========
 
 The reset sequence is as follows. ``rst_n`` may be asserted and released at any time, and must stay
@@ -113,24 +126,25 @@ The block has one supply pair, VDD and VSS, at 1.2 V nominal, brought in on TopM
 The chip's grid down to the straps adds its drop to this, so the chip's budget must leave room for
 both.
 
-The power of the routed layout of release 2.0 at the typical corner with the testbench's activity
-is given below (run 26, ``make power-routed``). The targets of the specification are on
-standard-cell power. The SRAM figures are the memories' own Liberty power. Release 1.1's standard
-cells took 35.847, 15.111 and 1.829 mW (run 20).
+The power of the routed layout of release 3.0 at the typical corner with the testbench's activity
+is given below for each grade, with the testbench clocked at the grade's period (run 33,
+``make power-routed``). The targets of the specification are on standard-cell power. The SRAM
+figures are the memories' own Liberty power. Release 2.0's standard cells took 25.492, 11.221 and
+1.739 mW at 136 MHz (run 26).
 
-==================  ==================  ==========  ========  ==========
-Run                 Standard cells      Of full     SRAMs     Total
-==================  ==================  ==========  ========  ==========
-Full load           25.492 mW           100%        30.227    55.719 mW
-Two of six          11.221 mW           44.0%       10.048    21.269 mW
-Idle                1.739 mW            6.8%        0.000     1.739 mW
-==================  ==================  ==========  ========  ==========
+============  ==================  ========  ========  ==================  ========  ========
+Run           Cells, 160 MHz      Of full   SRAMs     Cells, 136 MHz      Of full   SRAMs
+============  ==================  ========  ========  ==================  ========  ========
+Full load     28.958 mW           100%      35.524    24.647 mW           100%      30.226
+Two of six    12.759 mW           44.1%     11.799    10.878 mW           44.1%     10.048
+Idle          1.992 mW            6.9%      0.000     1.752 mW            7.1%      0.000
+============  ==================  ========  ========  ==================  ========  ========
 
 The block carries no metal fill, and the sign-off command does not check density. Measured on the
 block's GDS against the PDK's density rules (``make density``), every layer but GatPoly is under its
-minimum: Activ has 32.3% against 35%, Metal1 25.9% against 35%, Metal2 to Metal5 11.2% to 14.2%
-against 35% (9.5% to 16.3% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%
-(release 2.0, run 26). No layer
+minimum: Activ has 32.1% against 35%, Metal1 25.6% against 35%, Metal2 to Metal5 11.1% to 13.6%
+against 35% (9.0% to 15.8% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%
+(release 3.0, run 33). No layer
 is over a maximum. The chip's fill step must therefore fill the block's area on Activ, Metal1 to
 Metal5 and TopMetal1, on the merged GDS, since the abstract hides the block's shapes. Fill adds
 coupling capacitance that the block's SPEF does not contain, so the chip's timing must be checked
