@@ -306,3 +306,120 @@ Open in this release:
 them into ``build/acq_bank/handoff/`` with ``MANIFEST.txt``, as for release 1.0. The integration
 notes give the outline, pins, clock figures and power of release 2.0.
 
+
+5 Release 3.0
+=============
+
+Release 3.0 is one layout signed off at two grades of the compute clock, 160 MHz (6.25 ns) and
+136 MHz (7.35 ns), on release 2.0's die with every signal pin at its release 2.0 position, so that
+the chip takes either grade without a floorplan change. Its function is release 2.0's: every
+output of the block, and the slices' lag bundle, at every clock edge of the testbench's twelve
+runs, equals that of release 2.0 (``make trace-compare`` against commit 9915652). The layout also
+carries 152 spare cells for a later metal-only change. The design of release 3.0 is commit
+6e7c625. Its RTL froze at 767a8f3 (run 31) and did not change after it.
+
+What changed against release 2.0:
+
+* RTL (run 30): each parity of a slice's staging registers has a partial and a complete word with
+  fixed roles, in place of two words that swap roles at each word start. The SRAM write takes the
+  complete word through a 2:1 selector in place of a 4:1 one, and the frame sequencer no longer
+  sends the word parity bit. Synthesis at 6.25 ns gives 30,716 cells against 31,584 for release
+  2.0's RTL.
+* Constraints: one SDC serves both grades, each reader naming the period in ``CLK_PERIOD``. The
+  crossing bounds follow the period, and the shift budget of ``scan_en`` is 3 ns at 7.35 ns and
+  1.9 ns at 6.25 ns (run 29, review table R21).
+* Flow: the layout is built at 6.25 ns. Every signal pin is placed from ``flow/pins.txt``, taken
+  from release 2.0's routed DEF, and ``make check-pins`` holds a layout to it. A stage after scan
+  stitching places the spare cells (run 31). The routed stages take the kit's via resistance, hold
+  repair keeps 0.03 ns and pads only the ends under it, and the routed repair aims setup at 0.2 ns
+  (run 32). One clock-source walk serves the scan stitching, the clock tree and the floorplan check.
+* Checks: the frame spacing bench, an extra bench of the sign-off's coverage and mutant checks,
+  with a directed run for R20 and a drain run for the root gate's busy terms, and its planted fault;
+  the clock report and the routed power at both grades; the pin check.
+* Sign-off configuration: ``signoff/acq_bank.toml`` signs off the 136 MHz grade with release 2.0's
+  goals, and ``signoff/acq_bank_160.toml`` the 160 MHz grade, with goals on the period, the crossing
+  bounds, size, die and standard-cell power at the sign-off workload. Both include the
+  specification's limits unchanged, and their shared settings stand in
+  ``signoff/acq_bank.common.toml``.
+
+Runs 29 to 34 record the work.
+
+5.1 Figures
+-----------
+
+The table gives the main figures of release 3.0 at each grade from its clean-checkout sign-off
+(run 33) beside those of release 2.0 (run 26). Power is at the typical corner with the testbench's
+activity at the grade's period.
+
+=======================================  ======================  ======================  ======================
+Figure                                   Release 2.0, 136 MHz    Release 3.0, 160 MHz    Release 3.0, 136 MHz
+=======================================  ======================  ======================  ======================
+Synthesized cells                        30,902                  30,716 (goal 31,500)    same netlist
+Die                                      2,950.56 x 737.10 um    unchanged               unchanged
+Setup slack, slow, func / shift          +0.762 / +0.523 ns      +0.226 / +0.575 ns      +1.326 / +0.575 ns
+Hold slack, fast / slow                  +0.124 / +0.376 ns      +0.049 / +0.169 ns      +0.049 / +0.169 ns
+Register skew, clk / hclk, slow (own)    0.329 / 0.062 ns        0.293 / 0.074 ns        0.293 / 0.074 ns
+SRAM clock lead, slow / fast (own)       1.023 / 0.414 ns        1.021 / 0.401 ns        1.021 / 0.401 ns
+Static IR drop                           0.086%                  IRDROP160               IRDROP136
+Standard cells, full load                25.492 mW               28.958 mW (limit 32.3)  24.647 mW
+Two of six, of full load                 11.221 mW, 44.0%        12.759 mW, 44.1%        10.878 mW, 44.1%
+Idle, of full load                       1.739 mW, 6.8%          1.992 mW, 6.9%          1.752 mW, 7.1%
+Standard cells at the sign-off workload  25.12 mW                CELLPOW160              CELLPOW136
+Hold buffers, of them on scan data       999, 472                52, 12 (run 32)         same layout
+DRC, LVS, antennas, router               0, pass, 0, 0           0, pass, 0, 0           0, pass, 0, 0
+Mutants, all / control                   93.3% / 85.0%           MUT160                  MUT136
+Lines, branches                          99.31% / 97.95%         COV160                  COV136
+Throughput, latency                      32.00, 73 cycles        32.00, 73 cycles        32.00, 73 cycles
+=======================================  ======================  ======================  ======================
+
+Runs signed it off as follows:
+
+VERDICTS
+
+5.2 Closed and open
+-------------------
+
+Closed in this release: the 160 MHz grade on release 2.0's die and pins; the size target at
+6.25 ns (30,716 cells against 31,500); the directed run of a sample accepted one cycle after a
+frame's end at a word start (R20, run ``word_gap`` of the frame spacing bench, which fails on the
+shared selector); the two busy-term survivors of run 26, now killed (R29); the cause of every hold
+buffer class, with the buffers down from 999 in release 2.0 to 52 (R31, run 32); the duplicate
+clock-source walk (R32); the skew bound derived for 6.25 ns (R33); and the synthesis command line
+in a run record (R30).
+
+Open in this release:
+
+* Every open item of release 2.0 on the layout stays open: no metal fill, SPEF corners scaled from
+  one extraction, no OCV derate in the Liberty views' clock-to-output arcs.
+* Two of six takes 44.1% of full load at both grades, 0.9 points under the limit of 45%, and the
+  shared logic takes 20.8% of full load against the plan's allowance of 17.5%.
+* The clk register skew is 0.293 ns at the slow corner, under the bound of 0.31 ns by 17 ps, and
+  the fast-corner hold slack at sign-off is +0.049 ns, since the hold margin is now only as large
+  as the difference between the flow's extraction and sign-off's (run 32).
+* Three mutant survivors change no output (run 33 lists them). The extra bench counts for the
+  mutant check but not at a release, where the figures are those of the locked testbench alone.
+* The staging change has no equivalence proof of the slice against its release 2.0 form, since the
+  registers do not line up. The testbench, the frame spacing bench, the trace check and the
+  sign-off's proofs of the netlist against the RTL cover it.
+* A compute reset that begins while a snapshot's acknowledge is crossing can let counters valid
+  read 1 with cleared counts for one ``hclk`` cycle (R28). It is documented and has no testbench
+  run.
+* CI takes about 28 minutes against its aim of 20, mostly in the equivalence proof of the netlist
+  built at 6.25 ns, whose fast arithmetic forms take the checker some 20 minutes.
+
+5.3 Hand-off views
+------------------
+
+``make handoff`` builds the views of release 3.0 from a clean checkout of its commit and gathers
+them into ``build/acq_bank/handoff/`` with ``MANIFEST.txt``. The SDC stands once for each grade
+and mode, and the power reports once for each grade, under ``power/160`` and ``power/136``. The
+LEF, Liberty, netlists, SPEF and GDS serve both grades. The integration notes give which file
+serves which grade, the spare cells, and the comparison of the pins with release 2.0.
+
+5.4 Rebuilding release 2.0
+--------------------------
+
+Release 2.0 rebuilds from a clean checkout of commit 9915652 with an empty build folder:
+``make -j2 signoff`` builds its layout at 7.35 ns and signs off ``signoff/acq_bank.toml``, as in
+run 26. Its testbench equals the lock, so its lock check passes. Its SDC has no ``CLK_PERIOD``, and
+its pins come from its own placement, which ``flow/pins.txt`` of release 3.0 copies.

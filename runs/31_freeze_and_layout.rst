@@ -60,10 +60,9 @@ tracks, and detailed routing with no violation. The flow's own extraction gives,
    clk    fast  min  worst slack    0.031 ns
 
 The routed DEF has MD5 29b36f5207b36e9b9aac06a9c57e6ebd, the same from the worktree, the main
-checkout and the clean checkout of run 33. The worst ``clk`` paths at the slow corner of the 160 MHz
-grade's sign-off are a slice's tap operands into its tap sum, the held quadrature part through the
-squarer into the lag power, and the detection queue into the divider, all within 0.25 ns of the
-period (run 33 gives the figures). ``make clock-report`` reads at the slow corner:
+checkout and the clean checkout of run 33. At the slow corner of the 160 MHz grade's sign-off the
+worst ``clk`` paths run from ``s_axis_tvalid`` into the code store's previous-word register
+(+0.226 ns) and from the detection queue into the divider (+0.263 ns). Run 33 gives the figures. ``make clock-report`` reads at the slow corner:
 
 ==========================================  ===================  ===================
 Figure                                      ``clk``              ``hclk``
@@ -74,6 +73,6 @@ SRAM clock lead, slow / fast                1.021 / 0.401 ns     \-
 Utilization                                 55.7%                \-
 ==========================================  ===================  ===================
 
-The skew holds the bound of 0.31 ns by 17 ps. Taking the kit's via resistance into the routed
-stages (run 32) made the trunk's via stacks slower in the flow's view, and the skew it reports rose
-from 0.222 ns to 0.293 ns, without a change to the tree.
+The skew holds the bound of 0.31 ns by 17 ps. Before the routed stages took the kit's via
+resistance (run 32), the report read 0.222 ns on a layout without the hold changes. The sign-off's
+own skew figure, which counts differently, is 0.288 ns.

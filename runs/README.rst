@@ -47,7 +47,12 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 26    sign-off, clean checkout    9915652  +0.523    0         +0.124    -         0      1,139,990    26_signoff_clean.rst
 27    release run, release 2.0    15e24bf  +0.523    0         +0.124    -         0      1,139,990    27_release_run.rst
 28    sign-off, clean, again      aca110b  +0.523    0         +0.124    -         0      1,139,990    28_signoff_clean_again.rst
+29    routed, 2.0 RTL at 6.25 ns  fff9453  +0.244    0         +0.135    -         0      948,060      29_trial_160.rst
+30    synthesis, staging words    767a8f3  -         -         -         -         -      933,881      30_staging_words.rst
+31    routed, release 3.0 freeze  6e7c625  +0.226    0         +0.049    4 edges   0      1,116,437    31_freeze_and_layout.rst
 32    hold census, 160 MHz        d970ff1  +0.226    0         +0.049    7 edges   0      1,116,437    32_hold_census.rst
+33    sign-off, clean, both       6e7c625  +0.226    0         +0.049    -         0      1,116,437    33_signoff_both_grades.rst
+34    release runs, both grades   RELCOMMIT  +0.226    0         +0.049    -         0      1,116,437    34_release_runs.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -73,3 +78,15 @@ um2 of instances with scan flip-flops. The outline is a core of 2,897.76 x 691.7
 6,037 sites, 52.03%) in a die of 2,950.56 x 737.10 um (4.003:1), found by ``scripts/outline.py``
 (specification, section 9). Runs 01 to 21 used the outline of release 1.0. Runs 22 and 23 are RTL
 and synthesis runs, whose WNS is the synthesis estimate.
+
+4 RTL freeze of release 3.0
+===========================
+
+The RTL of release 3.0 was frozen at commit 767a8f3, after the staging change of run 30, and is
+unchanged at the design commit 6e7c625. Its synthesis at 6.25 ns gives 30,716 synth_cells, 29,896
+logic_cells and 933,881 um2 with the seven SRAMs, and 1,034,874 um2 of instances with scan
+flip-flops, which fill release 2.0's frozen core to 51.6%. The outline and the pins are release
+2.0's and were not derived again (run 31). Runs 29 to 34 build the layout at 6.25 ns. Run 29's
+figures are the sign-off command's for the func mode of the 160 MHz grade, whose shift mode
+failed there (run 29, section 2), and run 30 is a synthesis run. From run 31 on, the figures are
+those of the 160 MHz grade, and the 136 MHz grade's setup is +1.326 ns on the same layout.

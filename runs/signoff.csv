@@ -1,17 +1,33 @@
 name,figure,value
 acq_bank,bench_cycles_per_sample,32
 acq_bank,bench_detect_latency_cycles,73
-acq_bank,cell_area_um2,786566
-acq_bank,cell_power_mw,25.1222
+acq_bank,cell_area_um2,763013
+acq_bank,cell_power_mw,24.2542
 acq_bank,core_area_um2,2.0045e+06
 acq_bank,die_area_um2,2.17486e+06
-acq_bank,excepted_endpoints,18870
+acq_bank,excepted_endpoints,18482
 acq_bank,exceptions,7
-acq_bank,hold_slack_ns,0.124494
+acq_bank,hold_slack_ns,0.049363
 acq_bank,max_delays_ns,7.35
 acq_bank,period_ns,7.35
-acq_bank,power_mw,55.272
-acq_bank,setup_slack_ns,0.523281
-acq_bank,synth_cells,30902
-acq_bank,timed_endpoints,38175
-acq_bank,wire_length_um,2.50891e+06
+acq_bank,power_mw,54.3975
+acq_bank,setup_slack_ns,0.575491
+acq_bank,synth_cells,30716
+acq_bank,timed_endpoints,37591
+acq_bank,wire_length_um,2.35637e+06
+acq_bank-160,bench_cycles_per_sample,32
+acq_bank-160,bench_detect_latency_cycles,73
+acq_bank-160,cell_area_um2,763013
+acq_bank-160,cell_power_mw,28.4455
+acq_bank-160,core_area_um2,2.0045e+06
+acq_bank-160,die_area_um2,2.17486e+06
+acq_bank-160,excepted_endpoints,18482
+acq_bank-160,exceptions,7
+acq_bank-160,hold_slack_ns,0.049363
+acq_bank-160,max_delays_ns,6.25
+acq_bank-160,period_ns,6.25
+acq_bank-160,power_mw,63.8547
+acq_bank-160,setup_slack_ns,0.225812
+acq_bank-160,synth_cells,30716
+acq_bank-160,timed_endpoints,37591
+acq_bank-160,wire_length_um,2.35637e+06

@@ -2,20 +2,20 @@
 
 Denholm-ACQ is one polarization's matched-filter burst acquisition bank for a satellite
 return-link gateway demodulator, hardened on IHP SG13G2 as the flat block `acq_bank`. It takes one
-4-bit complex sample every 32 cycles of a 136 MHz clock, derotates it for six Doppler hypotheses,
+4-bit complex sample every 32 cycles of a 160 MHz or 136 MHz clock, derotates it for six Doppler hypotheses,
 correlates each stream against a programmable 256-chip QPSK code in six 64x64 SRAM delay lines,
 finds local maxima above a CFAR threshold, and sends each detection as a 64-bit descriptor. A
 32-bit AHB-Lite slave on a 66 MHz fabric clock holds the configuration.
 
 <img src="doc/images/acq_bank_units.png" width="800" alt="acq_bank placed cells coloured by unit">
 
-The picture shows the routed block's cells coloured by unit: the slice SRAMs h0 to h5 in rows
-along both long edges, the queue SRAM in the spine, the spine's units between them, and the pin
-groups on the west, north and south edges (`make unit-picture`).
+The picture shows the routed block of release 3.0 with its cells coloured by unit: the slice SRAMs
+h0 to h5 in rows along both long edges, the queue SRAM in the spine, the spine's units between
+them, and the pin groups on the west, north and south edges (`make unit-picture`).
 
 ## Targets and results
 
-The block is **signed off** in three releases, each named by the commit of its design.
+The block is **signed off** in four releases, each named by the commit of its design.
 
 - Release 1.0 is commit c4044fc. `make signoff` from a clean checkout gave SIGNOFF PASS (run 16),
   and so did the release run on the same build (run 17).
@@ -27,31 +27,38 @@ The block is **signed off** in three releases, each named by the commit of its d
   from a clean checkout gave SIGNOFF PASS (run 26), and so did the release run on the same build
   (run 27) and `make signoff` again from a clean checkout of aca110b, the last commit that touches
   a script (run 28).
+- Release 3.0 is commit 6e7c625. It is one layout signed off at two grades of the compute clock,
+  160 MHz and 136 MHz, on release 2.0's die with every pin at its release 2.0 position, with
+  release 2.0's function and 152 spare cells for a later metal-only change. `make signoff` from a
+  clean checkout signed off both grades (run 33), and so did the release run of each grade (run 34).
 
-The table gives each target of the specification against the figures of the three releases: run
-16 for release 1.0, run 20 for release 1.1 and run 26 for release 2.0. Runs are recorded in
-`runs/`. Every output of release 2.0, at every clock edge of the testbench's twelve runs, equals
-that of release 1.1 (`make trace-compare`).
+The table gives each target of the specification against the figures of the four releases: run
+16 for release 1.0, run 20 for release 1.1, run 26 for release 2.0 and run 33 for both grades of
+release 3.0. Runs are recorded in `runs/`. Every output of release 2.0, at every clock edge of the
+testbench's twelve runs, equals that of release 1.1, and every output of release 3.0 equals that
+of release 2.0 (`make trace-compare`). The limits of release 3.0 at 160 MHz are the same as at
+136 MHz, with the compute clock at 6.25 ns, the crossing bounds at 6.25 ns, the latency in cycles
+of the faster clock, and full-load power at most 32.3 mW.
 
-| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) |
-|---|---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 |
-| Detection latency | 84 cycles | 73 | 73 | 73 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling; 31,500 for 2.0 | 36,602 (open) | 36,729 for the patched RTL | 30,902 |
-| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 52.00% | unchanged (frozen) | 2,950.56 x 737.10 um (4.003:1), 2,174,858 um2, 52.03% |
-| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns | +0.762 / +0.523 ns |
-| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns | +0.124 / +0.376 ns |
-| Register skew, clk / hclk, slow | 0.35 ns | 0.284 / 0.101 ns | 0.284 / 0.101 ns | 0.329 / 0.062 ns |
-| SRAM clock lead, slow | 0.40 ns | 0.778 ns | 0.779 ns | 1.023 ns |
-| Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% |
-| Standard-cell power, full load | 32.3 mW for 2.0 | 35.844 mW | 35.847 mW | 25.492 mW |
-| Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) |
-| Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) |
-| Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% |
-| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) |
-| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% |
+| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) | Release 3.0, 160 MHz (6e7c625, run 33) | Release 3.0, 136 MHz (6e7c625, run 33) |
+|---|---|---|---|---|---|---|
+| Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
+| Detection latency | 84 cycles | 73 | 73 | 73 | 73 | 73 |
+| Cells (synthesized) | about 30,000; 60,000 ceiling; 31,500 for 2.0 and 3.0 | 36,602 (open) | 36,729 for the patched RTL | 30,902 | 30,716 (at 6.25 ns) | same netlist |
+| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 52.00% | unchanged (frozen) | 2,950.56 x 737.10 um (4.003:1), 2,174,858 um2, 52.03% | release 2.0's die and pins; instances 51.6% | same layout |
+| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns | +0.762 / +0.523 ns | +0.226 / +0.575 ns | +1.326 / +0.575 ns |
+| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns | +0.124 / +0.376 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns |
+| Register skew, clk / hclk, slow | 0.35 ns; 0.31 ns for 3.0 | 0.284 / 0.101 ns | 0.284 / 0.101 ns | 0.329 / 0.062 ns | 0.293 / 0.074 ns (bound 0.31) | 0.293 / 0.074 ns (bound 0.31) |
+| SRAM clock lead, slow | 0.40 ns | 0.778 ns | 0.779 ns | 1.023 ns | 1.021 ns | 1.021 ns |
+| Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% |
+| Standard-cell power, full load | 32.3 mW for 2.0 and 3.0 | 35.844 mW | 35.847 mW | 25.492 mW | 28.958 mW | 24.647 mW |
+| Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) |
+| Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) |
+| Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) | 12 (run 32) | same layout |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | IRDROP160 | IRDROP136 |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | MUT160 | MUT136 |
+| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | COV160 | COV136 |
 
 Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
 scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
@@ -63,12 +70,27 @@ nominal extraction scaled by 1.12 and 0.88. The Liberty views' clock-to-output a
 six stands one point under its limit, the clk register skew 21 ps under its bound, and the shared
 logic takes 20.1% of full load against the plan's allowance of 17.5%. The testbench, which is
 locked, has no run with a sample accepted one cycle after a frame's end at a word start (review
-table, R20). `doc/release.rst` lists every open item.
+table, R20).
+
+Closed in release 3.0: the 160 MHz grade on release 2.0's die and pins, with the size target met
+by staging words of fixed roles (run 30); the directed run of R20 and a better test of the two
+busy-term survivors, in the project's own frame spacing bench (`make frames-bench`, an extra
+bench of the sign-off's coverage and mutant checks); the cause of every hold buffer class, with
+843 buffers down to 52 (run 32); one clock-source walk in the flow; and the skew bound derived for
+6.25 ns. Open in release 3.0: every open item of release 2.0 on fill, SPEF corners and the Liberty
+derate stays. Two of six stands 0.9 points under its limit at both grades, the clk register skew
+17 ps under its bound of 0.31 ns, fast-corner hold at sign-off +0.049 ns, and the shared logic
+takes 20.8% of full load against the plan's allowance of 17.5%. Three mutant survivors change no
+output. The slice's staging change has no equivalence proof against its release 2.0 form, since
+the registers do not line up, and rests on the testbench and the trace check. CI takes about 28
+minutes, over its aim of 20, mostly in the equivalence proof of the netlist built at 6.25 ns.
+`doc/release.rst` lists every open item.
 
 ## Release
 
 `doc/release.rst` gives, for each release, its commit, its sign-off runs, what it closes and leaves
-open, how to build its hand-off views, and how to rebuild releases 1.0 and 1.1 from their commits.
+open, how to build its hand-off views, and how to rebuild releases 1.0, 1.1 and 2.0 from their
+commits.
 
 ## Building and testing
 
@@ -80,27 +102,33 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks, 
 scan stitching and the spare cells with the floorplan and scan check, the equivalence proof of the
 stitched netlist against the RTL, and the early sign-off checks on the stitched layout.
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS, the hand-off
-views (`make views`: LEF, Liberty at the slow and fast corners, the routed and scan-inserted
-netlists, SPEF and SDC), the project's own checks on the routed layout, the gap flag mutants, and
-the whole sign-off run.
+`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS at 6.25 ns, the
+hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
+scan-inserted netlists, SPEF, and the SDC of each grade and mode), the project's own checks on the
+routed layout, the gap flag mutants, the frame spacing bench, the pin check, and the whole sign-off
+of each grade: `signoff/acq_bank_160.toml` (160 MHz, `make signoff-160`) and
+`signoff/acq_bank.toml` (136 MHz, `make signoff-136`). Every reader of the SDC names its grade
+in `CLK_PERIOD` (6.25 or 7.35), which the Makefile sets to 6.25 for the layout.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make handoff`
-(the views and the three power reports in one folder with a manifest), `make power` and
-`make power-routed` (standard-cell power of the three power runs, before and after layout),
+(the views and the three power reports of each grade in one folder with a manifest), `make power`
+and `make power-routed` (standard-cell power of the three power runs, before and after layout, the
+routed one at both grades),
 `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
-lead and utilization at both corners), `make check-abstract`, `make compare-views`, `make density`,
+lead and utilization at both corners and both periods), `make check-pins` and `check-pins-fails`
+(every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`, `make density`,
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
 the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
 a bench run; `make gap-mutants-fails` shows that the script fails on a mutant that changes
 nothing), `make trace-compare` (every port and the slices' lag bundle at every clock edge of the
-twelve bench runs, against the RTL of commit 849180a; `make trace-compare-fails` shows it failing on
-two broken copies), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell removal on a
-netlist whose cells end in nothing, and the old script failing on it). `tools/census.tcl` with
-`scripts/unit_census.py` counts cells by unit (run 22), and `scripts/outline.py` derives the frozen
-outline from the instance area. `make signoff SIGNOFF_ARGS=--record` also renews
-`runs/signoff.csv`.
+twelve bench runs, against the RTL of commit 9915652, release 2.0; `make trace-compare-fails`
+shows it failing on two broken copies), `make frames-bench` (the project's own frame spacing
+bench), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell removal on a netlist
+whose cells end in nothing, and the old scripts failing on it). `make census` counts cells by unit
+at the period in `CLK_PERIOD` (run 22), `scripts/outline.py` derives the frozen outline from the
+instance area, and `scripts/pin_table.py` wrote the pin table from release 2.0's routed DEF.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, one grade after the other.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -115,12 +143,12 @@ is never committed.
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | plan review findings and their cover |
 | `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
-| `doc/release.rst` | releases 1.0, 1.1 and 2.0: commits, sign-off runs, closed and open items, views |
+| `doc/release.rst` | releases 1.0 to 3.0: commits, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own test inputs, the four-state and scan testbenches, planted faults, gap flag mutants, the trace check, the idle-cell test |
+| `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, planted faults, gap flag mutants, the trace check, the idle-cell test |
 | `flow/` | constraints by mode and the layout scripts |
 | `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census, unit census, outline |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `signoff/` | sign-off configuration of each grade and their shared settings, the specification's limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
