@@ -61,8 +61,9 @@ corner's clock-to-output delays. They are written from the constraints of the 16
 their arcs (setup, hold, clock-to-output) do not depend on the clock period: the slow view written
 with the constraints at 7.35 ns equals the one at 6.25 ns line for line (run 33). The same views
 serve both grades. Their arcs agree with the routed block's own timing within about
-3 ps (``make compare-views``, run 14, on release 1.1's views in run 19, and within 1.4 ps on
-release 2.0's in run 26) once the chip applies the same 5% OCV derate as the block's
+3 ps (``make compare-views``, run 14, on release 1.1's views in run 19, within 1.4 ps on
+release 2.0's in run 26, and within 2.3 ps on release 3.0's in run 33) once the chip applies the
+same 5% OCV derate as the block's
 constraints. The clock-to-output arcs do not contain that derate, so without it they are up to
 0.15 ns early on late paths at the slow corner and 0.14 ns late on early paths. The views also need
 the chip's clocks to be propagated. The two SPEF files come from one nominal extraction with the

@@ -46,7 +46,9 @@ The routed DEF has MD5 29b36f5207b36e9b9aac06a9c57e6ebd, the same as the builds 
 * Metal density: every layer but GatPoly under its minimum, none over a maximum (no fill, as
   before).
 * A slow Liberty view written with the constraints at 7.35 ns equals the one at 6.25 ns line for
-  line, so the views serve both grades.
+  line, so the views serve both grades. ``make compare-views`` (run afterwards on the same build)
+  finds the Liberty arcs within 2.3 ps of the routed block's timing at both corners, once the OCV
+  derate is applied.
 
 2 Figures by grade
 ==================

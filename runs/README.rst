@@ -52,7 +52,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 31    routed, release 3.0 freeze  6e7c625  +0.226    0         +0.049    4 edges   0      1,116,437    31_freeze_and_layout.rst
 32    hold census, 160 MHz        d970ff1  +0.226    0         +0.049    7 edges   0      1,116,437    32_hold_census.rst
 33    sign-off, clean, both       6e7c625  +0.226    0         +0.049    -         0      1,116,437    33_signoff_both_grades.rst
-34    release runs, both grades   RELCOMMIT  +0.226    0         +0.049    -         0      1,116,437    34_release_runs.rst
+34    release runs, both grades   4ad8932  +0.226    0         +0.049    -         0      1,116,437    34_release_runs.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by

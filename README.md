@@ -55,10 +55,10 @@ of the faster clock, and full-load power at most 32.3 mW.
 | Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) |
 | Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) |
 | Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) | 12 (run 32) | same layout |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | IRDROP160 | IRDROP136 |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | 0.109% | 0.092% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | MUT160 | MUT136 |
-| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | COV160 | COV136 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | 96.7% / 85.0% with the frame spacing bench; 93.3% / 80.0% by the testbench alone | the same |
+| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 98.0% |
 
 Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
 scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
