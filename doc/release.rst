@@ -360,21 +360,32 @@ Setup slack, slow, func / shift          +0.762 / +0.523 ns      +0.226 / +0.575
 Hold slack, fast / slow                  +0.124 / +0.376 ns      +0.049 / +0.169 ns      +0.049 / +0.169 ns
 Register skew, clk / hclk, slow (own)    0.329 / 0.062 ns        0.293 / 0.074 ns        0.293 / 0.074 ns
 SRAM clock lead, slow / fast (own)       1.023 / 0.414 ns        1.021 / 0.401 ns        1.021 / 0.401 ns
-Static IR drop                           0.086%                  IRDROP160               IRDROP136
+Static IR drop                           0.086%                  0.109%                  0.092%
 Standard cells, full load                25.492 mW               28.958 mW (limit 32.3)  24.647 mW
 Two of six, of full load                 11.221 mW, 44.0%        12.759 mW, 44.1%        10.878 mW, 44.1%
 Idle, of full load                       1.739 mW, 6.8%          1.992 mW, 6.9%          1.752 mW, 7.1%
-Standard cells at the sign-off workload  25.12 mW                CELLPOW160              CELLPOW136
+Standard cells at the sign-off workload  25.12 mW                28.45 mW (goal 32.3)    24.25 mW (goal 31.05)
 Hold buffers, of them on scan data       999, 472                52, 12 (run 32)         same layout
 DRC, LVS, antennas, router               0, pass, 0, 0           0, pass, 0, 0           0, pass, 0, 0
-Mutants, all / control                   93.3% / 85.0%           MUT160                  MUT136
-Lines, branches                          99.31% / 97.95%         COV160                  COV136
+Mutants, all / control                   93.3% / 85.0%           96.7% / 85.0%           96.7% / 85.0%
+Mutants by the testbench alone           93.3% / 85.0%           93.3% / 80.0%           93.3% / 80.0%
+Lines, branches                          99.31% / 97.95%         99.31% / 97.95%         99.31% / 97.95%
 Throughput, latency                      32.00, 73 cycles        32.00, 73 cycles        32.00, 73 cycles
 =======================================  ======================  ======================  ======================
 
-Runs signed it off as follows:
+Three runs signed it off:
 
-VERDICTS
+=====  =====================================================  ===============================
+Run    Command                                                Verdict
+=====  =====================================================  ===============================
+33     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS for each grade, 30
+       clean checkout of 6e7c625: the layout once, then the   checks passed, with the kit's
+       136 MHz and the 160 MHz grade                          extra DRC rules
+34     ``signoff run signoff/acq_bank.toml --release`` on     SIGNOFF PASS, 31 checks passed,
+       the build of run 33, with the recorded figures         the record check among them
+34     ``signoff run signoff/acq_bank_160.toml --release``    SIGNOFF PASS, 31 checks passed,
+       on the same build                                      the record check among them
+=====  =====================================================  ===============================
 
 5.2 Closed and open
 -------------------
@@ -396,8 +407,11 @@ Open in this release:
 * The clk register skew is 0.293 ns at the slow corner, under the bound of 0.31 ns by 17 ps, and
   the fast-corner hold slack at sign-off is +0.049 ns, since the hold margin is now only as large
   as the difference between the flow's extraction and sign-off's (run 32).
-* Three mutant survivors change no output (run 33 lists them). The extra bench counts for the
-  mutant check but not at a release, where the figures are those of the locked testbench alone.
+* Four mutant survivors change no output (run 33 lists them with the reason for each). One of them,
+  the compute reset of the crossing's handshake flags, is new in this release's draw, and its
+  reason rests on an argument, not a proof. The extra bench counts for the mutant check but not at
+  a release, where the locked testbench alone catches 93.3% and 80.0% and also leaves the two
+  busy-term mutants (run 34).
 * The staging change has no equivalence proof of the slice against its release 2.0 form, since the
   registers do not line up. The testbench, the frame spacing bench, the trace check and the
   sign-off's proofs of the netlist against the RTL cover it.

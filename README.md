@@ -80,8 +80,8 @@ bench of the sign-off's coverage and mutant checks); the cause of every hold buf
 6.25 ns. Open in release 3.0: every open item of release 2.0 on fill, SPEF corners and the Liberty
 derate stays. Two of six stands 0.9 points under its limit at both grades, the clk register skew
 17 ps under its bound of 0.31 ns, fast-corner hold at sign-off +0.049 ns, and the shared logic
-takes 20.8% of full load against the plan's allowance of 17.5%. Three mutant survivors change no
-output. The slice's staging change has no equivalence proof against its release 2.0 form, since
+takes 20.8% of full load against the plan's allowance of 17.5%. Four mutant survivors change no
+output (run 33). The slice's staging change has no equivalence proof against its release 2.0 form, since
 the registers do not line up, and rests on the testbench and the trace check. CI takes about 28
 minutes, over its aim of 20, mostly in the equivalence proof of the netlist built at 6.25 ns.
 `doc/release.rst` lists every open item.
