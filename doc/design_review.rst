@@ -248,7 +248,8 @@ in a reading of release 2.0's records, testbench and flow before the work on rel
      - medium
      - The section budgets 0.5 mW of such power, and the routed power is measured by unit at
        both grades.
-     - ``make power-routed`` at both grades (run 31).
+     - ``make power-routed`` at both grades (run 33): two of six takes 12.759 of 28.958 mW at
+       160 MHz, 44.1%, as in release 2.0 within 0.1 point.
    * - R24
      - The project's power runs simulated the testbench at its default 7.35 ns, so a 160 MHz figure
        would have been 136 MHz activity.
