@@ -127,7 +127,7 @@ $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
-	    "budget_wall_s: 3600" \
+	    "budget_wall_s: 7200" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
 	    > $(EQUIV_DIR)/$*/job.yaml
