@@ -418,8 +418,9 @@ Open in this release:
 * A compute reset that begins while a snapshot's acknowledge is crossing can let counters valid
   read 1 with cleared counts for one ``hclk`` cycle (R28). It is documented and has no testbench
   run.
-* CI takes about 28 minutes against its aim of 20, mostly in the equivalence proof of the netlist
-  built at 6.25 ns, whose fast arithmetic forms take the checker some 20 minutes.
+* CI takes about 45 minutes against its aim of 20, mostly in the equivalence proof of the netlist
+  built at 6.25 ns, whose fast arithmetic forms take the checker 23 to 40 minutes (1,356 and
+  2,342 s in two CI runs). Its budget is 7,200 s.
 
 5.3 Hand-off views
 ------------------
