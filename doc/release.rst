@@ -418,9 +418,11 @@ Open in this release:
 * A compute reset that begins while a snapshot's acknowledge is crossing can let counters valid
   read 1 with cleared counts for one ``hclk`` cycle (R28). It is documented and has no testbench
   run.
-* CI takes about 45 minutes against its aim of 20, mostly in the equivalence proof of the netlist
-  built at 6.25 ns, whose fast arithmetic forms take the checker 23 to 40 minutes (1,356 and
-  2,342 s in two CI runs). Its budget is 7,200 s.
+* CI takes from half an hour to over an hour against its aim of 20 minutes, mostly in the
+  equivalence proof of the netlist built at 6.25 ns, whose fast arithmetic forms take the checker
+  long and unevenly: 1,356 s at 3cc1c70, 2,342 s at b6326d0, and over 3,400 s, still searching,
+  at 7b0a52e when this section was written. Its budget is 7,200 s. Release 2.0's proof took about
+  a minute.
 
 5.3 Hand-off views
 ------------------

@@ -82,9 +82,9 @@ derate stays. Two of six stands 0.9 points under its limit at both grades, the c
 17 ps under its bound of 0.31 ns, fast-corner hold at sign-off +0.049 ns, and the shared logic
 takes 20.8% of full load against the plan's allowance of 17.5%. Four mutant survivors change no
 output (run 33). The slice's staging change has no equivalence proof against its release 2.0 form, since
-the registers do not line up, and rests on the testbench and the trace check. CI takes about 45
-minutes, over its aim of 20, mostly in the equivalence proof of the netlist built at 6.25 ns (25 to
-40 minutes).
+the registers do not line up, and rests on the testbench and the trace check. CI takes from half
+an hour to over an hour, over its aim of 20 minutes, mostly in the equivalence proof of the netlist
+built at 6.25 ns, whose search time varies widely (release notes, section 5.2).
 `doc/release.rst` lists every open item.
 
 ## Release
