@@ -42,6 +42,11 @@ place: $(BUILD)/placed.odb timing picture check-floorplan
 
 timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summary
 
+# The release's folder builds every stage. An ECO's folder takes its routed
+# database and chains from the ECO stage alone.
+RELEASE_BUILD := build/$(DESIGN)
+
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl flow/pins.txt
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
@@ -54,6 +59,9 @@ $(BUILD)/clock_tree.odb:   $(BUILD)/placed.odb flow/read_corners.tcl flow/scan_e
 $(BUILD)/global_route.odb: $(BUILD)/clock_tree.odb flow/read_corners.tcl flow/scan_enable_tree.tcl
 $(BUILD)/routed.odb:       $(BUILD)/global_route.odb flow/read_corners.tcl
 $(BUILD)/final.odb:        $(BUILD)/routed.odb flow/read_corners.tcl
+else
+$(BUILD)/final.odb $(BUILD)/scan_chains.txt: ;
+endif
 
 route: $(BUILD)/final.odb $(BUILD)/reports/timing_routed.summary routed-picture check-routed
 
@@ -659,3 +667,39 @@ trace-compare-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv $(TRACE_SOUR
 	if grep -E '^test_' $(TRACE_DIR)/idle_data.log | grep -vE '^test_[a-z_]+ +pass +pass '; then \
 	    echo "run_trace: a bench run did not pass on the idle_data copy"; exit 1; \
 	fi
+
+# ============================================================================
+# Metal-only ECO 2: copies held through a compute reset
+# ============================================================================
+
+# The change is a patch to a copy of the RTL. Its netlist is synthesized with
+# the release's script and is the reference of the ECO's equivalence, while
+# the ECO stage rewires the release's routed database in metal alone.
+ECO2         := build/acq_bank_eco2
+ECO2_SRC     := $(ECO2)/src
+ECO2_PATCH   := eco/held_copies/rtl.patch
+ECO2_RTL     := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
+ECO2_NETLIST := $(ECO2)/synth/acq_bank.v
+ECO2_MAKE    := $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)"
+
+.PHONY: eco2-source eco2-synth
+
+ifeq ($(BUILD),$(RELEASE_BUILD))
+
+eco2-source: $(ECO2_SRC)/design.json
+
+$(ECO2_SRC)/design.json: $(RTL) design.json design_160.json $(ECO2_PATCH)
+	rm -rf $(ECO2_SRC)
+	mkdir -p $(ECO2_SRC)
+	cp -r rtl design.json design_160.json $(ECO2_SRC)/
+	patch -p1 -s -d $(ECO2_SRC) < $(ECO2_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO2_SRC)/rtl/|' $(ECO2_SRC)/design.json $(ECO2_SRC)/design_160.json
+
+$(ECO2_RTL): $(ECO2_SRC)/design.json
+
+eco2-synth: $(ECO2_NETLIST)
+
+$(ECO2_NETLIST): $(ECO2_SRC)/design.json $(SDC) tools/synth.tcl
+	$(ECO2_MAKE) synth
+
+endif
