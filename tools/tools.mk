@@ -104,6 +104,9 @@ constraint-matches: $(BUILD)/spare_cells.odb
 # The folder is made first, since a clean checkout has none to resolve.
 EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
+# eqcheck searches on one thread unless the job names more. On the netlist
+# built at 6.25 ns that took 1,356 s to over an hour; on eight threads the
+# same proof took 31 s and 32 s, and on four 46 s.
 $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
 	gatesyn ref --top acq_bank --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port 'scan_out' \
@@ -127,7 +130,8 @@ $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	    "control_rule: off" \
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
-	    "budget_wall_s: 7200" \
+	    "threads: $(THREADS)" \
+	    "budget_wall_s: 1800" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
 	    > $(EQUIV_DIR)/$*/job.yaml
