@@ -680,9 +680,13 @@ ECO2_SRC     := $(ECO2)/src
 ECO2_PATCH   := eco/held_copies/rtl.patch
 ECO2_RTL     := $(patsubst rtl/%,$(ECO2_SRC)/rtl/%,$(RTL))
 ECO2_NETLIST := $(ECO2)/synth/acq_bank.v
-ECO2_MAKE    := $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)"
+# The ECO's scan-inserted netlist is that of its routed layout, which holds
+# the rewired enables.
+ECO2_MAKE    := BUILD_DIR=$(ECO2) $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)" \
+                ROUTED_PICTURE=doc/images/acq_bank_eco2_routed.png SCAN_VIEW_DEF=$(ECO2)/final
 
-.PHONY: eco2-source eco2-synth
+.PHONY: eco2-source eco2-synth eco2-layout eco2-route eco2-views eco2-handoff eco2-checks eco2-masks
+.PHONY: eco2-endpoints eco2-hold-census signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 
@@ -701,5 +705,63 @@ eco2-synth: $(ECO2_NETLIST)
 
 $(ECO2_NETLIST): $(ECO2_SRC)/design.json $(SDC) tools/synth.tcl
 	$(ECO2_MAKE) synth
+
+# The ECO stage rewires the release's routed DEF, whose chains stay as they
+# are.
+eco2-layout: $(ECO2)/final.odb
+
+$(ECO2)/final.odb: $(BUILD)/final.odb flow/eco_held_copies.tcl flow/read_corners.tcl $(FLOW_COMMON)
+	mkdir -p $(ECO2)/logs
+	BUILD_DIR=$(ECO2) $(LAYOUT) -log $(ECO2)/logs/eco_held_copies.log flow/eco_held_copies.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO2)/logs/eco_held_copies.log; exit 1; }
+	grep '^eco:' $(ECO2)/logs/eco_held_copies.log
+	cp $(BUILD)/scan_chains.txt $(ECO2)/scan_chains.txt
+
+eco2-route: $(ECO2)/final.odb
+	$(ECO2_MAKE) $(ECO2)/reports/timing_routed.summary routed-picture check-routed
+
+eco2-views: $(ECO2)/final.odb
+	$(ECO2_MAKE) gds views
+
+eco2-handoff: eco2-views
+	$(ECO2_MAKE) handoff density
+
+eco2-checks: $(ECO2)/final.odb $(ECO2_NETLIST)
+	$(ECO2_MAKE) xcheck routed-checks check-pins
+
+# Every mask of the ECO's GDS against the release's, by XOR
+eco2-masks: eco2-views $(BUILD)/final.gds scripts/mask_diff.py
+	mkdir -p $(ECO2)/reports
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(BUILD)/final.gds --after $(ECO2)/final.gds --top $(DESIGN) \
+	    --report $(ECO2)/reports/mask_diff.txt
+
+# Setup and hold of every endpoint of the rewired nets, before and after
+eco2-endpoints: eco2-views views
+	for corner in slow fast; do \
+	    ENDPOINT_CORNER=$$corner ENDPOINT_LOG=$(ECO2)/logs/eco_held_copies.log \
+	    ENDPOINT_BEFORE=$(BUILD) ENDPOINT_AFTER=$(ECO2) \
+	        sta -threads 4 -no_splash -exit scripts/eco_endpoints.tcl \
+	        > $(ECO2)/reports/endpoints_$$corner.txt 2>&1 \
+	        || { tail -20 $(ECO2)/reports/endpoints_$$corner.txt; exit 1; }; \
+	    grep -A30 '^Endpoints' $(ECO2)/reports/endpoints_$$corner.txt; \
+	done
+
+# The hold census of the ECO's layout. Its cells and their history up to
+# routing are the release's, so the census reads the release's tree and
+# global-route stages beside the ECO's final layout and power.
+eco2-hold-census: $(ECO2)/final.odb eco2-checks $(BUILD)/clock_tree.odb $(BUILD)/global_route.odb scripts/hold_census.tcl
+	ln -sf $(abspath $(BUILD))/clock_tree.def $(abspath $(BUILD))/global_route.def $(ECO2)/
+	HOLD_BUILD=$(ECO2) HOLD_REPORT_DIR=$(ECO2)/reports \
+	    sta -threads 4 -no_splash -exit scripts/hold_census.tcl > $(ECO2)/logs/hold_census.log 2>&1 \
+	    || { grep hold_census $(ECO2)/logs/hold_census.log; tail -5 $(ECO2)/logs/hold_census.log; exit 1; }
+	grep hold_census: $(ECO2)/logs/hold_census.log
+
+signoff-eco2-checks: eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census
+
+signoff-eco2-136: signoff-eco2-checks
+	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco2-160: signoff-eco2-checks
+	signoff run signoff/acq_bank_eco2_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 endif
