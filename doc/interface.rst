@@ -10,9 +10,9 @@ Denholm-ACQ acquisition bank: interface
 1 Ports
 =======
 
-The block ``acq_bank`` has one parameter, ``HYPOTHESES`` (H, default 6). Its ports are listed
-below. Every output is driven by a flip-flop, and no combinational path runs from an input port
-to an output port.
+This document describes the block ``acq_bank`` as delivered in release 3.1. The block has one
+parameter, ``HYPOTHESES`` (H, default 6). Its ports are listed below. Every output is driven by a
+flip-flop, and no combinational path runs from an input port to an output port.
 
 ========================  =====  =====  ======  =====  ===========================================
 Port                      Dir    Width  Clock   Edge   Function
@@ -107,7 +107,7 @@ Address        Name             Type  Reset         Fields
 0x00C          SNAPSHOT         WO    -             any write requests a snapshot; reads 0
 0x010          ENABLE           RW    0             H-1:0 hypothesis enables
 0x014          FACTOR           RW    0x0000_0800   15:0 threshold factor F, 1/256 units
-0x018          APPLIED_SAMPLE   RO    0             apply sample s of the last apply
+0x018          APPLIED_SAMPLE   RO    0             apply sample s of the last completed apply
 0x020          SAMPLES          RO    0             accepted samples, at the last snapshot
 0x024          DETECTIONS       RO    0             candidates found, at the last snapshot
 0x028          DROPS            RO    0             candidates dropped, at the last snapshot
@@ -142,10 +142,15 @@ Write to SNAPSHOT while snapshot busy, or while STATUS.compute reset is set   ER
 
 A write to APPLY sets apply busy in its own data phase, so that the next address phase already
 sees it. The request crosses to the compute side, which loads its working copy and records the
-apply sample (Denholm-ACQ specification, section 3.2), and acknowledges. Apply busy clears, and
-APPLIED_SAMPLE takes the new value, once the acknowledge is back. While apply busy is set, the
-fabric configuration registers cannot change, so the working copy is always one consistent
-configuration.
+apply sample (Denholm-ACQ specification, section 3.2) on one ``clk`` edge, the load edge, and
+acknowledges. Apply busy clears, and APPLIED_SAMPLE takes the recorded apply sample, once the
+acknowledge is back. The apply is then complete. While apply busy is set, the fabric configuration
+registers cannot change, so the working copy is always one consistent configuration.
+
+The compute side holds its recorded apply sample from the load edge until it loads the next apply,
+through a compute reset too. APPLIED_SAMPLE therefore changes only when an apply completes, and
+always to that apply's sample. An apply that a compute reset drops leaves it unchanged (section
+5.1), and a fabric reset clears it (section 5.2).
 
 The request and acknowledge are a four-phase handshake of two levels, each through a two-stage
 synchronizer. The compute side loads only while it sees the request high and has not yet
@@ -154,12 +159,24 @@ acknowledged it, and drops its acknowledge when it sees the request low.
 4.2 Snapshot
 ------------
 
-A write to SNAPSHOT sets snapshot busy the same way. The compute side copies all four counters on
-one ``clk`` edge (each copy holds the count up to and including that edge), and acknowledges. Once
-the acknowledge is back, the fabric side copies the four
-values into its counter registers, sets counters valid and clears snapshot busy. A counter read
-returns the value of the last completed snapshot while counters valid is set, and 0 while it is
-clear. Counting goes on during a snapshot; an event on the copy edge is counted in the copy.
+A write to SNAPSHOT sets snapshot busy the same way. The compute side takes the synchronized
+request on one ``clk`` edge, the take edge. On the next edge, the copy edge E, it loads its copies
+of the four counters and raises its acknowledge. Once the acknowledge is back, the fabric side
+copies the four values into its counter registers, sets counters valid and clears snapshot busy.
+The snapshot is then complete.
+
+Counting goes on during a snapshot. Each copy holds its count as it stood after the take edge, so
+a sample accepted on the take edge is in the copy. A descriptor is counted one edge after its
+transfer at ``m_axis``, so one transferred on the take edge is not.
+
+The compute side holds its copies from E until it takes the next request, through a compute reset
+too. It takes a new request only after the fabric side has completed or dropped the previous one,
+so the fabric side always copies the values loaded on E.
+
+A read of SAMPLES, DETECTIONS, DROPS or DESCRIPTORS returns the four counts loaded on the copy edge
+of the last completed snapshot while counters valid is set and STATUS.compute reset is clear, and
+0 otherwise. Counters valid stays set until a compute or fabric reset clears it, so while a later
+snapshot is pending the reads return the previous snapshot's counts.
 
 5 Resets
 ========
@@ -167,24 +184,64 @@ clear. Counting goes on during a snapshot; an event on the copy edge is counted 
 5.1 Compute reset
 -----------------
 
-``rst_n`` reaches the compute logic through a two-stage synchronizer, so the compute domain enters
-reset at the third ``clk`` edge after ``rst_n`` falls at the latest. While it is in reset,
-``s_axis_tready``, ``m_axis_tvalid`` and ``det_flag`` are 0,
-the queue and the estimator empty, the counters and the sample count return to 0, and the working
-copy returns to its reset value, with every hypothesis disabled. Tests not yet made are discarded.
+``rst_n`` reaches the compute logic through a two-stage synchronizer. The first reset edge R is the
+first ``clk`` edge at which the synchronized reset is high, at the latest the third ``clk`` edge
+after ``rst_n`` falls. While the compute domain is in reset, ``s_axis_tready``, ``m_axis_tvalid``
+and ``det_flag`` are 0, the queue and the estimator empty, the counters and the sample count return
+to 0, and the working copy returns to its reset value, with every hypothesis disabled. Tests not yet
+made are discarded.
 
 The fabric registers keep their values. STATUS.compute reset follows the compute reset through a
-two-stage synchronizer, and clears two ``hclk`` cycles after the synchronized reset has ended. While it is set, a pending apply or
-snapshot is dropped (its busy bit clears without an acknowledge), counters valid clears, APPLY and
-SNAPSHOT writes get ERROR, and every other access completes normally. After the reset, the compute
-side ignores a request that it finds already high until it has seen the request low, so a dropped
-apply is never loaded late. Software must apply again after a compute reset.
+two-stage synchronizer, and clears two ``hclk`` cycles after the synchronized reset has ended.
+While it is set, a pending apply or snapshot is dropped (its busy bit clears without an
+acknowledge), counters valid clears, APPLY and SNAPSHOT writes get ERROR, and every other access
+completes normally. After the reset, the compute side ignores a request that it finds already high
+until it has seen the request low, so a dropped apply is never loaded late. Software must apply
+again after a compute reset.
 
-A compute reset that begins while a snapshot's acknowledge is crossing to ``hclk`` can clear the
-compute-side copies inside the window in which the fabric side copies them. Counters valid is then
-set for one ``hclk`` cycle, before STATUS.compute reset follows, with counts that are 0 or partly
-cleared. The same holds for APPLIED_SAMPLE after an apply. Software must discard counter values
-that it reads in the same poll as a compute reset.
+A snapshot that is pending when the compute reset begins ends as the table below gives, by the
+position of R against its copy edge E (section 4.2) and by when its acknowledge reaches ``hclk``.
+
+==============  ==================================  ============================================
+Position of R   Acknowledge in ``hclk``             Outcome of the snapshot
+==============  ==================================  ============================================
+At or before E  never raised                        dropped. Snapshot busy clears once
+                                                    STATUS.compute reset is set, and counters
+                                                    valid is not set by this snapshot.
+After E         before STATUS.compute reset is set  completed with the counts of E. Counters
+                                                    valid is set until STATUS.compute reset
+                                                    clears it.
+After E         otherwise                           dropped, as for R at or before E
+==============  ==================================  ============================================
+
+Which of the last two rows applies depends on the alignment of ``clk`` and ``hclk`` and is not
+fixed. A completed snapshot always gives the counts of E, never values cleared by the reset.
+Counter reads follow section 4.2 in every case. STATUS can show counters valid and compute reset
+both set for one ``hclk`` cycle, and counter reads return 0 in that cycle.
+
+An apply that is pending when the compute reset begins follows the same rule, with its load edge
+(section 4.1) in place of E. No apply is loaded on R or while the reset lasts, so an apply that was
+not loaded before R is always dropped. An apply that completes sets APPLIED_SAMPLE to its apply
+sample, and an apply that is dropped leaves APPLIED_SAMPLE unchanged. APPLIED_SAMPLE never takes a
+cleared or partly cleared value.
+
+Releases 1.0 to 3.0 differ from release 3.1 only when R falls after E, or after an apply's load
+edge. In those releases the compute reset clears the compute-side copies on R, which can fall
+inside the window in which the fabric side copies them. The table below compares the releases.
+
+==================================  =======================================  ====================
+Item                                Releases 1.0 to 3.0                      Release 3.1
+==================================  =======================================  ====================
+Compute-side copies on R            cleared to 0                             held
+Counts of a completed snapshot      those of E, or 0 or partly cleared with  those of E
+                                    counters valid set for one ``hclk``
+                                    cycle before STATUS.compute reset
+                                    clears it
+APPLIED_SAMPLE, completed apply     the apply sample, or a cleared or        the apply sample
+                                    partly cleared value, which it keeps
+Software rule                       discard counter values read in the same  none
+                                    poll as a compute reset
+==================================  =======================================  ====================
 
 5.2 Fabric reset
 ----------------
@@ -204,7 +261,9 @@ within four ``hclk`` cycles after both resets have ended.
 6 Ordering at shared resources
 ==============================
 
-The outcome is fixed wherever two requests meet on one address or resource, as listed below.
+The outcome wherever two requests meet on one address or resource is listed below. Where it
+depends on the alignment of ``clk`` and ``hclk``, the table gives both outcomes, and either is
+correct.
 
 ========================================  =====================================================
 Requests that meet                         Outcome
@@ -212,7 +271,8 @@ Requests that meet                         Outcome
 Write, then read of the same word          the read returns the written value
 APPLY, then a configuration write          the write gets ERROR (busy is already set)
 Configuration write, then APPLY            the apply loads the written value
-SNAPSHOT, then counting events             events on the copy edge are in the copy
+SNAPSHOT, then counting events             a sample accepted on the take edge is in the copy
+                                           (section 4.2)
 Queue write and read in one cycle          both happen; the queue never reads a word not yet
                                            written
 Queue full, new candidate                  the new candidate is dropped and counted
@@ -221,6 +281,16 @@ Compute reset, sample handshake            ``s_axis_tready`` is 0 from the third
 Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from the third edge at most; a
                                            descriptor not yet taken is lost
 Fabric reset, AHB transfer in data phase   the transfer is abandoned; no write takes effect
-Compute reset, APPLY pending               dropped; STATUS shows it; software applies again
+Compute reset, APPLY pending               dropped if not loaded before R, else completed or
+                                           dropped by the clocks' alignment; software applies
+                                           again (section 5.1)
+Compute reset, APPLIED_SAMPLE              takes the apply sample of a completed apply; a
+                                           dropped apply leaves it unchanged
+Compute reset, SNAPSHOT pending            dropped if R is at or before the copy edge E, else
+                                           completed with the counts of E or dropped by the
+                                           clocks' alignment (section 5.1)
+Compute reset, counter read                the counts of the last completed snapshot while
+                                           counters valid is set and STATUS.compute reset is
+                                           clear, else 0
 Fabric reset, APPLY pending                dropped; the working copy is unchanged or wholly new
 ========================================  =====================================================

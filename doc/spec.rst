@@ -348,8 +348,9 @@ it, and every compute flip-flop that needs a reset uses the synchronized reset s
 ``rst_n`` must stay low for at least 16 ``clk`` cycles. ``ahb_hresetn`` is synchronous to ``hclk``,
 as the AHB-Lite bus releases it, and is used directly. Datapath registers that need no reset have
 none. While either reset is active, every clock-gate enable of its domain is forced on, so that
-synchronous resets reach registers behind gates. What a reset of one domain alone does at the
-ports is specified in the interface document, section 5.
+synchronous resets reach registers behind gates. From release 3.1 the gates of the compute-side
+counter copies and apply sample are the exception (section 12). What a reset of one domain alone
+does at the ports is specified in the interface document, section 5.
 
 The sign-off modes are these:
 
@@ -695,3 +696,68 @@ therefore gives each parity of a slice's staging registers a partial and a compl
 roles, in place of two words that swap roles at each word start. The SRAM write then takes the
 complete word through a 2:1 selector in place of a 4:1 one, and the complete word needs no lane
 selector. Synthesis at 6.25 ns gives 30,716 cells. The run records give the figures.
+
+12 Release 3.1: copies held through a compute reset
+===================================================
+
+Release 3.1 holds the compute-side copies of the counters and of the apply sample through a
+compute reset. It is made as a metal-only change of the 3.0 layout, and its function, ports,
+registers and timing are otherwise those of release 3.0 at both grades.
+
+12.1 Fault of releases 1.0 to 3.0
+---------------------------------
+
+The compute side keeps a copy of each of the four counters, loaded at a snapshot, and one of the
+apply sample, loaded at an apply. The fabric side takes these copies without synchronizers of
+their own, once the matching acknowledge has crossed to ``hclk``, because they are stable while it
+is high. Up to release 3.0 the clock gates of the copies also opened on the synchronized compute
+reset, which cleared them on its first edge. A compute reset that begins while an acknowledge
+crosses can clear them inside the window in which the fabric side takes them. Counters valid is
+then set for one ``hclk`` cycle with counts that are 0 or partly cleared, before STATUS.compute
+reset clears it. APPLIED_SAMPLE can take such a value after an apply in the same way, and keeps it.
+Software for these releases must discard counter values read in the same poll as a compute reset.
+
+12.2 Change
+-----------
+
+Release 3.1 removes the compute reset from the enables of the two clock gates in
+``acq_config_cdc``, as the table below gives.
+
+=================================  ===========================  ===========================
+Clock gate                         Releases 1.0 to 3.0          Release 3.1
+=================================  ===========================  ===========================
+``u_snapshot_gate``, four copies   ``rst | snapshot_copy``      ``snapshot_copy``
+``u_applied_gate``, apply sample   ``rst | apply_load``         ``apply_load``
+=================================  ===========================  ===========================
+
+The data inputs of the copies are still ``rst ? 0 : value``. A take on the edge before the first
+reset edge R leaves ``snapshot_copy`` high on R, so the copy edge E is R and the copies load 0 on
+it. The snapshot's compute-side done flag is reset on that edge, so its acknowledge never rises,
+the snapshot is dropped, and the fabric side never takes the 0. ``apply_load`` is low while the
+reset is high, so the apply sample never loads on R. The other clock gates are unchanged. The
+copies now have no reset of their own, so they are unknown after power-up until their first load.
+The fabric side never takes them before that load.
+
+12.3 Behaviour
+--------------
+
+The compute side holds each copy from its load until it takes the next request, through a compute
+reset too, and it takes a new request only after the fabric side has completed or dropped the
+previous one. The fabric side therefore always takes the values loaded on a snapshot's copy edge E,
+or on an apply's load edge. A snapshot is dropped when R is at or before E. When R is after E, it
+either completes with the counts of E or is dropped, by the alignment of the two clocks. An apply
+follows the same rule with its load edge in place of E, and APPLIED_SAMPLE changes only when an
+apply completes. The interface document, section 5.1, gives the rule at the ports. STATUS, the
+counter reads and every other output, register and ordering rule are those of release 3.0. The
+software rule of section 12.1 does not apply to release 3.1.
+
+12.4 Implementation
+-------------------
+
+Release 3.1 is a metal-only change of the 3.0 layout. No cell is added, removed, resized or moved,
+and two pins change nets. The reset input of the OR gate that forms the enable of
+``u_snapshot_gate``, which serves that gate alone, moves to ``snapshot_copy``, its other input.
+The enable pin of ``u_applied_gate`` moves from its OR gate, which also opens the working copy's
+gates and keeps the reset, to ``apply_load``. Only the wires of the nets that lose or gain these
+pins change. The RTL of release 3.0 is unchanged, and the change is kept as a patch to it, which
+the build applies to a copy. The run record and the release notes give the details and figures.
