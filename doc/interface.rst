@@ -165,9 +165,9 @@ of the four counters and raises its acknowledge. Once the acknowledge is back, t
 copies the four values into its counter registers, sets counters valid and clears snapshot busy.
 The snapshot is then complete.
 
-Counting goes on during a snapshot. Each copy holds its count as it stood after the take edge, so
-a sample accepted on the take edge is in the copy. A descriptor is counted one edge after its
-transfer at ``m_axis``, so one transferred on the take edge is not.
+Counting goes on during a snapshot. The copy of SAMPLES counts the samples accepted up to and
+including the take edge. The copy of DESCRIPTORS counts the descriptors transferred before the
+take edge, because each transfer at ``m_axis`` is registered once before it reaches its counter.
 
 The compute side holds its copies from E until it takes the next request, through a compute reset
 too. It takes a new request only after the fabric side has completed or dropped the previous one,
