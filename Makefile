@@ -457,15 +457,22 @@ handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass $(PO
 # Test command
 # ============================================================================
 
-.PHONY: ci ci-signoff
+.PHONY: ci ci-signoff ci-eco2
 
-ci: ci-signoff ci-flow equiv-ci early-ci
+ci: ci-signoff ci-eco2 ci-flow equiv-ci early-ci
 
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out build/signoff/acq_bank.ci
 	signoff run signoff/acq_bank_160.toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/acq_bank_160.ci
+
+# Release 3.1's patched RTL under the testbench and the project's own benches
+ci-eco2: eco2-source
+	signoff run signoff/acq_bank_eco2.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_eco2.ci
+	signoff run signoff/acq_bank_eco2_160.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_eco2_160.ci
 
 # ============================================================================
 # Checks on the routed layout
@@ -507,14 +514,15 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the same run.
 SIGNOFF_ARGS ?=
 
-# Both grades are signed off on the one layout, each into its own folder.
-# They can run side by side (make -j2), but not with --record, since both
-# write runs/signoff.csv.
+# Both grades are signed off on the one layout, each into its own folder,
+# and then both grades of release 3.1 on the ECO's layout. They can run side
+# by side (make -j2), but not with --record, since each writes
+# runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-136 signoff-160 signoff-checks
 
-signoff: signoff-136 signoff-160
+signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160
 
 signoff-checks: gds views handoff density xcheck routed-checks gap-mutants frames-bench check-pins
 
@@ -526,6 +534,8 @@ signoff-160: signoff-checks
 
 ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
 signoff-160: signoff-136
+signoff-eco2-136: signoff-160
+signoff-eco2-160: signoff-eco2-136
 endif
 
 # ============================================================================
@@ -686,7 +696,7 @@ ECO2_MAKE    := BUILD_DIR=$(ECO2) $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)" \
                 ROUTED_PICTURE=doc/images/acq_bank_eco2_routed.png SCAN_VIEW_DEF=$(ECO2)/final
 
 .PHONY: eco2-source eco2-synth eco2-layout eco2-route eco2-views eco2-handoff eco2-checks eco2-masks
-.PHONY: eco2-endpoints eco2-hold-census signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
+.PHONY: eco2-endpoints eco2-picture eco2-hold-census signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 
@@ -756,7 +766,16 @@ eco2-hold-census: $(ECO2)/final.odb eco2-checks $(BUILD)/clock_tree.odb $(BUILD)
 	    || { grep hold_census $(ECO2)/logs/hold_census.log; tail -5 $(ECO2)/logs/hold_census.log; exit 1; }
 	grep hold_census: $(ECO2)/logs/hold_census.log
 
-signoff-eco2-checks: eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census
+# The rewired nets and their cells, from the ECO's DEF
+eco2-picture: doc/images/acq_bank_eco2_change.png
+
+doc/images/acq_bank_eco2_change.png: $(ECO2)/final.odb scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO2)/final.def PICTURE_LOG=$(ECO2)/logs/eco_held_copies.log \
+	PICTURE_PNG=$@ openroad -gui -threads 4 -no_splash -exit scripts/eco_picture.tcl > $(ECO2)/logs/eco_picture.log 2>&1 \
+	    || { tail -5 $(ECO2)/logs/eco_picture.log; exit 1; }
+	grep eco_picture: $(ECO2)/logs/eco_picture.log
+
+signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census
 
 signoff-eco2-136: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
