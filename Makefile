@@ -515,9 +515,9 @@ clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 SIGNOFF_ARGS ?=
 
 # Both grades are signed off on the one layout, each into its own folder,
-# and then both grades of release 3.1 on the ECO's layout. They can run side
-# by side (make -j2), but not with --record, since each writes
-# runs/signoff.csv.
+# and both grades of release 3.1 on the ECO's layout. They can run side by
+# side (make -j2), also with --record, which writes its rows of
+# runs/signoff.csv under a lock of the file.
 SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-136 signoff-160 signoff-checks
@@ -531,12 +531,6 @@ signoff-136: signoff-checks
 
 signoff-160: signoff-checks
 	signoff run signoff/acq_bank_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-ifneq ($(filter --record,$(SIGNOFF_ARGS)),)
-signoff-160: signoff-136
-signoff-eco2-136: signoff-160
-signoff-eco2-160: signoff-eco2-136
-endif
 
 # ============================================================================
 # Gap flag mutants
