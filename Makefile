@@ -703,3 +703,65 @@ $(ECO2_NETLIST): $(ECO2_SRC)/design.json $(SDC) tools/synth.tcl
 	$(ECO2_MAKE) synth
 
 endif
+
+# ============================================================================
+# Compute reset bench
+# ============================================================================
+
+# Two instances of the block run in lock step, one reading STATUS and one the
+# register under test in every cycle, while a compute reset is placed at
+# every phase of the apply and snapshot handshakes. The bench uses the ports
+# alone, so the same runs take a netlist with the kit's models.
+RESETS_BENCH   := tests/resets/acq_bank_resets_tb.sv
+RESETS_RUNS    := snapshot_reset apply_reset
+RESETS_RTL     ?= $(ECO2_RTL)
+RESETS_NETLIST ?= $(ECO2_NETLIST)
+RESETS_DIR     := $(BUILD)/resets
+RESETS_ARGS    ?=
+RESETS_WORK    ?= rtl
+
+# $(1) is the work folder, $(2) the design's sources. Each run passes when
+# its last bench line is BENCH PASS.
+define resets_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
+	    --top-module acq_bank_resets_tb -Mdir $(1)/obj $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
+	    > $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
+	status=0; \
+	for run in $(RESETS_RUNS); do \
+	    start=$$(date +%s); \
+	    $(1)/obj/Vacq_bank_resets_tb +test=$$run +period_ns=$(CLK_PERIOD) $(RESETS_ARGS) > $(1)/$$run.log 2>&1; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    grep -E '^[0-9]+ (placements|polls|completed)' $(1)/$$run.log; \
+	    if [ "$$(grep -v '^- ' $(1)/$$run.log | tail -1)" = "BENCH PASS" ] && \
+	       ! grep -qE 'BENCH FAIL|%Error' $(1)/$$run.log; then \
+	        echo "resets: $$run at $(CLK_PERIOD) ns pass in $$seconds s"; \
+	    else \
+	        grep -m5 'MISMATCH' $(1)/$$run.log; \
+	        echo "resets: $$run at $(CLK_PERIOD) ns FAIL in $$seconds s"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: resets-bench resets-bench-fails resets-bench-gates
+
+resets-bench: $(RESETS_RTL) $(RESETS_BENCH)
+	$(call resets_bench,$(RESETS_DIR)/$(RESETS_WORK),$(RESETS_RTL))
+
+# Release 3.0 clears the compute-side copies with the compute reset, so a
+# reset in the acknowledge's crossing must show a counter or APPLIED_SAMPLE
+# read of 0 in both runs.
+resets-bench-fails: $(RTL) $(RESETS_BENCH)
+	if $(MAKE) --no-print-directory resets-bench RESETS_RTL="$(RTL)" RESETS_WORK=release_3_0 \
+	    > $(RESETS_DIR)/release_3_0.log 2>&1; then \
+	    echo "resets: release 3.0 passed the bench"; exit 1; \
+	fi
+	grep -m3 'MISMATCH SAMPLES read 0 while counters valid is set' $(RESETS_DIR)/release_3_0/snapshot_reset.log
+	grep -m3 'MISMATCH APPLIED_SAMPLE reads 0,' $(RESETS_DIR)/release_3_0/apply_reset.log
+	grep -E '^resets: ' $(RESETS_DIR)/release_3_0.log
+
+resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
+	$(call resets_bench,$(RESETS_DIR)/gates,$(RESETS_NETLIST))
