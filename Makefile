@@ -765,3 +765,36 @@ resets-bench-fails: $(RTL) $(RESETS_BENCH)
 
 resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
 	$(call resets_bench,$(RESETS_DIR)/gates,$(RESETS_NETLIST))
+
+# ============================================================================
+# Held copy mutants
+# ============================================================================
+
+# Each mutant is applied to a fresh copy of the release's RTL with the ECO's
+# patch, and the compute reset bench runs on it at both clk periods. The run
+# fails unless the unmutated copy passes and every mutant is killed.
+ECO2_MUTANTS     := $(wildcard eco/held_copies/mutants/*.patch)
+ECO2_MUTANTS_DIR := $(ECO2)/mutants
+
+.PHONY: eco2-mutants eco2-mutants-fails
+
+eco2-mutants: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) $(ECO2_MUTANTS) eco/held_copies/run_mutants.sh
+	MUTANT_WORK=$(ECO2_MUTANTS_DIR) eco/held_copies/run_mutants.sh
+
+# A mutant that changes only a comment must survive, so the run must fail.
+eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mutants.sh
+	rm -rf $(ECO2_MUTANTS_DIR)/noop
+	mkdir -p $(ECO2_MUTANTS_DIR)/noop/a $(ECO2_MUTANTS_DIR)/noop/b
+	cp -r rtl $(ECO2_MUTANTS_DIR)/noop/a/
+	patch -p1 -s -d $(ECO2_MUTANTS_DIR)/noop/a < $(ECO2_PATCH)
+	cp -r $(ECO2_MUTANTS_DIR)/noop/a/rtl $(ECO2_MUTANTS_DIR)/noop/b/
+	sed -i 's|// Event counters$$|// Event counters of the compute side|' $(ECO2_MUTANTS_DIR)/noop/b/rtl/acq_config_cdc.sv
+	{ echo '# deliberate test bug: none, only a comment changes'; \
+	  cd $(ECO2_MUTANTS_DIR)/noop && diff -u --label a/rtl/acq_config_cdc.sv --label b/rtl/acq_config_cdc.sv \
+	      a/rtl/acq_config_cdc.sv b/rtl/acq_config_cdc.sv; test $$? -eq 1; } > $(ECO2_MUTANTS_DIR)/noop_mutant.patch
+	if MUTANT_WORK=$(ECO2_MUTANTS_DIR)/noop/runs eco/held_copies/run_mutants.sh $(ECO2_MUTANTS_DIR)/noop_mutant.patch \
+	    > $(ECO2_MUTANTS_DIR)/noop.log 2>&1; then \
+	    echo "run_mutants: a mutant that changes nothing was killed"; exit 1; \
+	fi
+	grep -E '^unmutated +pass' $(ECO2_MUTANTS_DIR)/noop.log
+	grep -E '^noop_mutant +SURVIVED' $(ECO2_MUTANTS_DIR)/noop.log

@@ -9,7 +9,6 @@ module acq_bank_resets_tb;
 
     localparam longint HCLK_PS          = 15150;
     localparam longint HCLK_START_PS    = 2913;
-    localparam int     REPORT_LIMIT     = 20;
     localparam int     POLL_LIMIT       = 400;
     localparam int     IDLE_PAUSE       = 100;
     localparam int     LATE_LOAD_COUNT  = 1100;
@@ -198,13 +197,14 @@ module acq_bank_resets_tb;
     // Error reporting
     // ========================================================================
 
-    string test_name   = "";
+    string test_name    = "";
+    int    report_limit = 20;
     int    error_count = 0;
     string context_text = "start";
 
     function automatic void fail(string message);
         error_count++;
-        if (error_count <= REPORT_LIMIT) begin
+        if (error_count <= report_limit) begin
             $display("%t MISMATCH %s (%s)", $realtime, message, context_text);
         end
     endfunction
@@ -1213,6 +1213,7 @@ module acq_bank_resets_tb;
         void'($value$plusargs("test=%s", test_name));
         void'($value$plusargs("phases=%d", phases));
         void'($value$plusargs("steps_per_clk=%d", steps_per_clk));
+        void'($value$plusargs("report_limit=%d", report_limit));
         count_through = new[longint'(TIME_LIMIT_NS / 5.0) + 16];
         handshake_at  = new[count_through.size()];
         reset_at      = new[count_through.size()];

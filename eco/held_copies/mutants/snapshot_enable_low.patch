@@ -1,0 +1,12 @@
+# deliberate test bug: the snapshot copies' clock gate enable is stuck at 0
+--- a/rtl/acq_config_cdc.sv
++++ b/rtl/acq_config_cdc.sv
+@@ -167,7 +167,7 @@
+ 
+     acq_clock_gate u_snapshot_gate (
+         .clk         (clk),
+-        .enable      (snapshot_copy),
++        .enable      (1'b0),
+         .test_enable (scan_en),
+         .gated_clk   (snapshot_clk)
+     );
