@@ -199,7 +199,7 @@ module acq_bank_resets_tb;
 
     string test_name    = "";
     int    report_limit = 20;
-    int    error_count = 0;
+    int    error_count  = 0;
     string context_text = "start";
 
     function automatic void fail(string message);
@@ -338,11 +338,11 @@ module acq_bank_resets_tb;
 
     // STATUS.compute reset modelled through its two-stage synchronizer and
     // the two-cycle tail, as the bit stands before each hclk edge
-    longint hclk_edges       = 0;
-    bit     status_sync [2]  = '{1'b0, 1'b0};
-    bit     status_tail [2]  = '{1'b0, 1'b0};
-    bit     reset_bit_at []; 
-    longint hclk_time   [];
+    longint hclk_edges      = 0;
+    bit     status_sync [2] = '{1'b0, 1'b0};
+    bit     status_tail [2] = '{1'b0, 1'b0};
+    bit     reset_bit_at [];
+    longint hclk_time    [];
 
     function automatic bit reset_bit_next();
         return status_sync[0] | status_sync[1] | status_tail[0];
@@ -383,26 +383,26 @@ module acq_bank_resets_tb;
 
     bus_op_t address_op;
     bus_op_t data_op;
-    bit      master_enable   = 1'b0;
+    bit      master_enable = 1'b0;
 
     // Requests from the test flow
-    bit          write_pending   = 1'b0;
+    bit          write_pending          = 1'b0;
     bus_op_t     write_request;
-    bit          write_done      = 1'b0;
-    bit          write_error     = 1'b0;
-    logic [11:0] poll_register   = ADDRESS_STATUS;
-    bit          poll_rotate     = 1'b0;
-    int          rotate_index    = 0;
-    int          error_tests     = 0;
-    op_role_t    first_kind_role = ROLE_NONE;
-    logic [11:0] first_address   = '0;
-    int          resets_seen     = 0;
-    bit          first_reset_seen = 1'b0;
+    bit          write_done             = 1'b0;
+    bit          write_error            = 1'b0;
+    logic [11:0] poll_register          = ADDRESS_STATUS;
+    bit          poll_rotate            = 1'b0;
+    int          rotate_index           = 0;
+    int          error_tests            = 0;
+    op_role_t    first_kind_role        = ROLE_NONE;
+    logic [11:0] first_address          = '0;
+    bit          first_reset_seen       = 1'b0;
+    int          resets_seen            = 0;
+    int          resets_cleared         = 0;
     longint      placement_request_edge = 0;
-    longint      reset_release_ps = 0;
-    longint      reset_delay_ps  = 0;
-    longint      reset_length_ps = 0;
-    int          resets_cleared  = 0;
+    longint      reset_release_ps       = 0;
+    longint      reset_delay_ps         = 0;
+    longint      reset_length_ps        = 0;
 
     logic [11:0] rotation [10] = '{ADDRESS_STATUS, ADDRESS_SAMPLES, ADDRESS_DETECTIONS, ADDRESS_DROPS,
                                    ADDRESS_DESCRIPTORS, ADDRESS_APPLIED, ADDRESS_ENABLE, ADDRESS_FACTOR,
@@ -428,7 +428,6 @@ module acq_bank_resets_tb;
     // Last state seen in STATUS, and the fabric values that reads must give
     logic [3:0]  known_status    = 4'b0100;
     longint      known_edge      = 0;
-    bit          known_valid     = 1'b0;
     longint      copy_samples    = 0;
     longint      applied_low     = 0;
     longint      applied_high    = 0;
@@ -437,7 +436,7 @@ module acq_bank_resets_tb;
     logic [31:0] step_value      = 0;
     int          hypotheses      = 0;
     int          polls_checked   = 0;
-    string       resolution_text = "";
+    string       resolution_text [2];
     int          window_reads    = 0;
 
     // Statistics of the placements
@@ -751,7 +750,7 @@ module acq_bank_resets_tb;
         handshake_name = is_apply ? "apply" : "snapshot";
         outcome_name   = completed ? "completed" : "dropped";
         reset_name     = reset_edge == 0 ? "none" : $sformatf("c+%0d", reset_edge - request.request_clk_edge);
-        resolution_text = $sformatf("%s %s, reset edge R %s, %s edge c+%0d, fabric busy cleared after c+%0d",
+        resolution_text[is_apply] = $sformatf("%s %s, reset edge R %s, %s edge c+%0d, fabric busy cleared after c+%0d",
                                     handshake_name, outcome_name, reset_name, is_apply ? "take" : "copy",
                                     is_apply ? 2 : 3, decision_clk - request.request_clk_edge);
         if (request.role == ROLE_PLACEMENT) begin
@@ -816,7 +815,7 @@ module acq_bank_resets_tb;
                     window_reads++;
                     if (value != 32'(copy_samples)) begin
                         fail($sformatf("SAMPLES read %0d while counters valid is set, expected %0d; %s",
-                                       value, copy_samples, resolution_text));
+                                       value, copy_samples, resolution_text[0]));
                     end
                 end else if (value != 0) begin
                     fail($sformatf("SAMPLES read %0d with %s, expected 0", value, status_text(status)));
@@ -830,7 +829,7 @@ module acq_bank_resets_tb;
             end
             ADDRESS_APPLIED : begin
                 if (value != 32'(applied_low) && value != 32'(applied_high)) begin
-                    fail($sformatf("APPLIED_SAMPLE reads %0d, expected %0d; %s", value, applied_low, resolution_text));
+                    fail($sformatf("APPLIED_SAMPLE reads %0d, expected %0d; %s", value, applied_low, resolution_text[1]));
                 end
             end
             ADDRESS_ENABLE : begin
@@ -1051,7 +1050,7 @@ module acq_bank_resets_tb;
         align_pending  = 1'b1;
         wait (!align_pending);
         request_ps    = align_hclk_ps + 3 * HCLK_PS;
-        fall_time     = align_edge_ps_base(align_edge) + fall_ps;
+        fall_time     = clk_edge_ps(align_edge) + fall_ps;
         context_text  = $sformatf("%s placement %0d: rst_n falls %0.3f ns from the request edge, low %0d cycles",
                                   name, index, real'(fall_time - request_ps) / 1000.0, reset_cycles);
         poll_register = address == ADDRESS_APPLY ? ADDRESS_APPLIED : ADDRESS_SAMPLES;
@@ -1120,10 +1119,6 @@ module acq_bank_resets_tb;
         read_all();
         context_text = "between placements";
     endtask
-
-    function automatic longint align_edge_ps_base(longint n);
-        return clk_edge_ps(n);
-    endfunction
 
     // Every phase of hclk against clk, and rst_n falls in steps of a
     // fraction of the clk period from before the request edge until after
