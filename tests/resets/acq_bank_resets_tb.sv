@@ -446,6 +446,7 @@ module acq_bank_resets_tb;
     int error_writes           = 0;
     int first_accesses         = 0;
     int edge_samples           = 0;
+    int phase_count            = 0;
 
     function automatic bus_op_t poll_op(longint evaluate_edge);
         bus_op_t op;
@@ -1120,35 +1121,86 @@ module acq_bank_resets_tb;
         context_text = "between placements";
     endtask
 
-    // Every phase of hclk against clk, and rst_n falls in steps of a
-    // fraction of the clk period from before the request edge until after
-    // the handshake has returned to idle
-    int phases        = 4;
-    int reset_lengths [4] = '{3, 5, 12, 20};
+    // The hclk phases are the classes of edge order. Over the hclk edges of
+    // a placement (edge 0 to the last one of its span), two phases give the
+    // same order of hclk and clk edges unless an hclk edge crosses a clk edge
+    // between them, so one phase is taken inside each interval between such
+    // crossings. +phases=N takes N even phases instead. rst_n falls in steps
+    // of a fraction of the clk period from five clk periods before the
+    // request edge until after the handshake has returned to idle.
+    int phases        = 0;
     int steps_per_clk = 2;
     int placements    = 0;
+    int reset_lengths [4] = '{3, 5, 12, 20};
+
+    function automatic longint gcd(longint a, longint b);
+        while (b != 0) begin
+            longint r;
+            r = a % b;
+            a = b;
+            b = r;
+        end
+        return a;
+    endfunction
+
+    longint phase_list [$];
+
+    function automatic void order_phases(longint span_ps);
+        longint crossings [$];
+        longint last_edge;
+        longint grid;
+        grid      = gcd(HCLK_PS, clock_ps);
+        last_edge = (3 * HCLK_PS + span_ps) / HCLK_PS + 2;
+        phase_list.delete();
+        if (phases > 0) begin
+            for (int j = 0; j < phases; j++) begin
+                phase_list.push_back(longint'(j) * clock_ps / phases + 7);
+            end
+        end else begin
+            for (longint k = 0; k <= last_edge; k++) begin
+                crossings.push_back(((clock_ps - (k * HCLK_PS) % clock_ps) % clock_ps));
+            end
+            crossings = crossings.unique();
+            crossings.sort();
+            foreach (crossings[i]) begin
+                longint upper;
+                longint middle;
+                upper  = i + 1 < crossings.size() ? crossings[i + 1] : crossings[0] + clock_ps;
+                middle = crossings[i] + (upper - crossings[i]) / 2;
+                if (middle % grid == 0) begin
+                    middle += grid / 2;
+                end
+                phase_list.push_back(middle % clock_ps);
+            end
+        end
+
+        // No hclk edge may fall on a clk edge
+        foreach (phase_list[j]) begin
+            while (phase_list[j] % grid == 0) begin
+                phase_list[j]++;
+            end
+        end
+    endfunction
 
     task automatic sweep(logic [11:0] address, int idle_clk_cycles);
         longint step_ps;
         longint span_ps;
         step_ps = clock_ps / steps_per_clk;
         span_ps = (9 + idle_clk_cycles) * clock_ps + 6 * HCLK_PS;
-        for (int j = 0; j < phases; j++) begin
-            longint phase_ps;
-            longint request_rel;
-            longint first_m;
-            longint last_m;
+        order_phases(span_ps);
+        phase_count = phase_list.size();
+        foreach (phase_list[j]) begin
+            longint       phase_ps;
+            longint       request_rel;
+            longint       first_m;
+            longint       last_m;
             source_mode_t mode;
 
-            // No hclk edge may fall on a clk edge
-            phase_ps = longint'(j) * clock_ps / phases + 7;
-            while (((phase_ps + 3 * HCLK_PS) % clock_ps) == 0 || (phase_ps % 50) == 0) begin
-                phase_ps++;
-            end
-            mode = (address == ADDRESS_APPLY && j % 2 == 1) ? MODE_IDLE : MODE_STREAM;
+            phase_ps    = phase_list[j];
+            mode        = (address == ADDRESS_APPLY && j % 2 == 1) ? MODE_IDLE : MODE_STREAM;
             request_rel = phase_ps + 3 * HCLK_PS;
-            first_m = (request_rel - 5 * clock_ps - clock_ps / 8) / step_ps;
-            last_m  = (request_rel + span_ps - clock_ps / 8) / step_ps;
+            first_m     = (request_rel - 5 * clock_ps - clock_ps / 8) / step_ps;
+            last_m      = (request_rel + span_ps - clock_ps / 8) / step_ps;
             for (longint m = first_m; m <= last_m; m++) begin
                 placement(address, placements, phase_ps, clock_ps / 8 + m * step_ps,
                           reset_lengths[placements % 4], mode,
@@ -1226,7 +1278,7 @@ module acq_bank_resets_tb;
             default          : fail($sformatf("unknown test '%s'", test_name));
         endcase
         $display("%0d placements at %0d hclk phases and %0d steps per clk period; %0d completed before the reset, %0d completed after it began, %0d dropped",
-                 placements, phases, steps_per_clk, completed_before_reset, completed_in_window, dropped_count);
+                 placements, phase_count, steps_per_clk, completed_before_reset, completed_in_window, dropped_count);
         $display("%0d polls, %0d counter reads with counters valid set, %0d refused writes in reset, %0d first accesses after it",
                  polls_checked, window_reads, error_writes, first_accesses);
         $display("%0d completed handshakes with a sample accepted on the take, copy or load edge", edge_samples);
