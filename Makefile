@@ -755,6 +755,7 @@ resets-bench: $(RESETS_RTL) $(RESETS_BENCH)
 # reset in the acknowledge's crossing must show a counter or APPLIED_SAMPLE
 # read of 0 in both runs.
 resets-bench-fails: $(RTL) $(RESETS_BENCH)
+	mkdir -p $(RESETS_DIR)
 	if $(MAKE) --no-print-directory resets-bench RESETS_RTL="$(RTL)" RESETS_WORK=release_3_0 \
 	    > $(RESETS_DIR)/release_3_0.log 2>&1; then \
 	    echo "resets: release 3.0 passed the bench"; exit 1; \
