@@ -778,3 +778,99 @@ signoff-eco2-160: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 endif
+
+# ============================================================================
+# Compute reset bench
+# ============================================================================
+
+# Two instances of the block run in lock step, one reading STATUS and one the
+# register under test in every cycle, while a compute reset is placed at
+# every phase of the apply and snapshot handshakes. The bench uses the ports
+# alone, so the same runs take a netlist with the kit's models.
+RESETS_BENCH   := tests/resets/acq_bank_resets_tb.sv
+RESETS_RUNS    := snapshot_reset apply_reset
+RESETS_RTL     ?= $(ECO2_RTL)
+RESETS_NETLIST ?= $(ECO2_NETLIST)
+RESETS_DIR     := $(BUILD)/resets
+RESETS_ARGS    ?=
+RESETS_WORK    ?= rtl
+
+# $(1) is the work folder, $(2) the design's sources. Each run passes when
+# its last bench line is BENCH PASS.
+define resets_bench
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
+	    --top-module acq_bank_resets_tb -Mdir $(1)/obj $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
+	    > $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
+	status=0; \
+	for run in $(RESETS_RUNS); do \
+	    start=$$(date +%s); \
+	    $(1)/obj/Vacq_bank_resets_tb +test=$$run +period_ns=$(CLK_PERIOD) $(RESETS_ARGS) > $(1)/$$run.log 2>&1; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    grep -E '^[0-9]+ (placements|polls|completed)' $(1)/$$run.log; \
+	    if [ "$$(grep -v '^- ' $(1)/$$run.log | tail -1)" = "BENCH PASS" ] && \
+	       ! grep -qE 'BENCH FAIL|%Error' $(1)/$$run.log; then \
+	        echo "resets: $$run at $(CLK_PERIOD) ns pass in $$seconds s"; \
+	    else \
+	        grep -m5 'MISMATCH' $(1)/$$run.log; \
+	        echo "resets: $$run at $(CLK_PERIOD) ns FAIL in $$seconds s"; \
+	        status=1; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: resets-bench resets-bench-fails resets-bench-gates
+
+resets-bench: $(RESETS_RTL) $(RESETS_BENCH)
+	$(call resets_bench,$(RESETS_DIR)/$(RESETS_WORK),$(RESETS_RTL))
+
+# Release 3.0 clears the compute-side copies with the compute reset, so a
+# reset in the acknowledge's crossing must show a counter or APPLIED_SAMPLE
+# read of 0 in both runs.
+resets-bench-fails: $(RTL) $(RESETS_BENCH)
+	mkdir -p $(RESETS_DIR)
+	if $(MAKE) --no-print-directory resets-bench RESETS_RTL="$(RTL)" RESETS_WORK=release_3_0 \
+	    > $(RESETS_DIR)/release_3_0.log 2>&1; then \
+	    echo "resets: release 3.0 passed the bench"; exit 1; \
+	fi
+	grep -m3 'MISMATCH SAMPLES read 0 while counters valid is set' $(RESETS_DIR)/release_3_0/snapshot_reset.log
+	grep -m3 'MISMATCH APPLIED_SAMPLE reads 0,' $(RESETS_DIR)/release_3_0/apply_reset.log
+	grep -E '^resets: ' $(RESETS_DIR)/release_3_0.log
+
+resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
+	$(call resets_bench,$(RESETS_DIR)/gates,$(RESETS_NETLIST))
+
+# ============================================================================
+# Held copy mutants
+# ============================================================================
+
+# Each mutant is applied to a fresh copy of the release's RTL with the ECO's
+# patch, and the compute reset bench runs on it at both clk periods. The run
+# fails unless the unmutated copy passes and every mutant is killed.
+ECO2_MUTANTS     := $(wildcard eco/held_copies/mutants/*.patch)
+ECO2_MUTANTS_DIR := $(ECO2)/mutants
+
+.PHONY: eco2-mutants eco2-mutants-fails
+
+eco2-mutants: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) $(ECO2_MUTANTS) eco/held_copies/run_mutants.sh
+	MUTANT_WORK=$(ECO2_MUTANTS_DIR) eco/held_copies/run_mutants.sh
+
+# A mutant that changes only a comment must survive, so the run must fail.
+eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mutants.sh
+	rm -rf $(ECO2_MUTANTS_DIR)/noop
+	mkdir -p $(ECO2_MUTANTS_DIR)/noop/a $(ECO2_MUTANTS_DIR)/noop/b
+	cp -r rtl $(ECO2_MUTANTS_DIR)/noop/a/
+	patch -p1 -s -d $(ECO2_MUTANTS_DIR)/noop/a < $(ECO2_PATCH)
+	cp -r $(ECO2_MUTANTS_DIR)/noop/a/rtl $(ECO2_MUTANTS_DIR)/noop/b/
+	sed -i 's|// Event counters$$|// Event counters of the compute side|' $(ECO2_MUTANTS_DIR)/noop/b/rtl/acq_config_cdc.sv
+	{ echo '# deliberate test bug: none, only a comment changes'; \
+	  cd $(ECO2_MUTANTS_DIR)/noop && diff -u --label a/rtl/acq_config_cdc.sv --label b/rtl/acq_config_cdc.sv \
+	      a/rtl/acq_config_cdc.sv b/rtl/acq_config_cdc.sv; test $$? -eq 1; } > $(ECO2_MUTANTS_DIR)/noop_mutant.patch
+	if MUTANT_WORK=$(ECO2_MUTANTS_DIR)/noop/runs eco/held_copies/run_mutants.sh $(ECO2_MUTANTS_DIR)/noop_mutant.patch \
+	    > $(ECO2_MUTANTS_DIR)/noop.log 2>&1; then \
+	    echo "run_mutants: a mutant that changes nothing was killed"; exit 1; \
+	fi
+	grep -E '^unmutated +pass' $(ECO2_MUTANTS_DIR)/noop.log
+	grep -E '^noop_mutant +SURVIVED' $(ECO2_MUTANTS_DIR)/noop.log
