@@ -690,7 +690,7 @@ ECO2_MAKE    := BUILD_DIR=$(ECO2) $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)" \
                 ROUTED_PICTURE=doc/images/acq_bank_eco2_routed.png SCAN_VIEW_DEF=$(ECO2)/final
 
 .PHONY: eco2-source eco2-synth eco2-layout eco2-route eco2-views eco2-handoff eco2-checks eco2-masks
-.PHONY: eco2-endpoints eco2-picture eco2-hold-census signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
+.PHONY: eco2-endpoints eco2-picture eco2-hold-census eco2-resets-gates signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 
@@ -769,7 +769,12 @@ doc/images/acq_bank_eco2_change.png: $(ECO2)/final.odb scripts/eco_picture.tcl
 	    || { tail -5 $(ECO2)/logs/eco_picture.log; exit 1; }
 	grep eco_picture: $(ECO2)/logs/eco_picture.log
 
-signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census
+# The compute reset bench on the ECO's routed netlist
+eco2-resets-gates: eco2-checks
+	$(MAKE) resets-bench-gates RESETS_NETLIST=$(ECO2)/checks/final.v
+
+signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census \
+                     resets-bench resets-bench-fails eco2-resets-gates eco2-mutants
 
 signoff-eco2-136: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

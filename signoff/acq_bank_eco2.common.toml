@@ -202,3 +202,19 @@ name    = "staging_selector_shared"
 patch   = "tests/faults/staging_selector_shared.patch"
 command = "make frames-bench"
 says    = "for lag 1215 h 4"
+
+# A compute reset placed at every phase of the apply and snapshot handshakes,
+# at every order of clk and hclk edges, with every register read checked
+[[extra_bench]]
+top       = "acq_bank_resets_tb"
+files     = ["tests/resets/acq_bank_resets_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=snapshot_reset", "+test=apply_reset"]
+
+# The patched copy with the snapshot copies' gate opening on the reset again,
+# as in release 3.0
+[[fault]]
+name    = "copies_cleared_by_reset"
+build   = "make eco2-source && patch -p1 -s -d build/acq_bank_eco2/src < eco/held_copies/mutants/snapshot_enable_reset.patch"
+command = "make resets-bench"
+says    = "SAMPLES read 0 while counters valid is set"

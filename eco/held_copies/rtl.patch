@@ -1,12 +1,11 @@
 --- a/rtl/acq_config_cdc.sv
 +++ b/rtl/acq_config_cdc.sv
-@@ -95,11 +95,14 @@
+@@ -95,11 +95,13 @@
      // Applied sample
      // ========================================================================
  
 +    // The copy is held through a compute reset, because the fabric side may
-+    // be taking it while the acknowledge crosses. A load that meets the reset
-+    // takes 0, and its apply is dropped.
++    // be taking it while the acknowledge crosses.
      logic applied_clk;
  
      acq_clock_gate u_applied_gate (
@@ -16,7 +15,7 @@
          .test_enable (scan_en),
          .gated_clk   (applied_clk)
      );
-@@ -158,12 +161,13 @@
+@@ -158,12 +160,13 @@
  
      // Loaded one edge after the take with each count plus its registered
      // strobe, which equals the count through the take edge. An event on the

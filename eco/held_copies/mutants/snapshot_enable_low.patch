@@ -1,7 +1,7 @@
 # deliberate test bug: the snapshot copies' clock gate enable is stuck at 0
 --- a/rtl/acq_config_cdc.sv
 +++ b/rtl/acq_config_cdc.sv
-@@ -167,7 +167,7 @@
+@@ -166,7 +166,7 @@
  
      acq_clock_gate u_snapshot_gate (
          .clk         (clk),
