@@ -281,9 +281,15 @@ in a reading of release 2.0's records, testbench and flow before the work on rel
        copies as the fabric side takes them, so counters valid reads 1 with cleared counts for one
        ``hclk`` cycle. The same holds for APPLIED_SAMPLE. This stands in every release.
      - low
-     - Documented in the interface document, section 5.1. The function of release 3.0 is that of
-       release 2.0, bit for bit, so the RTL is unchanged.
-     - None: no testbench run places a compute reset in that window.
+     - Releases 1.0 to 3.0: documented in the interface document, section 5.1. Release 3.1: the
+       copies' clock gates no longer open on the compute reset, so a copy is held from its load
+       until the next request is taken (specification, section 12), made as a metal-only change
+       of the 3.0 layout (run 35).
+     - The compute reset bench (``make resets-bench``, an extra bench of both 3.1 sign-off
+       configurations) places 872 snapshot and 1,409 apply resets at 6.25 ns over every order of
+       ``clk`` and ``hclk`` edges. Release 3.0's RTL fails it in this window
+       (``make resets-bench-fails``, fault ``copies_cleared_by_reset``); 3.1's RTL, its netlist
+       and the ECO's routed netlist pass (run 35).
    * - R29
      - Two mutants that drop the first three or four busy terms of a slice's root gate enable
        (``pipeline_busy``), in slices 4 and 1, survived the testbench and were taken for changes
@@ -326,3 +332,57 @@ in a reading of release 2.0's records, testbench and flow before the work on rel
      - The bound is derived for 6.25 ns as 0.31 ns (specification, section 11.1), and holds at
        both grades on the one layout.
      - ``make clock-report`` at both periods (run 31).
+
+5 Findings on release 3.0
+=========================
+
+The findings below were made in a reading of release 3.0's records, flow and CI before the work on
+release 3.1 began, and in the work on it. R28, of the review of the 160 MHz grade, is closed in
+release 3.1 (section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R34
+     - CI took from half an hour to over an hour, nearly all of it in the equivalence proof of the
+       netlist built at 6.25 ns, whose budget of 7,200 s was two thirds of CI's limit of 180
+       minutes. A proof that runs out of budget fails, so a slow machine could block a landing.
+     - medium
+     - The equivalence checker searched on one thread, since the job named no thread count. The
+       job now names the Makefile's ``THREADS``, and the same proof took 31 s and 32 s on eight
+       threads and 46 s on four, against 1,356 s to over 3,400 s on one. Its budget is 1,800 s.
+     - Three recorded CI runs (run 36).
+   * - R35
+     - Mutant 110 of run 33 (the compute reset of ``apply_armed`` removed) survived the benches and
+       was argued to change no output, without a run.
+     - low
+     - The compute reset bench kills it in two ways: an apply whose acknowledge is in flight is
+       taken a second time after a 3-cycle reset and copies an APPLIED_SAMPLE of 0, and an apply
+       dropped by a reset is loaded late, so detections appear with every hypothesis disabled.
+     - ``armed_kept_in_reset`` among the held-copy mutants (``make eco2-mutants``), and the
+       sign-off's mutant check of both 3.1 configurations (run 35).
+   * - R36
+     - Fast-corner hold at sign-off is +0.049 ns with a flow margin of 0.03 ns (run 32), and a
+       metal-only change can repair hold only with spare buffers and inverters, of which the
+       nearest stand hundreds of microns away from most logic.
+     - low
+     - The ECO changes no clock net and needs no repair. The run record gives the worst setup and
+       hold through every rewired net at both corners, before and after (``make eco2-endpoints``).
+     - Run 35, section 3: hold through the rewired nets moves by -12 to +164 ps and stays at
+       +0.197 ns or more at the fast corner; the sign-off's hold stays +0.049 ns.
+   * - R37
+     - The interface document said that an event on the copy edge is in a snapshot's copy. The
+       copy loaded on that edge holds the counts through the edge before it, the take edge, and a
+       descriptor is counted one edge later still.
+     - low
+     - The interface document, section 4.2, gives by edge which samples and descriptors a copy
+       counts.
+     - The compute reset bench checks every completed snapshot's SAMPLES against the samples
+       accepted through the take edge.
+

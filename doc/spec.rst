@@ -643,8 +643,8 @@ trunk, so those enables have less than the table gives. On release 2.0's layout 
 by up to 0.23 ns at 6.25 ns (section 11.5).
 
 Every crossing between ``clk`` and ``hclk``, and the reset input into its synchronizer, is bounded
-by one ``clk`` period, 6.25 ns, so that the handshakes of section 3 keep their latency in ``clk``
-cycles. The configuration data lead the apply request by at least one ``hclk`` cycle and are
+by one ``clk`` period, 6.25 ns, so that the handshakes of the interface document, section 4, keep
+their latency in ``clk`` cycles. The configuration data lead the apply request by at least one ``hclk`` cycle and are
 loaded two ``clk`` cycles after the request at the earliest, so they have at least 27.65 ns, well
 beyond that bound. In shift, ``scan_en`` is timed from the mean ``clk`` arrival, about 2.3 ns
 at the slow corner, so its buffer tree has the bound less that arrival, the port budget and the
