@@ -23,8 +23,13 @@ into ``build/acq_bank/handoff/`` under the block's name, with a manifest of each
 SHA-256 and the commit they were built from. None of them is committed, because every one is a
 build product of the committed scripts.
 
-These notes describe release 3.0 (release notes, section 5). It is one layout, signed off at two
-grades of the compute clock: 160 MHz (6.25 ns) and 136 MHz (7.35 ns). Its function and ports are
+These notes describe release 3.1 (release notes, section 6), a metal-only change of release 3.0
+(release notes, section 5). Its cells, their places and every layer below Via1 and above Metal4
+are those of release 3.0, and section 7.1 gives the masks that changed. ``make eco2-handoff``
+gathers its views from ``build/acq_bank_eco2/`` into ``build/acq_bank_eco2/handoff/``, in the
+same files and folders as the table below gives for release 3.0 under ``build/acq_bank/``.
+Release 3.0 is one layout, signed off at two grades of the compute clock: 160 MHz (6.25 ns) and
+136 MHz (7.35 ns), and so is release 3.1. Its function and ports are
 those of release 2.0, and so are its outline and every signal pin's position, layer and size:
 ``make check-pins`` compares the pins of the routed DEF with the table taken from release 2.0's
 routed DEF (``flow/pins.txt``) and finds all 184 equal (run 33). A chip floorplanned against
@@ -199,3 +204,24 @@ because the timer then reports an unclocked register, which neither the flow's c
 nor the sign-off accepts. The flip-flops of ``spine0`` are on ``hclk``, behind a clock gate of the
 AHB-Lite register file, and all others are on ``clk``. The spare flip-flops are outside the scan
 chains.
+
+7.1 Spare cells and masks after release 3.1
+-------------------------------------------
+
+Release 3.1 uses no spare cell, so all 152 remain as table 6.6 gives them, with every input tied
+and every output open. The change moves two gate pins to other nets, and only the wires of the
+four nets that lose or gain these pins differ from release 3.0 (run 35). A comparison of the two
+GDS files, layer by layer on the merged shapes (``make eco2-masks``), gives the masks below.
+
+=============================================================  =============================
+Layers                                                          Release 3.1 against 3.0
+=============================================================  =============================
+Via1, Metal2, Via2, Metal3, Via3, Metal4                        changed
+Metal1, Via4, Metal5, TopVia1, TopMetal1                        unchanged
+Every layer below Metal1 (the cells, fillers and taps)          unchanged
+=============================================================  =============================
+
+Metal1 keeps its merged shape because the Via1 cuts that the change removes and adds sit on cell
+pins whose Metal1 covers their enclosures. The sign-off's frozen check counts these vias as
+Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
+

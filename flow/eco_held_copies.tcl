@@ -313,8 +313,11 @@ proc trim_wire {net lost_boxes} {
     for {set index 0} {$index < $count} {incr index} {
         set path [lindex $paths $index]
         if {![lindex $kept $index]} {
-            foreach box [lindex $boxes $index] {
-                lappend layers [[lindex $box 0] getName]
+            set via [lsearch -index 0 -inline $path via]
+            if {$via ne ""} {
+                lappend layers [lindex [split [[lindex $via 1] getName] _] 0]
+            } else {
+                lappend layers [[lindex [lindex $path 0] 1] getName]
             }
             continue
         }
