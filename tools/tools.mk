@@ -135,7 +135,9 @@ $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
 	    > $(EQUIV_DIR)/$*/job.yaml
-	cd $(EQUIV_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	start=$$(date +%s); \
+	cd $(EQUIV_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; \
+	echo "equivalence: $* proved in $$(( $$(date +%s) - start )) s on $(THREADS) threads"
 	tail -3 $(EQUIV_DIR)/$*/run.log
 	touch $@
 
