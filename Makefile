@@ -276,7 +276,9 @@ scan-sim: $(CHECKS)/placed.scan
 
 $(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
 
+ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
+endif
 
 $(PLACED_NETLIST): $(BUILD)/placed.odb scripts/write_placed_netlist.tcl
 	mkdir -p $(CHECKS)
