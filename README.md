@@ -9,13 +9,14 @@ finds local maxima above a CFAR threshold, and sends each detection as a 64-bit 
 
 <img src="doc/images/acq_bank_units.png" width="800" alt="acq_bank placed cells coloured by unit">
 
-The picture shows the routed block of release 3.0 with its cells coloured by unit: the slice SRAMs
+The picture shows the routed block of release 3.1 with its cells coloured by unit: the slice SRAMs
 h0 to h5 in rows along both long edges, the queue SRAM in the spine, the spine's units between
-them, and the pin groups on the west, north and south edges (`make unit-picture`).
+them, and the pin groups on the west, north and south edges
+(`make unit-picture BUILD=build/acq_bank_eco2`). Its cells and their places are release 3.0's.
 
 ## Targets and results
 
-The block is **signed off** in four releases, each named by the commit of its design.
+The block is **signed off** in five releases, each named by the commit of its design.
 
 - Release 1.0 is commit c4044fc. `make signoff` from a clean checkout gave SIGNOFF PASS (run 16),
   and so did the release run on the same build (run 17).
@@ -31,34 +32,40 @@ The block is **signed off** in four releases, each named by the commit of its de
   160 MHz and 136 MHz, on release 2.0's die with every pin at its release 2.0 position, with
   release 2.0's function and 152 spare cells for a later metal-only change. `make signoff` from a
   clean checkout signed off both grades (run 33), and so did the release run of each grade (run 34).
+- Release 3.1 is commit 610a097. It is a metal-only change of release 3.0's routed database at
+  both grades: the compute-side counter copies and apply sample are held through a compute reset,
+  so that a counter or APPLIED_SAMPLE read never returns cleared values (review table, R28). No
+  cell is added, removed, resized or moved, no spare cell is used, and six masks change, Via1 to
+  Metal4. `make signoff` from a clean checkout rebuilt release 3.0, applied the ECO and signed off
+  both releases at both grades (run 37), and the release run of each 3.1 grade passed (run 38).
 
-The table gives each target of the specification against the figures of the four releases: run
-16 for release 1.0, run 20 for release 1.1, run 26 for release 2.0 and run 33 for both grades of
-release 3.0. Runs are recorded in `runs/`. Every output of release 2.0, at every clock edge of the
+The table gives each target of the specification against the figures of the five releases: run
+16 for release 1.0, run 20 for release 1.1, run 26 for release 2.0, run 33 for both grades of
+release 3.0 and run 37 for both grades of release 3.1. Runs are recorded in `runs/`. Every output of release 2.0, at every clock edge of the
 testbench's twelve runs, equals that of release 1.1, and every output of release 3.0 equals that
 of release 2.0 (`make trace-compare`). The limits of release 3.0 at 160 MHz are the same as at
 136 MHz, with the compute clock at 6.25 ns, the crossing bounds at 6.25 ns, the latency in cycles
 of the faster clock, and full-load power at most 32.3 mW.
 
-| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) | Release 3.0, 160 MHz (6e7c625, run 33) | Release 3.0, 136 MHz (6e7c625, run 33) |
-|---|---|---|---|---|---|---|
-| Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
-| Detection latency | 84 cycles | 73 | 73 | 73 | 73 | 73 |
-| Cells (synthesized) | about 30,000; 60,000 ceiling; 31,500 for 2.0 and 3.0 | 36,602 (open) | 36,729 for the patched RTL | 30,902 | 30,716 (at 6.25 ns) | same netlist |
-| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 52.00% | unchanged (frozen) | 2,950.56 x 737.10 um (4.003:1), 2,174,858 um2, 52.03% | release 2.0's die and pins; instances 51.6% | same layout |
-| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns | +0.762 / +0.523 ns | +0.226 / +0.575 ns | +1.326 / +0.575 ns |
-| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns | +0.124 / +0.376 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns |
-| Register skew, clk / hclk, slow | 0.35 ns; 0.31 ns for 3.0 | 0.284 / 0.101 ns | 0.284 / 0.101 ns | 0.329 / 0.062 ns | 0.293 / 0.074 ns (bound 0.31) | 0.293 / 0.074 ns (bound 0.31) |
-| SRAM clock lead, slow | 0.40 ns | 0.778 ns | 0.779 ns | 1.023 ns | 1.021 ns | 1.021 ns |
-| Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% |
-| Standard-cell power, full load | 32.3 mW for 2.0 and 3.0 | 35.844 mW | 35.847 mW | 25.492 mW | 28.958 mW | 24.647 mW |
-| Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) |
-| Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) |
-| Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) | 12 (run 32) | same layout |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | 0.109% | 0.092% |
-| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | 96.7% / 85.0% with the frame spacing bench; 93.3% / 80.0% by the testbench alone | the same |
-| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 98.0% |
+| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) | Release 3.0, 160 MHz (6e7c625, run 33) | Release 3.0, 136 MHz (6e7c625, run 33) | Release 3.1, 160 MHz (610a097, run 37) | Release 3.1, 136 MHz (610a097, run 37) |
+|---|---|---|---|---|---|---|---|---|
+| Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
+| Detection latency | 84 cycles | 73 | 73 | 73 | 73 | 73 | 73 | 73 |
+| Cells (synthesized) | about 30,000; 60,000 ceiling; 31,500 for 2.0 and 3.0 | 36,602 (open) | 36,729 for the patched RTL | 30,902 | 30,716 (at 6.25 ns) | same netlist | 30,705 for the patched RTL | same netlist |
+| Outline | 4:1 at 52%, die at most 2,386,000 um2 | 3,084.48 x 771.12 um (4.000:1), 52.00% | unchanged (frozen) | 2,950.56 x 737.10 um (4.003:1), 2,174,858 um2, 52.03% | release 2.0's die and pins; instances 51.6% | same layout | release 3.0's layout, frozen | same layout |
+| Setup, slow corner, func / shift | 0 ns | +0.770 / +0.363 ns | +0.769 / +0.362 ns | +0.762 / +0.523 ns | +0.226 / +0.575 ns | +1.326 / +0.575 ns | +0.084 / +0.576 ns | +1.184 / +0.576 ns |
+| Hold, fast / slow corner | 0 ns | +0.095 / +0.342 ns | +0.095 / +0.333 ns | +0.124 / +0.376 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns |
+| Register skew, clk / hclk, slow | 0.35 ns; 0.31 ns for 3.0 | 0.284 / 0.101 ns | 0.284 / 0.101 ns | 0.329 / 0.062 ns | 0.293 / 0.074 ns (bound 0.31) | 0.293 / 0.074 ns (bound 0.31) | 0.293 / 0.074 ns (bound 0.31) | 0.293 / 0.074 ns (bound 0.31) |
+| SRAM clock lead, slow | 0.40 ns | 0.778 ns | 0.779 ns | 1.023 ns | 1.021 ns | 1.021 ns | 1.021 ns | 1.021 ns |
+| Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% | 99.8% |
+| Standard-cell power, full load | 32.3 mW for 2.0 and 3.0 | 35.844 mW | 35.847 mW | 25.492 mW | 28.958 mW | 24.647 mW | 28.958 mW | 24.647 mW |
+| Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) |
+| Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) |
+| Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) | 12 (run 32) | same layout | 12, release 3.0's cells | same layout |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | 0.109% | 0.092% | 0.108% | 0.092% |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | 96.7% / 85.0% with the frame spacing bench; 93.3% / 80.0% by the testbench alone | the same | MUTANTS160 | MUTANTS136 |
+| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 98.0% | COVER160 | COVER136 |
 
 Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
 scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
@@ -82,16 +89,22 @@ derate stays. Two of six stands 0.9 points under its limit at both grades, the c
 17 ps under its bound of 0.31 ns, fast-corner hold at sign-off +0.049 ns, and the shared logic
 takes 20.8% of full load against the plan's allowance of 17.5%. Four mutant survivors change no
 output (run 33). The slice's staging change has no equivalence proof against its release 2.0 form, since
-the registers do not line up, and rests on the testbench and the trace check. CI takes from half
-an hour to over an hour, over its aim of 20 minutes, mostly in the equivalence proof of the netlist
-built at 6.25 ns, whose search time varies widely (release notes, section 5.2).
+the registers do not line up, and rests on the testbench and the trace check.
+
+Closed in release 3.1: the compute reset that can tear a counter or APPLIED_SAMPLE read (R28),
+with a bench of the project's own that places a compute reset at every phase of both handshakes
+and fails on release 3.0 (`make resets-bench`, `make resets-bench-fails`); survivor 110 of run 33,
+now killed by that bench (R35); and CI time, now about 7 minutes, since the equivalence proof runs
+on eight threads (R34, run 36). Open in release 3.1: every open item of release 3.0 but these.
+The 160 MHz grade's setup slack falls from +0.226 to +0.084 ns, because the weak driver of the
+apply load now also drives the 180 um branch to the applied-sample gate, and no spare cell stands
+near enough to buffer it (run 35).
 `doc/release.rst` lists every open item.
 
 ## Release
 
 `doc/release.rst` gives, for each release, its commit, its sign-off runs, what it closes and leaves
-open, how to build its hand-off views, and how to rebuild releases 1.0, 1.1 and 2.0 from their
-commits.
+open, how to build its hand-off views, and how to rebuild releases 1.0, 1.1, 2.0 and 3.0.
 
 ## Building and testing
 
@@ -99,17 +112,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench, coverage and mutant checks, the flow through global placement,
+It runs the sign-off command's lock, design, bench, coverage and mutant checks, the lock, design
+and bench checks of both release 3.1 grades on the patched RTL, the flow through global placement,
 scan stitching and the spare cells with the floorplan and scan check, the equivalence proof of the
-stitched netlist against the RTL, and the early sign-off checks on the stitched layout.
+stitched netlist against the RTL, and the early sign-off checks on the stitched layout. It takes
+about 7 minutes (run 36).
 
-`make signoff` rebuilds everything from a clean checkout: synthesis, layout to GDS at 6.25 ns, the
+`make signoff` rebuilds everything from a clean checkout, release 3.0 first: synthesis, layout to GDS at 6.25 ns, the
 hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
 scan-inserted netlists, SPEF, and the SDC of each grade and mode), the project's own checks on the
 routed layout, the gap flag mutants, the frame spacing bench, the pin check, and the whole sign-off
 of each grade: `signoff/acq_bank_160.toml` (160 MHz, `make signoff-160`) and
-`signoff/acq_bank.toml` (136 MHz, `make signoff-136`). Every reader of the SDC names its grade
-in `CLK_PERIOD` (6.25 or 7.35), which the Makefile sets to 6.25 for the layout.
+`signoff/acq_bank.toml` (136 MHz, `make signoff-136`). It then applies release 3.1's patch to a
+copy of the RTL (`eco/held_copies/rtl.patch`, `make eco2-source`), runs the ECO stage on the
+routed DEF (`make eco2-layout`, into `build/acq_bank_eco2/`), builds the ECO's views, hand-off
+folder and checks, the compute reset bench and the held-copy mutants, and signs off
+`signoff/acq_bank_eco2_160.toml` and `signoff/acq_bank_eco2.toml` (`make signoff-eco2-160`,
+`make signoff-eco2-136`). Every reader of the SDC names its grade in `CLK_PERIOD` (6.25 or
+7.35), which the Makefile sets to 6.25 for the layout.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make handoff`
 (the views and the three power reports of each grade in one folder with a manifest), `make power`
@@ -129,7 +149,12 @@ bench), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell remova
 whose cells end in nothing, and the old scripts failing on it). `make census` counts cells by unit
 at the period in `CLK_PERIOD` (run 22), `scripts/outline.py` derives the frozen outline from the
 instance area, and `scripts/pin_table.py` wrote the pin table from release 2.0's routed DEF.
-`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, one grade after the other.
+`make eco2-handoff` gathers release 3.1's views and power reports, `make eco2-masks` compares its
+GDS with release 3.0's mask by mask, `make eco2-endpoints` times the rewired nets before and after,
+`make eco2-picture` draws them, `make eco2-mutants` (and `eco2-mutants-fails`) runs the held-copy
+mutants, and `make resets-bench`, `resets-bench-fails` and `resets-bench-gates` run the compute
+reset bench on the patched RTL, on release 3.0's RTL and on a netlist.
+`make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
 KLayout, the IHP SG13G2 PDK under `$PDK_ROOT`, and the synthesis, layout, simulation and equivalence
@@ -144,12 +169,13 @@ is never committed.
 | `doc/interface.rst` | ports, registers and ordering rules |
 | `doc/design_review.rst` | plan review findings and their cover |
 | `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
-| `doc/release.rst` | releases 1.0 to 3.0: commits, sign-off runs, closed and open items, views |
+| `doc/release.rst` | releases 1.0 to 3.1: commits, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, planted faults, gap flag mutants, the trace check, the idle-cell test |
+| `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, the compute reset bench, planted faults, gap flag mutants, the trace check, the idle-cell test |
+| `eco/` | release 3.1's RTL patch, its mutants and their runner |
 | `flow/` | constraints by mode and the layout scripts |
-| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census, unit census, outline |
-| `signoff/` | sign-off configuration of each grade and their shared settings, the specification's limits, open items |
+| `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census, unit census, outline, the ECO's mask comparison and rewired-net timing |
+| `signoff/` | sign-off configuration of each grade of releases 3.0 and 3.1 and their shared settings, the specification's limits, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
