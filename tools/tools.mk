@@ -106,7 +106,13 @@ EQUIV_DIR := $(shell mkdir -p $(BUILD) && cd $(BUILD) && pwd -P)/equiv
 
 # eqcheck searches on one thread unless the job names more. On the netlist
 # built at 6.25 ns that took 1,356 s to over an hour; on eight threads the
-# same proof took 31 s and 32 s, and on four 46 s.
+# same proof took 31 to 35 s in five runs and 1,353 s in a sixth. The time
+# of a search is drawn anew in every run, so the proof runs in attempts of
+# EQUIV_ATTEMPT_S each. An attempt without an answer (exit 2) starts the
+# next one; any other exit ends the target, and only exit 0 passes.
+EQUIV_ATTEMPTS  ?= 4
+EQUIV_ATTEMPT_S ?= 300
+
 $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
 	gatesyn ref --top acq_bank --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port 'scan_out' \
@@ -131,13 +137,23 @@ $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	    "constants: {scan_en: 0}" \
 	    "hints: ['in/stages']" \
 	    "threads: $(THREADS)" \
-	    "budget_wall_s: 1800" \
+	    "budget_wall_s: $(EQUIV_ATTEMPT_S)" \
 	    "report_json: report.json" \
 	    "log_file: eqcheck.log" \
 	    > $(EQUIV_DIR)/$*/job.yaml
-	start=$$(date +%s); \
-	cd $(EQUIV_DIR)/$* && eqcheck --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }; \
-	echo "equivalence: $* proved in $$(( $$(date +%s) - start )) s on $(THREADS) threads"
+	cd $(EQUIV_DIR)/$* && attempt=1 && while :; do \
+	    start=$$(date +%s); \
+	    eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
+	    seconds=$$(( $$(date +%s) - start )); \
+	    cp run.log run.$$attempt.log; \
+	    if [ $$status -eq 0 ]; then \
+	        echo "equivalence: $* proved in $$seconds s on $(THREADS) threads, attempt $$attempt"; break; \
+	    fi; \
+	    tail -20 run.log; \
+	    echo "equivalence: $* attempt $$attempt ended with exit $$status after $$seconds s"; \
+	    if [ $$status -ne 2 ] || [ $$attempt -ge $(EQUIV_ATTEMPTS) ]; then exit 1; fi; \
+	    attempt=$$(( attempt + 1 )); \
+	done
 	tail -3 $(EQUIV_DIR)/$*/run.log
 	touch $@
 
