@@ -601,7 +601,7 @@ module acq_bank_resets_tb;
         end
         if (status_hresp === 1'b0 && is_handshake) begin
             request_t request;
-            request                   = '{default: 0};
+            request                   = '{role: ROLE_NONE, default: 0};
             request.outstanding       = 1'b1;
             request.issue_clk_edge    = op.issue_clk_edge;
             request.request_hclk_edge = op.evaluate_edge + 1;
@@ -1266,8 +1266,8 @@ module acq_bank_resets_tb;
         reset_at      = new[count_through.size()];
         reset_bit_at  = new[longint'(TIME_LIMIT_NS / 7.0) + 16];
         hclk_time     = new[reset_bit_at.size()];
-        apply_request    = '{default: 0};
-        snapshot_request = '{default: 0};
+        apply_request    = '{role: ROLE_NONE, default: 0};
+        snapshot_request = '{role: ROLE_NONE, default: 0};
         start();
         case (test_name)
             "snapshot_reset" : sweep(ADDRESS_SNAPSHOT, 0);
