@@ -47,8 +47,12 @@ module acq_bank_resets_tb;
         return n * clock_ps - clock_ps / 2;
     endfunction
 
+    // $realtime goes through a real variable: Verilator rounds it to whole
+    // time units when it stands in the cast itself.
     function automatic longint now_ps();
-        return longint'($realtime * 1000.0);
+        real now;
+        now = $realtime;
+        return longint'(now * 1000.0);
     endfunction
 
     // clk edges at or before a time that falls on no edge
