@@ -31,3 +31,35 @@ acq_bank-160,setup_slack_ns,0.225812
 acq_bank-160,synth_cells,30716
 acq_bank-160,timed_endpoints,37591
 acq_bank-160,wire_length_um,2.35637e+06
+acq_bank_eco2,bench_cycles_per_sample,32
+acq_bank_eco2,bench_detect_latency_cycles,73
+acq_bank_eco2,cell_area_um2,763013
+acq_bank_eco2,cell_power_mw,24.2538
+acq_bank_eco2,core_area_um2,2.0045e+06
+acq_bank_eco2,die_area_um2,2.17486e+06
+acq_bank_eco2,excepted_endpoints,18482
+acq_bank_eco2,exceptions,7
+acq_bank_eco2,hold_slack_ns,0.049362
+acq_bank_eco2,max_delays_ns,7.35
+acq_bank_eco2,period_ns,7.35
+acq_bank_eco2,power_mw,54.3971
+acq_bank_eco2,setup_slack_ns,0.575501
+acq_bank_eco2,synth_cells,30705
+acq_bank_eco2,timed_endpoints,37591
+acq_bank_eco2,wire_length_um,2.35645e+06
+acq_bank_eco2-160,bench_cycles_per_sample,32
+acq_bank_eco2-160,bench_detect_latency_cycles,73
+acq_bank_eco2-160,cell_area_um2,763013
+acq_bank_eco2-160,cell_power_mw,28.445
+acq_bank_eco2-160,core_area_um2,2.0045e+06
+acq_bank_eco2-160,die_area_um2,2.17486e+06
+acq_bank_eco2-160,excepted_endpoints,18482
+acq_bank_eco2-160,exceptions,7
+acq_bank_eco2-160,hold_slack_ns,0.049362
+acq_bank_eco2-160,max_delays_ns,6.25
+acq_bank_eco2-160,period_ns,6.25
+acq_bank_eco2-160,power_mw,63.8542
+acq_bank_eco2-160,setup_slack_ns,0.083634
+acq_bank_eco2-160,synth_cells,30705
+acq_bank_eco2-160,timed_endpoints,37591
+acq_bank_eco2-160,wire_length_um,2.35645e+06
