@@ -355,9 +355,10 @@ release 3.1 (section 4).
        minutes. A proof that runs out of budget fails, so a slow machine could block a landing.
      - medium
      - The equivalence checker searched on one thread, since the job named no thread count. The
-       job now names the Makefile's ``THREADS``, and the same proof took 31 s and 32 s on eight
-       threads and 46 s on four, against 1,356 s to over 3,400 s on one. Its budget is 1,800 s.
-     - Three recorded CI runs (run 36).
+       job now names the Makefile's ``THREADS``, and the same proof took 28 to 35 s on eight
+       threads in most runs, against 1,356 s to over 3,400 s on one. One run took 1,353 s, so the
+       proof now runs in up to four attempts of 300 s, each drawn anew.
+     - Three recorded CI runs of 384, 417 and 623 s (run 36).
    * - R35
      - Mutant 110 of run 33 (the compute reset of ``apply_armed`` removed) survived the benches and
        was argued to change no output, without a run.
@@ -366,7 +367,8 @@ release 3.1 (section 4).
        taken a second time after a 3-cycle reset and copies an APPLIED_SAMPLE of 0, and an apply
        dropped by a reset is loaded late, so detections appear with every hypothesis disabled.
      - ``armed_kept_in_reset`` among the held-copy mutants (``make eco2-mutants``), and the
-       sign-off's mutant check of both 3.1 configurations (run 35).
+       sign-off's mutant check of both 3.1 configurations, where 110 and also 108 (``snapshot_copy``
+       set in reset, which in 3.1 clears the held copies) are killed (run 37).
    * - R36
      - Fast-corner hold at sign-off is +0.049 ns with a flow margin of 0.03 ns (run 32), and a
        metal-only change can repair hold only with spare buffers and inverters, of which the

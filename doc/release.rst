@@ -417,12 +417,12 @@ Open in this release:
   sign-off's proofs of the netlist against the RTL cover it.
 * A compute reset that begins while a snapshot's acknowledge is crossing can let counters valid
   read 1 with cleared counts for one ``hclk`` cycle (R28). It is documented and has no testbench
-  run.
+  run. Release 3.1 closes it (section 6).
 * CI takes from half an hour to over an hour against its aim of 20 minutes, mostly in the
   equivalence proof of the netlist built at 6.25 ns, whose fast arithmetic forms take the checker
   long and unevenly: 1,356 s at 3cc1c70, 2,342 s at b6326d0, and over 3,400 s, still searching,
   at 7b0a52e when this section was written. Its budget is 7,200 s. Release 2.0's proof took about
-  a minute.
+  a minute. The cause was a proof on one thread; release 3.1 closes it (section 6).
 
 5.3 Hand-off views
 ------------------
@@ -440,3 +440,132 @@ Release 2.0 rebuilds from a clean checkout of commit 9915652 with an empty build
 ``make -j2 signoff`` builds its layout at 7.35 ns and signs off ``signoff/acq_bank.toml``, as in
 run 26. Its testbench equals the lock, so its lock check passes. Its SDC has no ``CLK_PERIOD``, and
 its pins come from its own placement, which ``flow/pins.txt`` of release 3.0 copies.
+
+6 Release 3.1
+=============
+
+Release 3.1 is a metal-only change of release 3.0 at both grades. The compute-side counter copies
+and apply sample are held through a compute reset, so that a read of a counter while counters
+valid is set, and APPLIED_SAMPLE, always return the values of one completed snapshot or apply
+(specification, section 12, and the interface document, section 5.1). This closes R28, which had
+stood in every release. The design of release 3.1 is commit e77a057. Every later commit changes
+only documents and records.
+
+What changed against release 3.0:
+
+* RTL: the patch ``eco/held_copies/rtl.patch`` takes the compute reset out of the enables of the
+  two clock gates of the copies. Make applies it to a copy of the RTL under
+  ``build/acq_bank_eco2/src/``, and ``rtl/`` stays release 3.0's.
+* Layout (run 35): ``flow/eco_held_copies.tcl`` rewires release 3.0's routed DEF. One OR2 input
+  and one clock-gate enable pin move to other nets, the two nets that lose a pin are trimmed back
+  to their other pins, and the two that gain one are routed again on Metal2 and Metal3. No cell
+  is added, removed, resized or moved, and no spare cell is used: all 152 remain. Four nets
+  change, and six masks: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
+* Checks: the compute reset bench (``tests/resets/``), an extra bench of both 3.1
+  configurations, with its fault ``copies_cleared_by_reset``; nine mutants of the new logic
+  (``make eco2-mutants``); the mask comparison, the timing through the rewired nets, the ECO's
+  hold census and its picture.
+* Sign-off configuration: ``signoff/acq_bank_eco2.toml`` (136 MHz) and
+  ``signoff/acq_bank_eco2_160.toml`` (160 MHz), with release 3.0's modes, ports, crossings, power
+  workload and goals, their shared settings in ``signoff/acq_bank_eco2.common.toml``, a
+  ``[frozen]`` table on release 3.0's routed DEF, and goals of 0 cells added, removed, resized and
+  moved and at most 4 nets rerouted.
+* CI: the equivalence proof runs on eight threads, in up to four attempts of 300 s, and CI took
+  384 to 623 s in three recorded runs (run 36).
+
+Runs 35 to 38 record the work.
+
+6.1 Figures
+-----------
+
+The table gives the main figures of release 3.1 at each grade from its clean-checkout sign-off
+(run 37) beside release 3.0's (run 33). Power is at the typical corner with the testbench's
+activity at the grade's period.
+
+=======================================  ======================  ======================  ======================  ======================
+Figure                                   3.0, 160 MHz            3.1, 160 MHz            3.0, 136 MHz            3.1, 136 MHz
+=======================================  ======================  ======================  ======================  ======================
+Synthesized cells                        30,716                  30,705 (patched RTL)    30,716                  30,705
+Setup slack, slow, func / shift          +0.226 / +0.575 ns      +0.084 / +0.576 ns      +1.326 / +0.575 ns      +1.184 / +0.576 ns
+Hold slack, fast / slow                  +0.049 / +0.169 ns      +0.049 / +0.169 ns      +0.049 / +0.169 ns      +0.049 / +0.169 ns
+Register skew, clk / hclk, slow (own)    0.293 / 0.074 ns        0.293 / 0.074 ns        same layout             same layout
+Static IR drop                           0.109%                  0.109%                  0.092%                  0.092%
+Standard cells, full load                28.958 mW               28.958 mW               24.647 mW               24.647 mW
+Two of six, of full load                 12.759 mW, 44.1%        12.759 mW, 44.1%        10.878 mW, 44.1%        10.878 mW, 44.1%
+Idle, of full load                       1.992 mW, 6.9%          1.992 mW, 6.9%          1.752 mW, 7.1%          1.752 mW, 7.1%
+Cells added, removed, resized, moved     \-                      0, 0, 0, 0              \-                      0, 0, 0, 0
+Nets rerouted                            \-                      4                       \-                      4
+DRC, LVS, antennas, router               0, pass, 0, 0           0, pass, 0, 0           0, pass, 0, 0           0, pass, 0, 0
+Mutants, all / control                   96.7% / 85.0%           96.7% / 95.0%           96.7% / 85.0%           96.7% / 95.0%
+Lines, branches                          99.31% / 97.95%         99.31% / 97.61%         99.31% / 97.95%         99.31% / 97.61%
+Throughput, latency                      32.00, 73 cycles        32.00, 73 cycles        32.00, 73 cycles        32.00, 73 cycles
+=======================================  ======================  ======================  ======================  ======================
+
+The routed power of the three runs equals release 3.0's to the microwatt, since the four rewired
+nets carry almost no activity. The 160 MHz grade loses 0.142 ns of setup slack on the path from
+``s_axis_tvalid`` through ``apply_load`` to the enable of the code store's copy gate, because the
+apply load's inv_1 driver now also drives the 180 um branch to the applied-sample gate (run 35,
+section 3).
+
+The runs that signed it off:
+
+=====  =====================================================  ===============================
+Run    Command                                                Verdict
+=====  =====================================================  ===============================
+37     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS for all four, 31
+       clean checkout of e77a057: release 3.0 at both         checks passed for each 3.1
+       grades, the ECO, and release 3.1 at both grades        grade and 30 for each 3.0 grade,
+                                                              with the kit's extra DRC rules
+38     ``signoff run signoff/acq_bank_eco2.toml --release``   SIGNOFF PASS, 32 checks passed,
+       on the build of run 37, with the recorded figures      the record check among them
+38     ``signoff run signoff/acq_bank_eco2_160.toml           SIGNOFF PASS, 32 checks passed,
+       --release`` on the same build                          the record check among them
+=====  =====================================================  ===============================
+
+6.2 Closed and open
+-------------------
+
+Closed in this release: the torn counter and APPLIED_SAMPLE reads under a compute reset (R28),
+with a bench that places a compute reset at every phase of both handshakes and at every order of
+the two clocks' edges, which fails on release 3.0's RTL and passes on 3.1's RTL, its netlist and
+the ECO's routed netlist; survivors 108 and 110 of run 33, which that bench kills (R35); CI time,
+from half an hour or more to 384 to 623 s in three recorded runs (R34, run 36); and the interface
+document's account of which events a snapshot counts (R37).
+
+Open in this release:
+
+* Every open item of release 3.0 stays open but R28 and CI time: no metal fill, SPEF corners
+  scaled from one extraction, no OCV derate in the Liberty views' clock-to-output arcs, two of six
+  0.9 points under its limit, the clk register skew 17 ps under its bound, fast-corner hold at
+  +0.049 ns, the staging change without an equivalence proof against release 2.0.
+* The 160 MHz grade's setup slack is +0.084 ns, down from +0.226 ns (run 35). The nearest spare
+  buffer stands about 500 um from the apply logic, so no spare can take the new branch's load, and
+  a metal-only change may not resize the driver.
+* Two mutant survivors of the sign-off's draw, 8 (a clock gate's test enable inverted in scan
+  mode) and 95 (the compute reset of ``u_cfar.threshold_busy``), both of run 33, change no output.
+  At a release, where the extra benches do not count, the locked testbench alone catches 93.3%
+  and 80.0%. Branch coverage is 97.61% against release 3.0's 97.95%, for a reason not looked into.
+* The compute reset bench's gate-level runs use zero-delay cell models, so a synchronizer that
+  resolves one edge late is covered by the sweep of clock orders, not by a model of it. Its
+  DETECTIONS, DROPS and DESCRIPTORS stay 0, so only SAMPLES shows a torn count.
+* The sign-off's frozen check counts a via as a shape of its lower layer, so Metal1 is not in its
+  list of unchanged layers, although the merged Metal1 mask does not change (run 35, section 4).
+
+6.3 Hand-off views
+------------------
+
+``make eco2-handoff`` builds the views of release 3.1 from a clean checkout of its commit and
+gathers them into ``build/acq_bank_eco2/handoff/`` with ``MANIFEST.txt``: the GDS, LEF, Liberty
+at the slow and fast corners, the routed netlist, the scan-inserted netlist (that of the ECO's
+routed layout), SPEF, the SDC of each grade and mode, and the three power reports of each grade
+under ``power/160`` and ``power/136``. The integration notes give the spares that remain and the
+masks that changed (section 7.1).
+
+6.4 Rebuilding release 3.0
+--------------------------
+
+Release 3.0's RTL, testbench, constraints, flow and sign-off configurations are unchanged in
+release 3.1's commit, so ``make signoff-136 signoff-160`` there builds and signs off release 3.0
+as before, and its routed DEF has the MD5 digest 29b36f5207b36e9b9aac06a9c57e6ebd of run 33
+(run 37). A clean checkout of 6e7c625 rebuilds it too, as in run 33.
+

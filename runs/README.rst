@@ -53,6 +53,10 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 32    hold census, 160 MHz        d970ff1  +0.226    0         +0.049    7 edges   0      1,116,437    32_hold_census.rst
 33    sign-off, clean, both       6e7c625  +0.226    0         +0.049    -         0      1,116,437    33_signoff_both_grades.rst
 34    release runs, both grades   4ad8932  +0.226    0         +0.049    -         0      1,116,437    34_release_runs.rst
+35    ECO 2, metal only, routed   d744793  +0.084    0         +0.049    -         0      1,116,437    35_eco_held_copies.rst
+36    CI time                     aea89e6  -         -         -         -         -      -            36_ci_time.rst
+37    sign-off, clean, 3.0 + 3.1  e77a057  +0.084    0         +0.049    -         0      1,116,437    37_signoff_eco2.rst
+38    release runs, 3.1           e2c3274  +0.084    0         +0.049    -         0      1,116,437    38_release_eco2.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -90,3 +94,13 @@ flip-flops, which fill release 2.0's frozen core to 51.6%. The outline and the p
 figures are the sign-off command's for the func mode of the 160 MHz grade, whose shift mode
 failed there (run 29, section 2), and run 30 is a synthesis run. From run 31 on, the figures are
 those of the 160 MHz grade, and the 136 MHz grade's setup is +1.326 ns on the same layout.
+
+5 Release 3.1
+=============
+
+Release 3.1 has no RTL freeze of its own. Its RTL is release 3.0's with the patch
+``eco/held_copies/rtl.patch`` applied to a copy, whose synthesis at 6.25 ns gives 30,705
+synth_cells and serves only as the reference of equivalence. Its layout is release 3.0's routed
+database changed in metal (run 35). From run 35 on the figures are those of 3.1's 160 MHz grade;
+its 136 MHz grade's setup is +1.184 ns on the same layout.
+

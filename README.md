@@ -32,7 +32,7 @@ The block is **signed off** in five releases, each named by the commit of its de
   160 MHz and 136 MHz, on release 2.0's die with every pin at its release 2.0 position, with
   release 2.0's function and 152 spare cells for a later metal-only change. `make signoff` from a
   clean checkout signed off both grades (run 33), and so did the release run of each grade (run 34).
-- Release 3.1 is commit 610a097. It is a metal-only change of release 3.0's routed database at
+- Release 3.1 is commit e77a057. It is a metal-only change of release 3.0's routed database at
   both grades: the compute-side counter copies and apply sample are held through a compute reset,
   so that a counter or APPLIED_SAMPLE read never returns cleared values (review table, R28). No
   cell is added, removed, resized or moved, no spare cell is used, and six masks change, Via1 to
@@ -47,7 +47,7 @@ of release 2.0 (`make trace-compare`). The limits of release 3.0 at 160 MHz are 
 136 MHz, with the compute clock at 6.25 ns, the crossing bounds at 6.25 ns, the latency in cycles
 of the faster clock, and full-load power at most 32.3 mW.
 
-| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) | Release 3.0, 160 MHz (6e7c625, run 33) | Release 3.0, 136 MHz (6e7c625, run 33) | Release 3.1, 160 MHz (610a097, run 37) | Release 3.1, 136 MHz (610a097, run 37) |
+| Target | Limit | Release 1.0 (c4044fc, run 16) | Release 1.1 (a94803c, run 20) | Release 2.0 (9915652, run 26) | Release 3.0, 160 MHz (6e7c625, run 33) | Release 3.0, 136 MHz (6e7c625, run 33) | Release 3.1, 160 MHz (e77a057, run 37) | Release 3.1, 136 MHz (e77a057, run 37) |
 |---|---|---|---|---|---|---|---|---|
 | Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 |
 | Detection latency | 84 cycles | 73 | 73 | 73 | 73 | 73 | 73 | 73 |
@@ -62,10 +62,10 @@ of the faster clock, and full-load power at most 32.3 mW.
 | Idle standard-cell power | 15% of full load | 5.1% | 5.1% | 6.8% (1.739 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) | 6.9% (1.992 mW) | 7.1% (1.752 mW) |
 | Two of six hypotheses | 45% of full load | 42.2% | 42.2% | 44.0% (11.221 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) | 44.1% (12.759 mW) | 44.1% (10.878 mW) |
 | Hold buffers on scan data | 528 for 2.0 | 1,056 (run 18) | - | 472 (run 25) | 12 (run 32) | same layout | 12, release 3.0's cells | same layout |
-| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | 0.109% | 0.092% | 0.108% | 0.092% |
+| Static IR drop | 3% per rail | 0.076% | 0.076% | 0.086% | 0.109% | 0.092% | 0.109% | 0.092% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | 96.7% / 85.0% with the frame spacing bench; 93.3% / 80.0% by the testbench alone | the same | MUTANTS160 | MUTANTS136 |
-| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 98.0% | COVER160 | COVER136 |
+| Mutants caught, all / control | 85% / 70% | 93.3% / 85.0% | 93.3% / 85.0% | 93.3% / 85.0%; 7 of 7 of the gap flag (`make gap-mutants`) | 96.7% / 85.0% with the frame spacing bench; 93.3% / 80.0% by the testbench alone | the same | 96.7% / 95.0% with the extra benches; 93.3% / 80.0% by the testbench alone | the same |
+| Line and branch coverage | 90% | 99.3% / 98.1% | 99.3% / 98.1% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 98.0% | 99.3% / 97.6% | 99.3% / 97.6% |
 
 Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
 scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
@@ -93,9 +93,10 @@ the registers do not line up, and rests on the testbench and the trace check.
 
 Closed in release 3.1: the compute reset that can tear a counter or APPLIED_SAMPLE read (R28),
 with a bench of the project's own that places a compute reset at every phase of both handshakes
-and fails on release 3.0 (`make resets-bench`, `make resets-bench-fails`); survivor 110 of run 33,
-now killed by that bench (R35); and CI time, now about 7 minutes, since the equivalence proof runs
-on eight threads (R34, run 36). Open in release 3.1: every open item of release 3.0 but these.
+and fails on release 3.0 (`make resets-bench`, `make resets-bench-fails`); survivors 108 and 110
+of run 33, now killed by that bench (R35); and CI time, now 6 to 11 minutes, since the equivalence
+proof runs on eight threads, in attempts (R34, run 36). Open in release 3.1: every open item of
+release 3.0 but these, and two mutant survivors that change no output (8 and 95).
 The 160 MHz grade's setup slack falls from +0.226 to +0.084 ns, because the weak driver of the
 apply load now also drives the 180 um branch to the applied-sample gate, and no spare cell stands
 near enough to buffer it (run 35).
@@ -115,8 +116,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the lock, design
 and bench checks of both release 3.1 grades on the patched RTL, the flow through global placement,
 scan stitching and the spare cells with the floorplan and scan check, the equivalence proof of the
-stitched netlist against the RTL, and the early sign-off checks on the stitched layout. It takes
-about 7 minutes (run 36).
+stitched netlist against the RTL, and the early sign-off checks on the stitched layout. It took
+384 to 623 s in three recorded runs (run 36).
 
 `make signoff` rebuilds everything from a clean checkout, release 3.0 first: synthesis, layout to GDS at 6.25 ns, the
 hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
