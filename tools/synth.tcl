@@ -1,12 +1,16 @@
 # ============================================================================
 # synth.tcl
-# Synthesis of acq_bank at the slow corner
+# Synthesis of a block at the slow corner
 # ============================================================================
 
 set out_dir   [lindex $argv 0]
 set rtl_files [lrange $argv 1 end]
 set platform  $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram      RM_IHPSG13_1P_64x64_c2_bm_bist
+set top       acq_bank
+if {[info exists ::env(SYNTH_TOP)]} {
+    set top $::env(SYNTH_TOP)
+}
 
 set_thread_count 8
 
@@ -50,8 +54,8 @@ if {[info exists census]} {
     set_keep_hierarchy -all
 }
 
-read_rtl -top acq_bank $rtl_files
-link_design acq_bank
+read_rtl -top $top $rtl_files
+link_design $top
 
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff flow/constraints/acq_bank.sdc
@@ -73,7 +77,7 @@ if {[info exists census]} {
     synthesize -stages $out_dir/stages
     write_hints $out_dir/hints
 }
-write_netlist $out_dir/acq_bank.v
+write_netlist $out_dir/$top.v
 report_results
 
 # ============================================================================
@@ -114,7 +118,7 @@ foreach gate $gates {
 }
 
 set synth_cells [expr {[llength $cells] - [llength $sram_cells]}]
-set report [open $out_dir/acq_bank.cells.rpt w]
+set report [open $out_dir/$top.cells.rpt w]
 puts $report [format "%-16s %12d"   synth_cells    $synth_cells]
 puts $report [format "%-16s %12d"   logic_cells    [expr {$synth_cells - $passive}]]
 puts $report [format "%-16s %12d"   macros         [llength $sram_cells]]

@@ -16,9 +16,9 @@ export SIM_COMPILE
 
 $(NETLIST): $(RTL) $(SDC) tools/synth.tcl
 	mkdir -p $(BUILD)/logs
-	gatesyn tools/synth.tcl $(BUILD)/synth $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
+	SYNTH_TOP=$(DESIGN) gatesyn tools/synth.tcl $(BUILD)/synth $(RTL) > $(BUILD)/logs/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/synth.log; exit 1; }
-	cat $(BUILD)/synth/acq_bank.cells.rpt
+	cat $(BUILD)/synth/$(DESIGN).cells.rpt
 
 # ============================================================================
 # Layout stages
@@ -64,22 +64,22 @@ $(BUILD)/reports/timing_routed.summary $(SPEF) &: $(BUILD)/final.odb flow/extrac
 # Hand-off views
 # ============================================================================
 
-$(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank.v &: $(BUILD)/final.odb flow/write_abstract.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v &: $(BUILD)/final.odb flow/write_abstract.tcl $(FLOW_COMMON)
 	$(LAYOUT) -log $(BUILD)/logs/write_abstract.log flow/write_abstract.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/write_abstract.log; exit 1; }
 
-$(VIEW_DIR)/acq_bank_%.lib: $(VIEW_DIR)/acq_bank_%.spef $(VIEW_DIR)/acq_bank_model.sdc flow/timing_view.tcl
-	VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/acq_bank_model.sdc \
+$(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN)_%.spef $(VIEW_DIR)/$(DESIGN)_model.sdc flow/timing_view.tcl
+	VIEW_CORNER=$* VIEW_SDC=$(VIEW_DIR)/$(DESIGN)_model.sdc \
 	    $(LAYOUT) -log $(BUILD)/logs/timing_view_$*.log flow/timing_view.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/timing_view_$*.log; exit 1; }
 
 # Each grade's constraints of each mode
-$(VIEW_DIR)/acq_bank_160_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/$(DESIGN)_160_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
 	CLK_PERIOD=6.25 SIGNOFF_MODE=$* CONSTRAINTS_OUT=$@ \
 	    $(LAYOUT) -log $(BUILD)/logs/write_constraints_160_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/write_constraints_160_$*.log; exit 1; }
 
-$(VIEW_DIR)/acq_bank_136_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
+$(VIEW_DIR)/$(DESIGN)_136_%.sdc: $(BUILD)/final.odb flow/write_constraints.tcl $(FLOW_COMMON)
 	CLK_PERIOD=7.35 SIGNOFF_MODE=$* CONSTRAINTS_OUT=$@ \
 	    $(LAYOUT) -log $(BUILD)/logs/write_constraints_136_$*.log flow/write_constraints.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(BUILD)/logs/write_constraints_136_$*.log; exit 1; }
@@ -115,7 +115,7 @@ EQUIV_ATTEMPT_S ?= 300
 
 $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	rm -rf $(EQUIV_DIR)/$* && mkdir -p $(EQUIV_DIR)/$*/in
-	gatesyn ref --top acq_bank --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port 'scan_out' \
+	gatesyn ref --top $(DESIGN) --lib $(SLOW_LIB) --lib $(SRAM_LIB) --remove-port 'scan_out' \
 	    -o $(EQUIV_DIR)/$*/in/ref.v --findings $(EQUIV_DIR)/$*/in/findings.txt $(RTL) \
 	    > $(EQUIV_DIR)/$*/ref.log 2>&1 || { tail -20 $(EQUIV_DIR)/$*/ref.log; exit 1; }
 	cp -r $(BUILD)/synth/stages $(EQUIV_DIR)/$*/in/stages
@@ -126,8 +126,8 @@ $(EQUIV_DIR)/%.pass: $(NETLIST) flow/equiv_netlist.tcl
 	    "input_paths:" \
 	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
 	    "  - ['in/net.v', 'in/ref.v.boxes']" \
-	    "verilog_design1_top: 'acq_bank'" \
-	    "verilog_design2_top: 'acq_bank'" \
+	    "verilog_design1_top: '$(DESIGN)'" \
+	    "verilog_design2_top: '$(DESIGN)'" \
 	    "liberty_files: ['$(SLOW_LIB)', '$(SRAM_LIB)']" \
 	    "mode: replace" \
 	    "golden_x: free" \
@@ -167,7 +167,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 
 %.xcheck:
 	mkdir -p $(@D)
-	$(SIMULATE) --top acq_bank_xcheck_tb $(XCHECK_TB) $(XCHECK_DESIGN_$(notdir $*)) \
+	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_xcheck_tb $(XCHECK_TB) $(XCHECK_DESIGN_$(notdir $*)) \
 	    $(SRAM_MODELS) $(CELL_MODELS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -q '^xcheck: PASS' $@.log || { tail -20 $@.log; exit 1; }
 	tail -2 $@.log
@@ -175,7 +175,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 
 %.scan: %.v
 	mkdir -p $(@D)
-	$(SIMULATE) --top acq_bank_scan_tb $(SCAN_TB) $*.v $(SRAM_MODELS) $(CELL_MODELS) \
+	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_scan_tb $(SCAN_TB) $*.v $(SRAM_MODELS) $(CELL_MODELS) \
 	    +chains=$(SCAN_CHAINS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -q '^scan: PASS' $@.log || { tail -20 $@.log; exit 1; }
 	tail -9 $@.log
@@ -191,7 +191,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 %.activity.saif:
 	mkdir -p $(@D)
 	[ -n "$(POWER_PERIOD_$(notdir $(@D)))" ] || { echo "power: no period for $(@D)"; exit 1; }
-	$(SIMULATE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
+	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
 	    +test=$(notdir $*) +period_ns=$(POWER_PERIOD_$(notdir $(@D))) --activity $@.part --activity-scope acq_bank_tb.dut \
 	    --activity-from $(POWER_FROM_$(notdir $*)) --status $*.status --status-ended \
 	    > $*.sim.log 2>&1 || { tail -20 $*.sim.log; exit 1; }
@@ -213,8 +213,8 @@ census: $(CENSUS_DIR)/census.txt
 
 $(CENSUS_DIR)/census.txt: $(RTL) $(SDC) tools/synth.tcl tools/census.tcl scripts/unit_census.py
 	mkdir -p $(CENSUS_DIR)
-	gatesyn tools/census.tcl $(CENSUS_DIR)/out $(RTL) > $(CENSUS_DIR)/synth.log 2>&1 \
+	SYNTH_TOP=$(DESIGN) gatesyn tools/census.tcl $(CENSUS_DIR)/out $(RTL) > $(CENSUS_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(CENSUS_DIR)/synth.log; exit 1; }
-	python3 scripts/unit_census.py --netlist $(CENSUS_DIR)/out/acq_bank.v --lib $(SLOW_LIB) > $@.part
+	python3 scripts/unit_census.py --netlist $(CENSUS_DIR)/out/$(DESIGN).v --lib $(SLOW_LIB) > $@.part
 	mv $@.part $@
 	cat $@
