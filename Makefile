@@ -7,19 +7,22 @@ DESIGN      := acq_bank
 BUILD       := build/$(DESIGN)
 RTL         ?= $(sort $(wildcard rtl/acq_*.sv))
 SDC         := flow/constraints/acq_bank.sdc
-NETLIST     := $(BUILD)/synth/acq_bank.v
+NETLIST     := $(BUILD)/synth/$(DESIGN).v
 PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB    := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl $(SDC)
 VIEW_DIR    := $(BUILD)/views
-VIEW_SDCS   := $(foreach grade,160 136,$(foreach mode,func shift,$(VIEW_DIR)/acq_bank_$(grade)_$(mode).sdc))
-SPEF        := $(VIEW_DIR)/acq_bank_slow.spef $(VIEW_DIR)/acq_bank_fast.spef
+VIEW_SDCS   := $(foreach grade,160 136,$(foreach mode,func shift,$(VIEW_DIR)/$(DESIGN)_$(grade)_$(mode).sdc))
+SPEF        := $(VIEW_DIR)/$(DESIGN)_slow.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
 CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
                $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
 TB          ?= tb
+
+# Bench defines of a derivative: its top's name and hypothesis count
+SIM_DEFINES ?=
 
 # The layout is built for the 160 MHz grade, and each grade's sign-off reads
 # the same SDC at its own period.
@@ -694,7 +697,7 @@ ECO2_MAKE    := BUILD_DIR=$(ECO2) $(MAKE) BUILD=$(ECO2) RTL="$(ECO2_RTL)" \
 .PHONY: eco2-source eco2-synth eco2-layout eco2-route eco2-views eco2-handoff eco2-checks eco2-masks
 .PHONY: eco2-endpoints eco2-picture eco2-hold-census eco2-resets-gates signoff-eco2-checks signoff-eco2-136 signoff-eco2-160
 
-ifeq ($(BUILD),$(RELEASE_BUILD))
+ifeq ($(BUILD),build/acq_bank)
 
 eco2-source: $(ECO2_SRC)/design.json
 
@@ -881,3 +884,44 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 	fi
 	grep -E '^unmutated +pass' $(ECO2_MUTANTS_DIR)/noop.log
 	grep -E '^noop_mutant +SURVIVED' $(ECO2_MUTANTS_DIR)/noop.log
+
+# ============================================================================
+# Derivative with seven hypotheses
+# ============================================================================
+
+# acq_bank_h7 is release 3.1's function at seven hypotheses. Its sources are
+# a copy of rtl/ with release 3.1's patch, in which the top is acq_bank.sv
+# under the derivative's name and with seven as its hypothesis count.
+H7          := build/acq_bank_h7
+H7_SRC      := $(H7)/src
+H7_RTL      := $(patsubst $(H7_SRC)/rtl/acq_bank.sv,$(H7_SRC)/rtl/acq_bank_h7.sv,$(patsubst rtl/%,$(H7_SRC)/rtl/%,$(RTL)))
+H7_DEFINES  := -DACQ_TOP=acq_bank_h7 -DACQ_HYPOTHESES=7
+H7_MAKE     := BUILD_DIR=$(H7) FLOW_DESIGN=acq_bank_h7 $(MAKE) DESIGN=acq_bank_h7 BUILD=$(H7) RTL="$(H7_RTL)" \
+               SIM_DEFINES="$(H7_DEFINES)" CLK_PERIOD=7.35
+
+.PHONY: h7-source h7-synth
+
+ifeq ($(BUILD),build/acq_bank)
+
+h7-source: $(H7_SRC)/rtl/acq_bank_h7.sv
+
+$(H7_SRC)/rtl/acq_bank_h7.sv: $(RTL) $(ECO2_PATCH)
+	rm -rf $(H7_SRC)
+	mkdir -p $(H7_SRC)
+	cp -r rtl $(H7_SRC)/
+	patch -p1 -s -d $(H7_SRC) < $(ECO2_PATCH)
+	sed -e '2s/acq_bank\.sv/acq_bank_h7.sv/' -e '3s/top level$$/top level, seven hypotheses/' \
+	    -e 's/^module acq_bank #($$/module acq_bank_h7 #(/' \
+	    -e 's/^    parameter int HYPOTHESES = 6$$/    parameter int HYPOTHESES = 7/' \
+	    $(H7_SRC)/rtl/acq_bank.sv > $@.part
+	rm $(H7_SRC)/rtl/acq_bank.sv
+	grep -q '^module acq_bank_h7 #($$' $@.part && grep -q '^    parameter int HYPOTHESES = 7$$' $@.part \
+	    || { echo "h7-source: the top was not renamed or its hypothesis count not set"; exit 1; }
+	mv $@.part $@
+
+$(filter-out $(H7_SRC)/rtl/acq_bank_h7.sv,$(H7_RTL)): $(H7_SRC)/rtl/acq_bank_h7.sv
+
+h7-synth: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_MAKE) synth
+
+endif
