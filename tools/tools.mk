@@ -215,6 +215,6 @@ $(CENSUS_DIR)/census.txt: $(RTL) $(SDC) tools/synth.tcl tools/census.tcl scripts
 	mkdir -p $(CENSUS_DIR)
 	SYNTH_TOP=$(DESIGN) gatesyn tools/census.tcl $(CENSUS_DIR)/out $(RTL) > $(CENSUS_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(CENSUS_DIR)/synth.log; exit 1; }
-	python3 scripts/unit_census.py --netlist $(CENSUS_DIR)/out/$(DESIGN).v --lib $(SLOW_LIB) > $@.part
+	python3 scripts/unit_census.py --top $(DESIGN) --netlist $(CENSUS_DIR)/out/$(DESIGN).v --lib $(SLOW_LIB) > $@.part
 	mv $@.part $@
 	cat $@
