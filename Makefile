@@ -899,7 +899,7 @@ H7_DEFINES  := -DACQ_TOP=acq_bank_h7 -DACQ_HYPOTHESES=7
 H7_MAKE     := BUILD_DIR=$(H7) FLOW_DESIGN=acq_bank_h7 $(MAKE) DESIGN=acq_bank_h7 BUILD=$(H7) RTL="$(H7_RTL)" \
                SIM_DEFINES="$(H7_DEFINES)" CLK_PERIOD=7.35
 
-.PHONY: h7-source h7-synth
+.PHONY: h7-source h7-synth h7-census
 
 ifeq ($(BUILD),build/acq_bank)
 
@@ -923,5 +923,9 @@ $(filter-out $(H7_SRC)/rtl/acq_bank_h7.sv,$(H7_RTL)): $(H7_SRC)/rtl/acq_bank_h7.
 
 h7-synth: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_MAKE) synth
+
+# Cells by unit, with every module kept
+h7-census: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_MAKE) census CENSUS_DIR=$(H7)/census
 
 endif
