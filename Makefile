@@ -464,7 +464,7 @@ handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass $(PO
 
 .PHONY: ci ci-signoff ci-eco2
 
-ci: ci-signoff ci-eco2 ci-flow equiv-ci early-ci
+ci: ci-signoff ci-eco2 ci-h7 ci-flow equiv-ci early-ci
 
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -899,7 +899,7 @@ H7_DEFINES  := -DACQ_TOP=acq_bank_h7 -DACQ_HYPOTHESES=7
 H7_MAKE     := BUILD_DIR=$(H7) FLOW_DESIGN=acq_bank_h7 $(MAKE) DESIGN=acq_bank_h7 BUILD=$(H7) RTL="$(H7_RTL)" \
                SIM_DEFINES="$(H7_DEFINES)" CLK_PERIOD=7.35
 
-.PHONY: h7-source h7-synth h7-census
+.PHONY: h7-source h7-synth h7-census ci-h7
 
 ifeq ($(BUILD),build/acq_bank)
 
@@ -927,5 +927,12 @@ h7-synth: $(H7_SRC)/rtl/acq_bank_h7.sv
 # Cells by unit, with every module kept
 h7-census: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_MAKE) census CENSUS_DIR=$(H7)/census
+
+# The derivative's lock, design and bench, and its constraints on the
+# synthesized netlist
+ci-h7: h7-synth
+	signoff run signoff/acq_bank_h7.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_h7.ci
+	signoff run signoff/acq_bank_h7.toml --early $(H7)/synth/acq_bank_h7.v --out build/signoff/acq_bank_h7.early
 
 endif
