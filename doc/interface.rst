@@ -10,9 +10,11 @@ Denholm-ACQ acquisition bank: interface
 1 Ports
 =======
 
-This document describes the block ``acq_bank`` as delivered in release 3.1. The block has one
-parameter, ``HYPOTHESES`` (H, default 6). Its ports are listed below. Every output is driven by a
-flip-flop, and no combinational path runs from an input port to an output port.
+This document describes the block ``acq_bank`` as delivered in release 3.1, and its derivative
+``acq_bank_h7``, which has the same ports and registers at seven hypotheses. Each block has one
+parameter, ``HYPOTHESES`` (H), with the default 6 in ``acq_bank`` and 7 in ``acq_bank_h7``, and
+section 3.3 gives the values that depend on it. The ports are listed below. Every output is driven
+by a flip-flop, and no combinational path runs from an input port to an output port.
 
 ========================  =====  =====  ======  =====  ===========================================
 Port                      Dir    Width  Clock   Edge   Function
@@ -62,7 +64,7 @@ section 2.8, defines the values.
 Bits       Field
 =========  ========================================================
 31:0       time stamp n
-34:32      hypothesis h
+34:32      hypothesis h, 0 to H - 1
 38:35      shift s
 47:39      fine timing, two's complement
 56:48      fine frequency, two's complement
@@ -133,6 +135,29 @@ Write to ENABLE, FACTOR, STEP or CODE while apply busy                        ER
 Write to APPLY while apply busy, or while STATUS.compute reset is set         ERROR
 Write to SNAPSHOT while snapshot busy, or while STATUS.compute reset is set   ERROR
 ============================================================================  =========
+
+3.3 Values by block
+-------------------
+
+The values below depend on the hypothesis count. Every other field, address and response is the
+same in both blocks.
+
+==========================================  =======================  =======================
+Item                                        ``acq_bank``, H = 6      ``acq_bank_h7``, H = 7
+==========================================  =======================  =======================
+ID value                                    0xAC01_0006              0xAC01_0007
+ENABLE fields                               5:0                      6:0
+STEP registers                              STEP[0] to STEP[5],      STEP[0] to STEP[6],
+                                            0x040 to 0x054           0x040 to 0x058
+First word past the last STEP register      0x058                    0x05C
+Unmapped words between STEP and CODE        0x058 to 0x07C           0x05C to 0x07C
+Hypothesis h (descriptor bits 34:32)        0 to 5                   0 to 6
+==========================================  =======================  =======================
+
+An access to the first word past the last STEP register is an access to an unmapped address. It
+gets the two-cycle ERROR response, a read returns 0 on ``ahb_hrdata``, and a write changes no
+register, sets no busy bit and starts no apply or snapshot. ``acq_bank`` has answered 0x058 so in
+every release from 1.0.
 
 4 Apply and snapshot
 ====================

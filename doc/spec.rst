@@ -22,7 +22,7 @@ The block is hardened on IHP SG13G2 as one flat level, ``acq_bank``. Each hypoth
 64x64 single-port SRAM for its delay line, and the detection queue owns one more. Ports,
 registers and the order of events at every shared resource are specified in the Denholm-ACQ
 interface document. This document specifies the function, bit-exactly, and the implementation
-plan.
+plan. A derivative with seven hypotheses, ``acq_bank_h7``, is specified in section 13.
 
 1.1 Features
 ------------
@@ -761,3 +761,197 @@ The enable pin of ``u_applied_gate`` moves from its OR gate, which also opens th
 gates and keeps the reset, to ``apply_load``. Only the wires of the nets that lose or gain these
 pins change. The RTL of release 3.0 is unchanged, and the change is kept as a patch to it, which
 the build applies to a copy. The run record and the release notes give the details and figures.
+
+13 Derivative with seven hypotheses
+===================================
+
+``acq_bank_h7`` is a derivative of the block for a gateway that searches a wider Doppler span. Its
+level and top module are both named ``acq_bank_h7``, so that its views can stand beside those of
+``acq_bank`` in one library. Its function is that of release 3.1 at H = 7, the top of the
+parameter's range, with the copies held through a compute reset (section 12). It is signed off at
+the 136 MHz grade only. Releases 3.0 and 3.1 do not change.
+
+13.1 Changes
+------------
+
+The items below are the only ones that differ from ``acq_bank``.
+
+==================================================  ====================  ==========================
+Item                                                ``acq_bank``          ``acq_bank_h7``
+==================================================  ====================  ==========================
+Hypotheses, filter slices, NCO phase accumulators   6                     7
+SRAMs                                               7                     8, seven delay lines and
+                                                                          the queue
+ID register                                         0xAC01_0006           0xAC01_0007
+ENABLE register                                     bits 5:0              bits 6:0
+STEP registers                                      0x040 to 0x054        0x040 to 0x058
+Hypothesis field of a candidate and descriptor      0 to 5                0 to 6
+Compute clock grades                                136 and 160 MHz       136 MHz
+==================================================  ====================  ==========================
+
+The ports and their pin edges, the clocks and modes, the port budgets, the uncertainties, corners
+and OCV of section 6, full scan with synchronous resets, the routing layers, the IR-drop limit,
+the queue depth of 32 and the descriptor format of section 2.8 are those of ``acq_bank``. The
+descriptor's hypothesis field already has three bits.
+
+13.2 Registers
+--------------
+
+The register map is that of the interface document, section 3.1, at H = 7. ID reads 0xAC01_0007,
+ENABLE holds the enables of hypotheses 0 to 6 in bits 6:0, and STEP[0] to STEP[6] lie at 0x040 to
+0x058. The word at 0x05C, the first past the last STEP register, is unmapped, as is every word from
+there to 0x07C. An access to it gets the two-cycle ERROR response, a read returns 0, and a write
+changes nothing (interface document, section 3.3). ``acq_bank`` answers 0x058 in the same way.
+
+13.3 Frame schedule, latency and throughput
+-------------------------------------------
+
+The frame schedule of section 4.3 is unchanged. Each slice reads only its own SRAM, so the seventh
+slice takes no slot from the others. The derotator steps one hypothesis a cycle and, with all seven
+enabled, serves them in frame cycles 0 to 6. The CFAR steps its threshold products and neighbour
+tests over the hypotheses in 2H + 2 = 16 cycles after ``lag_done``, inside the 24 cycles for which
+the slices hold their results. The edge hypothesis is h = 6, whose higher neighbour reads as 0
+(section 2.4). The frame sequencer still raises ``lag_done`` in frame cycle 39, so the flag for lag
+n rises at edge 73 as in the table of section 4.3, 11 cycles inside the limit of 84. The block
+still accepts one sample in every 32-cycle frame.
+
+13.4 Floorplan
+--------------
+
+The floorplan follows section 9 with one SRAM more. A row of four SRAMs needs 4 x 784.48 um plus
+eight halos of 10 um, 3,217.92 um, and the core of the estimate is at most 3,064.80 um wide
+(section 13.5). The long edges therefore keep three SRAMs each, as in release 3.0, and the SRAM of
+h6 is placed in the spine. The regions of the first placement are listed below.
+
+=========================  ===========================================================
+Region                     Contents
+=========================  ===========================================================
+North row                  SRAMs of h0, h1, h2, orientation R0, pins facing south
+South row                  SRAMs of h3, h4, h5, orientation MX, pins facing north
+Tree bands                 each slice's staging, taps and tree, along its SRAM's pins
+Spine, west end            AHB-Lite slave, configuration, synchronizers
+Spine, centre              derotator, code store, frame sequencer, CFAR
+Spine, east of centre      queue SRAM (R0), SRAM of h6 beside it, estimator
+=========================  ===========================================================
+
+The SRAM of h6 and its tree band stay clear of the north gap that carries the sample pins, so the
+fan-out of a sample acceptance (3.3 ns budget) does not have to pass them. The sample-input paths
+and the code bus to h6 are checked at the first placement. The 184 pins keep their edges and the
+order of release 2.0, at positions scaled to the new die. The power grid, the clock distribution
+and the spare-cell groups follow the rules of release 3.0.
+
+13.5 Size and outline
+---------------------
+
+Release 3.1 synthesizes to 30,705 cells (run 35), and the slices of release 3.0 count 3,203 to
+3,241 cells each (run 30), about 3,220. Both figures are at 6.25 ns. The estimate for
+``acq_bank_h7`` is 30,705 + 3,220 = 33,925, about 34,000 cells, against the specification's limit
+of 60,000.
+
+The instance area of release 3.0, with every flip-flop at its scan twin and seven SRAMs, is
+1,034,874 um2 (run 31). Its cells take 681,450 um2 of that, 22.19 um2 for each of 30,716 cells. One
+slice adds 3,220 x 22.19 = 71,450 um2 of cells and 50,489 um2 of SRAM, which gives about
+1,156,800 um2. The estimate is 1,150,000 to 1,170,000 um2.
+
+The outline follows from the instance area by the rule of section 9. The table works the rule for
+the upper end of the estimate.
+
+=======================================  ===========================
+Item                                     Value
+=======================================  ===========================
+Instance area                            1,170,000 um2
+Core area at 52%                         2,250,000 um2
+Core rows                                194, 733.32 um
+Core width                               6,385 sites, 3,064.80 um
+Core area, utilization                   2,247,479 um2, 52.06%
+Insets, north and south / west and east  22.68 um / 26.40 um
+Die                                      3,117.60 x 778.68 um (4.004:1)
+Die area                                 2,427,613 um2
+=======================================  ===========================
+
+At 194 rows, 6,386 sites would give a die of 4.0043:1, outside 0.1% of 4:1, and no core of 193 or
+195 rows comes nearer to 52%. The die is 3,117.60 / 2,950.56 = 1.057 times as long as that of
+release 3.0, 5.7% longer, and has 11.6% more area. ``scripts/outline.py`` narrows the west and east
+insets by whole sites where no core with the full insets comes within 0.05% of 52%. For this area
+it takes 6,387 sites and insets of 25.92 um, at 52.04%, on the same die. At the lower end of the
+estimate, 1,150,000 um2, the rule gives 192 rows and a die of 3,087.36 x 771.12 um, 2,380,725 um2.
+The die limit of ``acq_bank``, 2,386,000 um2, was set for six hypotheses and does not apply. The
+die limit of ``acq_bank_h7`` is taken by the same rule at its RTL freeze (section 13.8).
+
+13.6 Power estimate
+-------------------
+
+At 136 MHz release 3.0 takes 24.647 mW of standard-cell power at full load (run 33), of which the
+shared logic takes 20.8% (release notes, section 5) and the six slices 79.2%, or 3.25 mW each. A
+seventh slice brings full load to 24.647 + 3.25 = 27.90 mW, about 28 mW. The sign-off
+configuration of ``acq_bank_h7`` holds it to at most 29.5 mW.
+
+Two of seven runs the same shared logic and two slices as two of six, 10.878 mW in release 3.0,
+and one more slice with its gate closed, which took 0.12 to 0.33 mW in release 1.1 (run 22). That
+gives 11.00 to 11.21 mW, 39.4% to 40.2% of full load, about 40% against the limit of 45%. Idle
+power was 1.752 mW in release 3.0. That is 6.3% of 27.90 mW, or 7.1% if it grows with the slices,
+about 6.5% against the limit of 15%. The targets of section 8 otherwise stand, among them at least
+90% of flip-flops behind clock gates.
+
+13.7 First synthesis
+--------------------
+
+The first synthesis of ``acq_bank_h7`` at 7.35 ns gives the figures below (run 40, ``make
+h7-synth`` at commit 1668dfd).
+
+=============================  ===============
+Figure                         Value
+=============================  ===============
+synth_cells                    33,860
+logic_cells                    32,973
+Flip-flops                     7,692
+Clock gates                    594
+Flip-flops behind clock gates  7,677, 99.8%
+Cell area                      642,748 um2
+SRAM area (8)                  403,913 um2
+Total area                     1,046,661 um2
+=============================  ===============
+
+The cell count is 140 cells, 0.4%, under the estimate of about 34,000. With the scan twins at
+release 3.0's 14.54 um2 for each flip-flop (100,993 um2 for 6,948, run 31), the instance area is
+about 1,158,000 um2, inside the estimate. Note that the estimate starts from synthesis at 6.25 ns,
+where release 2.0's RTL took 682 cells more than at 7.35 ns (run 29).
+
+The census synthesis keeps every module apart (``make h7-census`` at commit 1668dfd, run 40). Kept
+borders cost cells, so its total of 35,369 exceeds the flat count by 1,509. Scaling release 3.1 to
+seven hypotheses adds one slice and leaves every other unit as it is. The table compares each unit
+with the last recorded census of its RTL, at H = 6. The AHB-Lite registers, the crossing, the
+queue and the estimator are unchanged since release 1.1 (run 22, apart from release 3.1's two
+clock-gate enables in the crossing), the CFAR, the derotator and the code store since release 2.0
+(run 23), and the slices and the frame sequencer since release 3.0 (run 30, at 6.25 ns). A census
+at the two periods differed by 122 cells in all for release 2.0's RTL (run 29).
+
+==================================  =================  =================  ==============
+Unit                                H = 6 (run)        ``acq_bank_h7``    Difference
+==================================  =================  =================  ==============
+Filter slice (each)                 about 3,220 (30)   3,136 to 3,149     -2.6 to -2.2%
+CFAR detector                       4,133 (23)         4,448              +7.6%
+AHB-Lite registers                  2,455 (22)         2,514              +2.4%
+Derotator                           1,755 (23)         1,903              +8.4%
+Code store                          1,292 (23)         1,310              +1.4%
+Estimator (with divider)            1,216 (22)         1,210              -0.5%
+Configuration crossing              773 (22)           762                -1.4%
+Detection queue                     548 (22)           539                -1.6%
+Frame sequencer                     496 (30)           490                -1.2%
+Top level, reset and sample input   304 (22)           197                -35.2%
+==================================  =================  =================  ==============
+
+The slices count 3,139, 3,145, 3,149, 3,139, 3,148, 3,136 and 3,140 cells (h0 to h6), 2.2% to
+2.6% under the estimate of 3,220, which came from a census at 6.25 ns, where the slices' squarers
+and adders take their fast forms (run 29). No unit of the design differs from its scaled figure by
+more than 10%. The derotator and the CFAR come nearest, because each holds registers for every
+hypothesis, and the AHB-Lite registers gain the seventh STEP register. The one row beyond 10% is
+the top level with the reset synchronizer and the sample input, 197 cells against 304 in release
+1.1, most of which were buffers between the kept units (186 in run 22).
+
+13.8 RTL freeze
+---------------
+
+The RTL freeze commit of ``acq_bank_h7``, its frozen outline and its die limit are set at the
+derivative's RTL freeze, from that freeze's synthesis by the rule of section 9. The die limit then
+joins the derivative's locked limits, which carry none until then.
