@@ -580,7 +580,7 @@ FRAMES_RUNS  := word_gap frame_drain
 frames-bench: $(RTL) $(FRAMES_BENCH)
 	rm -rf $(FRAMES_DIR)
 	mkdir -p $(FRAMES_DIR)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
 	    --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
 	    > $(FRAMES_DIR)/build.log 2>&1 || { grep -E '%Error' $(FRAMES_DIR)/build.log | head -20; exit 1; }
 	status=0; \
@@ -810,7 +810,7 @@ RESETS_WORK    ?= rtl
 define resets_bench
 	rm -rf $(1)
 	mkdir -p $(1)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL --timescale 1ns/1ps -j 4 \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
 	    --top-module acq_bank_resets_tb -Mdir $(1)/obj $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
 	    > $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
 	status=0; \

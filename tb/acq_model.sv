@@ -3,13 +3,18 @@
 // Untimed bit-exact reference model of the bank
 // ============================================================================
 
+// The hypothesis count of the block under test, 6 unless the build sets it
+`ifndef ACQ_HYPOTHESES
+`define ACQ_HYPOTHESES 6
+`endif
+
 package acq_model;
 
   // ==========================================================================
   // Sizes
   // ==========================================================================
 
-  localparam int HYPOTHESES   = 6;
+  localparam int HYPOTHESES   = `ACQ_HYPOTHESES;
   localparam int CODE_CHIPS   = 256;
   localparam int WINDOW_SPAN  = 510;
   localparam int PERIOD_LAGS  = 512;

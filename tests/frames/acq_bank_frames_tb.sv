@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// The block under test, acq_bank unless the build names a derivative
+`ifndef ACQ_TOP
+`define ACQ_TOP acq_bank
+`endif
+
 module acq_bank_frames_tb;
 
     import acq_model::*;
@@ -68,7 +73,7 @@ module acq_bank_frames_tb;
         forever #(HCLK_PERIOD / 2.0) hclk = ~hclk;
     end
 
-    acq_bank dut (
+    `ACQ_TOP dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .hclk          (hclk),

@@ -5,6 +5,15 @@
 
 `timescale 1ns/1ps
 
+// The block under test and its hypothesis count, acq_bank's unless the build
+// names a derivative
+`ifndef ACQ_TOP
+`define ACQ_TOP acq_bank
+`endif
+`ifndef ACQ_HYPOTHESES
+`define ACQ_HYPOTHESES 6
+`endif
+
 module acq_bank_resets_tb;
 
     localparam longint HCLK_PS          = 15150;
@@ -13,6 +22,7 @@ module acq_bank_resets_tb;
     localparam int     IDLE_PAUSE       = 100;
     localparam int     LATE_LOAD_COUNT  = 1100;
     localparam real    TIME_LIMIT_NS    = 6_000_000.0;
+    localparam int     HYPOTHESES       = `ACQ_HYPOTHESES;
 
     localparam logic [11:0] ADDRESS_ID          = 12'h000;
     localparam logic [11:0] ADDRESS_STATUS      = 12'h004;
@@ -143,7 +153,7 @@ module acq_bank_resets_tb;
     wire         counter_hresp;
     wire  [7:0]  counter_scan_out;
 
-    acq_bank status_twin (
+    `ACQ_TOP status_twin (
         .clk           (clk),
         .rst_n         (rst_n),
         .hclk          (hclk),
@@ -170,7 +180,7 @@ module acq_bank_resets_tb;
         .scan_out      (status_scan_out)
     );
 
-    acq_bank counter_twin (
+    `ACQ_TOP counter_twin (
         .clk           (clk),
         .rst_n         (rst_n),
         .hclk          (hclk),
@@ -438,7 +448,7 @@ module acq_bank_resets_tb;
     logic [31:0] enable_value    = 0;
     logic [31:0] factor_value    = 32'h0000_0800;
     logic [31:0] step_value      = 0;
-    int          hypotheses      = 0;
+    bit          identity_read   = 1'b0;
     int          polls_checked   = 0;
     string       resolution_text [2];
     int          window_reads    = 0;
@@ -618,7 +628,7 @@ module acq_bank_resets_tb;
         end
         if (status_hresp === 1'b0) begin
             case (op.status_address)
-                ADDRESS_ENABLE : enable_value = op.data & 32'((1 << hypotheses) - 1);
+                ADDRESS_ENABLE : enable_value = op.data & 32'((1 << HYPOTHESES) - 1);
                 ADDRESS_FACTOR : factor_value = op.data & 32'h0000_FFFF;
                 ADDRESS_STEP   : step_value   = op.data & 32'h00FF_FFFF;
                 default        : ;
@@ -853,12 +863,10 @@ module acq_bank_resets_tb;
                 end
             end
             ADDRESS_ID : begin
-                if (value[31:4] != 28'hAC01_000 || value[3:0] < 4 || value[3:0] > 7) begin
+                if (value != {16'hAC01, 12'h000, 4'(HYPOTHESES)}) begin
                     fail($sformatf("ID reads %h", value));
-                end else if (hypotheses == 0) begin
-                    hypotheses = int'(value[3:0]);
-                end else if (hypotheses != int'(value[3:0])) begin
-                    fail($sformatf("ID reads %h", value));
+                end else begin
+                    identity_read = 1'b1;
                 end
             end
             default : ;
@@ -995,7 +1003,7 @@ module acq_bank_resets_tb;
         poll_register = ADDRESS_ID;
         wait_hclk(3);
         poll_register = ADDRESS_STATUS;
-        if (hypotheses == 0) begin
+        if (!identity_read) begin
             fail("ID never read");
             finish_test();
         end
@@ -1228,11 +1236,11 @@ module acq_bank_resets_tb;
         for (int i = 0; i < 16; i++) begin
             bus_write(ADDRESS_CODE + 12'(4 * i), next_random(data_state), ROLE_CONFIG);
         end
-        for (int h = 0; h < hypotheses; h++) begin
+        for (int h = 0; h < HYPOTHESES; h++) begin
             bus_write(ADDRESS_STEP + 12'(4 * h), 32'((h * 8192) & 24'hFF_FFFF), ROLE_CONFIG);
         end
         bus_write(ADDRESS_FACTOR, 32'h0, ROLE_CONFIG);
-        bus_write(ADDRESS_ENABLE, 32'((1 << hypotheses) - 1), ROLE_CONFIG);
+        bus_write(ADDRESS_ENABLE, 32'((1 << HYPOTHESES) - 1), ROLE_CONFIG);
         phase_ps = clock_ps / 3 + 7;
         placement(ADDRESS_APPLY, placements, phase_ps,
                   clock_ps / 8 + (phase_ps + 3 * HCLK_PS - 3 * clock_ps) / (clock_ps / 2) * (clock_ps / 2),

@@ -5,6 +5,11 @@
 
 `timescale 1ns/1ps
 
+// The block under test, acq_bank unless the build names a derivative
+`ifndef ACQ_TOP
+`define ACQ_TOP acq_bank
+`endif
+
 module acq_bank_scan_tb;
 
     localparam int  CHAINS       = 8;
@@ -31,7 +36,7 @@ module acq_bank_scan_tb;
     logic        ahb_hreadyout;
     logic        ahb_hresp;
 
-    acq_bank u_dut (
+    `ACQ_TOP u_dut (
         .clk           (clk),
         .rst_n         (1'b1),
         .hclk          (hclk),

@@ -3,6 +3,10 @@
 // Attaches the trace probe to every bank
 // ============================================================================
 
-bind acq_bank acq_bank_trace_probe trace_probe (.*, .lag_done(lag_done), .lag_count(lag_count),
-                                                .lag_power(lag_power), .lag_armed(lag_armed),
-                                                .lag_noise(lag_noise));
+`ifndef ACQ_TOP
+`define ACQ_TOP acq_bank
+`endif
+
+bind `ACQ_TOP acq_bank_trace_probe trace_probe (.*, .lag_done(lag_done), .lag_count(lag_count),
+                                                 .lag_power(lag_power), .lag_armed(lag_armed),
+                                                 .lag_noise(lag_noise));

@@ -5,7 +5,13 @@
 
 `timescale 1ns/1ps
 
-module acq_bank_trace_probe (
+`ifndef ACQ_HYPOTHESES
+`define ACQ_HYPOTHESES 6
+`endif
+
+module acq_bank_trace_probe #(
+    parameter int HYPOTHESES = `ACQ_HYPOTHESES
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        hclk,
@@ -36,11 +42,11 @@ module acq_bank_trace_probe (
     input  logic [7:0]  scan_out,
 
     // The slices' lag bundle as the CFAR takes it
-    input  logic         lag_done,
-    input  logic [31:0]  lag_count,
-    input  logic [155:0] lag_power,
-    input  logic [5:0]   lag_armed,
-    input  logic [155:0] lag_noise
+    input  logic                     lag_done,
+    input  logic [31:0]              lag_count,
+    input  logic [26*HYPOTHESES-1:0] lag_power,
+    input  logic [HYPOTHESES-1:0]    lag_armed,
+    input  logic [26*HYPOTHESES-1:0] lag_noise
 );
 
     int    trace_file;

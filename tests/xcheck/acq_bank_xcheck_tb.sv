@@ -5,9 +5,18 @@
 
 `timescale 1ns/1ps
 
+// The block under test and its hypothesis count, acq_bank's unless the build
+// names a derivative
+`ifndef ACQ_TOP
+`define ACQ_TOP acq_bank
+`endif
+`ifndef ACQ_HYPOTHESES
+`define ACQ_HYPOTHESES 6
+`endif
+
 module acq_bank_xcheck_tb;
 
-    localparam int      HYPOTHESES    = 6;
+    localparam int      HYPOTHESES    = `ACQ_HYPOTHESES;
     localparam real     CLK_HALF      = 3.675;
     localparam real     HCLK_HALF     = 7.575;
     localparam int      RESET_CYCLES  = 16;
@@ -44,7 +53,7 @@ module acq_bank_xcheck_tb;
     logic [7:0]  scan_in;
     logic [7:0]  scan_out;
 
-    acq_bank u_dut (
+    `ACQ_TOP u_dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .hclk          (hclk),
