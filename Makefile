@@ -886,6 +886,53 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 	grep -E '^noop_mutant +SURVIVED' $(ECO2_MUTANTS_DIR)/noop.log
 
 # ============================================================================
+# Printed lines of the benches at six hypotheses
+# ============================================================================
+
+# The testbench and the frame spacing and compute reset benches take the
+# hypothesis count and the top's name by define. Without defines, every run
+# of each at both grades' periods must print exactly the lines of the benches
+# of BENCH_LINES_REFERENCE, the last commit before that change.
+BENCH_LINES_DIR       := $(BUILD)/bench_lines
+BENCH_LINES_REFERENCE ?= 9836d4d
+BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) tests/lines/run_lines.sh
+BENCH_LINES_ENV       := LINES_REFERENCE=$(BENCH_LINES_REFERENCE) LINES_RTL="$(RTL)" LINES_RESETS_RTL="$(ECO2_RTL)" \
+                         LINES_FRAMES_RUNS="$(FRAMES_RUNS)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
+
+.PHONY: bench-lines bench-lines-fails
+
+bench-lines: $(RTL) $(ECO2_RTL) $(BENCH_LINES_SOURCES)
+	$(BENCH_LINES_ENV) LINES_WORK=$(BENCH_LINES_DIR)/current tests/lines/run_lines.sh
+
+# A copy of the benches in which the partial run's last burst is left out and
+# the frame spacing bench words its summary otherwise must fail on those runs
+# alone.
+BENCH_LINES_CHANGED := $(BENCH_LINES_DIR)/changed
+
+bench-lines-fails: $(RTL) $(ECO2_RTL) $(BENCH_LINES_SOURCES)
+	rm -rf $(BENCH_LINES_CHANGED)
+	mkdir -p $(BENCH_LINES_CHANGED)/tests
+	cp -r $(TB) $(BENCH_LINES_CHANGED)/
+	cp -r tests/frames tests/resets $(BENCH_LINES_CHANGED)/tests/
+	sed -i 's/add_burst(1700, 2.5,/add_burst(1700, 0.0,/' $(BENCH_LINES_CHANGED)/$(TB)/acq_bank_tb.sv
+	sed -i 's/candidates on %0d lags, %0d descriptors received"/candidates on %0d lags, %0d descriptors taken"/' \
+	    $(BENCH_LINES_CHANGED)/tests/frames/acq_bank_frames_tb.sv
+	for file in $(TB)/acq_bank_tb.sv tests/frames/acq_bank_frames_tb.sv; do \
+	    if cmp -s $$file $(BENCH_LINES_CHANGED)/$$file; then echo "run_lines: $$file was not changed"; exit 1; fi; \
+	done
+	if $(BENCH_LINES_ENV) LINES_WORK=$(BENCH_LINES_CHANGED)/runs tests/lines/run_lines.sh $(BENCH_LINES_CHANGED) \
+	    > $(BENCH_LINES_CHANGED).log 2>&1; then \
+	    echo "run_lines: the changed benches passed"; exit 1; \
+	fi
+	grep -A2 -E '^bench,test=partial,7\.35 +pass +pass +differs' $(BENCH_LINES_CHANGED).log
+	grep -A2 -E '^frames,test=word_gap,7\.35 +pass +pass +differs' $(BENCH_LINES_CHANGED).log
+	if grep -E '^[a-z]+,' $(BENCH_LINES_CHANGED).log | grep -vE '^(bench,test=partial|frames,test=[a-z_]+),' \
+	    | grep -v identical; then \
+	    echo "run_lines: an unchanged run differs"; exit 1; \
+	fi
+	tail -1 $(BENCH_LINES_CHANGED).log
+
+# ============================================================================
 # Derivative with seven hypotheses
 # ============================================================================
 
