@@ -39,6 +39,8 @@ module acq_bank_tb;
   localparam logic [11:0] ADDRESS_DESCRIPTORS = 12'h02C;
   localparam logic [11:0] ADDRESS_STEP        = 12'h040;
   localparam logic [11:0] ADDRESS_CODE        = 12'h080;
+  localparam logic [11:0] ADDRESS_STEP_LAST   = ADDRESS_STEP + 12'(4 * (HYPOTHESES - 1));
+  localparam logic [11:0] ADDRESS_STEP_PAST   = ADDRESS_STEP + 12'(4 * HYPOTHESES);
 
   localparam logic [31:0] IDENTITY = 32'hAC01_0000 | HYPOTHESES;
 
@@ -1888,6 +1890,28 @@ module acq_bank_tb;
     queue_read(ADDRESS_DROPS);
     ahb_run();
 
+    // Beyond six hypotheses: the identity, the last enable bit alone, the last STEP word by lanes, and
+    // the word after it, which is unmapped and must leave every STEP word as it was
+    if (HYPOTHESES > 6) begin
+      ahb_list.delete();
+      queue_read(ADDRESS_ID);
+      queue_write(ADDRESS_ENABLE, 32'h1 << (HYPOTHESES - 1));
+      queue_read(ADDRESS_ENABLE);
+      queue_write(ADDRESS_STEP_LAST, 32'hC3A5_9671);
+      queue_read(ADDRESS_STEP_LAST);
+      queue_write(ADDRESS_STEP_LAST + 12'h1, 32'h0000_5A00, 3'd0);
+      queue_write(ADDRESS_STEP_LAST + 12'h2, 32'h00E1_0000, 3'd1);
+      queue_read(ADDRESS_STEP_LAST + 12'h3, 3'd0);
+      queue_write(ADDRESS_STEP_PAST, 32'hFFFF_FFFF);
+      queue_read(ADDRESS_STEP_PAST);
+      queue_write(ADDRESS_STEP_PAST + 12'h2, 32'hFFFF_FFFF, 3'd1);
+      queue_read(ADDRESS_STEP_PAST + 12'h1, 3'd0);
+      for (int h = 0; h < HYPOTHESES; h++)
+        queue_read(ADDRESS_STEP + 12'(4 * h));
+      queue_read(ADDRESS_ENABLE);
+      ahb_run();
+    end
+
     // IDLE and BUSY transfers, and a transfer held by another slave's wait state
     ahb_list.delete();
     queue_idle(2'b00, ADDRESS_FACTOR);
@@ -1950,6 +1974,11 @@ module acq_bank_tb;
   localparam int LAG_PLATEAU     = 1110;
   localparam int QUARTER_PLATEAU = 1622;
   localparam int CORNER_PLATEAU  = 2135;
+  localparam int EDGE_HYPOTHESIS = HYPOTHESES - 1;
+
+  // Beyond six hypotheses the one below the edge is a quarter turn off by 1/2048 cycle per sample, so
+  // that the quarter plateau's edge candidate has a strong lower neighbour and none above
+  localparam logic [23:0] NEAR_QUARTER_STEP = 24'h402000;
 
   function automatic void add_aligned(int peak, int amplitude, int quarter_turns);
     for (int k = 0; k < CODE_CHIPS; k++) begin
@@ -2006,6 +2035,18 @@ module acq_bank_tb;
     return 1'b0;
   endfunction
 
+  // The edge candidate of the quarter plateau has the neighbour below it and reads 0 above it
+  function automatic bit edge_beside_neighbour(acq_reference reference);
+    foreach (reference.candidates[i]) begin
+      acq_candidate_t candidate;
+      candidate = reference.candidates[i];
+      if (candidate.lag == QUARTER_PLATEAU && candidate.hypothesis == EDGE_HYPOTHESIS)
+        return candidate.lower > candidate.centre / 2 && candidate.upper == 0 &&
+               !has_candidate(reference, QUARTER_PLATEAU, EDGE_HYPOTHESIS - 1);
+    end
+    return 1'b0;
+  endfunction
+
   task automatic test_ties();
     longint       sample;
     acq_config_t  configuration;
@@ -2021,7 +2062,9 @@ module acq_bank_tb;
     configuration.step[2] = 24'hC00000;
     configuration.step[3] = 24'h800000;
     configuration.step[4] = 24'h000000;
-    configuration.step[5] = 24'h400000;
+    configuration.step[EDGE_HYPOTHESIS] = 24'h400000;
+    if (HYPOTHESES > 6)
+      configuration.step[EDGE_HYPOTHESIS - 1] = NEAR_QUARTER_STEP;
     apply_configuration(configuration, sample);
     if (sample != 0)
       fail($sformatf("first apply took sample %0d, expected 0", sample));
@@ -2043,9 +2086,11 @@ module acq_bank_tb;
         has_candidate(preview, LAG_PLATEAU + 1, 0) || !has_candidate(preview, LAG_PLATEAU, 3) ||
         has_candidate(preview, LAG_PLATEAU, 4))
       fail("plateau along lags and hypotheses not formed by the stimulus");
-    if (!has_candidate(preview, QUARTER_PLATEAU, 2) || !has_candidate(preview, QUARTER_PLATEAU, 5) ||
-        has_candidate(preview, QUARTER_PLATEAU + 1, 5))
+    if (!has_candidate(preview, QUARTER_PLATEAU, 2) || !has_candidate(preview, QUARTER_PLATEAU, EDGE_HYPOTHESIS) ||
+        has_candidate(preview, QUARTER_PLATEAU + 1, EDGE_HYPOTHESIS))
       fail("plateau at the last hypothesis not formed by the stimulus");
+    if (HYPOTHESES > 6 && !edge_beside_neighbour(preview))
+      fail("edge candidate beside its lower neighbour not formed by the stimulus");
     if (!has_candidate(preview, CORNER_PLATEAU, 4) || !has_candidate(preview, CORNER_PLATEAU + 1, 3))
       fail("L-shaped plateau not formed by the stimulus");
     foreach (preview.candidates[i])
@@ -2155,9 +2200,10 @@ module acq_bank_tb;
 
   // A frame starts on the edge after its sample's acceptance, and a lag's results are taken 40 edges
   // after it (specification, section 4.3). A sample accepted 39 edges after the previous one thus
-  // has its factor queued on the edge at which the previous lag takes its own.
+  // has its factor queued on the edge at which the previous lag takes its own. Beyond six hypotheses
+  // the hypothesis enabled alone is the last one, so that its enable bit, step and slice serve alone.
   localparam int          MEETING_SPACING   = 39;
-  localparam int          QUEUE_HYPOTHESIS  = 2;
+  localparam int          QUEUE_HYPOTHESIS  = (HYPOTHESES > 6) ? HYPOTHESES - 1 : 2;
   localparam int          QUEUE_FIRST_PEAK  = 1060;
   localparam int          QUEUE_PEAK_STEP   = 50;
   localparam int          QUEUE_PEAKS       = 6;
