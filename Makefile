@@ -971,4 +971,15 @@ $(filter-out $(H7_SRC)/rtl/acq_bank_h7.sv,$(H7_RTL)): $(H7_SRC)/rtl/acq_bank_h7.
 h7-synth: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_MAKE) synth
 
+# The project's own benches on the derivative's copy, at seven hypotheses and
+# its 136 MHz period. The copy holds release 3.1's patch, so the compute
+# reset bench runs on it as it does on release 3.1's.
+.PHONY: h7-frames-bench h7-resets-bench
+
+h7-frames-bench: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_MAKE) frames-bench
+
+h7-resets-bench: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_MAKE) resets-bench RESETS_RTL="$(H7_RTL)"
+
 endif
