@@ -642,7 +642,8 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 
 TRACE_DIR       := $(BUILD)/trace
 TRACE_REFERENCE ?= 9915652
-TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv
+TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv \
+                   tests/lib/bench_runs.sh
 
 .PHONY: trace-compare trace-compare-fails
 
@@ -895,7 +896,7 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 # of BENCH_LINES_REFERENCE, the last commit before that change.
 BENCH_LINES_DIR       := $(BUILD)/bench_lines
 BENCH_LINES_REFERENCE ?= 9836d4d
-BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) tests/lines/run_lines.sh
+BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) tests/lines/run_lines.sh tests/lib/bench_runs.sh
 BENCH_LINES_ENV       := LINES_REFERENCE=$(BENCH_LINES_REFERENCE) LINES_RTL="$(RTL)" LINES_RESETS_RTL="$(ECO2_RTL)" \
                          LINES_FRAMES_RUNS="$(FRAMES_RUNS)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
 

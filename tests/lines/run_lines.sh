@@ -14,33 +14,16 @@ jobs_limit=${LINES_JOBS:-4}
 periods=${LINES_PERIODS:-7.35 6.25}
 benches=$(realpath -m "${1:-$root}")
 
-# An early stop of the script is a failure, whatever stopped it.
-finished=0
-trap '[ $finished -eq 1 ] || echo "run_lines: FAIL, stopped before the comparison ended"' EXIT
-
-fail() {
-    echo "run_lines: FAIL, $1"
-    finished=1
-    exit 1
-}
+script_name=run_lines
+source "$root/tests/lib/bench_runs.sh"
 
 # ============================================================================
 # Tools and inputs
 # ============================================================================
 
-# The simulator's compile command, Verilator's options, and the RTL of each
-# bench come from make.
-[ -n "${SIM_COMPILE:-}" ] || fail "SIM_COMPILE is not set"
-read -r -a sim_compile <<< "$SIM_COMPILE"
-for tool in git jq "${sim_compile[0]}" timeout cmp; do
-    command -v "$tool" > /dev/null || fail "no $tool on the path"
-done
-[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
-kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-kit_models=("$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
-            "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
-            "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v"
-            "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v")
+# The RTL of each bench and the runs of the project's own benches come from
+# make.
+check_tools
 read -r -a rtl <<< "${LINES_RTL:-}"
 read -r -a resets_rtl <<< "${LINES_RESETS_RTL:-}"
 read -r -a frames_runs <<< "${LINES_FRAMES_RUNS:-}"
@@ -49,7 +32,7 @@ read -r -a resets_runs <<< "${LINES_RESETS_RUNS:-}"
 [ ${#resets_rtl[@]} -gt 0 ] || fail "LINES_RESETS_RTL is empty"
 [ ${#frames_runs[@]} -gt 0 ] || fail "LINES_FRAMES_RUNS is empty"
 [ ${#resets_runs[@]} -gt 0 ] || fail "LINES_RESETS_RUNS is empty"
-for file in "${kit_models[@]}" "${rtl[@]}" "${resets_rtl[@]}"; do
+for file in "${rtl[@]}" "${resets_rtl[@]}"; do
     [ -f "$file" ] || fail "no file $file"
 done
 mapfile -t rtl < <(realpath "${rtl[@]}")
@@ -137,34 +120,21 @@ run_name() {
 
 run_one() {
     local copy=$1
-    local bench top arguments period name log status
+    local bench top arguments period name status
     IFS='|' read -r bench top arguments period <<< "$2"
     name=$(run_name "$2")
-    log=$copy/runs/$name.log
     status=0
-    (cd "$copy" && timeout "$run_limit" "obj_$bench/V$top" $arguments "+period_ns=$period") > "$log" 2>&1 \
-        || status=$?
-    grep -v '^- ' "$log" > "$copy/runs/$name.lines" || true
-    if [ "$status" -eq 124 ]; then
-        echo "timeout after $run_limit s" > "$copy/runs/$name.result"
-    elif [ "$status" -ne 0 ]; then
-        echo "exit status $status" > "$copy/runs/$name.result"
-    elif [ "$(tail -1 "$copy/runs/$name.lines")" != "BENCH PASS" ] ||
-         grep -qE 'BENCH FAIL|%Error|\$error' "$log"; then
-        echo "no BENCH PASS" > "$copy/runs/$name.result"
-    else
-        echo "pass" > "$copy/runs/$name.result"
-    fi
+    (cd "$copy" && timeout "$run_limit" "obj_$bench/V$top" $arguments "+period_ns=$period") \
+        > "$copy/runs/$name.log" 2>&1 || status=$?
+    grep -v '^- ' "$copy/runs/$name.log" > "$copy/runs/$name.lines" || true
+    run_result "$copy/runs/$name.log" "$status" > "$copy/runs/$name.result"
 }
 
 start=$(date +%s)
 for copy in reference working; do
     mkdir -p "$work/$copy/runs"
     for run in "${runs[@]}"; do
-        while [ "$(jobs -rp | wc -l)" -ge "$jobs_limit" ]; do
-            wait -n || true
-        done
-        run_one "$work/$copy" "$run" &
+        start_job run_one "$work/$copy" "$run"
     done
 done
 wait
@@ -181,36 +151,10 @@ printf '%-40s %-12s %-12s %s\n' run reference working lines | tee -a "$summary"
 
 for run in "${runs[@]}"; do
     name=$(run_name "$run")
-    reference_lines=$work/reference/runs/$name.lines
-    working_lines=$work/working/runs/$name.lines
-    reference_result=$(cat "$work/reference/runs/$name.result" 2>/dev/null || echo "no result")
-    working_result=$(cat "$work/working/runs/$name.result" 2>/dev/null || echo "no result")
-    reference_count=$(wc -l 2>/dev/null < "$reference_lines" || echo 0)
-    working_count=$(wc -l 2>/dev/null < "$working_lines" || echo 0)
-
-    if cmp -s "$reference_lines" "$working_lines"; then
-        verdict="identical, $reference_count lines"
-    else
-        line=$( (cmp "$reference_lines" "$working_lines" 2>&1 || true) | sed -n 's/.* line \([0-9]*\).*/\1/p')
-        [ -n "$line" ] || line=$(( (reference_count < working_count ? reference_count : working_count) + 1 ))
-        verdict="differs from line $line ($reference_count and $working_count lines)"
-    fi
-
+    judge_run "$name" lines
     printf '%-40s %-12s %-12s %s\n' "$name" "$reference_result" "$working_result" "$verdict" | tee -a "$summary"
-    if [[ $verdict == differs* ]]; then
-        echo "  reference: $(sed -n "${line}p" "$reference_lines" | grep . || echo '(end of output)')"
-        echo "  working:   $(sed -n "${line}p" "$working_lines" | grep . || echo '(end of output)')"
-    fi
-    if [ "$reference_result" != pass ] || [ "$working_result" != pass ] || [[ $verdict != identical* ]]; then
-        failed+=("$name")
-    fi
+    [ -z "$line" ] || show_difference "$reference_file" "$working_file"
 done
 
-finished=1
-timing="builds $build_seconds s, runs $run_seconds s on $jobs_limit jobs"
-if [ ${#failed[@]} -eq 0 ]; then
-    echo "run_lines: PASS, ${#runs[@]} runs of $benches print exactly the lines of $reference ($timing)"
-    exit 0
-fi
-echo "run_lines: FAIL, ${#failed[@]} of ${#runs[@]} runs fail or differ: ${failed[*]} ($timing)"
-exit 1
+finish_comparison "${#runs[@]} runs of $benches print exactly the lines of $reference" "${#runs[@]}" \
+    "builds $build_seconds s, runs $run_seconds s on $jobs_limit jobs"
