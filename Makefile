@@ -831,7 +831,7 @@ define resets_bench
 	exit $$status
 endef
 
-.PHONY: resets-bench resets-bench-fails resets-bench-gates
+.PHONY: resets-bench resets-bench-fails resets-bench-gates resets-bench-edges-fails
 
 resets-bench: $(RESETS_RTL) $(RESETS_BENCH)
 	$(call resets_bench,$(RESETS_DIR)/$(RESETS_WORK),$(RESETS_RTL))
@@ -851,6 +851,28 @@ resets-bench-fails: $(RTL) $(RESETS_BENCH)
 
 resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
 	$(call resets_bench,$(RESETS_DIR)/gates,$(RESETS_NETLIST))
+
+# Two copies of release 3.1's RTL with one more synchronizer stage must fail.
+# A late acknowledge is seen only by the check of the hclk edge on which busy
+# clears, and a late request moves the take edge and with it the count that a
+# snapshot copies.
+RESETS_LATE := late_acknowledge late_request
+
+resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
+	for copy in $(RESETS_LATE); do \
+	    rm -rf $(RESETS_DIR)/$$copy; \
+	    mkdir -p $(RESETS_DIR)/$$copy; \
+	    cp -r $(ECO2_SRC)/rtl $(RESETS_DIR)/$$copy/; \
+	    patch -p1 -s -d $(RESETS_DIR)/$$copy < tests/resets/$$copy.patch || exit 1; \
+	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs \
+	        RESETS_RTL="$(patsubst $(ECO2_SRC)/%,$(RESETS_DIR)/$$copy/%,$(ECO2_RTL))" > $(RESETS_DIR)/$$copy.log 2>&1; then \
+	        echo "resets: the $$copy copy passed the bench"; exit 1; \
+	    fi; \
+	    grep -E '^resets: ' $(RESETS_DIR)/$$copy.log; \
+	done
+	grep -m2 'MISMATCH snapshot busy cleared on hclk edge 4 after' $(RESETS_DIR)/late_acknowledge/runs/snapshot_reset.log
+	grep -m2 'MISMATCH apply busy cleared on hclk edge [0-9]* after' $(RESETS_DIR)/late_acknowledge/runs/apply_reset.log
+	grep -m2 'MISMATCH SAMPLES read [0-9]* while counters valid is set' $(RESETS_DIR)/late_request/runs/snapshot_reset.log
 
 # ============================================================================
 # Held copy mutants

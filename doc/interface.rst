@@ -178,6 +178,42 @@ of the last completed snapshot while counters valid is set and STATUS.compute re
 0 otherwise. Counters valid stays set until a compute or fabric reset clears it, so while a later
 snapshot is pending the reads return the previous snapshot's counts.
 
+4.3 Handshake timing
+--------------------
+
+The request rises on the ``hclk`` edge Q that ends the data phase of the APPLY or SNAPSHOT write.
+Each level then crosses through its two-stage synchronizer and is acted on at the next edge of the
+receiving clock, so every crossing takes three edges of that clock. The table below gives the edge
+on which each step happens, counted from the edge in the second column, whose next edge of the
+counted clock is edge 1. Edges are those of the block's registers, which are the port edges in a
+simulation with ideal clocks.
+
+In a simulation without delays (the RTL, or the netlist with zero-delay models) the counts are
+exact, provided that no ``hclk`` edge coincides with a ``clk`` edge. In the block with its delays a
+level can arrive too close to the first stage's edge and be taken one edge later, so each crossing
+can take one edge more. It never takes two more, because every crossing is bounded by one ``clk``
+period. The last column gives that window, which a timed simulation of the block or a check at the
+chip must accept.
+
+=================================================  ==========================  ==========  ============
+Step                                               Counted from                No delays   With delays
+=================================================  ==========================  ==========  ============
+Take edge (snapshot), first possible load edge     Q, ``clk`` edges            3           3 or 4
+Copy edge E, snapshot acknowledge rises            take edge, ``clk`` edges    1           1
+Load edge L, apply acknowledge rises               take edge, ``clk`` edges    0 or later  0 or later
+Busy clears, values copied, request falls          E or L, ``hclk`` edges      3           3 or 4
+Acknowledge falls                                  request's fall, ``clk``     3           3 or 4
+                                                   edges
+Next request rises, at the earliest                acknowledge's fall,         3           3 or 4
+                                                   ``hclk`` edges
+=================================================  ==========================  ==========  ============
+
+The load edge L is the take edge itself if a sample is accepted on it or the sample port has been
+idle, and otherwise the edge of the next accepted sample (specification, section 3.2). The next
+request rises at the later of that earliest edge and the edge that ends the next write's data phase.
+A compute reset changes none of these counts for a handshake that completes. It only decides
+whether the handshake completes (section 5.1).
+
 5 Resets
 ========
 

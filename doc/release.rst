@@ -546,8 +546,10 @@ Open in this release:
   At a release, where the extra benches do not count, the locked testbench alone catches 93.3%
   and 80.0%. Branch coverage is 97.61% against release 3.0's 97.95%, for a reason not looked into.
 * The compute reset bench's gate-level runs use zero-delay cell models, so a synchronizer that
-  resolves one edge late is covered by the sweep of clock orders, not by a model of it. Its
-  DETECTIONS, DROPS and DESCRIPTORS stay 0, so only SAMPLES shows a torn count.
+  resolves one edge late is covered by the sweep of clock orders, not by a model of it. The
+  interface document, section 4.3, gives the handshake's edges with and without delays, and the
+  bench checks those without delays. Its DETECTIONS, DROPS and DESCRIPTORS stay 0, so only
+  SAMPLES shows a torn count.
 * The sign-off's frozen check counts a via as a shape of its lower layer, so Metal1 is not in its
   list of unchanged layers, although the merged Metal1 mask does not change (run 35, section 4).
 

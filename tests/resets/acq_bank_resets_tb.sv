@@ -1296,4 +1296,69 @@ module acq_bank_resets_tb;
         finish_test();
     end
 
+    // ========================================================================
+    // Acknowledge edges
+    // ========================================================================
+
+    // Without delays the acknowledge rises on the copy edge, the fourth clk
+    // edge after the request rises, or on the apply's load edge, and busy
+    // clears on the third hclk edge after it. An idle load edge is known
+    // only within the idle gap's spread, so an apply may clear busy on the
+    // third hclk edge after any edge of that spread.
+    localparam int ACKNOWLEDGE_HCLK_EDGES = 3;
+
+    longint acknowledge_checked [2] = '{0, 0};
+
+    // hclk edges after clk edge clk_edge, up to and including hclk edge last
+    function automatic longint hclk_edges_after(longint clk_edge, longint last);
+        longint count;
+        count = 0;
+        for (longint h = last; h > 0 && hclk_time[h] > clk_edge_ps(clk_edge); h--) begin
+            count++;
+        end
+        return count;
+    endfunction
+
+    function automatic void check_acknowledge(bit is_apply, request_t request);
+        string  handshake_name;
+        longint take_edge;
+        longint earliest;
+        longint latest;
+        longint most;
+        longint least;
+        handshake_name = is_apply ? "apply" : "snapshot";
+        take_edge      = clk_edges_before(hclk_time[request.request_hclk_edge]) + 3;
+        if (is_apply) begin
+            earliest = load_edge(take_edge, 63);
+            latest   = load_edge(take_edge, 66);
+        end else begin
+            earliest = take_edge + 1;
+            latest   = take_edge + 1;
+        end
+        // resolve() has already failed an apply without a load edge
+        if (earliest == 0 || latest == 0) begin
+            return;
+        end
+        most  = hclk_edges_after(earliest, request.decision_edge);
+        least = hclk_edges_after(latest, request.decision_edge);
+        if (least > ACKNOWLEDGE_HCLK_EDGES || most < ACKNOWLEDGE_HCLK_EDGES) begin
+            fail($sformatf("%s busy cleared on hclk edge %0d after the acknowledge's clk edge c+%0d, expected edge %0d",
+                           handshake_name, most, earliest - take_edge + 2,
+                           ACKNOWLEDGE_HCLK_EDGES));
+        end
+    endfunction
+
+    always @(posedge hclk) begin
+        if (apply_request.resolved && apply_request.completed &&
+            apply_request.decision_edge != acknowledge_checked[1]) begin
+            acknowledge_checked[1] = apply_request.decision_edge;
+            check_acknowledge(1'b1, apply_request);
+        end
+        if (snapshot_request.resolved && snapshot_request.completed &&
+            snapshot_request.decision_edge != acknowledge_checked[0]) begin
+            acknowledge_checked[0] = snapshot_request.decision_edge;
+            check_acknowledge(1'b0, snapshot_request);
+        end
+    end
+
 endmodule
