@@ -544,7 +544,16 @@ Open in this release:
 * Two mutant survivors of the sign-off's draw, 8 (a clock gate's test enable inverted in scan
   mode) and 95 (the compute reset of ``u_cfar.threshold_busy``), both of run 33, change no output.
   At a release, where the extra benches do not count, the locked testbench alone catches 93.3%
-  and 80.0%. Branch coverage is 97.61% against release 3.0's 97.95%, for a reason not looked into.
+  and 80.0%.
+* Branch coverage is 97.61% against release 3.0's 97.95% (runs 33 and 37), one branch fewer: the
+  reset arm of ``applied_sample <= rst ? 32'd0 : sample_count`` in ``acq_config_cdc``. Its clock
+  gate now opens on ``apply_load`` alone, which is low whenever ``rst`` is high, so no functional
+  run can reach the arm. Only ``scan_en`` could open the gate in reset, and in the netlist it
+  selects the scan chain of all 32 flip-flops instead. The arm stays in the patched RTL so that it
+  describes the layout's gates, which a metal-only change keeps. The locked testbench alone covers
+  98.62% of lines and 97.27% of branches (run 38), against release 3.0's 99.31% and 97.95% (run 34),
+  because the reset arm of the snapshot copies is now reached only when the first reset edge falls
+  on the copy edge, which the compute reset bench places and the locked testbench does not.
 * The compute reset bench's gate-level runs use zero-delay cell models, so a synchronizer that
   resolves one edge late is covered by the sweep of clock orders, not by a model of it. The
   interface document, section 4.3, gives the handshake's edges with and without delays, and the
