@@ -179,23 +179,19 @@ compare-views: $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(VIE
 	done
 
 # ============================================================================
-# Integration tables, metal density and the unit picture
+# Integration tables and the unit picture
 # ============================================================================
 
 PYTHON_EXE  ?= python3
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-.PHONY: integration-tables density unit-picture
+.PHONY: integration-tables unit-picture
 
 # Writes the committed include of the integration notes from the routed layout.
 integration-tables: $(BUILD)/final.odb $(BUILD)/scan_chains.txt scripts/integration_tables.py
 	python3 scripts/integration_tables.py --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section 6 \
 	    --report $(BUILD)/reports/integration_tables.rst --include doc/integration_tables.inc
-
-density: $(BUILD)/final.gds scripts/metal_density.py
-	$(PYTHON_EXE) scripts/metal_density.py --gds $(BUILD)/final.gds --top $(DESIGN) --threads 4 \
-	    --report $(BUILD)/reports/metal_density.txt
 
 unit-picture: doc/images/acq_bank_units.png
 
@@ -529,7 +525,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160
 
-signoff-checks: gds views handoff density xcheck routed-checks gap-mutants frames-bench check-pins
+signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
 
 signoff-136: signoff-checks
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -733,7 +729,7 @@ eco2-views: $(ECO2)/final.odb
 	$(ECO2_MAKE) gds views
 
 eco2-handoff: eco2-views
-	$(ECO2_MAKE) handoff density
+	$(ECO2_MAKE) handoff
 
 eco2-checks: $(ECO2)/final.odb $(ECO2_NETLIST)
 	$(ECO2_MAKE) xcheck routed-checks check-pins

@@ -146,15 +146,37 @@ Two of six    12.759 mW           44.1%     11.799    10.878 mW           44.1% 
 Idle          1.992 mW            6.9%      0.000     1.752 mW            7.1%      0.000
 ============  ==================  ========  ========  ==================  ========  ========
 
-The block carries no metal fill, and the sign-off command does not check density. Measured on the
-block's GDS against the PDK's density rules (``make density``), every layer but GatPoly is under its
-minimum: Activ has 32.1% against 35%, Metal1 25.6% against 35%, Metal2 to Metal5 11.1% to 13.6%
-against 35% (9.0% to 15.8% in 800 um windows, against 25%), and TopMetal1 5.4% against 25%
-(release 3.0, run 33). No layer
-is over a maximum. The chip's fill step must therefore fill the block's area on Activ, Metal1 to
-Metal5 and TopMetal1, on the merged GDS, since the abstract hides the block's shapes. Fill adds
-coupling capacitance that the block's SPEF does not contain, so the chip's timing must be checked
-with the fill in place.
+5.1 Fill and density
+--------------------
+
+The block carries no metal fill and no TopMetal2. The sign-off command runs the PDK's density deck
+when a configuration sets density on. The configurations of releases 3.0 and 3.1 leave it off,
+because the block without fill cannot meet the deck's minimum densities, and the chip adds fill
+over the whole die. The deck's figures for release 3.1's GDS, against its global limits, are given
+below (run 39, ``signoff/acq_bank_eco2_density.toml``).
+
+==========  ========  ========  ========  ===============
+Layer       Density   Minimum   Maximum   Rules
+==========  ========  ========  ========  ===============
+Activ       32.09%    35%       55%       AFil.g, AFil.g1
+GatPoly     21.51%    15%       \-        GFil.g
+Metal1      25.56%    35%       60%       M1.j, M1.k
+Metal2      11.06%    35%       60%       M2.j, M2.k
+Metal3      13.60%    35%       60%       M3.j, M3.k
+Metal4      11.49%    35%       60%       M4.j, M4.k
+Metal5      12.93%    35%       60%       M5.j, M5.k
+TopMetal1   5.39%     25%       70%       TM1.c, TM1.d
+TopMetal2   0.00%     25%       70%       TM2.c, TM2.d
+==========  ========  ========  ========  ===============
+
+Every layer but GatPoly is under its minimum, and none is over a maximum. The deck's slit rules
+find no wide plate without slits. Its rules on 800 um windows (Activ and Metal1 to Metal5, at least
+25%) keep only windows that lie wholly inside the die, and no such window fits in the block's
+height of 737.10 um, so they check nothing on the block alone and must be met on the chip. The
+chip's fill step must therefore fill the block's area on Activ, Metal1 to Metal5, TopMetal1 and
+TopMetal2, on the merged GDS, since the abstract hides the block's shapes. Fill adds coupling
+capacitance that the block's SPEF does not contain, so the chip's timing must be checked with the
+fill in place.
 
 6 Pins, straps, scan chains and spare cells
 ===========================================

@@ -67,9 +67,9 @@ Open in this release:
 
 * The cell count is 36,602, 22% above the requirements' "about 30,000" (listed in
   ``signoff/pending``; specification, section 10).
-* The block has no metal fill, and the sign-off command does not check density. Every layer but
-  GatPoly is under the kit's minimum, which the chip's fill step must add (integration notes,
-  section 5).
+* The block has no metal fill, and the sign-off configuration leaves the command's density check
+  off. Every layer but GatPoly is under the kit's minimum, which the chip's fill step must add
+  (integration notes, section 5.1, with the command's figures for release 3.1 from run 39).
 * The two SPEF files are one nominal extraction with the capacitance scaled by 1.12 and 0.88.
 * The Liberty views' clock-to-output arcs leave out the 5% OCV derate, which the chip must apply
   (run 14).

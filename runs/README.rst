@@ -57,6 +57,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 36    CI time                     aea89e6  -         -         -         -         -      -            36_ci_time.rst
 37    sign-off, clean, 3.0 + 3.1  e77a057  +0.084    0         +0.049    -         0      1,116,437    37_signoff_eco2.rst
 38    release runs, 3.1           e2c3274  +0.084    0         +0.049    -         0      1,116,437    38_release_eco2.rst
+39    density check, 3.1          c1886a2  -         -         -         -         -      -            39_density_check.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -102,5 +103,5 @@ Release 3.1 has no RTL freeze of its own. Its RTL is release 3.0's with the patc
 ``eco/held_copies/rtl.patch`` applied to a copy, whose synthesis at 6.25 ns gives 30,705
 synth_cells and serves only as the reference of equivalence. Its layout is release 3.0's routed
 database changed in metal (run 35). From run 35 on the figures are those of 3.1's 160 MHz grade;
-its 136 MHz grade's setup is +1.184 ns on the same layout.
-
+its 136 MHz grade's setup is +1.184 ns on the same layout. Run 39 is the sign-off's DRC check
+with the kit's density rules on release 3.1's GDS, whose figures the integration notes give.

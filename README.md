@@ -69,9 +69,10 @@ of the faster clock, and full-load power at most 32.3 mW.
 
 Closed in release 2.0: the cell count (3% above 30,000), the power recovery, the hold buffers on
 scan data and on SRAM inputs, whose cause was the SRAM clock lead at the fast corner, and the
-idle-cell removal's double visit. Open in release 2.0: the sign-off command does not check metal
-density, and the block has no fill: every layer but GatPoly is under the kit's minimum density,
-which the chip's fill step must add (integration notes, section 5). The SPEF corners are one
+idle-cell removal's double visit. Open in release 2.0: the block has no fill, and the sign-off
+configurations leave the command's density check off. Run on release 3.1 (run 39), it finds every
+layer but GatPoly under the kit's minimum density, which the chip's fill step must add
+(integration notes, section 5.1). The SPEF corners are one
 nominal extraction scaled by 1.12 and 0.88. The Liberty views' clock-to-output arcs leave out the
 5% OCV derate, which the chip must apply. Five mutant survivors change no output (run 26). Two of
 six stands one point under its limit, the clk register skew 21 ps under its bound, and the shared
@@ -139,7 +140,7 @@ routed one at both grades),
 `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
 lead and utilization at both corners and both periods), `make check-pins` and `check-pins-fails`
-(every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`, `make density`,
+(every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`,
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
 the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
 a bench run; `make gap-mutants-fails` shows that the script fails on a mutant that changes
