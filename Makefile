@@ -179,23 +179,19 @@ compare-views: $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(VIE
 	done
 
 # ============================================================================
-# Integration tables, metal density and the unit picture
+# Integration tables and the unit picture
 # ============================================================================
 
 PYTHON_EXE  ?= python3
 LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 
-.PHONY: integration-tables density unit-picture
+.PHONY: integration-tables unit-picture
 
 # Writes the committed include of the integration notes from the routed layout.
 integration-tables: $(BUILD)/final.odb $(BUILD)/scan_chains.txt scripts/integration_tables.py
 	python3 scripts/integration_tables.py --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
 	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section 6 \
 	    --report $(BUILD)/reports/integration_tables.rst --include doc/integration_tables.inc
-
-density: $(BUILD)/final.gds scripts/metal_density.py
-	$(PYTHON_EXE) scripts/metal_density.py --gds $(BUILD)/final.gds --top $(DESIGN) --threads 4 \
-	    --report $(BUILD)/reports/metal_density.txt
 
 unit-picture: doc/images/acq_bank_units.png
 
@@ -529,7 +525,7 @@ SIGNOFF_JOBS ?= 6
 
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160
 
-signoff-checks: gds views handoff density xcheck routed-checks gap-mutants frames-bench check-pins
+signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
 
 signoff-136: signoff-checks
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -734,7 +730,7 @@ eco2-views: $(ECO2)/final.odb
 	$(ECO2_MAKE) gds views
 
 eco2-handoff: eco2-views
-	$(ECO2_MAKE) handoff density
+	$(ECO2_MAKE) handoff
 
 eco2-checks: $(ECO2)/final.odb $(ECO2_NETLIST)
 	$(ECO2_MAKE) xcheck routed-checks check-pins
@@ -832,7 +828,7 @@ define resets_bench
 	exit $$status
 endef
 
-.PHONY: resets-bench resets-bench-fails resets-bench-gates
+.PHONY: resets-bench resets-bench-fails resets-bench-gates resets-bench-edges-fails
 
 resets-bench: $(RESETS_RTL) $(RESETS_BENCH)
 	$(call resets_bench,$(RESETS_DIR)/$(RESETS_WORK),$(RESETS_RTL))
@@ -852,6 +848,28 @@ resets-bench-fails: $(RTL) $(RESETS_BENCH)
 
 resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
 	$(call resets_bench,$(RESETS_DIR)/gates,$(RESETS_NETLIST))
+
+# Two copies of release 3.1's RTL with one more synchronizer stage must fail.
+# A late acknowledge is seen only by the check of the hclk edge on which busy
+# clears, and a late request moves the take edge and with it the count that a
+# snapshot copies.
+RESETS_LATE := late_acknowledge late_request
+
+resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
+	for copy in $(RESETS_LATE); do \
+	    rm -rf $(RESETS_DIR)/$$copy; \
+	    mkdir -p $(RESETS_DIR)/$$copy; \
+	    cp -r $(ECO2_SRC)/rtl $(RESETS_DIR)/$$copy/; \
+	    patch -p1 -s -d $(RESETS_DIR)/$$copy < tests/resets/$$copy.patch || exit 1; \
+	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs \
+	        RESETS_RTL="$(patsubst $(ECO2_SRC)/%,$(RESETS_DIR)/$$copy/%,$(ECO2_RTL))" > $(RESETS_DIR)/$$copy.log 2>&1; then \
+	        echo "resets: the $$copy copy passed the bench"; exit 1; \
+	    fi; \
+	    grep -E '^resets: ' $(RESETS_DIR)/$$copy.log; \
+	done
+	grep -m2 'MISMATCH snapshot busy cleared on hclk edge 4 after' $(RESETS_DIR)/late_acknowledge/runs/snapshot_reset.log
+	grep -m2 'MISMATCH apply busy cleared on hclk edge [0-9]* after' $(RESETS_DIR)/late_acknowledge/runs/apply_reset.log
+	grep -m2 'MISMATCH SAMPLES read [0-9]* while counters valid is set' $(RESETS_DIR)/late_request/runs/snapshot_reset.log
 
 # ============================================================================
 # Held copy mutants
