@@ -776,7 +776,7 @@ eco2-resets-gates: eco2-checks
 	$(MAKE) resets-bench-gates RESETS_NETLIST=$(ECO2)/checks/final.v
 
 signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census \
-                     resets-bench resets-bench-fails eco2-resets-gates eco2-mutants
+                     resets-bench resets-bench-fails resets-bench-edges-fails eco2-resets-gates eco2-mutants
 
 signoff-eco2-136: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
