@@ -388,3 +388,94 @@ release 3.1 (section 4).
      - The compute reset bench checks every completed snapshot's SAMPLES against the samples
        accepted through the take edge.
 
+
+6 Findings on the derivative with seven hypotheses
+==================================================
+
+The plan of ``acq_bank_h7`` (the specification, section 13) was read against the requirements
+before its RTL was built, by one reviewer who had no part in it and had only the requirements and
+the plan. D1 to D4 were found in an earlier reading of the plan, and E1 in this one. R38 to R40 were
+found in a review of release 3.1 and are closed in the same work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - The plan made the core 4:1 and then added the insets, a 3,050 x 795 um die (3.84:1). The
+       outline rule applied to 1,170,000 um2 gives 194 rows by 6,385 sites, a 3,117.60 x 778.68 um
+       die (4.004:1), 5.7% longer than release 3.0's, not 3%.
+     - medium
+     - The specification, section 13.5, derives the outline by the rule of section 9.
+     - The first synthesis's outline (run 40: 193 rows by 6,357 sites, 3,102.24 x 774.90 um,
+       4.003:1) and the floorplan check at the first placement (run 41) and on the routed layout
+       (run 42). The freeze's derivation is in section 13.8 (run 43).
+   * - D2
+     - The derivative's die by the rule exceeds ``acq_bank``'s die limit of 2,386,000 um2, and a
+       draft raised the cell ceiling to 70,000 against an estimate of about 34,000.
+     - medium
+     - The ceiling stays 60,000. The derivative's limits carry no die limit until its RTL freeze,
+       which sets it by the same rule.
+     - The derivative's locked limits (cells 60,000, no die limit) pass ``signoff validate``, and
+       its configuration holds the frozen die area with a goal from run 43.
+   * - D3
+     - Giving the testbench and model a hypothesis count edits the bench files, which were locked,
+       so the lock check would fail in every configuration of releases 3.0 and 3.1.
+     - medium
+     - The testbench is released from the lock for this change. The count and top come from the
+       defines ``ACQ_HYPOTHESES`` and ``ACQ_TOP``, and at six hypotheses every run must print the
+       lines it printed before.
+     - ``make bench-lines``: 32 runs (the testbench, the frame spacing and compute reset benches,
+       at 7.35 and 6.25 ns) print exactly the lines of the benches of 9836d4d.
+       ``make bench-lines-fails`` fails 6 of 32 runs on a changed bench.
+   * - D4
+     - One section of the plan put h6's SRAM beside the queue SRAM and another opposite it. Mirrored
+       about the centre it lands under the north gap of the sample pins, so the sample-acceptance
+       fan-out (3.3 ns of input delay) must pass the SRAM and its tree band.
+     - medium
+     - One position: on the queue SRAM in the spine, east of the centre and clear of the sample gap.
+     - The sample-input and code-bus paths at the first placement (run 41), and the floorplan
+       check's SRAM positions.
+   * - E1
+     - The reviewer inferred the frozen area of ``acq_bank`` from its locked die limit of
+       2,386,000 um2 (1,138,000 to 1,150,000 um2), so that one more slice and SRAM would need
+       about 1,265,000 um2 and a 2.62 mm2 die, and the plan's outline would fill to 56%.
+     - medium
+     - None to the plan. Release 2.0's outline was frozen at 1,043,027 um2 (section 10), below
+       that limit, and the first synthesis measured 1,158,624 um2 of instances with scan
+       flip-flops, inside the plan's 1,150,000 to 1,170,000 um2.
+     - Run 40: the outline at 52.05% in 193 rows, a die of 2,403,926 um2.
+   * - R38
+     - ``make density`` re-implemented the kit's density rules, and the integration notes said that
+       the sign-off command does not check density, which it does when a configuration sets it.
+     - low
+     - The project's density script and target are removed. The integration notes, section 5.1,
+       give the figures of the command's own density deck on the 3.1 layout and what its window
+       rules leave out. The block still carries no fill.
+     - Run 39: the command's drc check with density on fails on eight global minima only (Activ
+       fill, Metal1 to Metal5, TopMetal1 and TopMetal2), as a block without fill must.
+   * - R39
+     - Branch coverage fell from 97.95% in release 3.0 to 97.61% in release 3.1, and the cause was
+       not looked into.
+     - low
+     - One branch was lost, the reset arm of the applied sample's load in the configuration
+       crossing. In release 3.1 its gate opens on the apply load alone, which is never set during
+       a compute reset, so no run can reach the arm. It stays so that the RTL matches the
+       layout's gates, which a metal-only change keeps. The release notes give the cause.
+     - The uncovered lists of coverage runs of both configurations, compared item by item (release
+       notes, section 6); 99.31% of lines and 97.61% of branches, also on ``acq_bank_h7``.
+   * - R40
+     - The compute reset bench assumed that the compute side takes a request on the third ``clk``
+       edge after it rises, which the interface document did not state, and nothing checked the
+       acknowledge's side.
+     - medium
+     - The interface document, section 4.3, gives each step of both handshakes by edge, with the
+       window that delays allow. The bench checks the edge at which busy clears.
+     - ``make resets-bench`` on release 3.1's RTL and the ECO's routed netlist, and
+       ``make resets-bench-edges-fails``, in which copies with a late acknowledge and a late
+       request fail.
