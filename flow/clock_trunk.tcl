@@ -189,7 +189,7 @@ puts "clock_trunk: [llength $top_cells] cells of the tree top removed, [llength 
 
 # The SRAM clock must stop with its slice, so each slice SRAM leaves its
 # slice's tree for a copy of the slice root gate, with the same enable and
-# test enable, placed at the clock pin on the spine side.
+# test enable, placed at the clock pin on the side that the pins face.
 set spine_y  [expr {([$core yMin] + [$core yMax]) / 2.0}]
 set cloned   {}
 set removed  0
@@ -213,7 +213,8 @@ foreach pin $sinks {
         }
 
         lassign [pin_center $memory] pin_x pin_y
-        set toward [expr {$spine_y > $pin_y ? 1 : -1}]
+        set body [[$memory getInst] getBBox]
+        set toward [expr {2 * $pin_y > [$body yMin] + [$body yMax] ? 1 : -1}]
         set clone [add_cell [[$gate getMaster] getName] [$gate getName]_sram \
             $pin_x [expr {$pin_y + $toward * ($sram_halo + 4.0) * $dbu}]]
         set clone_net [add_clock_net [$gate getName]_sram_clk]

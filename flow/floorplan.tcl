@@ -69,8 +69,9 @@ foreach inst [$block getInsts] {
         error "floorplan: SRAM $name is neither a slice nor the queue"
     }
 }
-if {$queue_sram eq "" || [dict size $slice_srams] != 6} {
-    error "floorplan: expected six slice SRAMs and one queue SRAM, found [dict size $slice_srams] and '$queue_sram'"
+set slices [dict size $slice_srams]
+if {$queue_sram eq "" || $slices ni {6 7}} {
+    error "floorplan: expected six or seven slice SRAMs and one queue SRAM, found $slices and '$queue_sram'"
 }
 
 set sram_master [$db findMaster $sram]
@@ -93,7 +94,7 @@ foreach column {0 1 2} {
 }
 
 # North row h0 to h2 with pins facing south, south row h3 to h5 flipped so
-# that their pins face north, both toward the spine.
+# that their pins face north, both toward the spine
 foreach {index column} {0 0  1 1  2 2} {
     place_macro -macro_name [dict get $slice_srams $index] \
         -location [list [lindex $column_x $column] $north_y] -orientation R0 -exact
@@ -104,8 +105,21 @@ foreach {index column} {3 0  4 1  5 2} {
 }
 
 set queue_x [snap [expr {$core_llx + (0.5 + $queue_offset) * $core_width}] $site_width]
-set queue_y [snap [expr {$core_lly + ($core_height - $sram_height) / 2}] $row_height]
-place_macro -macro_name $queue_sram -location [list $queue_x $queue_y] -orientation R0 -exact
+if {$slices == 6} {
+    set queue_y [snap [expr {$core_lly + ($core_height - $sram_height) / 2}] $row_height]
+    place_macro -macro_name $queue_sram -location [list $queue_x $queue_y] -orientation R0 -exact
+} else {
+    # A row of four SRAMs does not fit the core, so h6 sits in the spine on
+    # the queue SRAM, back to back with it and flipped, so that its pins and
+    # tree band face north and the queue's face south to the estimator. The
+    # pair is centred on the core, clear of the sample pins' gap.
+    set pair_y  [expr {$core_lly + $core_height / 2}]
+    set queue_y [snap [expr {$pair_y - $sram_halo - $sram_height}] $row_height]
+    set upper_y [expr {$queue_y + $sram_height + 2 * $sram_halo}]
+    set upper_y [expr {ceil($upper_y / $row_height - 1e-6) * $row_height}]
+    place_macro -macro_name $queue_sram -location [list $queue_x $queue_y] -orientation R0 -exact
+    place_macro -macro_name [dict get $slice_srams 6] -location [list $queue_x $upper_y] -orientation MX -exact
+}
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
 

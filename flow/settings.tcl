@@ -4,7 +4,10 @@
 # ============================================================================
 
 set design     acq_bank
-set build_dir  build/acq_bank
+if {[info exists ::env(FLOW_DESIGN)]} {
+    set design $::env(FLOW_DESIGN)
+}
+set build_dir  build/$design
 if {[info exists ::env(BUILD_DIR)]} {
     set build_dir $::env(BUILD_DIR)
 }
@@ -28,17 +31,26 @@ set fast_libs  [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 set utilization    0.52
 set aspect         4.0
 
-# Outline frozen at RTL freeze from 1,043,027 um2 of instances at 52%, in a
-# 4:1 die of whole rows of 3.78 um and sites of 0.48 um (scripts/outline.py)
-set frozen_area    1043027
-set frozen_rows    183
-set frozen_sites   6037
+# Each design's outline, from its instances at 52% in a 4:1 die of whole
+# rows of 3.78 um and sites of 0.48 um (scripts/outline.py), and the table of
+# its signal pins. acq_bank's was frozen at release 2.0's RTL freeze, and
+# acq_bank_h7's comes from its first synthesis with the side insets held at
+# 26.40 um (--fixed-margin). acq_bank_h7's pins are release 2.0's, scaled to
+# its die.
+#   design        instances (um2)  rows  sites  pins
+set outlines {
+    acq_bank      {1043027          183   6037   flow/pins.txt}
+    acq_bank_h7   {1158469          193   6353   flow/pins_acq_bank_h7.txt}
+}
+if {![dict exists $outlines $design]} {
+    error "settings: no outline for $design"
+}
+lassign [dict get $outlines $design] frozen_area frozen_rows frozen_sites pin_table
 set margin_x       26.40
 set margin_y       22.68
 set site           CoreSite
 set sram_halo      10.0
 set queue_offset   0.10
-set pin_table      flow/pins.txt
 
 # ============================================================================
 # Power grid
@@ -78,8 +90,7 @@ set scan_twins {
 set async_inputs {rst_n}
 
 # Spare cells for metal-only changes, one group beside each filter slice and
-# spine_spare_groups along the spine, each group with one tie cell. Eight
-# groups of 19 cells give spare_count.
+# spine_spare_groups along the spine, each group with one tie cell
 set spare_prefix         spare_
 set spare_slice_pattern  {^g_slice\\\[(\d+)\\\]\.u_slice\.}
 set spine_spare_groups   2
@@ -95,7 +106,7 @@ set spare_group {
     sg13g2_buf_2      3
     sg13g2_sdfrbpq_1  2
 }
-set spare_count          152
+set spare_group_size     [expr {1 + [tcl::mathop::+ {*}[dict values $spare_group]]}]
 
 # Width in um of the rows in which a group is laid out around its site
 set spare_row_width      40.0

@@ -201,8 +201,16 @@ foreach group [lsort -dictionary [dict keys $sites]] {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$gate getName] $clock]
 }
 
+# One group for each slice SRAM and each spine part
+set slices 0
+foreach sram $srams {
+    if {[regexp $spare_slice_pattern [$sram getName]]} {
+        incr slices
+    }
+}
+set spare_count [expr {($slices + $spine_spare_groups) * $spare_group_size}]
 if {[llength $spares] != $spare_count} {
-    error "spare_cells: [llength $spares] spare cells made, settings give $spare_count"
+    error "spare_cells: [llength $spares] spare cells made, $slices slices and the settings give $spare_count"
 }
 
 # The gates and ties are held against optimization. The flip-flops are left

@@ -40,11 +40,11 @@ set target_aspect       4.0
 set target_halo         10.0
 set top_signal_layer    Metal5
 set top_supply_layer    TopMetal1
-set chain_clocks        {clk clk clk clk clk clk clk hclk}
+set chain_clocks        [concat [lrepeat $clk_chains clk] [lrepeat $hclk_chains hclk]]
 
 # The locked limits name the layer bounds too, and the flow's settings must
 # follow both.
-set limits_file [open signoff/acq_bank.limits.toml]
+set limits_file [open signoff/$design.limits.toml]
 set limits [read $limits_file]
 close $limits_file
 regexp {\ntop_layer\s*=\s*"([^"]+)"}        $limits -> limit_signal_layer
@@ -105,8 +105,15 @@ if {$stage in {stitched spared placed}} {
 # ============================================================================
 
 # North row in R0 flush with the core top, south row in MX flush with the
-# core bottom, the queue SRAM in R0 between them and east of centre.
+# core bottom, the queue SRAM in R0 between them and east of centre. A
+# seventh slice SRAM sits on the queue SRAM in MX, back to back with it.
 set center_x [expr {($core_llx + $core_urx) / 2}]
+set queue_box {}
+foreach inst $srams {
+    if {[string match -nocase *queue* [$inst getName]]} {
+        set queue_box [$inst getBBox]
+    }
+}
 set north {}
 set south {}
 set spine {}
@@ -124,6 +131,11 @@ foreach inst $srams {
     if {[string match -nocase *queue* $name]} {
         set good [expr {$orient eq "R0" && $llx > $center_x && $lly > $core_lly + 200 && $ury < $core_ury - 200}]
         lappend spine $name
+    } elseif {$queue_box ne "" && [$box xMin] == [$queue_box xMin] &&
+              [$box yMin] - [$queue_box yMax] >= 2 * $target_halo * $dbu &&
+              [$box yMin] - [$queue_box yMax] < (2 * $target_halo + 3.78) * $dbu} {
+        set good [expr {$orient eq "MX" && $ury < $core_ury - 200}]
+        lappend spine $name
     } elseif {abs($ury - $core_ury) < 0.01} {
         set good [expr {$orient eq "R0"}]
         lappend north $name
@@ -138,8 +150,17 @@ foreach inst $srams {
 }
 set north_order [lmap name [lsort $north] { regexp -inline {\d+} $name }]
 set south_order [lmap name [lsort $south] { regexp -inline {\d+} $name }]
-result sram_rows [expr {$north_order eq {0 1 2} && $south_order eq {3 4 5} && [llength $spine] == 1}] \
-    "north h$north_order, south h$south_order, spine [llength $spine]"
+set spine_order {}
+foreach name [lsort $spine] {
+    if {![string match -nocase *queue* $name]} {
+        lappend spine_order [regexp -inline {\d+} $name]
+    }
+}
+set slices [expr {[llength $srams] - 1}]
+set spine_wanted [expr {$slices > 6 ? [list 6] : {}}]
+result sram_rows [expr {$north_order eq {0 1 2} && $south_order eq {3 4 5} && $spine_order eq $spine_wanted &&
+                        [llength $spine] == 1 + [llength $spine_wanted]}] \
+    "north h$north_order, south h$south_order, spine [llength $spine] with slices {$spine_order}, $slices slices"
 
 set overlaps 0
 foreach first $srams {
@@ -253,6 +274,17 @@ foreach port [$block getBTerms] {
     }
 }
 result pin_gaps [expr {$outside == 0}] "$outside stream pins outside their SRAM gap"
+
+# A slice SRAM in the spine keeps clear of the sample pins' gap.
+set blocking {}
+foreach name $spine {
+    set box [[$block findInst $name] getBBox]
+    if {[microns [$box xMax]] > $north_from && [microns [$box xMin]] < $north_to} {
+        lappend blocking $name
+    }
+}
+result sample_gap_clear [expr {[llength $blocking] == 0}] \
+    "[llength $blocking] spine SRAMs below the sample gap [format {%.1f to %.1f um} $north_from $north_to] $blocking"
 
 # ============================================================================
 # Routing layers
@@ -442,7 +474,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set spares_wanted [expr {$stage eq "stitched" ? 0 : $spare_count}]
+set spares_wanted [expr {$stage eq "stitched" ? 0 : ($slices + $spine_spare_groups) * $spare_group_size}]
 result spare_cells [expr {$spare_cells == $spares_wanted}] \
     "$spare_cells spare cells in [dict size $spare_groups] groups, $spares_wanted configured"
 result spare_inputs [expr {[llength $floating] == 0}] \

@@ -19,9 +19,12 @@ read_sdc flow/constraints/acq_bank.sdc
 read_spef $::env(CLOCK_SPEF)
 
 # Bounds of the specification, sections 6 and 11, which hold at the slow
-# corner. The skew bound of the 160 MHz grade binds the one layout of both
-# grades. At the fast corner the figures are only reported.
-set skew_limit       0.31
+# corner. The skew bound leaves 95% of the period to logic. acq_bank's one
+# layout serves both grades, so the 160 MHz grade's bound binds it, and
+# acq_bank_h7 has the 136 MHz grade alone. At the fast corner the figures
+# are only reported.
+set skew_limits      {acq_bank 0.31  acq_bank_h7 0.35}
+set skew_limit       [dict get $skew_limits $design]
 set insertion_limit  2.50
 set sram_lead_least  0.40
 

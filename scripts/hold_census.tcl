@@ -3,16 +3,16 @@
 # Hold buffers of the routed layout by endpoint class
 # ============================================================================
 
+source flow/settings.tcl
 set build_dir  $::env(HOLD_BUILD)
 set report_dir $::env(HOLD_REPORT_DIR)
-set netlist    $build_dir/power_routed/acq_bank.v
+set netlist    $build_dir/power_routed/$design.v
 set spef       $build_dir/power_routed/typical.spef
 set activity   $build_dir/power_routed/workload.pins.saif
 set scope      acq_bank_tb/dut
 set stage_defs [list clock_tree $build_dir/clock_tree.def global_route $build_dir/global_route.def \
                      final $build_dir/final.def]
 
-set sram       RM_IHPSG13_1P_64x64_c2_bm_bist
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lib   $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 set sram_lib   $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
@@ -36,7 +36,7 @@ file mkdir $report_dir
 read_liberty $cell_lib
 read_liberty $sram_lib
 read_verilog $netlist
-link_design acq_bank
+link_design $design
 
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
@@ -379,7 +379,7 @@ dict for {end entry} $kinds {
 }
 
 set report [open $report_dir/hold_census.txt w]
-puts $report "hold_census: acq_bank routed netlist $netlist"
+puts $report "hold_census: $design routed netlist $netlist"
 puts $report "hold_census: parasitics $spef, activity $activity, typical corner, func mode"
 puts $report ""
 puts $report [format "%-22s %8s %10s %12s %11s" Class Buffers Endpoints "Area (um2)" "Power (mW)"]

@@ -11,14 +11,15 @@ ROW = 3.78
 SITE = 0.48
 
 
-def outline(area, utilization, aspect, margin_x, margin_y):
+def outline(area, utilization, aspect, margin_x, margin_y, fixed_margin=False):
     """Rows, sites and side margin of a die within 0.1% of the aspect.
 
     The core is the nearest to the utilization on the row and site grid. The
     side margin may shrink by whole sites, down to 80%, where no outline with
-    the given margin comes within 0.05% of the utilization."""
+    the given margin comes within 0.05% of the utilization, unless it is
+    fixed."""
     best = None
-    least_margin = round(0.8 * margin_x / SITE)
+    least_margin = round((1.0 if fixed_margin else 0.8) * margin_x / SITE)
     for margin_sites in range(round(margin_x / SITE), least_margin - 1, -1):
         side = margin_sites * SITE
         for rows in range(2, 2000):
@@ -44,12 +45,14 @@ def main():
     parser.add_argument("--aspect", type=float, default=4.0)
     parser.add_argument("--margin-x", type=float, default=26.40)
     parser.add_argument("--margin-y", type=float, default=22.68)
+    parser.add_argument("--fixed-margin", action="store_true", help="keep the side margin as given")
     args = parser.parse_args()
 
     if args.area <= 0:
         print("outline: FAIL no instance area")
         return 1
-    rows, sites, filled, side = outline(args.area, args.utilization, args.aspect, args.margin_x, args.margin_y)
+    rows, sites, filled, side = outline(args.area, args.utilization, args.aspect, args.margin_x, args.margin_y,
+                                        args.fixed_margin)
     core_width = sites * SITE
     core_height = rows * ROW
     die_width = core_width + 2 * side

@@ -72,18 +72,22 @@ def table(units, pins):
     return rows
 
 
+def read_table(path):
+    entries = {}
+    with open(path) as source:
+        for line in source:
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            if len(fields) != 6:
+                raise ValueError(f"unreadable line in {path}: {line.strip()}")
+            entries[fields[0]] = (fields[1],) + tuple(round(float(value), 3) for value in fields[2:])
+    return entries
+
+
 def compare(rows, path):
-    expected = {}
     try:
-        with open(path) as source:
-            for line in source:
-                if not line.strip() or line.startswith("#"):
-                    continue
-                fields = line.split()
-                if len(fields) != 6:
-                    print(f"pin_table: FAIL unreadable line in {path}: {line.strip()}")
-                    return 1
-                expected[fields[0]] = (fields[1],) + tuple(round(float(value), 3) for value in fields[2:])
+        expected = read_table(path)
     except (OSError, ValueError) as error:
         print(f"pin_table: FAIL {error}")
         return 1
@@ -107,19 +111,72 @@ def compare(rows, path):
     return 0
 
 
+# ============================================================================
+# Scaling to another die
+# ============================================================================
+
+# Pin centres stay on the routing tracks of flow/tracks.tcl, which start at
+# the die origin.
+TRACK_X = 0.48
+TRACK_Y = 0.42
+
+
+def snap(value, pitch):
+    return round(round(value / pitch) * pitch, 3)
+
+
+def scale(path, from_die, to_die):
+    """Each pin keeps its edge and its distance from that edge, and moves
+    along the edge by the ratio of the die's sides."""
+    from_width, from_height = from_die
+    to_width, to_height = to_die
+    rows = []
+    edges = {}
+    for name, (layer, x, y, width, height) in read_table(path).items():
+        if x < 1.0:
+            edge, new_x, new_y = "west", x, snap(y * to_height / from_height, TRACK_Y)
+        elif y < 1.0:
+            edge, new_x, new_y = "south", snap(x * to_width / from_width, TRACK_X), y
+        elif y > from_height - 1.0:
+            edge, new_x, new_y = "north", snap(x * to_width / from_width, TRACK_X), round(to_height - (from_height - y), 3)
+        else:
+            raise ValueError(f"pin {name} at ({x} {y}) is on no west, south or north edge")
+        along = (y, new_y) if edge == "west" else (x, new_x)
+        edges.setdefault(edge, []).append((along, name))
+        rows.append((name, layer, new_x, new_y, width, height))
+
+    # The order along every edge must survive the rounding.
+    for edge, pins in edges.items():
+        pins.sort()
+        for (before, first), (after, second) in zip(pins, pins[1:]):
+            if not after[1] > before[1]:
+                raise ValueError(f"{first} and {second} on the {edge} edge lose their order")
+    return sorted(rows)
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--def", dest="def_path")
     parser.add_argument("--source", help="what the DEF is, for the table's header")
     parser.add_argument("--out", help="table to write")
     parser.add_argument("--compare", help="table that the DEF's pins must match")
+    parser.add_argument("--scale", help="table to scale in place of a DEF's pins")
+    parser.add_argument("--from-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="die of the table to scale, in um")
+    parser.add_argument("--die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"), help="die to scale to, in um")
     args = parser.parse_args()
-    if bool(args.out) == bool(args.compare) or (args.out and not args.source):
-        parser.error("give --out with --source, or --compare")
+    if args.scale:
+        if not (args.out and args.from_die and args.die) or args.def_path or args.compare:
+            parser.error("give --scale with --from-die, --die and --out")
+    elif not args.def_path or bool(args.out) == bool(args.compare) or (args.out and not args.source):
+        parser.error("give --def with --out and --source, or with --compare")
 
     try:
-        units, pins = read_pins(args.def_path)
-        rows = table(units, pins)
+        if args.scale:
+            rows = scale(args.scale, args.from_die, args.die)
+        else:
+            units, pins = read_pins(args.def_path)
+            rows = table(units, pins)
     except (OSError, ValueError) as error:
         print(f"pin_table: FAIL {error}")
         return 1
@@ -130,11 +187,18 @@ def main():
     if args.compare:
         return compare(rows, args.compare)
 
-    with open(args.def_path, "rb") as source:
+    with open(args.scale or args.def_path, "rb") as source:
         digest = hashlib.md5(source.read()).hexdigest()
+    if args.scale:
+        from_width, from_height = args.from_die
+        width, height = args.die
+        source = (f"{args.scale} (MD5 {digest}) scaled from a die of {from_width:.2f} x {from_height:.2f} um "
+                  f"to {width:.2f} x {height:.2f} um")
+    else:
+        source = f"{args.source}, DEF MD5 {digest}"
     with open(args.out, "w") as out:
         out.write("# Generated by scripts/pin_table.py; do not edit.\n")
-        out.write(f"# Source: {args.source}, DEF MD5 {digest}\n")
+        out.write(f"# Source: {source}\n")
         out.write("# name layer x_um y_um width_um height_um (centre of the pin shape)\n")
         for name, layer, x, y, width, height in rows:
             out.write(f"{name:20s} {layer:7s} {x:10.3f} {y:10.3f} {width:6.3f} {height:6.3f}\n")

@@ -3,6 +3,7 @@
 # Typical-corner power of the netlist from activity
 # ============================================================================
 
+source flow/settings.tcl
 set netlist    $::env(POWER_NETLIST)
 set activity   $::env(POWER_ACTIVITY)
 set scope      $::env(POWER_SCOPE)
@@ -10,7 +11,6 @@ set report_dir $::env(POWER_REPORT_DIR)
 set run        $::env(POWER_RUN)
 set spef       [expr {[info exists ::env(POWER_SPEF)] ? $::env(POWER_SPEF) : ""}]
 
-set sram       RM_IHPSG13_1P_64x64_c2_bm_bist
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # ============================================================================
@@ -20,7 +20,7 @@ set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
 read_verilog $netlist
-link_design acq_bank
+link_design $design
 
 # A routed netlist brings its clock tree and wires, so its clocks are
 # propagated and the parasitics replace the timer's wire-free loads.
