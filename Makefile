@@ -12,8 +12,10 @@ PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_LIB    := $(PLATFORM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 FLOW_COMMON := flow/settings.tcl flow/read_views.tcl $(SDC)
+PIN_TABLE   ?= flow/pins.txt
 VIEW_DIR    := $(BUILD)/views
-VIEW_SDCS   := $(foreach grade,160 136,$(foreach mode,func shift,$(VIEW_DIR)/$(DESIGN)_$(grade)_$(mode).sdc))
+VIEW_GRADES ?= 160 136
+VIEW_SDCS   := $(foreach grade,$(VIEW_GRADES),$(foreach mode,func shift,$(VIEW_DIR)/$(DESIGN)_$(grade)_$(mode).sdc))
 SPEF        := $(VIEW_DIR)/$(DESIGN)_slow.spef $(VIEW_DIR)/$(DESIGN)_fast.spef
 CELL_GDS    := $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
@@ -50,7 +52,7 @@ timing: $(BUILD)/reports/timing_func.summary $(BUILD)/reports/timing_shift.summa
 RELEASE_BUILD := build/$(DESIGN)
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
-$(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl flow/pins.txt
+$(BUILD)/floorplan.odb:    $(NETLIST) flow/tracks.tcl $(PIN_TABLE)
 $(BUILD)/scan_swap.odb:    $(BUILD)/floorplan.odb
 $(BUILD)/power_grid.odb:   $(BUILD)/scan_swap.odb
 $(BUILD)/global_place.odb: $(BUILD)/power_grid.odb flow/idle_cells.tcl
@@ -74,9 +76,11 @@ include tools/tools.mk
 # Views of the placed design
 # ============================================================================
 
-picture: doc/images/acq_bank_placed.png
+PLACED_PICTURE := doc/images/$(DESIGN)_placed.png
 
-doc/images/acq_bank_placed.png: $(BUILD)/placed.odb scripts/save_picture.tcl
+picture: $(PLACED_PICTURE)
+
+$(PLACED_PICTURE): $(BUILD)/placed.odb scripts/save_picture.tcl
 	mkdir -p doc/images
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/placed.def PICTURE_PNG=$@ \
 	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/save_picture.tcl > $(BUILD)/logs/picture.log 2>&1
@@ -117,22 +121,23 @@ check-routed: $(BUILD)/final.odb scripts/check_floorplan.tcl flow/clock_source.t
 	    || { grep -E 'FAIL|Error' $(BUILD)/logs/check_routed.log; exit 1; }
 	tail -1 $(BUILD)/logs/check_routed.log
 
-# Every signal pin must stand at its release 2.0 position (flow/pins.txt),
-# checked on the DEF of the stage PIN_STAGE.
+# Every signal pin must stand at its position in PIN_TABLE (release 2.0's,
+# or their scaled copy for another die), checked on the DEF of the stage
+# PIN_STAGE.
 PIN_STAGE ?= final
 PIN_DEF   := $(BUILD)/$(PIN_STAGE).def
 
 .PHONY: check-pins check-pins-fails
 
-check-pins: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py flow/pins.txt
-	python3 scripts/pin_table.py --def $(PIN_DEF) --compare flow/pins.txt
+check-pins: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py $(PIN_TABLE)
+	python3 scripts/pin_table.py --def $(PIN_DEF) --compare $(PIN_TABLE)
 
 # The check must refuse a layout whose first west pin is one track higher.
-check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py flow/pins.txt
+check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py $(PIN_TABLE)
 	mkdir -p $(BUILD)/logs
 	awk '/^PINS/ { pins = 1 } pins && /USE SIGNAL/ { signal = 1 } signal && !done && /PLACED|FIXED/ { $$5 = $$5 + 420; done = 1 } { print }' \
 	    $(PIN_DEF) > $(BUILD)/moved_pin.def
-	if python3 scripts/pin_table.py --def $(BUILD)/moved_pin.def --compare flow/pins.txt > $(BUILD)/logs/moved_pin.log; then \
+	if python3 scripts/pin_table.py --def $(BUILD)/moved_pin.def --compare $(PIN_TABLE) > $(BUILD)/logs/moved_pin.log; then \
 	    echo "check_pins: a moved pin passed"; exit 1; \
 	fi
 	grep FAIL $(BUILD)/logs/moved_pin.log
@@ -143,8 +148,8 @@ check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py flow/pins.txt
 
 gds: $(BUILD)/final.gds
 
-views: $(BUILD)/final.gds $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank.v $(VIEW_DIR)/acq_bank_scan.v \
-       $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(SPEF) \
+views: $(BUILD)/final.gds $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN)_scan.v \
+       $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib $(SPEF) \
        $(VIEW_SDCS)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
@@ -155,21 +160,21 @@ $(BUILD)/final.gds: $(BUILD)/final.odb scripts/merge_gds.py
 # The scan-inserted netlist is that of the stitched layout.
 SCAN_VIEW_DEF := $(BUILD)/scan_stitch
 
-$(VIEW_DIR)/acq_bank_scan.v: $(SCAN_VIEW_DEF).odb scripts/write_placed_netlist.tcl
+$(VIEW_DIR)/$(DESIGN)_scan.v: $(SCAN_VIEW_DEF).odb scripts/write_placed_netlist.tcl
 	mkdir -p $(VIEW_DIR)
 	NETLIST_DEF=$(SCAN_VIEW_DEF).def NETLIST_OUT=$@ \
 	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $(BUILD)/logs/scan_netlist.log 2>&1 \
 	    || { tail -20 $(BUILD)/logs/scan_netlist.log; exit 1; }
 
 # The models are written from a copy of the SDC without its input drivers.
-$(VIEW_DIR)/acq_bank_model.sdc: $(SDC)
+$(VIEW_DIR)/$(DESIGN)_model.sdc: $(SDC)
 	mkdir -p $(VIEW_DIR)
 	grep -v '^set_driving_cell' $(SDC) > $@
 
-check-abstract: $(VIEW_DIR)/acq_bank.lef scripts/check_abstract.py
-	python3 scripts/check_abstract.py $(VIEW_DIR)/acq_bank.lef $(PLATFORM)/lef/sg13g2_tech.lef
+check-abstract: $(VIEW_DIR)/$(DESIGN).lef scripts/check_abstract.py
+	python3 scripts/check_abstract.py $(VIEW_DIR)/$(DESIGN).lef $(PLATFORM)/lef/sg13g2_tech.lef
 
-compare-views: $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib $(VIEW_DIR)/acq_bank.v scripts/compare_views.tcl
+compare-views: $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib $(VIEW_DIR)/$(DESIGN).v scripts/compare_views.tcl
 	mkdir -p $(BUILD)/reports
 	for corner in slow fast; do \
 	    VIEW_CORNER=$$corner sta -threads 4 -no_splash -exit scripts/compare_views.tcl \
@@ -353,7 +358,7 @@ $(BUILD)/%/power.pass: scripts/power_summary.py
 POWER_ROUTED_DIR           := $(BUILD)/power_routed
 POWER_ROUTED_136_DIR       := $(BUILD)/power_routed_136
 POWER_ROUTED_DEF           ?= $(BUILD)/final.def
-POWER_NETLIST_power_routed := $(POWER_ROUTED_DIR)/acq_bank.v
+POWER_NETLIST_power_routed := $(POWER_ROUTED_DIR)/$(DESIGN).v
 POWER_SPEF_power_routed    := $(POWER_ROUTED_DIR)/typical.spef
 POWER_PERIOD_power_routed  := 6.25
 
@@ -414,7 +419,7 @@ hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_ce
 	rm -rf $(HOLD_PROBE)
 	mkdir -p $(HOLD_PROBE)/power_routed
 	ln -s $(abspath $(BUILD))/clock_tree.def $(abspath $(BUILD))/global_route.def $(HOLD_PROBE)
-	ln -s $(abspath $(POWER_ROUTED_DIR))/acq_bank.v $(abspath $(POWER_ROUTED_DIR))/typical.spef $(HOLD_PROBE)/power_routed
+	ln -s $(abspath $(POWER_ROUTED_DIR))/$(DESIGN).v $(abspath $(POWER_ROUTED_DIR))/typical.spef $(HOLD_PROBE)/power_routed
 	ln -s $(abspath $(BUILD))/final.def $(HOLD_PROBE)
 	if HOLD_BUILD=$(HOLD_PROBE) HOLD_REPORT_DIR=$(HOLD_PROBE)/reports \
 	    sta -threads 4 -no_splash -exit scripts/hold_census.tcl > $(HOLD_PROBE)/missing.log 2>&1; then \
@@ -425,8 +430,8 @@ hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_ce
 	crossing=$$(grep -m1 -oE '\( [A-Za-z0-9_]+ X \)( \( [^)]+ \))* \( [^ ]*u_status_sync\.first_stage[^ ]* D \)' $(BUILD)/final.def \
 	    | awk '{ print $$2 }'); \
 	test -n "$$clock_leaf" -a -n "$$crossing" || { echo "hold_census: no probe buffers found"; exit 1; }; \
-	rm $(HOLD_PROBE)/final.def $(HOLD_PROBE)/power_routed/acq_bank.v $(HOLD_PROBE)/power_routed/typical.spef; \
-	for file in final.def power_routed/acq_bank.v power_routed/typical.spef power_routed/workload.pins.saif; do \
+	rm $(HOLD_PROBE)/final.def $(HOLD_PROBE)/power_routed/$(DESIGN).v $(HOLD_PROBE)/power_routed/typical.spef; \
+	for file in final.def power_routed/$(DESIGN).v power_routed/typical.spef power_routed/workload.pins.saif; do \
 	    sed -e "s/\b$$clock_leaf\b/hold_probe_clock/g" -e "s/\b$$crossing\b/hold_probe_crossing/g" \
 	        $(BUILD)/$$file > $(HOLD_PROBE)/$$file || exit 1; \
 	done
@@ -499,12 +504,14 @@ routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
 
 # The insertion limit holds at the slow corner. The fast corner's figures
-# are the chip's balance target there.
+# are the chip's balance target there. Each grade of the layout is reported.
+CLOCK_PERIODS ?= 6.25 7.35
+
 clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
 	mkdir -p $(CHECKS)
-	for period in 6.25 7.35; do for corner in slow fast; do \
+	for period in $(CLOCK_PERIODS); do for corner in slow fast; do \
 	    log=$(CHECKS)/clock_report_$${period}_$$corner.log; \
-	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/acq_bank_$$corner.spef \
+	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_$$corner.spef \
 	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
 	        || { grep -E 'FAIL|Error' $$log; exit 1; }; \
 	    grep -E 'FIGURE|clock_report' $$log; \
@@ -923,5 +930,94 @@ $(filter-out $(H7_SRC)/rtl/acq_bank_h7.sv,$(H7_RTL)): $(H7_SRC)/rtl/acq_bank_h7.
 
 h7-synth: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_MAKE) synth
+
+endif
+
+# ============================================================================
+# Layout of the derivative with seven hypotheses
+# ============================================================================
+
+# The derivative runs the release's flow under its own name. Its pin table is
+# release 2.0's, scaled from that die to the derivative's outline, and it has
+# the 136 MHz grade alone.
+H7_PINS     := flow/pins_acq_bank_h7.txt
+H7_DIES     := --from-die 2950.56 737.10 --die 3102.24 774.90
+H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.35 \
+               ROUTED_PICTURE=doc/images/acq_bank_h7_routed.png
+
+.PHONY: h7-floorplan h7-place h7-timing h7-picture h7-route h7-gds h7-views h7-checks
+.PHONY: h7-pin-table h7-check-floorplan-fails
+
+ifeq ($(BUILD),build/acq_bank)
+
+h7-floorplan: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) floorplan
+
+h7-place: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) place
+
+h7-timing: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) timing
+
+h7-picture: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) picture
+
+h7-route: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) route
+
+h7-gds: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) gds
+
+h7-views: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) views
+
+h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
+	$(H7_LAYOUT) check-routed check-pins check-pins-fails clock-report h7-scan-sim h7-xcheck h7-gate-share
+
+# The committed table must be what the generator gives.
+h7-pin-table: flow/pins.txt scripts/pin_table.py
+	mkdir -p $(H7)
+	python3 scripts/pin_table.py --scale flow/pins.txt $(H7_DIES) --out $(H7)/pins_acq_bank_h7.txt
+	diff $(H7)/pins_acq_bank_h7.txt $(H7_PINS) || { echo "h7-pin-table: $(H7_PINS) is not the generator's"; exit 1; }
+
+# The check must also refuse h6's SRAM turned to R0 in the spine.
+h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) check-floorplan-fails
+	awk '/^ *- .*g_slice\\\[6\\\]\.u_slice\.u_sram\.u_macro RM_IHPSG13_1P_64x64_c2_bm_bist .* FS ;$$/ { sub(/ FS ;$$/, " N ;") } { print }' \
+	    $(H7)/placed.def > $(H7)/upright_h6.def
+	if CHECK_DEF=$(H7)/upright_h6.def FLOW_DESIGN=acq_bank_h7 BUILD_DIR=$(H7) \
+	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(H7)/logs/upright_h6.log 2>&1; then \
+	    echo "check_floorplan: an upright h6 SRAM passed"; exit 1; \
+	fi
+	grep 'FAIL  sram_place.*g_slice.6' $(H7)/logs/upright_h6.log
+
+endif
+
+# The scan and four-state benches instantiate acq_bank, so they run on copies
+# of the derivative's netlists under that module name.
+ifeq ($(DESIGN),acq_bank_h7)
+
+.PHONY: h7-scan-sim h7-xcheck h7-gate-share
+
+$(CHECKS)/%_bench.v: $(CHECKS)/%.v
+	sed -E '0,/^module acq_bank_h7\b/s//module acq_bank/' $< > $@
+
+$(CHECKS)/synth.v: $(NETLIST)
+	mkdir -p $(CHECKS)
+	cp $< $@
+
+XCHECK_DESIGN_synth_bench = $(CHECKS)/synth_bench.v
+XCHECK_DESIGN_final_bench = $(CHECKS)/final_bench.v
+
+$(CHECKS)/synth_bench.xcheck: $(CHECKS)/synth_bench.v $(XCHECK_TB)
+$(CHECKS)/final_bench.xcheck: $(CHECKS)/final_bench.v $(XCHECK_TB)
+$(CHECKS)/final_bench.scan:   $(SCAN_CHAINS) $(SCAN_TB)
+
+h7-scan-sim: $(CHECKS)/final_bench.scan
+
+h7-xcheck: $(CHECKS)/synth_bench.xcheck $(CHECKS)/final_bench.xcheck
+
+h7-gate-share: $(NETLIST) $(FINAL_NETLIST) scripts/gate_share.py
+	python3 scripts/gate_share.py $(NETLIST) $(FINAL_NETLIST)
 
 endif
