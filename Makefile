@@ -972,7 +972,7 @@ h7-views: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_LAYOUT) views
 
 h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
-	$(H7_LAYOUT) check-routed check-pins check-pins-fails clock-report h7-scan-sim h7-xcheck h7-gate-share
+	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report h7-scan-sim h7-xcheck h7-gate-share
 
 # The committed table must be what the generator gives.
 h7-pin-table: flow/pins.txt scripts/pin_table.py
@@ -989,7 +989,7 @@ h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
 	    openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl > $(H7)/logs/upright_h6.log 2>&1; then \
 	    echo "check_floorplan: an upright h6 SRAM passed"; exit 1; \
 	fi
-	grep 'FAIL  sram_place.*g_slice.6' $(H7)/logs/upright_h6.log
+	grep 'FAIL  sram_place.*g_slice..6..\.u_slice.u_sram.u_macro R0' $(H7)/logs/upright_h6.log
 
 endif
 
