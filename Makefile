@@ -950,26 +950,11 @@ H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.3
 
 ifeq ($(BUILD),build/acq_bank)
 
-h7-floorplan: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) floorplan
+# Each stage target of the release, run in the derivative's folder
+H7_STAGES := floorplan place timing picture route gds views
 
-h7-place: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) place
-
-h7-timing: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) timing
-
-h7-picture: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) picture
-
-h7-route: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) route
-
-h7-gds: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) gds
-
-h7-views: $(H7_SRC)/rtl/acq_bank_h7.sv
-	$(H7_LAYOUT) views
+$(addprefix h7-,$(H7_STAGES)): h7-%: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) $*
 
 h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
 	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report h7-scan-sim h7-xcheck h7-gate-share
