@@ -946,7 +946,7 @@ H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.3
                ROUTED_PICTURE=doc/images/acq_bank_h7_routed.png
 
 .PHONY: h7-floorplan h7-place h7-timing h7-picture h7-route h7-gds h7-views h7-checks
-.PHONY: h7-pin-table h7-check-floorplan-fails
+.PHONY: h7-pin-table h7-pin-table-fails h7-check-floorplan-fails
 
 ifeq ($(BUILD),build/acq_bank)
 
@@ -960,10 +960,23 @@ h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
 	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report h7-scan-sim h7-xcheck h7-gate-share
 
 # The committed table must be what the generator gives.
-h7-pin-table: flow/pins.txt scripts/pin_table.py
+PIN_GENERATOR ?= scripts/pin_table.py
+
+h7-pin-table: flow/pins.txt $(PIN_GENERATOR)
 	mkdir -p $(H7)
-	python3 scripts/pin_table.py --scale flow/pins.txt $(H7_DIES) --out $(H7)/pins_acq_bank_h7.txt
-	diff $(H7)/pins_acq_bank_h7.txt $(H7_PINS) || { echo "h7-pin-table: $(H7_PINS) is not the generator's"; exit 1; }
+	python3 $(PIN_GENERATOR) --scale flow/pins.txt $(H7_DIES) --out $(H7)/pins_acq_bank_h7.txt
+	diff -q $(H7)/pins_acq_bank_h7.txt $(H7_PINS) || { echo "h7-pin-table: $(H7_PINS) is not the generator's"; exit 1; }
+
+# The check must refuse a generator whose north pins are one track further
+# east.
+h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
+	mkdir -p $(H7)/logs
+	sed 's/snap(x \* to_width \/ from_width, TRACK_X), round(to_height/snap(x * to_width \/ from_width + TRACK_X, TRACK_X), round(to_height/' \
+	    scripts/pin_table.py > $(H7)/shifted_pin_table.py
+	if $(MAKE) --no-print-directory h7-pin-table PIN_GENERATOR=$(H7)/shifted_pin_table.py > $(H7)/logs/shifted_pins.log 2>&1; then \
+	    echo "h7-pin-table: a shifted generator passed"; exit 1; \
+	fi
+	grep 'is not the generator' $(H7)/logs/shifted_pins.log
 
 # The check must also refuse h6's SRAM turned to R0 in the spine.
 h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
