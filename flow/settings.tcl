@@ -89,11 +89,11 @@ set scan_twins {
 # Inputs that reach a synchronizer's first stage without a clock
 set async_inputs {rst_n}
 
-# Spare cells for metal-only changes, one group beside each filter slice and
-# spine_spare_groups along the spine, each group with one tie cell
+# Spare cells for metal-only changes in spare_groups groups, one beside each
+# filter slice and the rest along the spine, each group with one tie cell
 set spare_prefix         spare_
 set spare_slice_pattern  {^g_slice\\\[(\d+)\\\]\.u_slice\.}
-set spine_spare_groups   2
+set spare_groups         8
 set spare_tie            sg13g2_tielo
 set spare_group {
     sg13g2_nand2_1    3

@@ -60,6 +60,10 @@ foreach unit [lsort -dictionary [dict keys $units]] {
         dict set sites $unit [list $unit [site_of [dict get $units $unit]]]
     }
 }
+set spine_spare_groups [expr {$spare_groups - [dict size $sites]}]
+if {$spine_spare_groups < 1} {
+    error "spare_cells: [dict size $sites] slices leave no spine group of $spare_groups"
+}
 set spine [lsort -integer -index 1 [lmap inst [dict get $units spine] { list $inst {*}[$inst getLocation] }]]
 for {set part 0} {$part < $spine_spare_groups} {incr part} {
     set first [expr {$part * [llength $spine] / $spine_spare_groups}]
@@ -201,16 +205,9 @@ foreach group [lsort -dictionary [dict keys $sites]] {
         [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] [$gate getName] $clock]
 }
 
-# One group for each slice SRAM and each spine part
-set slices 0
-foreach sram $srams {
-    if {[regexp $spare_slice_pattern [$sram getName]]} {
-        incr slices
-    }
-}
-set spare_count [expr {($slices + $spine_spare_groups) * $spare_group_size}]
+set spare_count [expr {$spare_groups * $spare_group_size}]
 if {[llength $spares] != $spare_count} {
-    error "spare_cells: [llength $spares] spare cells made, $slices slices and the settings give $spare_count"
+    error "spare_cells: [llength $spares] spare cells made, the settings give $spare_count"
 }
 
 # The gates and ties are held against optimization. The flip-flops are left

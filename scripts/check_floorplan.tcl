@@ -459,7 +459,7 @@ result scan_en_tree [expr {$port_fanout <= 8}] "scan_en port drives $port_fanout
 # Spares come in at their own stage after scan stitching, each input held by
 # a tie cell or, on a flip-flop's clock pin, by a clock gate.
 set spare_cells  0
-set spare_groups {}
+set groups_seen  {}
 set floating     {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -467,16 +467,16 @@ foreach inst [$block getInsts] {
         continue
     }
     incr spare_cells
-    dict incr spare_groups [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
+    dict incr groups_seen [lindex [split [string range $name [string length $spare_prefix] end] _] 0]
     foreach pin [$inst getITerms] {
         if {[$pin isInputSignal] && [$pin getNet] eq "NULL"} {
             lappend floating "$name/[[$pin getMTerm] getName]"
         }
     }
 }
-set spares_wanted [expr {$stage eq "stitched" ? 0 : ($slices + $spine_spare_groups) * $spare_group_size}]
+set spares_wanted [expr {$stage eq "stitched" ? 0 : $spare_groups * $spare_group_size}]
 result spare_cells [expr {$spare_cells == $spares_wanted}] \
-    "$spare_cells spare cells in [dict size $spare_groups] groups, $spares_wanted configured"
+    "$spare_cells spare cells in [dict size $groups_seen] groups, $spares_wanted configured"
 result spare_inputs [expr {[llength $floating] == 0}] \
     "[llength $floating] spare inputs open [lrange $floating 0 4]"
 
