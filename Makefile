@@ -349,14 +349,16 @@ $(BUILD)/%/power.pass: scripts/power_summary.py
 
 # The DEF is the layout of record. A copy can be measured instead with
 # POWER_ROUTED_DEF=FILE and make -o $(BUILD)/final.odb. power_routed holds
-# the 160 MHz grade and power_routed_136 the 136 MHz grade, from the same
-# netlist and parasitics.
+# the grade of POWER_ROUTED_PERIOD (160 MHz for acq_bank, whose layout is
+# built for it) and power_routed_136 the 136 MHz grade, from the same netlist
+# and parasitics.
+POWER_ROUTED_PERIOD        ?= 6.25
 POWER_ROUTED_DIR           := $(BUILD)/power_routed
 POWER_ROUTED_136_DIR       := $(BUILD)/power_routed_136
 POWER_ROUTED_DEF           ?= $(BUILD)/final.def
 POWER_NETLIST_power_routed := $(POWER_ROUTED_DIR)/$(DESIGN).v
 POWER_SPEF_power_routed    := $(POWER_ROUTED_DIR)/typical.spef
-POWER_PERIOD_power_routed  := 6.25
+POWER_PERIOD_power_routed  := $(POWER_ROUTED_PERIOD)
 
 POWER_NETLIST_power_routed_136 := $(POWER_NETLIST_power_routed)
 POWER_SPEF_power_routed_136    := $(POWER_SPEF_power_routed)
@@ -1030,7 +1032,7 @@ endif
 # the 136 MHz grade alone.
 H7_PINS     := flow/pins_acq_bank_h7.txt
 H7_DIES     := --from-die 2950.56 737.10 --die 3102.24 774.90
-H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.35 \
+H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.35 POWER_ROUTED_PERIOD=7.35 \
                ROUTED_PICTURE=doc/images/acq_bank_h7_routed.png
 
 .PHONY: h7-floorplan h7-place h7-timing h7-picture h7-route h7-gds h7-views h7-checks
@@ -1044,8 +1046,12 @@ H7_STAGES := floorplan place timing picture route gds views
 $(addprefix h7-,$(H7_STAGES)): h7-%: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_LAYOUT) $*
 
+# The scan and four-state benches take the derivative's top and hypothesis
+# count from SIM_DEFINES. Power is measured at the 136 MHz grade alone, and
+# the hold census reads its workload activity.
 h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
-	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report h7-scan-sim h7-xcheck h7-gate-share
+	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report xcheck $(H7)/checks/final.scan \
+	    h7-gate-share $(H7)/power_routed/power.pass hold-census
 
 # The committed table must be what the generator gives.
 PIN_GENERATOR ?= scripts/pin_table.py
@@ -1079,29 +1085,9 @@ h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
 
 endif
 
-# The scan and four-state benches instantiate acq_bank, so they run on copies
-# of the derivative's netlists under that module name.
 ifeq ($(DESIGN),acq_bank_h7)
 
-.PHONY: h7-scan-sim h7-xcheck h7-gate-share
-
-$(CHECKS)/%_bench.v: $(CHECKS)/%.v
-	sed -E '0,/^module acq_bank_h7\b/s//module acq_bank/' $< > $@
-
-$(CHECKS)/synth.v: $(NETLIST)
-	mkdir -p $(CHECKS)
-	cp $< $@
-
-XCHECK_DESIGN_synth_bench = $(CHECKS)/synth_bench.v
-XCHECK_DESIGN_final_bench = $(CHECKS)/final_bench.v
-
-$(CHECKS)/synth_bench.xcheck: $(CHECKS)/synth_bench.v $(XCHECK_TB)
-$(CHECKS)/final_bench.xcheck: $(CHECKS)/final_bench.v $(XCHECK_TB)
-$(CHECKS)/final_bench.scan:   $(SCAN_CHAINS) $(SCAN_TB)
-
-h7-scan-sim: $(CHECKS)/final_bench.scan
-
-h7-xcheck: $(CHECKS)/synth_bench.xcheck $(CHECKS)/final_bench.xcheck
+.PHONY: h7-gate-share
 
 h7-gate-share: $(NETLIST) $(FINAL_NETLIST) scripts/gate_share.py
 	python3 scripts/gate_share.py $(NETLIST) $(FINAL_NETLIST)
