@@ -532,7 +532,7 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-136 signoff-160 signoff-checks
 
-signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160
+signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
 
 signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
 
@@ -1071,6 +1071,14 @@ h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
 	    echo "h7-pin-table: a shifted generator passed"; exit 1; \
 	fi
 	grep 'is not the generator' $(H7)/logs/shifted_pins.log
+
+# The derivative's layout, views and own checks, then its sign-off
+.PHONY: signoff-h7-checks signoff-h7
+
+signoff-h7-checks: h7-route h7-gds h7-views h7-checks h7-frames-bench h7-resets-bench
+
+signoff-h7: signoff-h7-checks
+	signoff run signoff/acq_bank_h7.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # The check must also refuse h6's SRAM turned to R0 in the spine.
 h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv

@@ -412,7 +412,7 @@ found in a review of release 3.1 and are closed in the same work.
        die (4.004:1), 5.7% longer than release 3.0's, not 3%.
      - medium
      - The specification, section 13.5, derives the outline by the rule of section 9.
-     - The first synthesis's outline (run 40: 193 rows by 6,357 sites, 3,102.24 x 774.90 um,
+     - The first synthesis's outline (run 40: 193 rows by 6,353 sites, 3,102.24 x 774.90 um,
        4.003:1) and the floorplan check at the first placement (run 41) and on the routed layout
        (run 42). The freeze's derivation is in section 13.8 (run 43).
    * - D2
@@ -447,7 +447,7 @@ found in a review of release 3.1 and are closed in the same work.
        about 1,265,000 um2 and a 2.62 mm2 die, and the plan's outline would fill to 56%.
      - medium
      - None to the plan. Release 2.0's outline was frozen at 1,043,027 um2 (section 10), below
-       that limit, and the first synthesis measured 1,158,624 um2 of instances with scan
+       that limit, and the first synthesis measured 1,158,469 um2 of instances with scan
        flip-flops, inside the plan's 1,150,000 to 1,170,000 um2.
      - Run 40: the outline at 52.05% in 193 rows, a die of 2,403,926 um2.
    * - R38

@@ -831,14 +831,19 @@ South row                  SRAMs of h3, h4, h5, orientation MX, pins facing nort
 Tree bands                 each slice's staging, taps and tree, along its SRAM's pins
 Spine, west end            AHB-Lite slave, configuration, synchronizers
 Spine, centre              derotator, code store, frame sequencer, CFAR
-Spine, east of centre      queue SRAM (R0), SRAM of h6 beside it, estimator
+Spine, east of centre      queue SRAM (R0), SRAM of h6 (MX) on it, estimator
 =========================  ===========================================================
 
-The SRAM of h6 and its tree band stay clear of the north gap that carries the sample pins, so the
-fan-out of a sample acceptance (3.3 ns budget) does not have to pass them. The sample-input paths
-and the code bus to h6 are checked at the first placement. The 184 pins keep their edges and the
-order of release 2.0, at positions scaled to the new die. The power grid, the clock distribution
-and the spare-cell groups follow the rules of release 3.0.
+The SRAM of h6 stands back to back with the queue SRAM at the same x, the pair centred on the
+core's height, with h6's pins facing north and its tree band along them. Both stay clear of the
+north gap that carries the sample pins, so the fan-out of a sample acceptance (3.3 ns budget) does
+not have to pass them. The sample-input paths and the code bus to h6 are checked at the first
+placement (run 41). The 184 pins keep their edges and the order of release 2.0, at positions
+scaled from release 2.0's die to the new one and snapped to the tracks
+(``flow/pins_acq_bank_h7.txt``, written by ``scripts/pin_table.py --scale`` and held to it by
+``make h7-pin-table``). The power grid and the clock distribution follow the rules of release 3.0.
+The eight spare-cell groups of release 3.0 become one beside each of the seven slices and one in
+the spine, 152 cells as before.
 
 13.5 Size and outline
 ---------------------
@@ -871,9 +876,10 @@ Die area                                 2,427,613 um2
 
 At 194 rows, 6,386 sites would give a die of 4.0043:1, outside 0.1% of 4:1, and no core of 193 or
 195 rows comes nearer to 52%. The die is 3,117.60 / 2,950.56 = 1.057 times as long as that of
-release 3.0, 5.7% longer, and has 11.6% more area. ``scripts/outline.py`` narrows the west and east
-insets by whole sites where no core with the full insets comes within 0.05% of 52%. For this area
-it takes 6,387 sites and insets of 25.92 um, at 52.04%, on the same die. At the lower end of the
+release 3.0, 5.7% longer, and has 11.6% more area. The insets are held at 26.40 um
+(``scripts/outline.py --fixed-margin``). Without that option the script narrows them by whole sites
+where no core with the full insets comes within 0.05% of 52%, and for this area would take 6,387
+sites and insets of 25.92 um, at 52.04%, on the same die. At the lower end of the
 estimate, 1,150,000 um2, the rule gives 192 rows and a die of 3,087.36 x 771.12 um, 2,380,725 um2.
 The die limit of ``acq_bank``, 2,386,000 um2, was set for six hypotheses and does not apply. The
 die limit of ``acq_bank_h7`` is taken by the same rule at its RTL freeze (section 13.8).
@@ -952,6 +958,28 @@ the top level with the reset synchronizer and the sample input, 197 cells agains
 13.8 RTL freeze
 ---------------
 
-The RTL freeze commit of ``acq_bank_h7``, its frozen outline and its die limit are set at the
-derivative's RTL freeze, from that freeze's synthesis by the rule of section 9. The die limit then
-joins the derivative's locked limits, which carry none until then.
+The RTL of ``acq_bank_h7`` froze at commit 52f86cf, the first build of its sources (``make
+h7-source``). The derivative's RTL is ``rtl/`` with release 3.1's patch and the top renamed, and
+none of these has changed since. The freeze's synthesis is therefore that of run 40. Its instances
+take 1,158,469 um2 with every flip-flop at its scan twin and eight SRAMs (the floorplan stage's own
+sum, from the cells' LEF sizes). The rule of section 9, with the insets held, gives the outline
+below beside that of release 2.0 (section 10).
+
+=======================================  ==========================  ==========================
+Item                                     Release 2.0                 ``acq_bank_h7``
+=======================================  ==========================  ==========================
+Instance area at the freeze              1,043,027 um2               1,158,469 um2
+Core rows                                183, 691.74 um              193, 729.54 um
+Core width                               6,037 sites, 2,897.76 um    6,353 sites, 3,049.44 um
+Utilization                              52.03%                      52.07%
+Insets, north and south / west and east  22.68 um / 26.40 um         22.68 um / 26.40 um
+Die                                      2,950.56 x 737.10 um        3,102.24 x 774.90 um
+Aspect                                   4.003:1                     4.003:1
+Die area                                 2,174,858 um2               2,403,926 um2
+=======================================  ==========================  ==========================
+
+The die of ``acq_bank_h7`` is 5.1% longer than release 2.0's and has 10.5% more area. Its
+sign-off configuration holds the die area to at most 2,404,000 um2 with a goal, and that limit is
+the one to join the derivative's locked limits. The first full layout is laid on this outline (runs
+41 and 42). A later change to the derivative's RTL needs a reason from a report, a review or a
+failing test.

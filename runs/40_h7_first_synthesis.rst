@@ -27,21 +27,22 @@ Clock gates                  \-              594              \-
 Flip-flops behind a gate     90% or more     7,677 (99.8%)    \-
 Cell area                    \-              642,748 um2      \-
 SRAM area, eight             403,913 um2     403,913 um2      0
-Instances, scan flip-flops   1,150,000 to    1,158,624 um2    inside
+Instances, scan flip-flops   1,150,000 to    1,158,469 um2    inside
                              1,170,000 um2
 ===========================  ==============  ===============  ========
 
 The instance area counts the 7,649 ``dfrbpq_1`` flip-flops at 63.504 um2 and the 43 ``dfrbpq_2``
-at 72.576 um2, the areas of their scan twins, which replace them after the floorplan. The outline
-rule of the specification, section 9, gives for it (``scripts/outline.py --area 1158681``, the
-floorplan's own sum)::
+at 72.576 um2, the Liberty areas of their scan twins, which replace them after the floorplan. The
+floorplan stage's own sum, from the cells' LEF sizes, is 1,158,469 um2. The outline rule of the
+specification, section 9, with its insets of 26.40 um held, gives for it (``scripts/outline.py
+--area 1158469 --fixed-margin``)::
 
-   rows 193 sites 6357 margin_x 25.44 core 3051.36 x 729.54 um die 3102.24 x 774.90 um (4.003:1)
-   die area 2403926 um2 utilization 52.05%
+   rows 193 sites 6353 margin_x 26.40 core 3049.44 x 729.54 um die 3102.24 x 774.90 um (4.003:1)
+   die area 2403926 um2 utilization 52.07%
 
-The die is 5.1% longer than release 3.0's 2,950.56 um, and 10.5% larger in area. The rule narrows
-the west and east insets by two sites, since no outline with the full 26.40 um comes within 0.05%
-of 52%.
+The die is 5.1% longer than release 3.0's 2,950.56 um, and 10.5% larger in area. Without
+``--fixed-margin`` the script narrows the side insets to 25.44 um (6,357 sites, 52.05%) on the
+same die.
 
 2 Cells by unit
 ===============

@@ -58,7 +58,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 37    sign-off, clean, 3.0 + 3.1  e77a057  +0.084    0         +0.049    -         0      1,116,437    37_signoff_eco2.rst
 38    release runs, 3.1           e2c3274  +0.084    0         +0.049    -         0      1,116,437    38_release_eco2.rst
 39    density check, 3.1          c1886a2  -         -         -         -         -      -            39_density_check.rst
-40    synthesis, acq_bank_h7      52f86cf  -1.19     -101.0    -         -         -      1,158,624    40_h7_first_synthesis.rst
+40    synthesis, acq_bank_h7      52f86cf  -1.19     -101.0    -         -         -      1,158,469    40_h7_first_synthesis.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
