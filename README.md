@@ -103,6 +103,50 @@ apply load now also drives the 180 um branch to the applied-sample gate, and no 
 near enough to buffer it (run 35).
 `doc/release.rst` lists every open item.
 
+## Derivative acq_bank_h7 (in development)
+
+`acq_bank_h7` is a second block from the same sources: release 3.1's function at seven
+hypotheses, with eight SRAMs, ID 0xAC01_0007, ENABLE bits 6:0 and STEP registers up to 0x058, at
+the 136 MHz grade only (specification, section 13). Its RTL froze at commit 52f86cf (run 43). Its
+first full pass gave SIGNOFF PASS (run 42), and one of the project's own checks misses: the clock
+report's insertion delay. It is not a release. Closure of that miss, its hand-off views and its
+release follow.
+
+<img src="doc/images/acq_bank_h7_routed.png" width="800" alt="acq_bank_h7 routed layout">
+
+The picture shows its routed layout: h0 to h2 along the north edge, h3 to h5 along the south edge,
+and h6's SRAM on the queue SRAM in the spine east of the centre (`make h7-route`).
+
+| Target | Limit | `acq_bank_h7`, first full pass (f9ebe64, runs 40 to 42) |
+|---|---|---|
+| Throughput | 32 cycles per sample | 32.00 |
+| Detection latency | 84 cycles | 73 |
+| Cells (synthesized) | about 34,000 (plan); 60,000 ceiling | 33,860 at 7.35 ns (run 40) |
+| Outline | 4:1 at 52%, frozen at RTL freeze | 3,102.24 x 774.90 um (4.003:1), 2,403,926 um2, 52.07% (run 43) |
+| Setup, slow corner, func / shift | 0 ns | +0.478 / +0.434 ns |
+| Hold, fast / slow corner | 0 ns | +0.046 / +0.141 ns |
+| Register skew, clk / hclk, slow | 0.35 ns | 0.298 / 0.057 ns |
+| Clock insertion, slow | 2.5 ns | **2.530 ns (open)** |
+| SRAM clock lead, slow | 0.40 ns | 1.102 ns |
+| Flip-flops behind clock gates | 90% | 99.8% |
+| Standard-cell power, full load | 29.5 mW | 27.960 mW |
+| Idle standard-cell power | 15% of full load | 6.5% (1.820 mW) |
+| Two of seven hypotheses | 45% of full load | 39.3% (10.997 mW) |
+| Static IR drop | 3% per rail | 0.088% |
+| DRC, LVS, antennas, router | none | 0, pass, 0, 0 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% with the extra benches; 93.3% / 80.0% by the testbench alone |
+| Line and branch coverage | 90% | 99.3% / 97.6% |
+
+Closed for the derivative: its plan's review (review table, section 6: D1 to D4 and E1), the
+testbench and model at seven hypotheses with the six-hypothesis runs printing their lines
+unchanged (`make bench-lines`, and `bench-lines-fails` on a changed bench), directed runs of what
+seven adds, its first synthesis, placement and full pass, and its RTL freeze and outline. Open:
+the clock insertion of 2.530 ns against 2.5 ns (`signoff/pending`), a die limit that the locked
+limits do not carry yet (its configuration holds 2,404,000 um2 with a goal), 20 gcell edges over
+capacity at global routing, the code bus's first leg of about 2,070 um between registers, the
+shared logic at 25.2% of full load against the plan's 17.5%, mutant survivors 8 and 95 of release
+3.1, which change no output, and no hand-off views, release run or fast-corner clock report.
+
 ## Release
 
 `doc/release.rst` gives, for each release, its commit, its sign-off runs, what it closes and leaves
@@ -115,10 +159,12 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant checks, the lock, design
-and bench checks of both release 3.1 grades on the patched RTL, the flow through global placement,
-scan stitching and the spare cells with the floorplan and scan check, the equivalence proof of the
-stitched netlist against the RTL, and the early sign-off checks on the stitched layout. It took
-384 to 623 s in three recorded runs (run 36).
+and bench checks of both release 3.1 grades on the patched RTL, the lock, design and bench checks
+of `acq_bank_h7` with its early constraint checks on its synthesized netlist, the flow through
+global placement, scan stitching and the spare cells with the floorplan and scan check, the
+equivalence proof of the stitched netlist against the RTL, and the early sign-off checks on the
+stitched layout. It took 384 to 623 s in three recorded runs before the derivative (run 36), and
+478 s with it (run 44).
 
 `make signoff` rebuilds everything from a clean checkout, release 3.0 first: synthesis, layout to GDS at 6.25 ns, the
 hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
@@ -130,8 +176,14 @@ copy of the RTL (`eco/held_copies/rtl.patch`, `make eco2-source`), runs the ECO 
 routed DEF (`make eco2-layout`, into `build/acq_bank_eco2/`), builds the ECO's views, hand-off
 folder and checks, the compute reset bench and the held-copy mutants, and signs off
 `signoff/acq_bank_eco2_160.toml` and `signoff/acq_bank_eco2.toml` (`make signoff-eco2-160`,
-`make signoff-eco2-136`). Every reader of the SDC names its grade in `CLK_PERIOD` (6.25 or
-7.35), which the Makefile sets to 6.25 for the layout.
+`make signoff-eco2-136`). It builds `acq_bank_h7` from its sources (`make h7-source`: `rtl/`
+with release 3.1's patch, the top renamed, seven hypotheses) to GDS and views at 7.35 ns into
+`build/acq_bank_h7/`, runs its frame spacing and compute reset benches, and signs off
+`signoff/acq_bank_h7.toml` (`make signoff-h7`). Last it runs the derivative's own checks on its
+layout (`make h7-checks`), whose clock report misses its insertion bound (`signoff/pending`), so
+`make signoff` ends with that failure after every sign-off has run. Every reader of the SDC names
+its grade in `CLK_PERIOD` (6.25 or 7.35), which the Makefile sets to 6.25 for `acq_bank`'s layout
+and 7.35 for the derivative's.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views`, `make handoff`
 (the views and the three power reports of each grade in one folder with a manifest), `make power`
@@ -155,7 +207,15 @@ instance area, and `scripts/pin_table.py` wrote the pin table from release 2.0's
 GDS with release 3.0's mask by mask, `make eco2-endpoints` times the rewired nets before and after,
 `make eco2-picture` draws them, `make eco2-mutants` (and `eco2-mutants-fails`) runs the held-copy
 mutants, and `make resets-bench`, `resets-bench-fails` and `resets-bench-gates` run the compute
-reset bench on the patched RTL, on release 3.0's RTL and on a netlist.
+reset bench on the patched RTL, on release 3.0's RTL and on a netlist, and
+`resets-bench-edges-fails` shows it failing on copies with a late acknowledge or request.
+`make bench-lines` runs every run of the testbench, the frame spacing bench and the compute reset
+bench at six hypotheses against the benches of commit 9836d4d and compares their printed lines
+(`bench-lines-fails` shows it failing on a changed bench). For the derivative, `make h7-synth`,
+`h7-census`, `h7-place`, `h7-timing`, `h7-route`, `h7-gds`, `h7-views`, `h7-checks`,
+`h7-frames-bench`, `h7-resets-bench`, `h7-pin-table` (the scaled pin table against its generator)
+and the fails targets `h7-pin-table-fails` and `h7-check-floorplan-fails` run the same steps in
+its folder.
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
@@ -174,10 +234,10 @@ is never committed.
 | `doc/release.rst` | releases 1.0 to 3.1: commits, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, the compute reset bench, planted faults, gap flag mutants, the trace check, the idle-cell test |
+| `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, the compute reset bench, planted faults, gap flag mutants, the trace check, the bench line comparison, the idle-cell test |
 | `eco/` | release 3.1's RTL patch, its mutants and their runner |
-| `flow/` | constraints by mode and the layout scripts |
+| `flow/` | constraints by mode, the layout scripts, and the pin tables of both blocks |
 | `scripts/` | floorplan, clock, gate-share, power and abstract checks, hand-off, pictures, hold census, unit census, outline, the ECO's mask comparison and rewired-net timing |
-| `signoff/` | sign-off configuration of each grade of releases 3.0 and 3.1 and their shared settings, the specification's limits, open items |
+| `signoff/` | sign-off configuration of each grade of releases 3.0 and 3.1 and their shared settings, of `acq_bank_h7`, and of the density run on release 3.1, the specification's limits of both blocks, open items |
 | `runs/` | table and records of the runs |
 | `tools/` | tool command lines, the synthesis script and tool versions |
