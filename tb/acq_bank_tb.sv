@@ -400,6 +400,7 @@ module acq_bank_tb;
   int          sink_stall          = 0;
   logic [63:0] received      [$];
   int          received_epoch [$];
+  longint      received_cycle [$];
   longint      flag_cycle    [$];
   int          flag_epoch    [$];
   bit          flag_previous       = 1'b0;
@@ -436,6 +437,7 @@ module acq_bank_tb;
       if (m_axis_tvalid && m_axis_tready) begin
         received.push_back(m_axis_tdata);
         received_epoch.push_back(epoch);
+        received_cycle.push_back(clk_edges);
         epoch_received++;
       end
       if (hold_pending && rst_n && reset_high_edges > 4) begin
@@ -1215,12 +1217,18 @@ module acq_bank_tb;
                      value[63:58]);
   endfunction
 
+  // Candidates of the last epoch checked, whether each entered the queue, and the flag of each lag
+  acq_candidate_t checked_candidates [$];
+  bit             checked_entered    [$];
+  longint         checked_flag_cycle [longint];
+
   function automatic void check_epoch_flags(int e, acq_reference reference, longint cycles [$]);
     longint observed [$];
     int     k;
     bit     ended_by_reset;
     longint reset_cycle;
 
+    checked_flag_cycle.delete();
     foreach (flag_cycle[i])
       if (flag_epoch[i] == e)
         observed.push_back(flag_cycle[i]);
@@ -1242,6 +1250,7 @@ module acq_bank_tb;
       if (k < observed.size() && observed[k] >= earliest && observed[k] <= latest) begin
         if (observed[k] - cycles[lag] > largest_latency)
           largest_latency = observed[k] - cycles[lag];
+        checked_flag_cycle[lag] = observed[k];
         k++;
       end else if (required) begin
         if (k < observed.size())
@@ -1280,6 +1289,10 @@ module acq_bank_tb;
     position    = 0;
     matched     = 0;
     dropped_lag = -1;
+    checked_candidates = reference.candidates;
+    checked_entered.delete();
+    foreach (checked_candidates[j])
+      checked_entered.push_back(1'b0);
     foreach (received[i]) begin
       if (received_epoch[i] != e)
         continue;
@@ -1305,6 +1318,7 @@ module acq_bank_tb;
       record.gap   = skipped > 0;
       record.apart = skipped > 0 && dropped_lag != reference.candidates[position].lag;
       gap_records.push_back(record);
+      checked_entered[position] = 1'b1;
       position++;
       matched++;
     end
@@ -1777,12 +1791,143 @@ module acq_bank_tb;
   // Test: overflow
   // ==========================================================================
 
+  // Beyond six hypotheses the stream runs on until the first burst has left every window, and combs of
+  // tones then give lags with a candidate on each even hypothesis, the most that one lag can give. The
+  // first comb meets the sink ready, the others a held or trickling sink that keeps the queue full.
+  localparam int  COMB_FIRST        = 1800;
+  localparam int  COMB_SPACING      = 81;
+  localparam int  COMB_COUNT        = 6;
+  localparam real COMB_AMPLITUDE    = 1.0;
+  localparam int  COMB_TRICKLE      = 2;
+  localparam int  COMB_NEARLY_EMPTY = 2;
+  localparam int  OVERFLOW_SAMPLES  = (HYPOTHESES > 6) ? COMB_FIRST + COMB_SPACING * COMB_COUNT : 1500;
+
+  function automatic int comb_lag(int c);
+    return COMB_FIRST + COMB_SPACING * c;
+  endfunction
+
+  // One tone on each even hypothesis, with the code on the peak's parity alone. The tones are in
+  // phase at the window's first sample, so that the two beside an odd hypothesis cancel over the
+  // window, and an even hypothesis keeps its own tone, since the others turn whole cycles.
+  function automatic void add_comb(int peak, real amplitude);
+    int first;
+    first = peak - WINDOW_SPAN;
+    for (int k = 0; k < CODE_CHIPS; k++) begin
+      int  m;
+      real chip_i;
+      real chip_q;
+      m      = first + 2 * k;
+      chip_i = codes[0][k][0] ? -1.0 : 1.0;
+      chip_q = codes[0][k][1] ? -1.0 : 1.0;
+      for (int h = 0; h < HYPOTHESES; h += 2) begin
+        real angle;
+        angle = 2.0 * 3.14159265358979 * spaced_frequency(h) * (m - first);
+        stream_i[m] += amplitude * (chip_i * $cos(angle) - chip_q * $sin(angle));
+        stream_q[m] += amplitude * (chip_i * $sin(angle) + chip_q * $cos(angle));
+      end
+    end
+  endfunction
+
+  task automatic overflow_combs();
+    sink_mode = SINK_READY;
+    wait_samples(comb_lag(0) + 4);
+    sink_mode = SINK_HOLD;
+    wait_samples(comb_lag(1) - COMB_SPACING / 2);
+    sink_mode    = SINK_RANDOM;
+    sink_percent = COMB_TRICKLE;
+    wait_samples(comb_lag(COMB_COUNT - 1) + 4);
+    sink_percent = 40;
+  endtask
+
+  // Descriptors waiting at a comb's flag are the earlier candidates that entered, less those received
+  function automatic int waiting_at(longint lag);
+    int waiting;
+    waiting = 0;
+    foreach (checked_candidates[i])
+      if (checked_candidates[i].lag < lag && checked_entered[i])
+        waiting++;
+    foreach (received_cycle[i])
+      if (received_epoch[i] == epoch && received_cycle[i] <= checked_flag_cycle[lag])
+        waiting--;
+    return waiting;
+  endfunction
+
+  function automatic void check_combs();
+    int    per_lag   [longint];
+    int    lags_with [int];
+    string expected;
+    int    nearly_empty;
+    int    split;
+
+    // Candidates per lag
+    foreach (checked_candidates[i])
+      per_lag[checked_candidates[i].lag]++;
+    foreach (per_lag[lag])
+      lags_with[per_lag[lag]]++;
+    for (int count = 1; count <= 4; count++)
+      if (!lags_with.exists(count))
+        lags_with[count] = 0;
+    $display("candidates per lag: 1 on %0d lags, 2 on %0d, 3 on %0d, 4 on %0d",
+             lags_with[1], lags_with[2], lags_with[3], lags_with[4]);
+    if (lags_with[4] == 0)
+      fail("no lag gave four candidates");
+
+    // Each comb's lag and the queue it met
+    expected = "";
+    for (int h = 0; h < HYPOTHESES; h += 2)
+      expected = {expected, $sformatf(" %0d", h)};
+    nearly_empty = 0;
+    split        = 0;
+    for (int c = 0; c < COMB_COUNT; c++) begin
+      string found;
+      int    entered;
+      int    dropped;
+      int    waiting;
+      found   = "";
+      entered = 0;
+      dropped = 0;
+      foreach (checked_candidates[i]) begin
+        if (checked_candidates[i].lag != comb_lag(c))
+          continue;
+        found = {found, $sformatf(" %0d", checked_candidates[i].hypothesis)};
+        if (checked_entered[i])
+          entered++;
+        else
+          dropped++;
+      end
+      if (found != expected) begin
+        fail($sformatf("comb at lag %0d gave candidates on hypotheses%s, not%s", comb_lag(c), found, expected));
+        continue;
+      end
+      if (!checked_flag_cycle.exists(comb_lag(c))) begin
+        fail($sformatf("comb at lag %0d has no det_flag", comb_lag(c)));
+        continue;
+      end
+      waiting = waiting_at(comb_lag(c));
+      $display("comb at lag %0d: hypotheses%s, %0d descriptors waiting at its flag, %0d entered, %0d dropped",
+               comb_lag(c), found, waiting, entered, dropped);
+      if (entered == 4 && waiting <= COMB_NEARLY_EMPTY)
+        nearly_empty++;
+      if (entered > 0 && dropped > 0)
+        split++;
+    end
+    if (nearly_empty == 0)
+      fail("no comb entered whole into a nearly empty queue");
+    if (split == 0)
+      fail("no comb met the full queue with part of its candidates");
+  endfunction
+
   task automatic test_overflow();
     logic [31:0] drops;
     start('1, 16'h0040);
-    new_stream(1500);
+    new_stream(OVERFLOW_SAMPLES);
     add_noise(2.0, 0, 1499);
     add_burst(1200, 2.5, spaced_frequency(2.5), 0.0, 0, 40);
+    if (HYPOTHESES > 6) begin
+      add_noise(2.0, 1500, stream_length - 1);
+      for (int c = 0; c < COMB_COUNT; c++)
+        add_comb(comb_lag(c), COMB_AMPLITUDE);
+    end
     quantize_stream();
     sink_mode     = SINK_READY;
     source_enable = 1'b1;
@@ -1799,10 +1944,14 @@ module acq_bank_tb;
       fail("the queue never dropped a candidate");
     sink_mode    = SINK_RANDOM;
     sink_percent = 40;
+    if (HYPOTHESES > 6)
+      overflow_combs();
     wait_samples(stream_length);
     drain_and_check();
     if (final_drops == 0)
       fail("no drops counted");
+    if (HYPOTHESES > 6)
+      check_combs();
   endtask
 
   // ==========================================================================
