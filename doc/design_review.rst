@@ -394,7 +394,7 @@ release 3.1 (section 4).
 
 The plan of ``acq_bank_h7`` (the specification, section 13) was read against the requirements
 before its RTL was built, by one reviewer who had no part in it and had only the requirements and
-the plan. D1 to D4 were found in an earlier reading of the plan, and E1 in this one. R38 to R40 were
+the plan. D1 to D4 were found in an earlier reading of the plan, and E1 and E2 in this one. R38 to R40 were
 found in a review of release 3.1 and are closed in the same work.
 
 .. list-table::
@@ -450,6 +450,18 @@ found in a review of release 3.1 and are closed in the same work.
        that limit, and the first synthesis measured 1,158,469 um2 of instances with scan
        flip-flops, inside the plan's 1,150,000 to 1,170,000 um2.
      - Run 40: the outline at 52.05% in 193 rows, a die of 2,403,926 um2.
+   * - E2
+     - No two adjacent hypotheses can both be local maxima, so one lag gives at most four
+       candidates at seven hypotheses (h = 0, 2, 4, 6) against three at six, eight queue writes on
+       the single port. No run at seven had such a lag: a model that drops the fourth candidate of
+       every lag passed all twelve runs.
+     - low
+     - At seven hypotheses the overflow run adds six lags of four candidates, one met by a nearly
+       empty queue and the others by a full one, and fails unless a four-candidate lag occurs and
+       both cases are met.
+     - ``test=overflow`` at seven hypotheses: 6 lags of four candidates, of which 4, 4, 2, 0, 1
+       and 0 entered the queue, all checked against the model; the same model without the fourth
+       candidate fails it with 12 mismatches.
    * - R38
      - ``make density`` re-implemented the kit's density rules, and the integration notes said that
        the sign-off command does not check density, which it does when a configuration sets it.
