@@ -137,10 +137,10 @@ and h6's SRAM on the queue SRAM in the spine east of the centre (`make h7-route`
 | Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% with the extra benches; 93.3% / 80.0% by the testbench alone |
 | Line and branch coverage | 90% | 99.3% / 97.6% |
 
-Closed for the derivative: its plan's review (review table, section 6: D1 to D4 and E1), the
+Closed for the derivative: its plan's review (review table, section 6: D1 to D4, E1 and E2), the
 testbench and model at seven hypotheses with the six-hypothesis runs printing their lines
 unchanged (`make bench-lines`, and `bench-lines-fails` on a changed bench), directed runs of what
-seven adds, its first synthesis, placement and full pass, and its RTL freeze and outline. Open:
+seven adds, among them lags of four candidates against a nearly empty and a full queue, its first synthesis, placement and full pass, and its RTL freeze and outline. Open:
 the clock insertion of 2.530 ns against 2.5 ns (`signoff/pending`), a die limit that the locked
 limits do not carry yet (its configuration holds 2,404,000 um2 with a goal), 20 gcell edges over
 capacity at global routing, the code bus's first leg of about 2,070 um between registers, the
