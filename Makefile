@@ -533,7 +533,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff-136 signoff-160 signoff-checks
 
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
-	$(MAKE) h7-checks
+	$(MAKE) -k h7-checks
 
 signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
 
@@ -1074,8 +1074,9 @@ h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
 	grep 'is not the generator' $(H7)/logs/shifted_pins.log
 
 # The derivative's layout, views and benches, then its sign-off. Its own
-# checks on the layout (h7-checks) run last in make signoff, so that a listed
-# miss among them stops no sign-off of either block.
+# checks on the layout (h7-checks) run last in make signoff, each of them
+# even where another fails, so that a listed miss among them stops no
+# sign-off of either block and hides no other check.
 .PHONY: signoff-h7-layout signoff-h7
 
 signoff-h7-layout: h7-route h7-gds h7-views h7-frames-bench h7-resets-bench
