@@ -62,6 +62,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 41    placement, acq_bank_h7      f9ebe64  +0.536    0         -         -         -      1,158,469    41_h7_first_placement.rst
 42    sign-off, h7 first pass     f9ebe64  +0.434    0         +0.046    20 edges  0      1,251,927    42_h7_first_full_pass.rst
 43    RTL freeze, acq_bank_h7     52f86cf  -         -         -         -         -      1,158,469    43_h7_rtl_freeze.rst
+44    sign-off, clean, all five   07dccd9  +0.434    0         +0.046    -         0      1,251,927    44_signoff_clean_h7.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
@@ -117,6 +118,6 @@ The derivative with seven hypotheses froze at commit 52f86cf, the first build of
 its synthesis is that of run 40: 33,860 synth_cells at 7.35 ns, 1,046,661 um2 with the eight SRAMs,
 and 1,158,469 um2 of instances with scan flip-flops. The outline is a core of 3,049.44 x 729.54 um
 (193 rows by 6,353 sites, 52.07%) in a die of 3,102.24 x 774.90 um (4.003:1), found by
-``scripts/outline.py`` with the side insets held (specification, section 13.8). Runs 40 to 43 are
+``scripts/outline.py`` with the side insets held (specification, section 13.8). Runs 40 to 44 are
 those of ``acq_bank_h7`` at its 136 MHz grade, whose layout is built at 7.35 ns. Their figures are
 its own, not those of ``acq_bank``.

@@ -38,6 +38,8 @@ The block is **signed off** in five releases, each named by the commit of its de
   cell is added, removed, resized or moved, no spare cell is used, and six masks change, Via1 to
   Metal4. `make signoff` from a clean checkout rebuilt release 3.0, applied the ECO and signed off
   both releases at both grades (run 37), and the release run of each 3.1 grade passed (run 38).
+  Since the derivative's scripts came in, a clean checkout still rebuilds both routed DEFs to the
+  same MD5s and signs off all four configurations (run 44).
 
 The table gives each target of the specification against the figures of the five releases: run
 16 for release 1.0, run 20 for release 1.1, run 26 for release 2.0, run 33 for both grades of
@@ -108,8 +110,8 @@ near enough to buffer it (run 35).
 `acq_bank_h7` is a second block from the same sources: release 3.1's function at seven
 hypotheses, with eight SRAMs, ID 0xAC01_0007, ENABLE bits 6:0 and STEP registers up to 0x058, at
 the 136 MHz grade only (specification, section 13). Its RTL froze at commit 52f86cf (run 43). Its
-first full pass gave SIGNOFF PASS (run 42), and one of the project's own checks misses: the clock
-report's insertion delay. It is not a release. Closure of that miss, its hand-off views and its
+first full pass gave SIGNOFF PASS (run 42), and so did a clean checkout (run 44), while one of the
+project's own checks misses: the clock report's insertion delay. It is not a release. Closure of that miss, its hand-off views and its
 release follow.
 
 <img src="doc/images/acq_bank_h7_routed.png" width="800" alt="acq_bank_h7 routed layout">
@@ -164,7 +166,7 @@ of `acq_bank_h7` with its early constraint checks on its synthesized netlist, th
 global placement, scan stitching and the spare cells with the floorplan and scan check, the
 equivalence proof of the stitched netlist against the RTL, and the early sign-off checks on the
 stitched layout. It took 384 to 623 s in three recorded runs before the derivative (run 36), and
-478 s with it (run 44).
+478 and 691 s with it (run 44).
 
 `make signoff` rebuilds everything from a clean checkout, release 3.0 first: synthesis, layout to GDS at 6.25 ns, the
 hand-off views (`make views`: LEF, Liberty at the slow and fast corners, the routed and
