@@ -421,8 +421,9 @@ found in a review of release 3.1 and are closed in the same work.
      - medium
      - The ceiling stays 60,000. The derivative's limits carry no die limit until its RTL freeze,
        which sets it by the same rule.
-     - The derivative's locked limits (cells 60,000, no die limit) pass ``signoff validate``, and
-       its configuration holds the frozen die area with a goal from run 43.
+     - The derivative's locked limits hold the frozen die area (at most 2,404,000 um2, run 43) and
+       pass ``signoff validate``. The lock check passes on the project's copy, and the
+       configuration's own die goal is dropped.
    * - D3
      - Giving the testbench and model a hypothesis count edits the bench files, which were locked,
        so the lock check would fail in every configuration of releases 3.0 and 3.1.

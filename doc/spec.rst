@@ -979,7 +979,6 @@ Die area                                 2,174,858 um2               2,403,926 u
 =======================================  ==========================  ==========================
 
 The die of ``acq_bank_h7`` is 5.1% longer than release 2.0's and has 10.5% more area. Its
-sign-off configuration holds the die area to at most 2,404,000 um2 with a goal, and that limit is
-the one to join the derivative's locked limits. The first full layout is laid on this outline (runs
+locked limits hold the die area to at most 2,404,000 um2. The first full layout is laid on this outline (runs
 41 and 42). A later change to the derivative's RTL needs a reason from a report, a review or a
 failing test.

@@ -82,3 +82,8 @@ max    = 32
 [[goal]]
 figure = "bench_detect_latency_cycles"
 max    = 84
+
+# Outline, fixed at RTL freeze: a 4:1 rectangle at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 2404000

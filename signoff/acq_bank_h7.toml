@@ -223,9 +223,3 @@ figure = "cell_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 29.5
 
-# Outline frozen at the derivative's RTL freeze: 193 rows by 6,353 sites, a
-# 3,102.24 x 774.90 um die (4.003:1) that the frozen instance area of
-# 1,158,469 um2 fills to 52.07%
-[[goal]]
-figure = "die_area_um2"
-max    = 2404000
