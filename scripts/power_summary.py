@@ -18,10 +18,10 @@ IDLE_LIMIT_PCT    = 15.0
 PARTIAL_LIMIT_PCT = 45.0
 SHARED_LIMIT_PCT  = 17.5
 
-SLICES       = 6
 SHARED_UNITS = ["u_ahb_regs", "u_config_cdc", "u_sample_in", "u_frame_ctrl", "u_derotator",
                 "u_code_store", "u_cfar", "u_det_queue", "u_estimator", "u_reset_sync"]
-SLICE_UNITS  = [f"g_slice[{index}].u_slice" for index in range(SLICES)]
+SLICE_NAME   = re.compile(r"^g_slice\[(\d+)\]\.u_slice\.")
+SLICE_SRAM   = re.compile(r"^g_slice\[(\d+)\]\.u_slice\.u_sram\.u_macro$")
 UNASSIGNED   = "top level"
 CLOCK_TREE   = "clock tree"
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
@@ -33,8 +33,22 @@ MACRO        = re.compile(r"^RM_IHPSG13_")
 # Units of the flat netlist
 # ============================================================================
 
-def unit_of_name(name):
-    for unit in SLICE_UNITS + SHARED_UNITS:
+def slice_unit(index):
+    return f"g_slice[{index}].u_slice"
+
+
+# The slices are counted from the netlist, one for each slice SRAM, so that
+# the hypothesis count of a derivative needs no setting here.
+def find_slices(cells):
+    memories = sorted(int(match.group(1)) for name, _, _ in cells if (match := SLICE_SRAM.match(name)))
+    named = {int(match.group(1)) for name, _, _ in cells if (match := SLICE_NAME.match(name))}
+    if not memories or memories != list(range(len(memories))) or named != set(memories):
+        raise SystemExit(f"power_summary: slice SRAMs {memories} do not match the slices named {sorted(named)}")
+    return [slice_unit(index) for index in memories]
+
+
+def unit_of_name(name, slices):
+    for unit in slices + SHARED_UNITS:
         if name.startswith(unit + "."):
             return unit
     return None
@@ -47,8 +61,8 @@ def majority(units):
     return sorted(counts.items(), key=lambda item: (-item[1], item[0]))[0][0]
 
 
-def assign_units(netlist_path):
-    cells = read_netlist(netlist_path)
+def assign_units(cells):
+    slices = find_slices(cells)
     unit = {}
     outputs = {}
     inputs = {}
@@ -68,9 +82,9 @@ def assign_units(netlist_path):
             loads[net].append(name)
 
         # Instance name first, then the name of the driven net
-        unit[name] = unit_of_name(name)
+        unit[name] = unit_of_name(name, slices)
         if unit[name] is None:
-            unit[name] = majority(unit_of_name(net) for net in output_nets)
+            unit[name] = majority(unit_of_name(net, slices) for net in output_nets)
     named = sum(1 for found in unit.values() if found is not None)
 
     # Unnamed logic belongs to the unit whose cells it feeds, and logic that
@@ -112,7 +126,7 @@ def assign_units(netlist_path):
     macros = {name for name, cell_type, _ in cells if MACRO.match(cell_type)}
     unassigned = sum(1 for found in unit.values() if found is None)
     counts = (named, len(unit) - named - unassigned, unassigned)
-    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, buffers, counts
+    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, buffers, counts, slices
 
 
 # ============================================================================
@@ -197,7 +211,7 @@ def main():
     arguments = parser.parse_args()
 
     runs = {"full": arguments.full, "partial": arguments.partial, "idle": arguments.idle}
-    units, macros, buffers, counts = assign_units(arguments.netlist)
+    units, macros, buffers, counts, slices = assign_units(read_netlist(arguments.netlist))
     cells = {}
     sram = {}
     by_unit = {}
@@ -228,9 +242,9 @@ def main():
 
     idle_pct = 100.0 * cells["idle"] / cells["full"]
     partial_pct = 100.0 * cells["partial"] / cells["full"]
-    shared_full = sum(value for unit, value in units_full.items() if unit not in SLICE_UNITS)
+    shared_full = sum(value for unit, value in units_full.items() if unit not in slices)
     shared_pct = 100.0 * shared_full / cells["full"]
-    slice_mean = sum(units_full[unit] for unit in SLICE_UNITS) / SLICES
+    slice_mean = sum(units_full[unit] for unit in slices) / len(slices)
     shared_slices = shared_full / slice_mean if slice_mean > 0.0 else float("inf")
 
     idle_pass = idle_pct <= IDLE_LIMIT_PCT
@@ -259,7 +273,7 @@ def main():
     lines.append("Standard-cell power by unit (mW, and share of full-load standard-cell power)")
     lines.append("")
     lines.append(f"{'Unit':<22} {'Full':>9} {'Share':>7} {'Partial':>9} {'Share':>7}")
-    for unit in SHARED_UNITS + [CLOCK_TREE, UNASSIGNED] + SLICE_UNITS:
+    for unit in SHARED_UNITS + [CLOCK_TREE, UNASSIGNED] + slices:
         full = units_full.get(unit, 0.0)
         partial = units_partial.get(unit, 0.0)
         lines.append(f"{unit:<22} {1e3 * full:>9.3f} {100.0 * full / cells['full']:>6.1f}% "
