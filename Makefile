@@ -390,6 +390,46 @@ $(POWER_ROUTED_DIR)/power.pass: $(POWER_ROUTED_REPORTS)
 $(POWER_ROUTED_136_DIR)/power.pass: $(POWER_136_REPORTS)
 
 # ============================================================================
+# Power by unit and group
+# ============================================================================
+
+# Full load at the 136 MHz grade, whose folder is power_routed where the
+# layout is built at 7.35 ns (acq_bank_h7).
+POWER_UNITS_DIR   := $(if $(filter 7.35,$(POWER_ROUTED_PERIOD)),$(POWER_ROUTED_DIR),$(POWER_ROUTED_136_DIR))
+POWER_UNITS_LIBS  := $(KIT_MODELS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                     $(KIT_MODELS)/sg13g2_sram/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+POWER_UNITS_ARGS  := --netlist $(POWER_NETLIST_power_routed) --spef $(POWER_SPEF_power_routed) \
+                     --liberty $(POWER_UNITS_LIBS) --scope $(POWER_SCOPE)
+POWER_UNITS_PROBE := $(BUILD)/power_units_probe
+
+.PHONY: power-units power-units-fails
+
+power-units: $(POWER_UNITS_DIR)/units.txt
+
+$(POWER_UNITS_DIR)/units.txt: $(POWER_UNITS_DIR)/power.pass scripts/power_units.py
+	python3 scripts/power_units.py $(POWER_UNITS_ARGS) --run $(POWER_UNITS_DIR)/workload --report $@
+
+# The breakdown must refuse an instance report with one garbled number and
+# a run without its activity file.
+power-units-fails: $(POWER_UNITS_DIR)/power.pass scripts/power_units.py
+	rm -rf $(POWER_UNITS_PROBE)
+	mkdir -p $(POWER_UNITS_PROBE)
+	cp $(addprefix $(POWER_UNITS_DIR)/workload.,sim.log activity.saif power.rpt) $(POWER_UNITS_PROBE)
+	sed '100s/e-0/x-0/' $(POWER_UNITS_DIR)/workload.instances.txt > $(POWER_UNITS_PROBE)/workload.instances.txt
+	if python3 scripts/power_units.py $(POWER_UNITS_ARGS) --run $(POWER_UNITS_PROBE)/workload \
+	    --report $(POWER_UNITS_PROBE)/garbled.txt > $(POWER_UNITS_PROBE)/garbled.log 2>&1; then \
+	    echo "power_units: a garbled instance report passed"; exit 1; \
+	fi
+	grep 'FAIL unparsed line 100 ' $(POWER_UNITS_PROBE)/garbled.log
+	cp $(POWER_UNITS_DIR)/workload.instances.txt $(POWER_UNITS_PROBE)
+	rm $(POWER_UNITS_PROBE)/workload.activity.saif
+	if python3 scripts/power_units.py $(POWER_UNITS_ARGS) --run $(POWER_UNITS_PROBE)/workload \
+	    --report $(POWER_UNITS_PROBE)/missing.txt > $(POWER_UNITS_PROBE)/missing.log 2>&1; then \
+	    echo "power_units: a run without activity passed"; exit 1; \
+	fi
+	grep 'FAIL missing activity' $(POWER_UNITS_PROBE)/missing.log
+
+# ============================================================================
 # Hold buffer census
 # ============================================================================
 
@@ -1037,7 +1077,7 @@ H7_LAYOUT   := $(H7_MAKE) PIN_TABLE=$(H7_PINS) VIEW_GRADES=136 CLOCK_PERIODS=7.3
                ROUTED_PICTURE=doc/images/acq_bank_h7_routed.png
 
 .PHONY: h7-floorplan h7-place h7-timing h7-picture h7-route h7-gds h7-views h7-checks
-.PHONY: h7-pin-table h7-pin-table-fails h7-check-floorplan-fails
+.PHONY: h7-pin-table h7-pin-table-fails h7-check-floorplan-fails h7-power-units
 
 ifeq ($(BUILD),build/acq_bank)
 
@@ -1053,6 +1093,10 @@ $(addprefix h7-,$(H7_STAGES)): h7-%: $(H7_SRC)/rtl/acq_bank_h7.sv
 h7-checks: $(H7_SRC)/rtl/acq_bank_h7.sv h7-pin-table
 	$(H7_LAYOUT) check-routed check-pins check-pins-fails check-abstract clock-report xcheck $(H7)/checks/final.scan \
 	    h7-gate-share $(H7)/power_routed/power.pass hold-census
+
+# Power by unit and group at the derivative's one grade
+h7-power-units: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) power-units
 
 # The committed table must be what the generator gives.
 PIN_GENERATOR ?= scripts/pin_table.py
