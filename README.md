@@ -146,8 +146,9 @@ seven adds, among them lags of four candidates against a nearly empty and a full
 the clock insertion of 2.530 ns against 2.5 ns (`signoff/pending`), a die limit that the locked
 limits do not carry yet (its configuration holds 2,404,000 um2 with a goal), 20 gcell edges over
 capacity at global routing, the code bus's first leg of about 2,070 um between registers, the
-shared logic at 25.2% of full load against the plan's 17.5%, mutant survivors 8 and 95 of release
-3.1, which change no output, and no hand-off views, release run or fast-corner clock report.
+shared logic at 19.7% of full load against the plan's 17.5% (run 47), mutant survivors 8 and 95
+of release 3.1, which change no output, and no hand-off views, release run or fast-corner clock
+report.
 
 ## Release
 
