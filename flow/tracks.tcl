@@ -4,8 +4,10 @@
 # ============================================================================
 
 # The kit's own tracks miss the cells' pin grid. These follow the 0.48 um
-# site and the 0.42 um half-row grid. The core margins (20.16 um and 22.68 um)
-# are whole numbers of sites and rows, so the grid starts at the die origin.
+# site and the 0.42 um half-row grid. The core insets, 26.40 um (55 sites) at
+# the west and east edges and 22.68 um (six rows) at the north and south
+# edges, are whole numbers of sites and rows, so the grid starts at the die
+# origin.
 make_tracks Metal1    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
 make_tracks Metal2    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
 make_tracks Metal3    -x_offset 0.00 -x_pitch 0.48 -y_offset 0.00 -y_pitch 0.42
