@@ -41,9 +41,15 @@ Unit                        Before           After            Clock gates
 Filter slice (each of 6)    3,353 to 3,365   3,203 to 3,241   83 to 51
 CFAR detector               4,159            4,101            48
 Frame sequencer             494              496              11 to 10
-Other units                 5,439            5,436            \-
+Other units                 8,240            8,213            \-
 Total                       33,049           32,186           726 to 533
 ==========================  ===============  ===============  =============
+
+Corrected: the row of other units read 5,439 and 5,436, which the totals contradict. The census,
+repeated at 6.25 ns on the RTL of fff9453 and 767a8f3, gives the same totals and rows as above.
+Its other units (sample input, reset synchronizer, code store, derotator, queue, estimator,
+crossing, AHB-Lite registers and top level) sum to 8,240 and 8,213, the totals less the six slices
+(20,156 and 19,376 cells), the CFAR and the frame sequencer.
 
 The flat synthesis at 6.25 ns gives 30,716 cells, 868 fewer, with 6,948 flip-flops, 99.8% of them
 behind clock gates, and 580,457 um2 of cells. The slices lose their 32 lane gates of the four
