@@ -143,6 +143,48 @@ check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py $(PIN_TABLE)
 	grep FAIL $(BUILD)/logs/moved_pin.log
 
 # ============================================================================
+# Frozen outlines
+# ============================================================================
+
+# The outline script must give each design's frozen rows, sites and die in
+# the floorplan settings from that design's frozen instance area.
+OUTLINE_SCRIPT ?= scripts/outline.py
+OUTLINE_DIR    := build/outline
+
+.PHONY: outline-table outline-table-fails
+
+outline-table: flow/settings.tcl $(OUTLINE_SCRIPT)
+	mkdir -p $(OUTLINE_DIR)
+	awk '/^set outlines \{/ { table = 1; next } table && /^\}/ { exit } table && NF { gsub(/[{}]/, ""); print $$1, $$2, $$3, $$4 }' \
+	    flow/settings.tcl > $(OUTLINE_DIR)/frozen.txt
+	margin_x=$$(awk '$$1 == "set" && $$2 == "margin_x" { print $$3 }' flow/settings.tcl); \
+	margin_y=$$(awk '$$1 == "set" && $$2 == "margin_y" { print $$3 }' flow/settings.tcl); \
+	test -n "$$margin_x" -a -n "$$margin_y" -a -s $(OUTLINE_DIR)/frozen.txt \
+	    || { echo "outline-table: no outlines or insets in flow/settings.tcl"; exit 1; }; \
+	failed=0; \
+	while read design area rows sites; do \
+	    die=$$(awk -v r=$$rows -v s=$$sites -v x=$$margin_x -v y=$$margin_y 'BEGIN { printf "%.2f x %.2f", s * 0.48 + 2 * x, r * 3.78 + 2 * y }'); \
+	    line=$$(python3 $(OUTLINE_SCRIPT) --area $$area) || { echo "$$line"; exit 1; }; \
+	    case "$$line" in \
+	        "rows $$rows sites $$sites margin_x $$margin_x core "*" die $$die um "*) echo "PASS  $$design  $$line";; \
+	        *) echo "FAIL  $$design  $$line, frozen $$rows rows by $$sites sites, die $$die um"; failed=1;; \
+	    esac; \
+	done < $(OUTLINE_DIR)/frozen.txt; \
+	test $$failed -eq 0 || { echo "outline-table: the script gives another outline"; exit 1; }
+
+# The check must refuse a script whose side insets are four sites narrower.
+outline-table-fails: flow/settings.tcl scripts/outline.py
+	mkdir -p $(OUTLINE_DIR)
+	sed 's/"--margin-x", type=float, default=26.40/"--margin-x", type=float, default=24.48/' \
+	    scripts/outline.py > $(OUTLINE_DIR)/narrow_outline.py
+	if cmp -s scripts/outline.py $(OUTLINE_DIR)/narrow_outline.py; then echo "outline-table: the copy was not narrowed"; exit 1; fi
+	if $(MAKE) --no-print-directory outline-table OUTLINE_SCRIPT=$(OUTLINE_DIR)/narrow_outline.py \
+	    > $(OUTLINE_DIR)/narrow.log 2>&1; then \
+	    echo "outline-table: a script with narrower insets passed"; exit 1; \
+	fi
+	grep -E '^FAIL  acq_bank_h7 |another outline' $(OUTLINE_DIR)/narrow.log
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 
@@ -535,7 +577,7 @@ SIGNOFF_JOBS ?= 6
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
 	$(MAKE) -k h7-checks
 
-signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
+signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins outline-table
 
 signoff-136: signoff-checks
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

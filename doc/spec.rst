@@ -447,9 +447,12 @@ The block's outline, which the chip reserves for it, is a 4:1 rectangle. The cor
 synthesized instance area, with every flip-flop counted at the area of its scan twin and the seven
 SRAMs included, divided by the starting utilization of 52%. The core sits 22.68 um (six rows)
 inside the die at the north and south edges, which leaves room for the sample and descriptor pins'
-wires to reach the core, and 26.40 um inside at the west and east edges, which gives the west
-edge's pins room to fan in. The die lies on the row and site grid of 3.78 um rows and 0.48 um
-sites, within 0.1% of 4:1. Of those outlines, ``scripts/outline.py`` takes the core nearest 52%.
+wires to reach the core, and 26.40 um (55 sites) inside at the west and east edges, which gives
+the west edge's pins room to fan in. These insets are the same for every outline. The die lies on
+the row and site grid of 3.78 um rows and 0.48 um sites, within 0.1% of 4:1. Of those outlines,
+``scripts/outline.py`` takes the core nearest 52%, with utilization compared to 0.01%, and of two
+cores as near it takes the die nearer 4:1. ``make outline-table`` checks that the script still
+gives each frozen outline of the floorplan settings from its instance area.
 
 The outline is set at each RTL freeze from that freeze's synthesis, and the floorplan uses these
 values from then on. Release 2.0 froze at commit 9915652. The table below gives its derivation
@@ -876,11 +879,9 @@ Die area                                 2,427,613 um2
 
 At 194 rows, 6,386 sites would give a die of 4.0043:1, outside 0.1% of 4:1, and no core of 193 or
 195 rows comes nearer to 52%. The die is 3,117.60 / 2,950.56 = 1.057 times as long as that of
-release 3.0, 5.7% longer, and has 11.6% more area. The insets are held at 26.40 um
-(``scripts/outline.py --fixed-margin``). Without that option the script narrows them by whole sites
-where no core with the full insets comes within 0.05% of 52%, and for this area would take 6,387
-sites and insets of 25.92 um, at 52.04%, on the same die. At the lower end of the
-estimate, 1,150,000 um2, the rule gives 192 rows and a die of 3,087.36 x 771.12 um, 2,380,725 um2.
+release 3.0, 5.7% longer, and has 11.6% more area. At the lower end of the estimate,
+1,150,000 um2, the rule gives 192 rows by 6,321 sites at 52.22%, a die of 3,086.88 x 771.12 um,
+2,380,355 um2.
 The die limit of ``acq_bank``, 2,386,000 um2, was set for six hypotheses and does not apply. The
 die limit of ``acq_bank_h7`` is taken by the same rule at its RTL freeze (section 13.8).
 
@@ -962,8 +963,8 @@ The RTL of ``acq_bank_h7`` froze at commit 52f86cf, the first build of its sourc
 h7-source``). The derivative's RTL is ``rtl/`` with release 3.1's patch and the top renamed, and
 none of these has changed since. The freeze's synthesis is therefore that of run 40. Its instances
 take 1,158,469 um2 with every flip-flop at its scan twin and eight SRAMs (the floorplan stage's own
-sum, from the cells' LEF sizes). The rule of section 9, with the insets held, gives the outline
-below beside that of release 2.0 (section 10).
+sum, from the cells' LEF sizes). The rule of section 9 gives the outline below beside that of
+release 2.0 (section 10).
 
 =======================================  ==========================  ==========================
 Item                                     Release 2.0                 ``acq_bank_h7``

@@ -32,11 +32,11 @@ set utilization    0.52
 set aspect         4.0
 
 # Each design's outline, from its instances at 52% in a 4:1 die of whole
-# rows of 3.78 um and sites of 0.48 um (scripts/outline.py), and the table of
-# its signal pins. acq_bank's was frozen at release 2.0's RTL freeze, and
-# acq_bank_h7's comes from its first synthesis with the side insets held at
-# 26.40 um (--fixed-margin). acq_bank_h7's pins are release 2.0's, scaled to
-# its die.
+# rows of 3.78 um and sites of 0.48 um inside the insets below
+# (scripts/outline.py, held to this table by make outline-table), and the
+# table of its signal pins. acq_bank's was frozen at release 2.0's RTL freeze
+# and acq_bank_h7's at its own, from its first synthesis. acq_bank_h7's pins
+# are release 2.0's, scaled to its die.
 #   design        instances (um2)  rows  sites  pins
 set outlines {
     acq_bank      {1043027          183   6037   flow/pins.txt}

@@ -41,8 +41,10 @@ specification, section 9, with its insets of 26.40 um held, gives for it (``scri
    die area 2403926 um2 utilization 52.07%
 
 The die is 5.1% longer than release 3.0's 2,950.56 um, and 10.5% larger in area. Without
-``--fixed-margin`` the script narrows the side insets to 25.44 um (6,357 sites, 52.05%) on the
-same die.
+``--fixed-margin`` the script narrows the side insets to 25.44 um (6,357 sites, 52.04%) on the
+same die. The option has since gone and the script always holds the insets, as the
+specification's rule does, so ``scripts/outline.py --area 1158469`` prints the line above.
+Corrected: the narrowed core fills to 52.04%, not 52.05% as first written.
 
 2 Cells by unit
 ===============

@@ -22,10 +22,11 @@ with the side insets held at 26.40 um (``scripts/outline.py --area 1158469 --fix
    rows 193 sites 6353 margin_x 26.40 core 3049.44 x 729.54 um die 3102.24 x 774.90 um (4.003:1)
    die area 2403926 um2 utilization 52.07%
 
-The specification, section 13.8, gives the derivation beside release 2.0's. The floorplan settings
-hold the outline as frozen figures (``flow/settings.tcl``: 1,158,469 um2, 193 rows, 6,353 sites),
-and the floorplan check compares the layout with them. The layout of runs 41 and 42 is on this
-outline::
+The script now holds the insets without the option and prints the same line, which ``make
+outline-table`` compares with the floorplan settings. The specification, section 13.8, gives the
+derivation beside release 2.0's. The floorplan settings hold the outline as frozen figures
+(``flow/settings.tcl``: 1,158,469 um2, 193 rows, 6,353 sites), and the floorplan check compares
+the layout with them. The layout of runs 41 and 42 is on this outline::
 
    PASS  aspect               die 3102.24 x 774.90 um, 4.003:1
    PASS  frozen_outline       core 3049.44 x 729.54 um, frozen 3049.44 x 729.54 um
