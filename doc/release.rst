@@ -1,13 +1,16 @@
 .. ============================================================================
 .. release.rst
-.. Releases of the acq_bank block
+.. Releases of acq_bank and acq_bank_h7
 .. ============================================================================
 
 ======================================
 Denholm-ACQ acquisition bank: releases
 ======================================
 
-Each release is named by the commit of its design. The repository holds no release tags.
+Releases 1.0 to 3.1 are of the block ``acq_bank``, with six hypotheses, and release 4.0, in
+preparation, is of its derivative ``acq_bank_h7``, with seven. Each release is named by the commit
+of its design. The repository holds no release tags. Section 8 gives every target against the
+figures of releases 1.0 to 3.0.
 
 1 Release 1.0
 =============
@@ -333,9 +336,10 @@ What changed against release 2.0:
   stitching places the spare cells (run 31). The routed stages take the kit's via resistance, hold
   repair keeps 0.03 ns and pads only the ends under it, and the routed repair aims setup at 0.2 ns
   (run 32). One clock-source walk serves the scan stitching, the clock tree and the floorplan check.
-* Checks: the frame spacing bench, an extra bench of the sign-off's coverage and mutant checks,
-  with a directed run for R20 and a drain run for the root gate's busy terms, and its planted fault;
-  the clock report and the routed power at both grades; the pin check.
+* Checks: the frame spacing bench (``make frames-bench``), an extra bench of the sign-off's
+  coverage and mutant checks, with a directed run for R20 and a drain run for the root gate's busy
+  terms, and its planted fault; the clock report and the routed power at both grades; the pin
+  check (``make check-pins``, and ``check-pins-fails`` on a moved pin).
 * Sign-off configuration: ``signoff/acq_bank.toml`` signs off the 136 MHz grade with release 2.0's
   goals, and ``signoff/acq_bank_160.toml`` the 160 MHz grade, with goals on the period, the crossing
   bounds, size, die and standard-cell power at the sign-off workload. Both include the
@@ -394,9 +398,9 @@ Closed in this release: the 160 MHz grade on release 2.0's die and pins; the siz
 6.25 ns (30,716 cells against 31,500); the directed run of a sample accepted one cycle after a
 frame's end at a word start (R20, run ``word_gap`` of the frame spacing bench, which fails on the
 shared selector); the two busy-term survivors of run 26, now killed (R29); the cause of every hold
-buffer class, with the buffers down from 999 in release 2.0 to 52 (R31, run 32); the duplicate
-clock-source walk (R32); the skew bound derived for 6.25 ns (R33); and the synthesis command line
-in a run record (R30).
+buffer class, with the buffers down from 999 in release 2.0, and 843 in the layout of f3e2455 at
+6.25 ns, to 52 (R31, run 32); the duplicate clock-source walk (R32); the skew bound derived for
+6.25 ns (R33); and the synthesis command line in a run record (R30).
 
 Open in this release:
 
@@ -461,8 +465,9 @@ What changed against release 3.0:
   to their other pins, and the two that gain one are routed again on Metal2 and Metal3. No cell
   is added, removed, resized or moved, and no spare cell is used: all 152 remain. Four nets
   change, and six masks: Via1, Metal2, Via2, Metal3, Via3 and Metal4.
-* Checks: the compute reset bench (``tests/resets/``), an extra bench of both 3.1
-  configurations, with its fault ``copies_cleared_by_reset``; nine mutants of the new logic
+* Checks: the compute reset bench (``tests/resets/``, ``make resets-bench``), an extra bench of
+  both 3.1 configurations, with its fault ``copies_cleared_by_reset``, which fails on release 3.0's
+  RTL (``make resets-bench-fails``); nine mutants of the new logic
   (``make eco2-mutants``); the mask comparison, the timing through the rewired nets, the ECO's
   hold census and its picture.
 * Sign-off configuration: ``signoff/acq_bank_eco2.toml`` (136 MHz) and
@@ -578,5 +583,180 @@ masks that changed (section 7.1).
 Release 3.0's RTL, testbench, constraints, flow and sign-off configurations are unchanged in
 release 3.1's commit, so ``make signoff-136 signoff-160`` there builds and signs off release 3.0
 as before, and its routed DEF has the MD5 digest 29b36f5207b36e9b9aac06a9c57e6ebd of run 33
-(run 37). A clean checkout of 6e7c625 rebuilds it too, as in run 33.
+(run 37). A clean checkout of 6e7c625 rebuilds it too, as in run 33. Since the scripts of
+``acq_bank_h7`` came in, a clean checkout still rebuilds the routed DEFs of releases 3.0 and 3.1
+with their MD5s and signs off all four configurations (run 44).
 
+7 Release 4.0 (acq_bank_h7)
+===========================
+
+Release 4.0 is the derivative ``acq_bank_h7``, a second block built from the same sources. Its
+function is release 3.1's at seven hypotheses, with eight SRAMs, ID 0xAC01_0007, ENABLE bits 6:0
+and STEP registers up to 0x058, and it is signed off at the 136 MHz grade only (specification,
+section 13). Its level and top module carry the derivative's name, so that its views can stand
+beside those of ``acq_bank`` in one library. Its RTL froze at commit 52f86cf, where ``make
+h7-source`` first built it, and has not changed since (run 43). Releases 3.0 and 3.1 do not
+change (section 6.4).
+
+The release is in preparation. Its layout is that of runs 42 and 44, whose routed DEF has the MD5
+digest b5d119b111ef41840af5df0fb3dc4c49, and one of the project's own checks misses its bound
+(section 7.2).
+
+What changed against release 3.1:
+
+* Sources: ``make h7-source`` copies ``rtl/`` to ``build/acq_bank_h7/src/``, applies release 3.1's
+  patch, renames the top and sets its hypothesis count to seven. No file of ``rtl/`` changes.
+* Testbench: the hypothesis count and top come from the defines ``ACQ_HYPOTHESES`` and
+  ``ACQ_TOP``. At six hypotheses every run prints the lines of the benches of 9836d4d (``make
+  bench-lines``, review table D3). At seven the overflow run adds lags of four candidates, met by a
+  nearly empty and by a full queue (E2).
+* Floorplan (runs 41 and 43): the outline of the freeze, a core of 193 rows by 6,353 sites at
+  52.07% in a die of 3,102.24 x 774.90 um, by the rule of the specification, section 9. The SRAM
+  of h6 stands on the queue SRAM in the spine. The 184 pins keep release 2.0's edges and order at
+  positions scaled to the new die (``flow/pins_acq_bank_h7.txt``, held to its generator by ``make
+  h7-pin-table``). Eight spare groups hold 152 cells, one beside each slice and one in the spine.
+* Flow: the layout scripts of ``acq_bank`` run under the derivative's name and build its layout
+  at 7.35 ns into ``build/acq_bank_h7/`` (``make h7-place``, ``h7-route``, ``h7-gds``,
+  ``h7-views``). The same scripts still give ``acq_bank`` its DEFs of release 3.0 at every stage
+  (run 41).
+* Sign-off configuration: ``signoff/acq_bank_h7.toml`` includes the derivative's locked limits,
+  which hold the die area to at most 2,404,000 um2 (D2), and adds goals of at most 37,400
+  synthesized cells and 29.5 mW of standard-cell power at the sign-off workload.
+* Checks: ``make h7-checks`` runs the floorplan and scan check, the pin check, the abstract check,
+  the clock report, the four-state and scan benches, the gate share, routed power at 136 MHz and
+  the hold census on the derivative's layout. ``make h7-frames-bench`` and ``make
+  h7-resets-bench`` run the project's own benches at seven hypotheses, and ``make
+  h7-check-floorplan-fails`` and ``make h7-pin-table-fails`` show two of the checks failing.
+
+Runs 40 to 44 record the work.
+
+7.1 Figures
+-----------
+
+The table gives the main figures of ``acq_bank_h7`` from its first full pass (run 42), which the
+clean-checkout sign-off of run 44 gave again on the same routed DEF, beside those of release 3.1
+at 136 MHz (run 37). The synthesized cells are those of the freeze (run 40). Release 3.1's
+insertion is that of release 3.0's clock tree (run 31). Power is at the typical corner with the
+testbench's activity at 7.35 ns.
+
+=======================================  ========================  ========================
+Figure                                   Release 3.1, 136 MHz      acq_bank_h7
+=======================================  ========================  ========================
+Synthesized cells                        30,705                    33,860 (run 40)
+Die                                      2,950.56 x 737.10 um      3,102.24 x 774.90 um
+Die area                                 2,174,858 um2             2,403,926 um2
+Setup slack, slow, func / shift          +1.184 / +0.576 ns        +0.478 / +0.434 ns
+Hold slack, fast / slow                  +0.049 / +0.169 ns        +0.046 / +0.141 ns
+Register skew, clk / hclk, slow (own)    0.293 / 0.074 ns          0.298 / 0.057 ns
+Insertion at registers, slow (own)       2.101 to 2.395 ns         2.232 to 2.530 ns
+SRAM clock lead, slow (own)              1.021 ns                  1.102 ns
+Flip-flops behind clock gates            99.8%                     99.8%
+Static IR drop                           0.092%                    0.088%
+Standard cells, full load                24.647 mW                 27.960 mW
+Two of six or seven, of full load        10.878 mW, 44.1%          10.997 mW, 39.3%
+Idle, of full load                       1.752 mW, 7.1%            1.820 mW, 6.5%
+Standard cells at the sign-off workload  24.25 mW                  27.59 mW (goal 29.5)
+Hold buffers                             52                        73
+DRC, LVS, antennas, router               0, pass, 0, 0             0, pass, 0, 0
+Mutants, all / control                   96.7% / 95.0%             96.7% / 95.0%
+Lines, branches                          99.31% / 97.61%           99.31% / 97.61%
+Throughput, latency                      32.00, 73 cycles          32.00, 73 cycles
+=======================================  ========================  ========================
+
+The runs so far:
+
+=====  =====================================================  ================================
+Run    Command                                                Verdict
+=====  =====================================================  ================================
+42     ``make h7-place h7-route h7-gds h7-views               SIGNOFF PASS, 30 checks passed,
+       h7-checks`` and ``signoff run                          with the kit's extra DRC rules;
+       signoff/acq_bank_h7.toml -j 6 --record`` at            the clock report misses its
+       f9ebe64                                                insertion bound
+44     ``make signoff-h7`` and ``make -k                      SIGNOFF PASS, 31 checks passed,
+       h7-checks`` from a clean checkout of                   the record check among them, the
+       07dccd9                                                same DEF as run 42; the same
+                                                              insertion miss
+=====  =====================================================  ================================
+
+No release run (``signoff run signoff/acq_bank_h7.toml --release``) has been made.
+
+7.2 Closed and open
+-------------------
+
+Closed so far: the review of the derivative's plan (review table, section 6: D1 to D4, E1 and
+E2); the testbench and model at seven hypotheses, with the six-hypothesis runs printing their
+lines unchanged (``make bench-lines``, and ``bench-lines-fails`` on a changed bench); directed runs
+of what seven adds, among them lags of four candidates against a nearly empty and a full queue;
+the first synthesis (run 40), placement (run 41) and full pass (run 42); the RTL freeze and its
+outline (run 43); the die limit in the locked limits (D2); and the clean-checkout sign-off (run
+44).
+
+Open:
+
+* The clock report finds ``clk`` insertion of up to 2.530 ns at the slow corner against the bound
+  of 2.5 ns, so ``make h7-checks`` fails and the miss stands in ``signoff/pending``. The trunk's
+  aim is set by h5's root gate at the east end of the longer die (run 42).
+* The clock report stopped at that miss, so its fast-corner figures were not written.
+* Global routing ends with 20 gcell edges over their adjusted capacity, none short of tracks,
+  against 4 in release 3.0 (run 42).
+* The code bus's first leg runs 2,068 um between registers, from the code store's word pointer to
+  h6's segment register, with 1.06 ns of placed slack (run 41).
+* The shared logic takes 25.2% of full load against the plan's allowance of 17.5% (run 42).
+* Mutant survivors 8 and 95 of release 3.1 survive here too and change no output (run 42).
+* The layout items of release 3.1 stay open: no metal fill, SPEF corners scaled from one
+  extraction, and no OCV derate in the Liberty views' clock-to-output arcs.
+* No hand-off folder, Liberty view comparison or integration tables have been made for the
+  derivative (run 42, section 4).
+
+7.3 Hand-off views
+------------------
+
+``make h7-views`` builds the views of ``acq_bank_h7`` from its layout under the derivative's name:
+the GDS, the LEF abstract, Liberty at the slow and fast corners, the routed and scan-inserted
+netlists, SPEF at both corners and the SDC of both modes at 136 MHz. ``make h7-handoff`` builds
+them from a clean checkout and gathers them, with the three power reports at 136 MHz (full load,
+two of seven, idle), into one folder with ``MANIFEST.txt``, as ``make eco2-handoff`` does for
+release 3.1. ``make signoff`` builds and signs off the derivative after the four configurations of
+releases 3.0 and 3.1 (``make signoff-h7``) and then runs its own checks (``make -k h7-checks``).
+
+8 Releases 1.0 to 3.0 against the targets
+=========================================
+
+The table gives each target of the specification against the figures of releases 1.0 to 3.0,
+from the clean-checkout sign-off of each release. Power is at the typical corner with the
+testbench's activity at the grade's period. Section 6.1 gives release 3.1.
+
+==============================  ===================  ================  ================  ================  ================  ================
+Target                          Limit                Release 1.0       Release 1.1       Release 2.0       3.0, 160 MHz      3.0, 136 MHz
+                                                     c4044fc, run 16   a94803c, run 20   9915652, run 26   6e7c625, run 33   6e7c625, run 33
+==============================  ===================  ================  ================  ================  ================  ================
+Throughput (cycles per sample)  32                   32.00             32.00             32.00             32.00             32.00
+Detection latency (cycles)      84                   73                73                73                73                73
+Cells (synthesized)             about 30,000, at     36,602            36,729            30,902            30,716            same netlist
+                                most 60,000
+Die (um)                        4:1 at 52%, at most  3,084.48 x        unchanged         2,950.56 x        release 2.0's     release 2.0's
+                                2,386,000 um2        771.12                              737.10
+Aspect, utilization             within 0.1%, 52%     4.000:1, 52.00%   unchanged         4.003:1, 52.03%   instances 51.6%   instances 51.6%
+Setup, func / shift (ns)        0                    +0.770 / +0.363   +0.769 / +0.362   +0.762 / +0.523   +0.226 / +0.575   +1.326 / +0.575
+Hold, fast / slow (ns)          0                    +0.095 / +0.342   +0.095 / +0.333   +0.124 / +0.376   +0.049 / +0.169   +0.049 / +0.169
+Register skew, clk / hclk (ns)  0.35, 0.31 for 3.0   0.284 / 0.101     0.284 / 0.101     0.329 / 0.062     0.293 / 0.074     0.293 / 0.074
+SRAM clock lead (ns)            at least 0.40        0.778             0.779             1.023             1.021             1.021
+Flip-flops behind clock gates   at least 90%         99.8%             99.8%             99.8%             99.8%             99.8%
+Standard cells, full load (mW)  32.3 from 2.0        35.844            35.847            25.492            28.958            24.647
+Idle, of full load              at most 15%          5.1%, 1.829 mW    5.1%, 1.829 mW    6.8%, 1.739 mW    6.9%, 1.992 mW    7.1%, 1.752 mW
+Two of six, of full load        at most 45%          42.2%, 15.110 mW  42.2%, 15.111 mW  44.0%, 11.221 mW  44.1%, 12.759 mW  44.1%, 10.878 mW
+Hold buffers on scan data       528 for 2.0          1,056 (run 18)    \-                472 (run 25)      12 (run 32)       same layout
+Static IR drop                  3% per rail          0.076%            0.076%            0.086%            0.109%            0.092%
+DRC, LVS, antennas, router      none                 0, pass, 0, 0     0, pass, 0, 0     0, pass, 0, 0     0, pass, 0, 0     0, pass, 0, 0
+Mutants, all / control          85% / 70%            93.3% / 85.0%     93.3% / 85.0%     93.3% / 85.0%     96.7% / 85.0%     96.7% / 85.0%
+Lines / branches                90%                  99.3% / 98.1%     99.3% / 98.1%     99.3% / 98.0%     99.3% / 98.0%     99.3% / 98.0%
+==============================  ===================  ================  ================  ================  ================  ================
+
+Release 1.0's cell count stood open (section 1.2), release 1.1's count is that of the patched RTL,
+and release 3.0's is at 6.25 ns. Releases 2.0 and 3.0 set targets of their own: at most 31,500
+cells and 32.3 mW of standard-cell power at full load. The limits of release 3.0 at 160 MHz are
+those at 136 MHz, with the compute clock and the crossing bounds at 6.25 ns and the latency in
+cycles of the faster clock, and its register skew bound of 0.31 ns is derived for 6.25 ns. Release
+3.0's mutant figures include the frame spacing bench, and its testbench alone catches 93.3% and
+80.0%. In release 2.0 each of the seven gap flag mutants is killed by a bench run (``make
+gap-mutants``).
