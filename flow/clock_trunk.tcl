@@ -280,43 +280,91 @@ set port_box [[lindex [$clock_port getBPins] 0] getBBox]
 set port_y   [expr {([$port_box yMin] + [$port_box yMax]) / 2.0}]
 set start_x  [expr {[$core xMin] + 2 * $dbu}]
 
-set path [list [list $start_x $port_y] [list $start_x $spine_y] [list $east_x $spine_y]]
-set points {}
-set travelled 0.0
-set next_stop 0.0
-foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
-    lassign $from x0 y0
-    lassign $to x1 y1
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    while {$next_stop <= $travelled + $length} {
-        set share [expr {$length > 0 ? ($next_stop - $travelled) / $length : 0.0}]
-        lappend points [list [expr {$x0 + $share * ($x1 - $x0)}] [expr {$y0 + $share * ($y1 - $y0)}]]
-        set next_stop [expr {$next_stop + $spacing}]
+# Trunk cells every spacing along a path, the first one a spacing after the
+# last cell before it, chained from a net of the given polarity
+proc lay_trunk {path net inverted travelled} {
+    global nodes loads trunk_cell spacing segments
+    set next_stop [expr {ceil($travelled / $spacing) * $spacing}]
+    foreach from [lrange $path 0 end-1] to [lrange $path 1 end] {
+        lassign $from x0 y0
+        lassign $to x1 y1
+        lappend segments [list $x0 $y0 $x1 $y1]
+        set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+        while {$next_stop <= $travelled + $length} {
+            set share [expr {$length > 0 ? ($next_stop - $travelled) / $length : 0.0}]
+            set x [expr {$x0 + $share * ($x1 - $x0)}]
+            set y [expr {$y0 + $share * ($y1 - $y0)}]
+            set cell [add_buffer $trunk_cell clock_trunk_[llength $nodes] $x $y $net]
+            set loads($net) [expr {[info exists loads($net)] ? $loads($net) + 1 : 1}]
+            set net  [[output_of $cell] getNet]
+            set inverted [expr {$inverted ^ [is_inverter $trunk_cell]}]
+            lappend nodes [list $net $x $y $inverted]
+            set loads($net) 0
+            set next_stop [expr {$next_stop + $spacing}]
+        }
+        set travelled [expr {$travelled + $length}]
     }
-    set travelled [expr {$travelled + $length}]
+    list $net $inverted $travelled
 }
 
-set nodes {}
-set net $clock_net
-set inverted 0
-foreach point $points {
-    lassign $point x y
-    set cell [add_buffer $trunk_cell clock_trunk_[llength $nodes] $x $y $net]
-    set net  [[output_of $cell] getNet]
-    set inverted [expr {$inverted ^ [is_inverter $trunk_cell]}]
-    lappend nodes [list $net $x $y $inverted]
-    set loads($net) 1
+# SRAMs whose halo reaches the middle band leave no row there, so the trunk
+# forks at their west end into a run along each long side, where its cells
+# and the taps on it can stand.
+set blocked {}
+if {$trunk_forks} {
+    set reach [expr {$sram_halo * $dbu + [[[lindex [$block getRows] 0] getBBox] dy]}]
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $sram
+            && [$box yMin] - $reach < $spine_y && [$box yMax] + $reach > $spine_y} {
+            lappend blocked $box
+        }
+    }
 }
-set loads($net) 0
+set segments {}
+set nodes    {}
+if {[llength $blocked]} {
+    set west_x  [tcl::mathfunc::min {*}[lmap box $blocked { $box xMin }]]
+    set south_y [tcl::mathfunc::min {*}[lmap box $blocked { $box yMin }]]
+    set north_y [tcl::mathfunc::max {*}[lmap box $blocked { $box yMax }]]
+    set fork_x  [expr {$west_x - $reach}]
+    lassign [lay_trunk [list [list $start_x $port_y] [list $start_x $spine_y] [list $fork_x $spine_y]] \
+        $clock_net 0 0.0] fork_net fork_inverted fork_travelled
+    foreach side_y [list [expr {$south_y - $reach}] [expr {$north_y + $reach}]] {
+        lay_trunk [list [list $fork_x $spine_y] [list $fork_x $side_y] [list $east_x $side_y]] \
+            $fork_net $fork_inverted $fork_travelled
+    }
+    puts [format "clock_trunk: forked at x %.2f um round SRAMs from y %.2f to %.2f um" \
+        [expr {double($fork_x) / $dbu}] [expr {double($south_y) / $dbu}] [expr {double($north_y) / $dbu}]]
+} else {
+    lay_trunk [list [list $start_x $port_y] [list $start_x $spine_y] [list $east_x $spine_y]] $clock_net 0 0.0
+}
+
+# The nearest point of the trunk to a place
+proc on_trunk {x y} {
+    global segments
+    set best ""
+    foreach segment $segments {
+        lassign $segment x0 y0 x1 y1
+        set point_x [expr {min(max($x, min($x0, $x1)), max($x0, $x1))}]
+        set point_y [expr {min(max($y, min($y0, $y1)), max($y0, $y1))}]
+        set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [list $point_x $point_y]
+            set best_distance $distance
+        }
+    }
+    return $best
+}
 
 # ============================================================================
 # Taps and leaves
 # ============================================================================
 
-# Each tap sits at its group's centroid and hangs on the nearest trunk node
-# with room left under the fanout limit. A group of more than the limit is
-# split into leaves by subtree depth, so that sinks needing about the same
-# delay share a leaf and its padding.
+# Each tap sits at its group's centroid or on the trunk (tap_site) and hangs
+# on the nearest trunk node with room left under the fanout limit. A group of
+# more than the limit is split into leaves by subtree depth, so that sinks
+# needing about the same delay share a leaf and its padding.
 proc nearest_node {x y} {
     global nodes loads clock_fanout
     set best ""
@@ -339,9 +387,14 @@ set taps {}
 set tap_index 0
 foreach group $groups {
     lassign [centroid $group] x y
-    lassign [nearest_node $x $y] node - - inverted
+    if {$tap_site eq "trunk"} {
+        lassign [on_trunk $x $y] tap_x tap_y
+    } else {
+        lassign [list $x $y] tap_x tap_y
+    }
+    lassign [nearest_node $tap_x $tap_y] node - - inverted
     set master [expr {$inverted ? $tap_inverter : $tap_buffer}]
-    set tap [add_buffer $master clock_tap_$tap_index $x $y $node]
+    set tap [add_buffer $master clock_tap_$tap_index $tap_x $tap_y $node]
     set tap_net [[output_of $tap] getNet]
     set children {}
     if {[llength $group] <= $clock_fanout} {

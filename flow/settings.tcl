@@ -52,6 +52,11 @@ set site           CoreSite
 set sram_halo      10.0
 set queue_offset   0.10
 
+# Cell density held at the west end of the pair of SRAMs in the spine, in
+# percent, and the reach of that area west of the pair and above and below it
+set pair_end_density  45
+set pair_end_reach    {120.0 40.0}
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -127,6 +132,17 @@ set trunk_spacing    400
 set tap_reach        300
 set tap_rounds       30
 set tap_tolerance    0.05
+
+# Where a tap stands: at its group's centroid, so that the trunk node drives
+# the spur to the group, or on the trunk, so that the node drives only the
+# tap's input and the tap drives the spur. acq_bank's released layouts keep
+# the first.
+set tap_sites        {acq_bank centroid  acq_bank_h7 trunk}
+set tap_site         [dict get $tap_sites $design]
+
+# Whether the trunk forks round SRAMs that stand on the middle band
+set trunk_fork_by    {acq_bank 0  acq_bank_h7 1}
+set trunk_forks      [dict get $trunk_fork_by $design]
 set slice_gate_pattern {^g_slice\\\[\d+\\\]\.u_slice\.u_root_gate\.}
 
 # Hold slack that every repair keeps. With the kit's via resistance the flow's
