@@ -1084,6 +1084,22 @@ signoff-h7-layout: h7-route h7-gds h7-views h7-frames-bench h7-resets-bench
 signoff-h7: signoff-h7-layout
 	signoff run signoff/acq_bank_h7.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
+# Global routing usage around the west end of the pair of SRAMs in the
+# spine, from the layout after global routing (run 46). CONGESTION_DEF names
+# another layout's DEF for a map of it.
+CONGESTION_DEF  ?= $(H7)/global_route.def
+CONGESTION_AREA := 1500 150 2300 600
+CONGESTION_MAP  ?= doc/images/acq_bank_h7_congestion.png
+
+.PHONY: h7-congestion-map
+
+h7-congestion-map: $(CONGESTION_DEF) scripts/congestion_map.tcl
+	mkdir -p $(H7)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=acq_bank_h7 BUILD_DIR=$(H7) MAP_DEF=$(CONGESTION_DEF) \
+	    MAP_AREA="$(CONGESTION_AREA)" MAP_RESOLUTION=1.2 MAP_PNG=$(CONGESTION_MAP) \
+	    openroad -gui -threads $(THREADS) -no_splash -exit scripts/congestion_map.tcl > $(H7)/logs/congestion_map.log 2>&1 \
+	    || { tail -20 $(H7)/logs/congestion_map.log; exit 1; }
+
 # The check must also refuse h6's SRAM turned to R0 in the spine.
 h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_LAYOUT) check-floorplan-fails

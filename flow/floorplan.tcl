@@ -119,6 +119,19 @@ if {$slices == 6} {
     set upper_y [expr {ceil($upper_y / $row_height - 1e-6) * $row_height}]
     place_macro -macro_name $queue_sram -location [list $queue_x $queue_y] -orientation R0 -exact
     place_macro -macro_name [dict get $slice_srams 6] -location [list $queue_x $upper_y] -orientation MX -exact
+
+    # Routes between h6's slice and the units south of the pair turn round
+    # its west end, where the cells packed at the placer's density left
+    # gcell edges over capacity (run 42), so fewer cells stand there.
+    lassign $pair_end_reach reach_x reach_y
+    set pair_west [expr {$queue_x - $sram_halo}]
+    set pair_south [expr {$queue_y - $sram_halo}]
+    set pair_north [expr {$upper_y + $sram_height + $sram_halo}]
+    create_blockage -region [list [expr {$pair_west - $reach_x}] [expr {$pair_south - $reach_y}] \
+        $pair_west [expr {$pair_north + $reach_y}]] -max_density $pair_end_density
+    foreach {lower upper} [list [expr {$pair_south - $reach_y}] $pair_south $pair_north [expr {$pair_north + $reach_y}]] {
+        create_blockage -region [list $pair_west $lower [expr {$pair_west + $reach_x}] $upper] -max_density $pair_end_density
+    }
 }
 
 cut_rows -halo_width_x $sram_halo -halo_width_y $sram_halo
