@@ -106,6 +106,10 @@ stands in ``signoff/pending``. Its cause is the longer trunk to h5's root gate, 
 depth sets the aim. The shared logic takes 7.044 mW, 25.2% of full load, against the plan's
 allowance of 17.5%, as release 3.0's did (20.8%). Two of seven and idle still meet their limits.
 
+Corrected: the power summary counted six slices, so h6's slice (1.540 mW) was taken as shared
+logic. Counted correctly the shared logic is 5.504 mW, 19.7% of full load (run 47). The insertion
+miss was closed in run 45.
+
 4 Not checked here
 ==================
 
