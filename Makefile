@@ -502,18 +502,61 @@ routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
 
 # The insertion limit holds at the slow corner. The fast corner's figures
-# are the chip's balance target there. Each grade of the layout is reported.
-CLOCK_PERIODS ?= 6.25 7.35
+# are the chip's balance target there. Each grade of the layout is reported
+# at both corners before a miss fails the target, so that a slow-corner miss
+# leaves no fast-corner figure unwritten. A run that ends without its verdict
+# line counts as a miss.
+CLOCK_PERIODS    ?= 6.25 7.35
+CLOCK_REPORT_DIR ?= $(CHECKS)
+CLOCK_SPEF_DIR   ?= $(VIEW_DIR)
 
 clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
-	mkdir -p $(CHECKS)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/clock_report_misses.txt
 	for period in $(CLOCK_PERIODS); do for corner in slow fast; do \
-	    log=$(CHECKS)/clock_report_$${period}_$$corner.log; \
-	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_$$corner.spef \
-	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
-	        || { grep -E 'FAIL|Error' $$log; exit 1; }; \
+	    log=$(CLOCK_REPORT_DIR)/clock_report_$${period}_$$corner.log; \
+	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(DESIGN)_$$corner.spef \
+	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1; \
+	    status=$$?; \
 	    grep -E 'FIGURE|clock_report' $$log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "clock_report: all passed" ]; then \
+	        awk -v run="$$period ns, $$corner corner" -v status=$$status \
+	            '/^FAIL / { $$1 = ""; sub(/^ +/, ""); print "clock_report: miss at " run ": " $$0; found = 1 } \
+	             END { if (!found) print "clock_report: miss at " run ": no verdict, exit " status }' \
+	            $$log >> $(CLOCK_REPORT_DIR)/clock_report_misses.txt; \
+	    fi; \
 	done; done
+	if [ -s $(CLOCK_REPORT_DIR)/clock_report_misses.txt ]; then \
+	    cat $(CLOCK_REPORT_DIR)/clock_report_misses.txt; \
+	    echo "clock_report: $$(wc -l < $(CLOCK_REPORT_DIR)/clock_report_misses.txt) missed"; exit 1; \
+	fi
+
+# The check must fail on a slow SPEF whose resistances are scaled by three,
+# naming the slow corner's misses at every period, and must still write the
+# fast corner's figures from the true SPEF.
+CLOCK_PROBE := $(BUILD)/clock_probe
+
+.PHONY: clock-report-fails
+
+clock-report-fails: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
+	rm -rf $(CLOCK_PROBE)
+	mkdir -p $(CLOCK_PROBE)
+	sed '1,20s/^\*R_UNIT 1 OHM$$/*R_UNIT 3 OHM/' $(VIEW_DIR)/$(DESIGN)_slow.spef > $(CLOCK_PROBE)/$(DESIGN)_slow.spef
+	grep -q '^\*R_UNIT 3 OHM$$' $(CLOCK_PROBE)/$(DESIGN)_slow.spef || { echo "clock_report: the SPEF copy was not scaled"; exit 1; }
+	ln -s $(abspath $(VIEW_DIR))/$(DESIGN)_fast.spef $(CLOCK_PROBE)/$(DESIGN)_fast.spef
+	if $(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(CLOCK_PROBE) CLOCK_REPORT_DIR=$(CLOCK_PROBE) \
+	    > $(CLOCK_PROBE)/clock_report.log 2>&1; then \
+	    echo "clock_report: a slow SPEF with three times the resistance passed"; exit 1; \
+	fi
+	for period in $(CLOCK_PERIODS); do \
+	    grep "^clock_report: miss at $$period ns, slow corner: clk_insertion" $(CLOCK_PROBE)/clock_report.log || exit 1; \
+	    test "$$(tail -1 $(CLOCK_PROBE)/clock_report_$${period}_fast.log)" = "clock_report: all passed" || exit 1; \
+	    grep -E '^FIGURE clk_insertion_m(in|ax)_ns' $(CLOCK_PROBE)/clock_report_$${period}_fast.log || exit 1; \
+	done
+	if grep 'fast corner: ' $(CLOCK_PROBE)/clock_report_misses.txt; then \
+	    echo "clock_report: the fast corner missed on its true SPEF"; exit 1; \
+	fi
+	grep -E '^clock_report: [0-9]+ missed$$' $(CLOCK_PROBE)/clock_report.log
 
 # ============================================================================
 # Sign-off

@@ -193,7 +193,8 @@ and `make power-routed` (standard-cell power of the three power runs, before and
 routed one at both grades),
 `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
-lead and utilization at both corners and both periods), `make check-pins` and `check-pins-fails`
+lead and utilization at both corners and both periods, all written before a miss fails it; `clock-report-fails` shows it
+naming the misses of a slow SPEF with three times the resistance while the fast corner's figures are still written), `make check-pins` and `check-pins-fails`
 (every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`,
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
 the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
