@@ -142,6 +142,32 @@ check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py $(PIN_TABLE)
 	fi
 	grep FAIL $(BUILD)/logs/moved_pin.log
 
+# The abstract's cell must be the block's, and its signal pins those of
+# PIN_TABLE.
+.PHONY: check-lef-pins check-lef-pins-fails
+
+check-lef-pins: $(VIEW_DIR)/$(DESIGN).lef scripts/pin_table.py $(PIN_TABLE)
+	python3 scripts/pin_table.py --lef $(VIEW_DIR)/$(DESIGN).lef --cell $(DESIGN) --compare $(PIN_TABLE)
+
+# The check must refuse an abstract whose first signal pin is one track
+# higher, and one whose cell has another name.
+check-lef-pins-fails: $(VIEW_DIR)/$(DESIGN).lef scripts/pin_table.py $(PIN_TABLE)
+	mkdir -p $(BUILD)/logs
+	awk '/^  PIN / { pin = $$2 } pin && /USE SIGNAL/ { signal = 1 } \
+	     signal && !done && /^ +RECT / { $$3 = $$3 + 0.42; $$5 = $$5 + 0.42; $$0 = "        " $$0; done = 1 } { print }' \
+	    $(VIEW_DIR)/$(DESIGN).lef > $(BUILD)/moved_pin.lef
+	if python3 scripts/pin_table.py --lef $(BUILD)/moved_pin.lef --cell $(DESIGN) --compare $(PIN_TABLE) \
+	    > $(BUILD)/logs/moved_lef_pin.log; then \
+	    echo "check_lef_pins: a moved pin passed"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/logs/moved_lef_pin.log
+	sed 's/^MACRO $(DESIGN)$$/MACRO $(DESIGN)_other/' $(VIEW_DIR)/$(DESIGN).lef > $(BUILD)/renamed_cell.lef
+	if python3 scripts/pin_table.py --lef $(BUILD)/renamed_cell.lef --cell $(DESIGN) --compare $(PIN_TABLE) \
+	    > $(BUILD)/logs/renamed_cell.log; then \
+	    echo "check_lef_pins: a renamed cell passed"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/logs/renamed_cell.log
+
 # ============================================================================
 # Hand-off views
 # ============================================================================

@@ -72,6 +72,48 @@ def table(units, pins):
     return rows
 
 
+def lef_table(path, cell):
+    """Signal pins of an abstract's one macro, as rows of table()."""
+    macro = None
+    pins = {}
+    entry = None
+    layer = None
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.replace(";", " ").split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                if macro is not None:
+                    raise ValueError(f"{path}:{number}: a second MACRO {words[1]}")
+                macro = words[1]
+            elif words[0] == "ORIGIN" and [float(value) for value in words[1:3]] != [0.0, 0.0]:
+                raise ValueError(f"{path}:{number}: the macro's origin is not at 0 0")
+            elif words[0] == "PIN":
+                entry = {"use": "SIGNAL", "shapes": []}
+                pins[words[1]] = entry
+            elif entry is not None and words[0] == "USE":
+                entry["use"] = words[1]
+            elif entry is not None and words[0] == "LAYER":
+                layer = words[1]
+            elif entry is not None and words[0] == "RECT":
+                entry["shapes"].append((layer,) + tuple(float(value) for value in words[1:5]))
+            elif entry is not None and words[0] == "END" and len(words) == 2:
+                entry = None
+    if macro != cell:
+        raise ValueError(f"{path}: the macro is {macro}, not {cell}")
+    rows = []
+    for name in sorted(pins):
+        entry = pins[name]
+        if entry["use"] in ("POWER", "GROUND"):
+            continue
+        if len(entry["shapes"]) != 1:
+            raise ValueError(f"pin {name} has {len(entry['shapes'])} shapes")
+        layer, llx, lly, urx, ury = entry["shapes"][0]
+        rows.append((name, layer, (llx + urx) / 2, (lly + ury) / 2, urx - llx, ury - lly))
+    return rows
+
+
 def read_table(path):
     entries = {}
     with open(path) as source:
@@ -159,7 +201,9 @@ def main():
     parser.add_argument("--def", dest="def_path")
     parser.add_argument("--source", help="what the DEF is, for the table's header")
     parser.add_argument("--out", help="table to write")
-    parser.add_argument("--compare", help="table that the DEF's pins must match")
+    parser.add_argument("--compare", help="table that the DEF's or the abstract's pins must match")
+    parser.add_argument("--lef", help="abstract LEF to compare in place of a DEF")
+    parser.add_argument("--cell", help="the abstract's macro")
     parser.add_argument("--scale", help="table to scale in place of a DEF's pins")
     parser.add_argument("--from-die", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="die of the table to scale, in um")
@@ -168,12 +212,17 @@ def main():
     if args.scale:
         if not (args.out and args.from_die and args.die) or args.def_path or args.compare:
             parser.error("give --scale with --from-die, --die and --out")
+    elif args.lef:
+        if not (args.cell and args.compare) or args.def_path or args.out:
+            parser.error("give --lef with --cell and --compare")
     elif not args.def_path or bool(args.out) == bool(args.compare) or (args.out and not args.source):
         parser.error("give --def with --out and --source, or with --compare")
 
     try:
         if args.scale:
             rows = scale(args.scale, args.from_die, args.die)
+        elif args.lef:
+            rows = lef_table(args.lef, args.cell)
         else:
             units, pins = read_pins(args.def_path)
             rows = table(units, pins)
