@@ -18,10 +18,9 @@ IDLE_LIMIT_PCT    = 15.0
 PARTIAL_LIMIT_PCT = 45.0
 SHARED_LIMIT_PCT  = 17.5
 
-SLICES       = 6
 SHARED_UNITS = ["u_ahb_regs", "u_config_cdc", "u_sample_in", "u_frame_ctrl", "u_derotator",
                 "u_code_store", "u_cfar", "u_det_queue", "u_estimator", "u_reset_sync"]
-SLICE_UNITS  = [f"g_slice[{index}].u_slice" for index in range(SLICES)]
+SLICE        = re.compile(r"^g_slice\[(\d+)\]\.u_slice\.")
 UNASSIGNED   = "top level"
 CLOCK_TREE   = "clock tree"
 CLOCK_BUFFER = re.compile(r"^clkbuf_")
@@ -33,8 +32,8 @@ MACRO        = re.compile(r"^RM_IHPSG13_")
 # Units of the flat netlist
 # ============================================================================
 
-def unit_of_name(name):
-    for unit in SLICE_UNITS + SHARED_UNITS:
+def unit_of_name(name, slice_units):
+    for unit in slice_units + SHARED_UNITS:
         if name.startswith(unit + "."):
             return unit
     return None
@@ -49,6 +48,13 @@ def majority(units):
 
 def assign_units(netlist_path):
     cells = read_netlist(netlist_path)
+
+    # One slice for each hypothesis, as many as the netlist holds
+    indices = sorted({int(match.group(1)) for match in (SLICE.match(name) for name, _, _ in cells) if match})
+    if not indices:
+        raise SystemExit(f"power_summary: no filter slice in {netlist_path}")
+    slice_units = [f"g_slice[{index}].u_slice" for index in indices]
+
     unit = {}
     outputs = {}
     inputs = {}
@@ -68,9 +74,9 @@ def assign_units(netlist_path):
             loads[net].append(name)
 
         # Instance name first, then the name of the driven net
-        unit[name] = unit_of_name(name)
+        unit[name] = unit_of_name(name, slice_units)
         if unit[name] is None:
-            unit[name] = majority(unit_of_name(net) for net in output_nets)
+            unit[name] = majority(unit_of_name(net, slice_units) for net in output_nets)
     named = sum(1 for found in unit.values() if found is not None)
 
     # Unnamed logic belongs to the unit whose cells it feeds, and logic that
@@ -112,7 +118,7 @@ def assign_units(netlist_path):
     macros = {name for name, cell_type, _ in cells if MACRO.match(cell_type)}
     unassigned = sum(1 for found in unit.values() if found is None)
     counts = (named, len(unit) - named - unassigned, unassigned)
-    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, buffers, counts
+    return {name: (found or UNASSIGNED) for name, found in unit.items()}, macros, buffers, counts, slice_units
 
 
 # ============================================================================
@@ -190,14 +196,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--full", required=True, help="report prefix of the full-load run")
-    parser.add_argument("--partial", required=True, help="report prefix of the two-of-six run")
+    parser.add_argument("--partial", required=True, help="report prefix of the run with two hypotheses enabled")
     parser.add_argument("--idle", required=True, help="report prefix of the idle run")
     parser.add_argument("--spef", help="parasitics read by the timer, if any")
     parser.add_argument("--summary", required=True)
     arguments = parser.parse_args()
 
     runs = {"full": arguments.full, "partial": arguments.partial, "idle": arguments.idle}
-    units, macros, buffers, counts = assign_units(arguments.netlist)
+    units, macros, buffers, counts, slice_units = assign_units(arguments.netlist)
     cells = {}
     sram = {}
     by_unit = {}
@@ -228,9 +234,9 @@ def main():
 
     idle_pct = 100.0 * cells["idle"] / cells["full"]
     partial_pct = 100.0 * cells["partial"] / cells["full"]
-    shared_full = sum(value for unit, value in units_full.items() if unit not in SLICE_UNITS)
+    shared_full = sum(value for unit, value in units_full.items() if unit not in slice_units)
     shared_pct = 100.0 * shared_full / cells["full"]
-    slice_mean = sum(units_full[unit] for unit in SLICE_UNITS) / SLICES
+    slice_mean = sum(units_full[unit] for unit in slice_units) / len(slice_units)
     shared_slices = shared_full / slice_mean if slice_mean > 0.0 else float("inf")
 
     idle_pass = idle_pct <= IDLE_LIMIT_PCT
@@ -259,7 +265,7 @@ def main():
     lines.append("Standard-cell power by unit (mW, and share of full-load standard-cell power)")
     lines.append("")
     lines.append(f"{'Unit':<22} {'Full':>9} {'Share':>7} {'Partial':>9} {'Share':>7}")
-    for unit in SHARED_UNITS + [CLOCK_TREE, UNASSIGNED] + SLICE_UNITS:
+    for unit in SHARED_UNITS + [CLOCK_TREE, UNASSIGNED] + slice_units:
         full = units_full.get(unit, 0.0)
         partial = units_partial.get(unit, 0.0)
         lines.append(f"{unit:<22} {1e3 * full:>9.3f} {100.0 * full / cells['full']:>6.1f}% "
