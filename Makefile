@@ -472,20 +472,23 @@ hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_ce
 # ============================================================================
 
 # The views go to the chip under the block's name, with the routed power
-# reports in a folder of their own.
-HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_VIEWS := $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib \
-                 $(VIEW_DIR)/acq_bank_scan.v $(VIEW_DIR)/acq_bank.v $(SPEF) \
-                 $(VIEW_SDCS)
-HANDOFF_POWER := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.rpt) $(POWER_ROUTED_DIR)/summary.txt
-HANDOFF_136   := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_136_DIR)/$(run).power.rpt) $(POWER_ROUTED_136_DIR)/summary.txt
+# reports of each grade of VIEW_GRADES in power/160 and power/136. The grade
+# of POWER_ROUTED_PERIOD is measured in power_routed, and acq_bank's 136 MHz
+# grade in power_routed_136.
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_VIEWS     := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib \
+                     $(VIEW_DIR)/$(DESIGN)_scan.v $(VIEW_DIR)/$(DESIGN).v $(SPEF) \
+                     $(VIEW_SDCS)
+GRADE_PERIOD_160  := 6.25
+GRADE_PERIOD_136  := 7.35
+HANDOFF_POWER_DIR  = $(if $(filter $(GRADE_PERIOD_$(1)),$(POWER_ROUTED_PERIOD)),$(POWER_ROUTED_DIR),$(POWER_ROUTED_$(1)_DIR))
+HANDOFF_POWER     := $(foreach grade,$(VIEW_GRADES),$(foreach file,$(addsuffix .power.rpt,$(POWER_RUNS)) summary.txt, \
+                         $(call HANDOFF_POWER_DIR,$(grade))/$(file)=power/$(grade)/$(file)))
 
-# Power reports go into power/160 and power/136, one folder for each grade.
-handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass $(POWER_ROUTED_136_DIR)/power.pass \
+handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(foreach grade,$(VIEW_GRADES),$(call HANDOFF_POWER_DIR,$(grade))/power.pass) \
          check-abstract scripts/handoff.py
 	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(BUILD)/final.gds=$(DESIGN).gds \
-	    $(HANDOFF_VIEWS) $(foreach file,$(HANDOFF_POWER),$(file)=power/160/$(notdir $(file))) \
-	    $(foreach file,$(HANDOFF_136),$(file)=power/136/$(notdir $(file)))
+	    $(HANDOFF_VIEWS) $(HANDOFF_POWER)
 
 # ============================================================================
 # Test command
@@ -1130,6 +1133,14 @@ h7-pin-table: flow/pins.txt $(PIN_GENERATOR)
 	mkdir -p $(H7)
 	python3 $(PIN_GENERATOR) --scale flow/pins.txt $(H7_DIES) --out $(H7)/pins_acq_bank_h7.txt
 	diff -q $(H7)/pins_acq_bank_h7.txt $(H7_PINS) || { echo "h7-pin-table: $(H7_PINS) is not the generator's"; exit 1; }
+
+# The derivative's views and routed power reports in one folder with its
+# manifest, as acq_bank's, after the Liberty views' comparison with the
+# block's own timing and the check of the abstract's cell and pins
+.PHONY: h7-handoff
+
+h7-handoff: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) compare-views check-lef-pins handoff
 
 # The check must refuse a generator whose north pins are one track further
 # east.
