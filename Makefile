@@ -1142,6 +1142,23 @@ h7-pin-table: flow/pins.txt $(PIN_GENERATOR)
 h7-handoff: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_LAYOUT) compare-views check-lef-pins handoff
 
+# The sign-off's drc with the kit's density deck on the derivative's GDS. The
+# block has no fill, so the run is expected to fail on the minimum densities.
+# Its verdict is not judged here but given in the integration tables, and a
+# run that leaves no density figures fails.
+H7_DENSITY := build/signoff/acq_bank_h7_density
+
+.PHONY: h7-density
+
+h7-density: $(H7_DENSITY)/drc/density.log
+
+$(H7_DENSITY)/drc/density.log: $(H7)/final.gds signoff/acq_bank_h7_density.toml
+	mkdir -p $(H7)/logs
+	signoff run signoff/acq_bank_h7_density.toml --only drc -j $(THREADS) --out $(H7_DENSITY) \
+	    > $(H7)/logs/density_signoff.log 2>&1; echo "h7-density: the sign-off ended with exit $$?"
+	grep -E '^SIGNOFF ' $(H7)/logs/density_signoff.log
+	grep -q 'Density % =' $@ || { echo "h7-density: the deck wrote no density figures"; exit 1; }
+
 # The check must refuse a generator whose north pins are one track further
 # east.
 h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
