@@ -218,11 +218,17 @@ LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_
 
 .PHONY: integration-tables unit-picture
 
-# Writes the committed include of the integration notes from the routed layout.
+# Writes the committed include of the integration notes from the routed
+# layout, with the figures that the generator's options in
+# INTEGRATION_FIGURES name after its tables.
+INTEGRATION_INCLUDE ?= doc/integration_tables.inc
+INTEGRATION_SECTION ?= 6
+INTEGRATION_FIGURES ?=
+
 integration-tables: $(BUILD)/final.odb $(BUILD)/scan_chains.txt scripts/integration_tables.py
-	python3 scripts/integration_tables.py --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
-	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section 6 \
-	    --report $(BUILD)/reports/integration_tables.rst --include doc/integration_tables.inc
+	python3 scripts/integration_tables.py --design $(DESIGN) --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section $(INTEGRATION_SECTION) $(INTEGRATION_FIGURES) \
+	    --report $(BUILD)/reports/integration_tables.rst --include $(INTEGRATION_INCLUDE)
 
 unit-picture: doc/images/acq_bank_units.png
 
@@ -1148,7 +1154,7 @@ h7-handoff: $(H7_SRC)/rtl/acq_bank_h7.sv
 # run that leaves no density figures fails.
 H7_DENSITY := build/signoff/acq_bank_h7_density
 
-.PHONY: h7-density
+.PHONY: h7-density h7-integration-tables
 
 h7-density: $(H7_DENSITY)/drc/density.log
 
@@ -1158,6 +1164,26 @@ $(H7_DENSITY)/drc/density.log: $(H7)/final.gds signoff/acq_bank_h7_density.toml
 	    > $(H7)/logs/density_signoff.log 2>&1; echo "h7-density: the sign-off ended with exit $$?"
 	grep -E '^SIGNOFF ' $(H7)/logs/density_signoff.log
 	grep -q 'Density % =' $@ || { echo "h7-density: the deck wrote no density figures"; exit 1; }
+
+# The tables of the derivative's integration notes (section 9) from its
+# routed layout, its clock report at both corners, the Liberty views'
+# comparison, its routed power and the density run. The clock report's
+# misses are listed in the tables rather than stopping them, and a report
+# without its figures or verdict fails the generator. H7_LAYOUT_RUN names
+# the run that made the layout.
+H7_LAYOUT_RUN ?= run 42
+H7_FIGURES    := --run "$(H7_LAYOUT_RUN)" \
+                 $(foreach corner,slow fast,--clock-report $(H7)/checks/clock_report_7.35_$(corner).log) \
+                 $(foreach corner,slow fast,--views $(H7)/reports/compare_views_$(corner).txt) \
+                 --power $(H7)/power_routed/summary.txt \
+                 --density $(H7_DENSITY)/drc/density.log --density-report $(H7_DENSITY)/report.json
+
+h7-integration-tables: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) gds compare-views $(H7)/power_routed/power.pass
+	-$(H7_LAYOUT) clock-report
+	$(MAKE) --no-print-directory h7-density
+	$(H7_LAYOUT) integration-tables INTEGRATION_INCLUDE=doc/integration_h7_tables.inc INTEGRATION_SECTION=9 \
+	    INTEGRATION_FIGURES='$(H7_FIGURES)'
 
 # The check must refuse a generator whose north pins are one track further
 # east.

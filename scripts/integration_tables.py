@@ -6,6 +6,7 @@
 
 import argparse
 import hashlib
+import json
 import os
 import re
 import sys
@@ -584,13 +585,11 @@ def um(value, units):
     return f"{value / units:.2f}"
 
 
-def render(layout, geometry, straps_layer, straps, chains, spares, section):
+def render(layout, geometry, straps_layer, straps, chains, spares, label):
     units = layout["units"]
     die   = layout["die"]
     core  = geometry["core"]
     blocks = []
-    number = iter(range(1, 100))
-    label  = (lambda: f"{section}.{next(number)}") if section else (lambda: "")
 
     blocks.append(heading("Outline", "-", label()))
     blocks.append("The die and the core are given in um from the die's lower left corner. The core is the "
@@ -681,7 +680,205 @@ def render(layout, geometry, straps_layer, straps, chains, spares, section):
     blocks.append(f"The {sum(totals.values())} spare cells are counted by type in the table below.")
     blocks.append(table(["Cell", "Per group", "Total"],
                         [[f"``{master}``", f"{count / len(spares):g}", count] for master, count in sorted(totals.items())]))
-    return "\n\n".join(blocks) + "\n"
+    return blocks
+
+
+# ============================================================================
+# Figures of the layout's own checks
+# ============================================================================
+
+CLOCK_RUN     = re.compile(r"clock_report: (slow|fast) corner, clk period ([\d.]+) ns$")
+CLOCK_VERDICT = re.compile(r"clock_report: (all passed|\d+ failed)$")
+CLOCK_FIGURE  = re.compile(r"FIGURE (\w+) (-?[\d.]+)$")
+POWER_ROW     = re.compile(r"(full|partial|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)%"
+                           r"(?:\s+([\d.]+)%\s+(\w+))?\s+(\S.*)$")
+POWER_CORNER  = re.compile(r"Standard-cell power at (\S+) from the testbench's activity$")
+POWER_SHARED  = re.compile(r"Shared logic at full load: ([\d.]+) mW, ([\d.]+)% of full load")
+DENSITY_ROW   = re.compile(r"(\w+)\s+Density % =\s*([\d.]+)%\s+\[([^\]]*)\]")
+DENSITY_RULE  = re.compile(r"(Min|Max)\. global (\w+) density")
+
+
+def require(path, what):
+    if not os.path.isfile(path):
+        raise InputError(f"{path}: no such {what}")
+
+
+def read_clock_report(path):
+    require(path, "clock report")
+    run = None
+    verdict = None
+    figures = {}
+    misses = []
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            if text.startswith("FIGURE "):
+                match = CLOCK_FIGURE.fullmatch(text)
+                if not match:
+                    raise InputError(f"{path}: figure not read: {text}")
+                figures[match.group(1)] = float(match.group(2))
+            elif text.startswith("FAIL "):
+                misses.append(" ".join(text.split()[1:]))
+            elif CLOCK_RUN.fullmatch(text):
+                run = CLOCK_RUN.fullmatch(text).groups()
+            elif CLOCK_VERDICT.fullmatch(text):
+                verdict = text
+    if run is None or verdict is None:
+        raise InputError(f"{path}: the clock report has no corner or no verdict line")
+    for clock in ("clk", "hclk"):
+        for name in ("insertion_min_ns", "insertion_max_ns", "insertion_mean_ns", "register_skew_ns"):
+            if f"{clock}_{name}" not in figures:
+                raise InputError(f"{path}: no figure {clock}_{name}")
+    return {"corner": run[0], "period": float(run[1]), "figures": figures, "misses": misses}
+
+
+def render_clocks(reports, label):
+    periods = {report["period"] for report in reports}
+    if len(periods) != 1:
+        raise InputError(f"clock reports at several periods {sorted(periods)}")
+    rows = []
+    for clock in ("clk", "hclk"):
+        for report in sorted(reports, key=lambda report: report["corner"] != "slow"):
+            figures = report["figures"]
+            lead = figures.get(f"{clock}_sram_lead_ns")
+            rows.append([clock, report["corner"],
+                         f"{figures[clock + '_insertion_min_ns']:.3f} to {figures[clock + '_insertion_max_ns']:.3f}",
+                         f"{figures[clock + '_insertion_mean_ns']:.3f}", f"{figures[clock + '_register_skew_ns']:.3f}",
+                         "\\-" if lead is None else f"{lead:.3f}"])
+    blocks = [heading("Clock insertion", "-", label()),
+              f"The clock report gives the insertion delay at every register clock pin, the skew between them and "
+              f"the lead of the latest SRAM clock over the register mean, at a clk period of {periods.pop():g} ns "
+              f"with the extracted wires of each corner.",
+              table(["Clock", "Corner", "Insertion (ns)", "Mean (ns)", "Skew (ns)", "SRAM lead (ns)"], rows,
+                    ["<", "<", ">", ">", ">", ">"])]
+    misses = [f"{miss} ({report['corner']} corner)" for report in reports for miss in report["misses"]]
+    if misses:
+        blocks.append("The clock report misses its bounds as follows: " + "; ".join(misses) + ".")
+    else:
+        blocks.append("Every bound of the clock report holds.")
+    return blocks
+
+
+def read_power(path):
+    require(path, "power summary")
+    runs = {}
+    corner = None
+    shared = None
+    with open(path) as handle:
+        for line in handle:
+            text = line.strip()
+            match = POWER_ROW.fullmatch(text)
+            if match:
+                runs[match.group(1)] = match.groups()[1:]
+            elif POWER_CORNER.fullmatch(text):
+                corner = POWER_CORNER.fullmatch(text).group(1)
+            elif POWER_SHARED.match(text):
+                shared = POWER_SHARED.match(text).groups()
+    missing = [run for run in ("full", "partial", "idle") if run not in runs]
+    if missing or corner is None or shared is None:
+        raise InputError(f"{path}: no corner, shared logic or run {', '.join(missing)}")
+    return {"runs": runs, "corner": corner, "shared": shared}
+
+
+def render_power(power, label):
+    names = {"full": "Full load", "partial": "Two hypotheses enabled", "idle": "Idle"}
+    rows = []
+    for run in ("full", "partial", "idle"):
+        window, cells, srams, share, limit, target, bench = power["runs"][run]
+        rows.append([names[run], f"{float(cells):.3f}", f"{float(share):.1f}%",
+                     f"{limit}%" if limit else "\\-", target or "\\-", f"{float(srams):.3f}", window, bench])
+    shared_mw, shared_pct = power["shared"]
+    return [heading("Power", "-", label()),
+            f"Standard-cell power of the routed layout at the {power['corner']} corner, from the testbench's activity "
+            f"in each run's window, is given below with the SRAMs' own Liberty power beside it.",
+            table(["Run", "Cells (mW)", "Of full", "Limit", "Target", "SRAMs (mW)", "Window (us)", "Bench"], rows,
+                  ["<", ">", ">", ">", "<", ">", ">", "<"]),
+            f"The shared logic, everything outside the filter slices, takes {shared_mw} mW at full load, "
+            f"{shared_pct}% of it."]
+
+
+def read_density(log_path, report_path, layout_digest):
+    require(log_path, "density report")
+    layers = {}
+    with open(log_path) as handle:
+        for line in handle:
+            match = DENSITY_ROW.search(line)
+            if match:
+                bounds = dict(re.findall(r"(Min|Max) = ([\d.]+)%", match.group(3)))
+                layers[match.group(1)] = (float(match.group(2)), bounds.get("Min"), bounds.get("Max"))
+    if not layers:
+        raise InputError(f"{log_path}: no density figures")
+    require(report_path, "sign-off report")
+    with open(report_path) as handle:
+        report = json.load(handle)
+    drc = report.get("checks", {}).get("drc")
+    if drc is None:
+        raise InputError(f"{report_path}: the drc check did not run")
+    if layout_digest not in report.get("inputs", {}).values():
+        raise InputError(f"{report_path}: the density run read another DEF than {layout_digest[:16]}")
+    rules = {}
+    others = []
+    for item in drc["items"]:
+        if item["status"] == "pass":
+            continue
+        match = DENSITY_RULE.search(item.get("text", ""))
+        if match and match.group(2) in layers:
+            rules.setdefault(match.group(2), []).append(item["name"].split("/", 1)[-1])
+        else:
+            others.append(f"{item['name']} ({item['status']})")
+    return {"layers": layers, "rules": rules, "others": others, "verdict": report.get("verdict"),
+            "drc": drc["status"]}
+
+
+def render_density(density, label):
+    rows = [[layer, f"{value:.2f}%", f"{low}%" if low else "\\-", f"{high}%" if high else "\\-",
+             ", ".join(density["rules"].get(layer, [])) or "none"]
+            for layer, (value, low, high) in density["layers"].items()]
+    blocks = [heading("Density", "-", label()),
+              f"The sign-off's drc check ran the kit's density deck on the GDS. The table gives the global density "
+              f"of each layer with the deck's limits and the rules that failed. The drc check "
+              f"{'passed' if density['drc'] == 'pass' else 'failed'}, and the run's verdict was "
+              f"SIGNOFF {density['verdict']}.",
+              table(["Layer", "Density", "Minimum", "Maximum", "Rules failed"], rows, ["<", ">", ">", ">", "<"])]
+    if density["others"]:
+        blocks.append("The drc check also failed items other than the global densities: "
+                      + ", ".join(density["others"]) + ".")
+    else:
+        blocks.append("The drc check failed no item other than the global densities.")
+    return blocks
+
+
+def read_views_comparison(path):
+    require(path, "view comparison")
+    corner = None
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if line.startswith("Corner "):
+                corner = words[1]
+            elif corner and words and words[0] != "Arc":
+                if len(words) != 7:
+                    raise InputError(f"{path}: row not read: {line.strip()}")
+                rows.append([corner, words[0], words[1]] + [float(value) for value in words[2:]])
+    if not rows:
+        raise InputError(f"{path}: no comparison table")
+    return rows
+
+
+def render_views(rows, label):
+    plain = max(abs(row[6]) for row in rows)
+    derated = max(abs(row[7]) for row in rows)
+    return [heading("Liberty views against the block", "-", label()),
+            "Each arc of the Liberty views is timed in a wrapper of the view and on the routed netlist with the "
+            "corner's SPEF, at the port of its interface that the block finds worst. Times are in ns and "
+            "capacitances in pF, and the difference is the view with the constraints' 5% OCV derate minus the block.",
+            table(["Corner", "Arc", "Port", "View", "View, OCV", "Block", "Difference"],
+                  [[corner, arc, f"``{port}``", f"{view:.4f}", f"{view_ocv:.4f}", f"{block:.4f}", f"{difference:+.4f}" if round(difference, 4) else "0.0000"]
+                   for corner, arc, port, view, view_ocv, block, _, difference in rows],
+                  ["<", "<", "<", ">", ">", ">", ">"]),
+            f"With the derate every arc agrees with the block within {1e3 * derated:.1f} ps. Without it the views "
+            f"differ from the block by up to {plain:.3f} ns."]
 
 
 # ============================================================================
@@ -690,13 +887,29 @@ def render(layout, geometry, straps_layer, straps, chains, spares, section):
 
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True)
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--include")
     parser.add_argument("--section")
+    parser.add_argument("--run", help="the run that made the layout, named at the head of the tables")
+    parser.add_argument("--clock-report", action="append", default=[], help="log of the clock report at one corner")
+    parser.add_argument("--views", action="append", default=[], help="Liberty comparison of one corner")
+    parser.add_argument("--power", help="summary of the routed power runs")
+    parser.add_argument("--density", help="log of the kit's density deck")
+    parser.add_argument("--density-report", help="the sign-off's report.json of the density run")
     args = parser.parse_args()
+    if bool(args.density) != bool(args.density_report):
+        parser.error("give --density with --density-report")
+
+    digest = hashlib.sha256()
+    with open(args.def_path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    number = iter(range(1, 100))
+    label  = (lambda: f"{args.section}.{next(number)}") if args.section else (lambda: "")
 
     try:
         masters, sites = read_lef(args.lef)
@@ -707,19 +920,30 @@ def main():
         netlist = Netlist(layout, masters)
         trace_chains(chains, netlist, args.chains)
         spares = spare_groups(layout, netlist)
-        body = render(layout, geometry, straps_layer, straps, chains, spares, args.section)
-    except (InputError, KeyError, ValueError, IndexError) as error:
+        blocks = render(layout, geometry, straps_layer, straps, chains, spares, label)
+        if args.clock_report:
+            blocks += render_clocks([read_clock_report(path) for path in args.clock_report], label)
+        if args.views:
+            blocks += render_views([row for path in args.views for row in read_views_comparison(path)], label)
+        if args.power:
+            blocks += render_power(read_power(args.power), label)
+        if args.density:
+            blocks += render_density(read_density(args.density, args.density_report, digest.hexdigest()), label)
+    except (InputError, KeyError, ValueError, IndexError, json.JSONDecodeError) as error:
         print(f"integration_tables: FAIL {error}", file=sys.stderr)
         return 1
 
-    digest = hashlib.sha256()
-    with open(args.def_path, "rb") as handle:
-        for block in iter(lambda: handle.read(1 << 20), b""):
-            digest.update(block)
     source = f"{args.def_path} (sha256 {digest.hexdigest()[:16]}) and {args.chains}"
+    figures = args.clock_report + args.views + [path for path in (args.power, args.density, args.density_report) if path]
+    if figures:
+        source += f", with {', '.join(figures)}"
+    if args.run:
+        blocks.insert(0, f"Every table below comes from the layout of {args.run}, whose routed DEF has a "
+                         f"SHA-256 sum beginning {digest.hexdigest()[:16]}.")
+    body = "\n\n".join(blocks) + "\n"
 
     os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
-    title = "acq_bank integration tables"
+    title = f"{args.design} integration tables"
     with open(args.report, "w") as handle:
         handle.write(f".. Generated by scripts/integration_tables.py from {source}\n\n")
         handle.write(f"{'=' * len(title)}\n{title}\n{'=' * len(title)}\n\n{body}")
