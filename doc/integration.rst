@@ -14,6 +14,8 @@ Denholm-ACQ acquisition bank: integration
 polarization, each a copy of the same hardened block. The block is flat, with its own power grid up
 to TopMetal1, and leaves TopMetal2 to the chip. Its ports, registers and ordering rules are in the
 Denholm-ACQ interface document, and its function in the Denholm-ACQ specification.
+Section 8 covers ``acq_bank_h7``, a derivative with seven hypotheses built from the same sources,
+and section 9 gives the tables of its layout.
 
 2 Hand-off views
 ================
@@ -247,3 +249,128 @@ Metal1 keeps its merged shape because the Via1 cuts that the change removes and 
 pins whose Metal1 covers their enclosures. The sign-off's frozen check counts these vias as
 Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
 
+
+8 Derivative acq_bank_h7
+========================
+
+``acq_bank_h7`` is a second block built from the same sources as ``acq_bank``: the function of
+release 3.1 at seven hypotheses, signed off at the 136 MHz grade only (Denholm-ACQ specification,
+section 13). Its level and top module are both named ``acq_bank_h7``, so its views can stand beside
+those of ``acq_bank`` in one library. It is in development and is not a release. Its layout will
+still change in the clock trunk and where global routing is congested, so every figure of its
+layout is given in section 9, which is generated, and none in the text of this section.
+
+8.1 Differences from acq_bank
+-----------------------------
+
+The items below are the only ones that differ. The ports and the edges and order of their pins,
+the clocks and modes, the port budgets, corners and OCV, full scan with synchronous resets, the
+routing layers, the IR-drop limit, the queue depth of 32 and the descriptor format are those of
+``acq_bank``. The hypothesis of a candidate and of a descriptor runs from 0 to 6, and the
+descriptor's hypothesis field (bits 34:32) has three bits in both blocks, so only its range grows.
+ENABLE gains one field and the STEP registers one word.
+
+=========================================  ==============================  ==============================
+Item                                       ``acq_bank``                    ``acq_bank_h7``
+=========================================  ==============================  ==============================
+Hypotheses, filter slices                  6                               7
+SRAMs                                      7                               8, seven delay lines and the
+                                                                           queue
+ID register                                0xAC01_0006                     0xAC01_0007
+ENABLE fields                              5:0                             6:0
+STEP registers                             STEP[0] to STEP[5],             STEP[0] to STEP[6],
+                                           0x040 to 0x054                  0x040 to 0x058
+First word past the last STEP register     0x058                           0x05C
+Hypothesis h, descriptor bits 34:32        0 to 5                          0 to 6
+Compute clock grades                       136 and 160 MHz                 136 MHz
+Outline                                    release 2.0's                   frozen at its RTL freeze, 5.1%
+                                                                           longer (specification,
+                                                                           section 13.8)
+=========================================  ==============================  ==============================
+
+Every word from the first past the last STEP register up to 0x07C is unmapped. An access to it gets
+the two-cycle ERROR response, a read returns 0 and a write changes nothing (Denholm-ACQ interface
+document, section 3.3). Software that serves both blocks can take the hypothesis count from bits
+3:0 of ID.
+
+8.2 Hand-off views
+------------------
+
+``make h7-handoff`` gathers the derivative's views into ``build/acq_bank_h7/handoff/`` with a
+manifest of each file's size and SHA-256 and the commit they were built from, as ``make handoff``
+does for ``acq_bank``. The files are those of section 2 under the derivative's name
+(``acq_bank_h7.gds``, ``acq_bank_h7.lef``, ``acq_bank_h7_slow.lib`` and so on), with the SDC of
+each mode at the 136 MHz grade alone (``acq_bank_h7_136_func.sdc``, ``_shift``) and the three power
+reports and their summary under ``power/136``. The Liberty views are written one corner per
+session, as those of ``acq_bank``.
+
+Before the folder is written, the target compares the Liberty views with the block's own timing
+(``make compare-views``, table 9.8), checks the abstract's obstructions, pin access and antenna
+values (``make check-abstract``), and checks that the abstract's cell is ``acq_bank_h7`` with every
+signal pin at its position in ``flow/pins_acq_bank_h7.txt`` (``make check-lef-pins``). The caveats
+of section 2 hold for these views too: the clock-to-output arcs carry no OCV derate, the views need
+propagated clocks, and the two SPEF files are one extraction scaled by 1.12 and 0.88.
+
+8.3 Placement in the chip
+-------------------------
+
+The outline is a 4:1 rectangle at 52% utilization, with the core inset as in ``acq_bank``
+(table 9.1). A chip floorplanned for ``acq_bank`` needs a larger slot for ``acq_bank_h7``. The
+pins keep the edges and the order of release 2.0, at positions scaled from release 2.0's die to
+the derivative's and placed on the routing tracks (tables 9.2 and 9.3), so every pin moves. The
+sample port stays on the north edge and the descriptor port on the south edge, with the AHB-Lite
+port, clocks, resets and scan ports on the west edge. The SRAM of the seventh hypothesis lies in
+the spine on the queue SRAM (specification, section 13.4). The supply straps follow the rules of
+``acq_bank`` on the longer die (table 9.4), and the port budgets are those of section 3 at the
+136 MHz grade.
+
+8.4 Clocks and scan
+-------------------
+
+The chip's clock tree should deliver each clock to the block early by the mean insertion delay of
+table 9.7 at each corner, as for ``acq_bank``. The slow corner's insertion is the one figure of
+the clock report that misses its bound, and the clock trunk is to be reworked, so the table will
+change before the derivative is released. The eight scan chains are stitched as in ``acq_bank``,
+seven on ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``, at 25 MHz, and table
+9.5 gives their lengths.
+
+8.5 Power and density
+---------------------
+
+Table 9.9 gives the standard-cell power of the routed layout at the typical corner with the
+testbench's activity at 136 MHz (7.35 ns): full load with all seven hypotheses, two of seven
+enabled, and idle. The specification holds full load to at most 29.5 mW, two of seven to 45% of
+full load and idle to 15% (specification, section 13.6). The shared logic exceeds the plan's
+allowance of 17.5% of full load, as it does in release 3.0.
+
+The block carries no fill and no TopMetal2, as ``acq_bank`` (section 5.1). ``make h7-density``
+runs the sign-off's drc check on the GDS with the kit's density deck switched on
+(``signoff run signoff/acq_bank_h7_density.toml --only drc``), and table 9.10 gives the deck's
+global figures with the rules that fail. The die is less than 800 um high, so the deck's window
+rules check nothing on the block alone. The chip's fill step must fill the block's area as for
+``acq_bank``, and the chip's timing must be checked with the fill in place.
+
+8.6 Open items
+--------------
+
+The items below are open for the derivative.
+
+* The ``clk`` insertion delay at the slow corner misses the specification's 2.5 ns (table 9.7,
+  and ``signoff/pending``). The clock trunk is to be reworked.
+* Global routing leaves gcell edges over their capacity at the west end of the queue SRAM's pin
+  edge (run 42), which a change of the placement is to relieve.
+* The shared logic takes more of full load than the plan's allowance (table 9.9).
+* The derivative has had no release run. Its views must be gathered again from the final layout,
+  whose commit the manifest names.
+
+9 Layout tables of acq_bank_h7
+==============================
+
+The tables of this section are generated from the derivative's routed layout and the reports on
+it by ``make h7-integration-tables``: the outline, pins, straps, scan chains and spare cells from
+the routed DEF, the clock insertion from ``make clock-report`` at both corners, the Liberty views'
+comparison from ``make compare-views``, the power from the routed power runs at 136 MHz, and the
+densities from ``make h7-density``. The run that made the layout is named at the head of the
+tables.
+
+.. include:: integration_h7_tables.inc

@@ -146,8 +146,11 @@ seven adds, among them lags of four candidates against a nearly empty and a full
 the clock insertion of 2.530 ns against 2.5 ns (`signoff/pending`), a die limit that the locked
 limits do not carry yet (its configuration holds 2,404,000 um2 with a goal), 20 gcell edges over
 capacity at global routing, the code bus's first leg of about 2,070 um between registers, the
-shared logic at 25.2% of full load against the plan's 17.5%, mutant survivors 8 and 95 of release
-3.1, which change no output, and no hand-off views, release run or fast-corner clock report.
+shared logic above the plan's 17.5% of full load (19.7% on run 42's layout once the power summary
+counts the seventh slice, which run 42's summary left among the shared units and gave as 25.2%),
+mutant survivors 8 and 95 of release 3.1, which change no output, and no release run. Its hand-off
+views and both corners of its clock report are made (`make h7-handoff`, integration notes,
+sections 8 and 9).
 
 ## Release
 
@@ -193,11 +196,13 @@ and `make power-routed` (standard-cell power of the three power runs, before and
 routed one at both grades),
 `make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
 `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
-lead and utilization at both corners and both periods, all written before a miss fails it; `clock-report-fails` shows it
-naming the misses of a slow SPEF with three times the resistance while the fast corner's figures are still written), `make check-pins` and `check-pins-fails`
-(every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`,
-`make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
-the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
+lead and utilization at both corners and both periods, all written before a miss fails the target;
+`clock-report-fails` shows it naming the misses of a slow SPEF with three times the resistance
+while the fast corner's figures are still written), `make check-pins` and `check-pins-fails`
+(every signal pin at its release 2.0 position, and a moved pin refused), `make check-lef-pins` and
+`check-lef-pins-fails` (the same for the abstract's pins, with its cell's name), `make
+check-abstract`, `make compare-views`, `make integration-tables`, `make unit-picture`, `make
+equiv`, `make hold-census` (hold buffers by the endpoints they serve), `make gap-mutants` (mutants of the gap flag logic, each to be killed by
 a bench run; `make gap-mutants-fails` shows that the script fails on a mutant that changes
 nothing), `make trace-compare` (every port and the slices' lag bundle at every clock edge of the
 twelve bench runs, against the RTL of commit 9915652, release 2.0; `make trace-compare-fails`
@@ -218,7 +223,11 @@ bench at six hypotheses against the benches of commit 9836d4d and compares their
 `h7-census`, `h7-place`, `h7-timing`, `h7-route`, `h7-gds`, `h7-views`, `h7-checks`,
 `h7-frames-bench`, `h7-resets-bench`, `h7-pin-table` (the scaled pin table against its generator)
 and the fails targets `h7-pin-table-fails` and `h7-check-floorplan-fails` run the same steps in
-its folder.
+its folder. `make h7-handoff` gathers its views and 136 MHz power reports into
+`build/acq_bank_h7/handoff` as `make handoff` does, `make h7-density` runs the sign-off's drc with
+the density deck on its GDS, and `make h7-integration-tables` writes the tables of its integration
+notes, section 9, from its layout, clock report, view comparison, power and density
+(`H7_LAYOUT_RUN` names the run that made the layout).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
