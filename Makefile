@@ -611,7 +611,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff-136 signoff-160 signoff-checks
 
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
-	$(MAKE) -k h7-checks
+	$(MAKE) -k h7-checks h7-handoff
 
 signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
 
@@ -1197,9 +1197,9 @@ h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
 	grep 'is not the generator' $(H7)/logs/shifted_pins.log
 
 # The derivative's layout, views and benches, then its sign-off. Its own
-# checks on the layout (h7-checks) run last in make signoff, each of them
-# even where another fails, so that a listed miss among them stops no
-# sign-off of either block and hides no other check.
+# checks on the layout (h7-checks) and its hand-off folder come last in make
+# signoff, each of them even where another fails, so that a listed miss
+# among them stops no sign-off of either block and hides no other check.
 .PHONY: signoff-h7-layout signoff-h7
 
 signoff-h7-layout: h7-route h7-gds h7-views h7-frames-bench h7-resets-bench

@@ -185,8 +185,9 @@ folder and checks, the compute reset bench and the held-copy mutants, and signs 
 with release 3.1's patch, the top renamed, seven hypotheses) to GDS and views at 7.35 ns into
 `build/acq_bank_h7/`, runs its frame spacing and compute reset benches, and signs off
 `signoff/acq_bank_h7.toml` (`make signoff-h7`). Last it runs the derivative's own checks on its
-layout (`make h7-checks`), whose clock report misses its insertion bound (`signoff/pending`), so
-`make signoff` ends with that failure after every sign-off has run. Every reader of the SDC names
+layout (`make h7-checks`) and gathers its hand-off folder (`make h7-handoff`). The clock report
+misses its insertion bound (`signoff/pending`), so `make signoff` ends with that failure after
+every sign-off has run. Every reader of the SDC names
 its grade in `CLK_PERIOD` (6.25 or 7.35), which the Makefile sets to 6.25 for `acq_bank`'s layout
 and 7.35 for the derivative's.
 
