@@ -328,9 +328,9 @@ the spine on the queue SRAM (specification, section 13.4). The supply straps fol
 -------------------
 
 The chip's clock tree should deliver each clock to the block early by the mean insertion delay of
-table 9.7 at each corner, as for ``acq_bank``. The slow corner's insertion is the one figure of
-the clock report that misses its bound, and the clock trunk is to be reworked, so the table will
-change before the derivative is released. The eight scan chains are stitched as in ``acq_bank``,
+table 9.7 at each corner, as for ``acq_bank``. The text under the table names every bound of the
+clock report that the layout misses. The clock trunk is to be reworked, so the table will change
+before the derivative is released. The eight scan chains are stitched as in ``acq_bank``,
 seven on ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``, at 25 MHz, and table
 9.5 gives their lengths.
 
@@ -340,8 +340,8 @@ seven on ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``, at
 Table 9.9 gives the standard-cell power of the routed layout at the typical corner with the
 testbench's activity at 136 MHz (7.35 ns): full load with all seven hypotheses, two of seven
 enabled, and idle. The specification holds full load to at most 29.5 mW, two of seven to 45% of
-full load and idle to 15% (specification, section 13.6). The shared logic exceeds the plan's
-allowance of 17.5% of full load, as it does in release 3.0.
+full load and idle to 15% (specification, section 13.6). The share of the logic outside the
+filter slices is given under the table against the plan's allowance.
 
 The block carries no fill and no TopMetal2, as ``acq_bank`` (section 5.1). ``make h7-density``
 runs the sign-off's drc check on the GDS with the kit's density deck switched on

@@ -693,7 +693,7 @@ CLOCK_FIGURE  = re.compile(r"FIGURE (\w+) (-?[\d.]+)$")
 POWER_ROW     = re.compile(r"(full|partial|idle)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)%"
                            r"(?:\s+([\d.]+)%\s+(\w+))?\s+(\S.*)$")
 POWER_CORNER  = re.compile(r"Standard-cell power at (\S+) from the testbench's activity$")
-POWER_SHARED  = re.compile(r"Shared logic at full load: ([\d.]+) mW, ([\d.]+)% of full load")
+POWER_SHARED  = re.compile(r"Shared logic at full load: ([\d.]+) mW, ([\d.]+)% of full load \(allowance ([\d.]+)%")
 DENSITY_ROW   = re.compile(r"(\w+)\s+Density % =\s*([\d.]+)%\s+\[([^\]]*)\]")
 DENSITY_RULE  = re.compile(r"(Min|Max)\. global (\w+) density")
 
@@ -787,14 +787,14 @@ def render_power(power, label):
         window, cells, srams, share, limit, target, bench = power["runs"][run]
         rows.append([names[run], f"{float(cells):.3f}", f"{float(share):.1f}%",
                      f"{limit}%" if limit else "\\-", target or "\\-", f"{float(srams):.3f}", window, bench])
-    shared_mw, shared_pct = power["shared"]
+    shared_mw, shared_pct, allowance = power["shared"]
     return [heading("Power", "-", label()),
             f"Standard-cell power of the routed layout at the {power['corner']} corner, from the testbench's activity "
             f"in each run's window, is given below with the SRAMs' own Liberty power beside it.",
             table(["Run", "Cells (mW)", "Of full", "Limit", "Target", "SRAMs (mW)", "Window (us)", "Bench"], rows,
                   ["<", ">", ">", ">", "<", ">", ">", "<"]),
             f"The shared logic, everything outside the filter slices, takes {shared_mw} mW at full load, "
-            f"{shared_pct}% of it."]
+            f"{shared_pct}% of it, against the plan's allowance of {allowance}%."]
 
 
 def read_density(log_path, report_path, layout_digest):
