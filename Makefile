@@ -1170,8 +1170,9 @@ $(H7_DENSITY)/drc/density.log: $(H7)/final.gds signoff/acq_bank_h7_density.toml
 # comparison, its routed power and the density run. The clock report's
 # misses are listed in the tables rather than stopping them, and a report
 # without its figures or verdict fails the generator. H7_LAYOUT_RUN names
-# the run that made the layout.
-H7_LAYOUT_RUN ?= run 42
+# the run that made the layout (H7_LAYOUT_RUN="run 42"), and has no default
+# so that a new layout never goes out under an old run's name.
+H7_LAYOUT_RUN ?=
 H7_FIGURES    := --run "$(H7_LAYOUT_RUN)" \
                  $(foreach corner,slow fast,--clock-report $(H7)/checks/clock_report_7.35_$(corner).log) \
                  $(foreach corner,slow fast,--views $(H7)/reports/compare_views_$(corner).txt) \
@@ -1179,6 +1180,7 @@ H7_FIGURES    := --run "$(H7_LAYOUT_RUN)" \
                  --density $(H7_DENSITY)/drc/density.log --density-report $(H7_DENSITY)/report.json
 
 h7-integration-tables: $(H7_SRC)/rtl/acq_bank_h7.sv
+	test -n "$(H7_LAYOUT_RUN)" || { echo "h7-integration-tables: name the layout's run in H7_LAYOUT_RUN"; exit 1; }
 	$(H7_LAYOUT) gds compare-views $(H7)/power_routed/power.pass
 	-$(H7_LAYOUT) clock-report
 	$(MAKE) --no-print-directory h7-density

@@ -228,7 +228,7 @@ its folder. `make h7-handoff` gathers its views and 136 MHz power reports into
 `build/acq_bank_h7/handoff` as `make handoff` does, `make h7-density` runs the sign-off's drc with
 the density deck on its GDS, and `make h7-integration-tables` writes the tables of its integration
 notes, section 9, from its layout, clock report, view comparison, power and density
-(`H7_LAYOUT_RUN` names the run that made the layout).
+(`H7_LAYOUT_RUN="run 42"` names the run that made the layout).
 `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`.
 
 The project needs the installed `signoff` command (the sign-off), OpenROAD, OpenSTA, Verilator,
