@@ -142,6 +142,32 @@ check-pins-fails: $(BUILD)/$(PIN_STAGE).odb scripts/pin_table.py $(PIN_TABLE)
 	fi
 	grep FAIL $(BUILD)/logs/moved_pin.log
 
+# The abstract's cell must be the block's, and its signal pins those of
+# PIN_TABLE.
+.PHONY: check-lef-pins check-lef-pins-fails
+
+check-lef-pins: $(VIEW_DIR)/$(DESIGN).lef scripts/pin_table.py $(PIN_TABLE)
+	python3 scripts/pin_table.py --lef $(VIEW_DIR)/$(DESIGN).lef --cell $(DESIGN) --compare $(PIN_TABLE)
+
+# The check must refuse an abstract whose first signal pin is one track
+# higher, and one whose cell has another name.
+check-lef-pins-fails: $(VIEW_DIR)/$(DESIGN).lef scripts/pin_table.py $(PIN_TABLE)
+	mkdir -p $(BUILD)/logs
+	awk '/^  PIN / { pin = $$2 } pin && /USE SIGNAL/ { signal = 1 } \
+	     signal && !done && /^ +RECT / { $$3 = $$3 + 0.42; $$5 = $$5 + 0.42; $$0 = "        " $$0; done = 1 } { print }' \
+	    $(VIEW_DIR)/$(DESIGN).lef > $(BUILD)/moved_pin.lef
+	if python3 scripts/pin_table.py --lef $(BUILD)/moved_pin.lef --cell $(DESIGN) --compare $(PIN_TABLE) \
+	    > $(BUILD)/logs/moved_lef_pin.log; then \
+	    echo "check_lef_pins: a moved pin passed"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/logs/moved_lef_pin.log
+	sed 's/^MACRO $(DESIGN)$$/MACRO $(DESIGN)_other/' $(VIEW_DIR)/$(DESIGN).lef > $(BUILD)/renamed_cell.lef
+	if python3 scripts/pin_table.py --lef $(BUILD)/renamed_cell.lef --cell $(DESIGN) --compare $(PIN_TABLE) \
+	    > $(BUILD)/logs/renamed_cell.log; then \
+	    echo "check_lef_pins: a renamed cell passed"; exit 1; \
+	fi
+	grep FAIL $(BUILD)/logs/renamed_cell.log
+
 # ============================================================================
 # Frozen outlines
 # ============================================================================
@@ -234,11 +260,17 @@ LAYOUT_LEFS := $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/RM_IHPSG13_1P_
 
 .PHONY: integration-tables unit-picture
 
-# Writes the committed include of the integration notes from the routed layout.
+# Writes the committed include of the integration notes from the routed
+# layout, with the figures that the generator's options in
+# INTEGRATION_FIGURES name after its tables.
+INTEGRATION_INCLUDE ?= doc/integration_tables.inc
+INTEGRATION_SECTION ?= 6
+INTEGRATION_FIGURES ?=
+
 integration-tables: $(BUILD)/final.odb $(BUILD)/scan_chains.txt scripts/integration_tables.py
-	python3 scripts/integration_tables.py --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
-	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section 6 \
-	    --report $(BUILD)/reports/integration_tables.rst --include doc/integration_tables.inc
+	python3 scripts/integration_tables.py --design $(DESIGN) --def $(BUILD)/final.def --chains $(SCAN_CHAINS) \
+	    $(addprefix --lef ,$(LAYOUT_LEFS)) --section $(INTEGRATION_SECTION) $(INTEGRATION_FIGURES) \
+	    --report $(BUILD)/reports/integration_tables.rst --include $(INTEGRATION_INCLUDE)
 
 unit-picture: doc/images/acq_bank_units.png
 
@@ -528,20 +560,23 @@ hold-census-fails: $(POWER_ROUTED_DIR)/power.pass $(HOLD_STAGES) scripts/hold_ce
 # ============================================================================
 
 # The views go to the chip under the block's name, with the routed power
-# reports in a folder of their own.
-HANDOFF_DIR   := $(BUILD)/handoff
-HANDOFF_VIEWS := $(VIEW_DIR)/acq_bank.lef $(VIEW_DIR)/acq_bank_slow.lib $(VIEW_DIR)/acq_bank_fast.lib \
-                 $(VIEW_DIR)/acq_bank_scan.v $(VIEW_DIR)/acq_bank.v $(SPEF) \
-                 $(VIEW_SDCS)
-HANDOFF_POWER := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_DIR)/$(run).power.rpt) $(POWER_ROUTED_DIR)/summary.txt
-HANDOFF_136   := $(foreach run,$(POWER_RUNS),$(POWER_ROUTED_136_DIR)/$(run).power.rpt) $(POWER_ROUTED_136_DIR)/summary.txt
+# reports of each grade of VIEW_GRADES in power/160 and power/136. The grade
+# of POWER_ROUTED_PERIOD is measured in power_routed, and acq_bank's 136 MHz
+# grade in power_routed_136.
+HANDOFF_DIR       := $(BUILD)/handoff
+HANDOFF_VIEWS     := $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_slow.lib $(VIEW_DIR)/$(DESIGN)_fast.lib \
+                     $(VIEW_DIR)/$(DESIGN)_scan.v $(VIEW_DIR)/$(DESIGN).v $(SPEF) \
+                     $(VIEW_SDCS)
+GRADE_PERIOD_160  := 6.25
+GRADE_PERIOD_136  := 7.35
+HANDOFF_POWER_DIR  = $(if $(filter $(GRADE_PERIOD_$(1)),$(POWER_ROUTED_PERIOD)),$(POWER_ROUTED_DIR),$(POWER_ROUTED_$(1)_DIR))
+HANDOFF_POWER     := $(foreach grade,$(VIEW_GRADES),$(foreach file,$(addsuffix .power.rpt,$(POWER_RUNS)) summary.txt, \
+                         $(call HANDOFF_POWER_DIR,$(grade))/$(file)=power/$(grade)/$(file)))
 
-# Power reports go into power/160 and power/136, one folder for each grade.
-handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(POWER_ROUTED_DIR)/power.pass $(POWER_ROUTED_136_DIR)/power.pass \
+handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(foreach grade,$(VIEW_GRADES),$(call HANDOFF_POWER_DIR,$(grade))/power.pass) \
          check-abstract scripts/handoff.py
 	python3 scripts/handoff.py --design $(DESIGN) --out $(HANDOFF_DIR) $(BUILD)/final.gds=$(DESIGN).gds \
-	    $(HANDOFF_VIEWS) $(foreach file,$(HANDOFF_POWER),$(file)=power/160/$(notdir $(file))) \
-	    $(foreach file,$(HANDOFF_136),$(file)=power/136/$(notdir $(file)))
+	    $(HANDOFF_VIEWS) $(HANDOFF_POWER)
 
 # ============================================================================
 # Test command
@@ -584,18 +619,61 @@ routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
 
 # The insertion limit holds at the slow corner. The fast corner's figures
-# are the chip's balance target there. Each grade of the layout is reported.
-CLOCK_PERIODS ?= 6.25 7.35
+# are the chip's balance target there. Each grade of the layout is reported
+# at both corners before a miss fails the target, so that a slow-corner miss
+# leaves no fast-corner figure unwritten. A run that ends without its verdict
+# line counts as a miss.
+CLOCK_PERIODS    ?= 6.25 7.35
+CLOCK_REPORT_DIR ?= $(CHECKS)
+CLOCK_SPEF_DIR   ?= $(VIEW_DIR)
 
 clock-report: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
-	mkdir -p $(CHECKS)
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/clock_report_misses.txt
 	for period in $(CLOCK_PERIODS); do for corner in slow fast; do \
-	    log=$(CHECKS)/clock_report_$${period}_$$corner.log; \
-	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(VIEW_DIR)/$(DESIGN)_$$corner.spef \
-	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1 \
-	        || { grep -E 'FAIL|Error' $$log; exit 1; }; \
+	    log=$(CLOCK_REPORT_DIR)/clock_report_$${period}_$$corner.log; \
+	    CLK_PERIOD=$$period CLOCK_DEF=$(BUILD)/final.def CLOCK_SPEF=$(CLOCK_SPEF_DIR)/$(DESIGN)_$$corner.spef \
+	    CLOCK_CORNER=$$corner openroad -threads 4 -no_splash -exit scripts/clock_report.tcl > $$log 2>&1; \
+	    status=$$?; \
 	    grep -E 'FIGURE|clock_report' $$log; \
+	    if [ $$status -ne 0 ] || [ "$$(tail -1 $$log)" != "clock_report: all passed" ]; then \
+	        awk -v run="$$period ns, $$corner corner" -v status=$$status \
+	            '/^FAIL / { $$1 = ""; sub(/^ +/, ""); print "clock_report: miss at " run ": " $$0; found = 1 } \
+	             END { if (!found) print "clock_report: miss at " run ": no verdict, exit " status }' \
+	            $$log >> $(CLOCK_REPORT_DIR)/clock_report_misses.txt; \
+	    fi; \
 	done; done
+	if [ -s $(CLOCK_REPORT_DIR)/clock_report_misses.txt ]; then \
+	    cat $(CLOCK_REPORT_DIR)/clock_report_misses.txt; \
+	    echo "clock_report: $$(wc -l < $(CLOCK_REPORT_DIR)/clock_report_misses.txt) missed"; exit 1; \
+	fi
+
+# The check must fail on a slow SPEF whose resistances are scaled by three,
+# naming the slow corner's misses at every period, and must still write the
+# fast corner's figures from the true SPEF.
+CLOCK_PROBE := $(BUILD)/clock_probe
+
+.PHONY: clock-report-fails
+
+clock-report-fails: $(BUILD)/final.odb $(SPEF) scripts/clock_report.tcl
+	rm -rf $(CLOCK_PROBE)
+	mkdir -p $(CLOCK_PROBE)
+	sed '1,20s/^\*R_UNIT 1 OHM$$/*R_UNIT 3 OHM/' $(VIEW_DIR)/$(DESIGN)_slow.spef > $(CLOCK_PROBE)/$(DESIGN)_slow.spef
+	grep -q '^\*R_UNIT 3 OHM$$' $(CLOCK_PROBE)/$(DESIGN)_slow.spef || { echo "clock_report: the SPEF copy was not scaled"; exit 1; }
+	ln -s $(abspath $(VIEW_DIR))/$(DESIGN)_fast.spef $(CLOCK_PROBE)/$(DESIGN)_fast.spef
+	if $(MAKE) --no-print-directory clock-report CLOCK_SPEF_DIR=$(CLOCK_PROBE) CLOCK_REPORT_DIR=$(CLOCK_PROBE) \
+	    > $(CLOCK_PROBE)/clock_report.log 2>&1; then \
+	    echo "clock_report: a slow SPEF with three times the resistance passed"; exit 1; \
+	fi
+	for period in $(CLOCK_PERIODS); do \
+	    grep "^clock_report: miss at $$period ns, slow corner: clk_insertion" $(CLOCK_PROBE)/clock_report.log || exit 1; \
+	    test "$$(tail -1 $(CLOCK_PROBE)/clock_report_$${period}_fast.log)" = "clock_report: all passed" || exit 1; \
+	    grep -E '^FIGURE clk_insertion_m(in|ax)_ns' $(CLOCK_PROBE)/clock_report_$${period}_fast.log || exit 1; \
+	done
+	if grep 'fast corner: ' $(CLOCK_PROBE)/clock_report_misses.txt; then \
+	    echo "clock_report: the fast corner missed on its true SPEF"; exit 1; \
+	fi
+	grep -E '^clock_report: [0-9]+ missed$$' $(CLOCK_PROBE)/clock_report.log
 
 # ============================================================================
 # Sign-off
@@ -615,7 +693,7 @@ SIGNOFF_JOBS ?= 6
 .PHONY: signoff-136 signoff-160 signoff-checks
 
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
-	$(MAKE) -k h7-checks
+	$(MAKE) -k h7-checks h7-handoff
 
 signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins outline-table
 
@@ -1148,6 +1226,53 @@ h7-pin-table: flow/pins.txt $(PIN_GENERATOR)
 	python3 $(PIN_GENERATOR) --scale flow/pins.txt $(H7_DIES) --out $(H7)/pins_acq_bank_h7.txt
 	diff -q $(H7)/pins_acq_bank_h7.txt $(H7_PINS) || { echo "h7-pin-table: $(H7_PINS) is not the generator's"; exit 1; }
 
+# The derivative's views and routed power reports in one folder with its
+# manifest, as acq_bank's, after the Liberty views' comparison with the
+# block's own timing and the check of the abstract's cell and pins
+.PHONY: h7-handoff
+
+h7-handoff: $(H7_SRC)/rtl/acq_bank_h7.sv
+	$(H7_LAYOUT) compare-views check-lef-pins handoff
+
+# The sign-off's drc with the kit's density deck on the derivative's GDS. The
+# block has no fill, so the run is expected to fail on the minimum densities.
+# Its verdict is not judged here but given in the integration tables, and a
+# run that leaves no density figures fails.
+H7_DENSITY := build/signoff/acq_bank_h7_density
+
+.PHONY: h7-density h7-integration-tables
+
+h7-density: $(H7_DENSITY)/drc/density.log
+
+$(H7_DENSITY)/drc/density.log: $(H7)/final.gds signoff/acq_bank_h7_density.toml
+	mkdir -p $(H7)/logs
+	signoff run signoff/acq_bank_h7_density.toml --only drc -j $(THREADS) --out $(H7_DENSITY) \
+	    > $(H7)/logs/density_signoff.log 2>&1; echo "h7-density: the sign-off ended with exit $$?"
+	grep -E '^SIGNOFF ' $(H7)/logs/density_signoff.log
+	grep -q 'Density % =' $@ || { echo "h7-density: the deck wrote no density figures"; exit 1; }
+
+# The tables of the derivative's integration notes (section 9) from its
+# routed layout, its clock report at both corners, the Liberty views'
+# comparison, its routed power and the density run. The clock report's
+# misses are listed in the tables rather than stopping them, and a report
+# without its figures or verdict fails the generator. H7_LAYOUT_RUN names
+# the run that made the layout (H7_LAYOUT_RUN="run 42"), and has no default
+# so that a new layout never goes out under an old run's name.
+H7_LAYOUT_RUN ?=
+H7_FIGURES    := --run "$(H7_LAYOUT_RUN)" \
+                 $(foreach corner,slow fast,--clock-report $(H7)/checks/clock_report_7.35_$(corner).log) \
+                 $(foreach corner,slow fast,--views $(H7)/reports/compare_views_$(corner).txt) \
+                 --power $(H7)/power_routed/summary.txt \
+                 --density $(H7_DENSITY)/drc/density.log --density-report $(H7_DENSITY)/report.json
+
+h7-integration-tables: $(H7_SRC)/rtl/acq_bank_h7.sv
+	test -n "$(H7_LAYOUT_RUN)" || { echo "h7-integration-tables: name the layout's run in H7_LAYOUT_RUN"; exit 1; }
+	$(H7_LAYOUT) gds compare-views $(H7)/power_routed/power.pass
+	-$(H7_LAYOUT) clock-report
+	$(MAKE) --no-print-directory h7-density
+	$(H7_LAYOUT) integration-tables INTEGRATION_INCLUDE=doc/integration_h7_tables.inc INTEGRATION_SECTION=9 \
+	    INTEGRATION_FIGURES='$(H7_FIGURES)'
+
 # The check must refuse a generator whose north pins are one track further
 # east.
 h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
@@ -1160,9 +1285,9 @@ h7-pin-table-fails: flow/pins.txt scripts/pin_table.py
 	grep 'is not the generator' $(H7)/logs/shifted_pins.log
 
 # The derivative's layout, views and benches, then its sign-off. Its own
-# checks on the layout (h7-checks) run last in make signoff, each of them
-# even where another fails, so that a listed miss among them stops no
-# sign-off of either block and hides no other check.
+# checks on the layout (h7-checks) and its hand-off folder come last in make
+# signoff, each of them even where another fails, so that a listed miss
+# among them stops no sign-off of either block and hides no other check.
 .PHONY: signoff-h7-layout signoff-h7
 
 signoff-h7-layout: h7-route h7-gds h7-views h7-frames-bench h7-resets-bench
