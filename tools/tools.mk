@@ -167,7 +167,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 
 %.xcheck:
 	mkdir -p $(@D)
-	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_xcheck_tb $(XCHECK_TB) $(XCHECK_DESIGN_$(notdir $*)) \
+	$(SIMULATE) $(SIM_DEFINES) $(BENCH_INCLUDE) --top acq_bank_xcheck_tb $(XCHECK_TB) $(XCHECK_DESIGN_$(notdir $*)) \
 	    $(SRAM_MODELS) $(CELL_MODELS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -q '^xcheck: PASS' $@.log || { tail -20 $@.log; exit 1; }
 	tail -2 $@.log
@@ -175,7 +175,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 
 %.scan: %.v
 	mkdir -p $(@D)
-	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_scan_tb $(SCAN_TB) $*.v $(SRAM_MODELS) $(CELL_MODELS) \
+	$(SIMULATE) $(SIM_DEFINES) $(BENCH_INCLUDE) --top acq_bank_scan_tb $(SCAN_TB) $*.v $(SRAM_MODELS) $(CELL_MODELS) \
 	    +chains=$(SCAN_CHAINS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	grep -q '^scan: PASS' $@.log || { tail -20 $@.log; exit 1; }
 	tail -9 $@.log
@@ -191,7 +191,7 @@ SIMULATE := poppy sim --threads 4 -nospecify -DFUNCTIONAL
 %.activity.saif:
 	mkdir -p $(@D)
 	[ -n "$(POWER_PERIOD_$(notdir $(@D)))" ] || { echo "power: no period for $(@D)"; exit 1; }
-	$(SIMULATE) $(SIM_DEFINES) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
+	$(SIMULATE) $(SIM_DEFINES) $(BENCH_INCLUDE) --top acq_bank_tb $(CELL_MODELS) $(SRAM_MODELS) $(POWER_NETLIST_$(notdir $(@D))) $(POWER_TB) \
 	    +test=$(notdir $*) +period_ns=$(POWER_PERIOD_$(notdir $(@D))) --activity $@.part --activity-scope acq_bank_tb.dut \
 	    --activity-from $(POWER_FROM_$(notdir $*)) --status $*.status --status-ended \
 	    > $*.sim.log 2>&1 || { tail -20 $*.sim.log; exit 1; }
