@@ -23,6 +23,11 @@ VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
 
 TB          ?= tb
 
+# Every bench takes its defaults of the top and hypothesis count from one
+# include file in the testbench's folder.
+BENCH_INCLUDE  = -I$(TB)
+BENCH_DEFAULTS = $(TB)/acq_bank_defaults.svh
+
 # Bench defines of a derivative: its top's name and hypothesis count
 SIM_DEFINES ?=
 
@@ -273,12 +278,12 @@ XCHECK_DESIGN_synth = $(NETLIST)
 
 xcheck: $(CHECKS)/rtl.xcheck $(CHECKS)/synth.xcheck
 
-$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB)
-$(CHECKS)/synth.xcheck: $(NETLIST) $(XCHECK_TB)
+$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB) $(BENCH_DEFAULTS)
+$(CHECKS)/synth.xcheck: $(NETLIST) $(XCHECK_TB) $(BENCH_DEFAULTS)
 
 scan-sim: $(CHECKS)/placed.scan
 
-$(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+$(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) $(BENCH_DEFAULTS)
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
@@ -324,7 +329,7 @@ POWER_REPORTS  := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
 
 power: $(POWER_DIR)/power.pass
 
-$(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_TB)
+$(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_TB) $(BENCH_DEFAULTS)
 
 $(POWER_DIR)/power.pass: $(POWER_REPORTS)
 
@@ -381,7 +386,7 @@ $(POWER_NETLIST_power_routed) $(POWER_SPEF_power_routed) &: $(BUILD)/final.odb s
 	    openroad -threads 4 -no_splash -exit scripts/power_extract.tcl > $(POWER_ROUTED_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(POWER_ROUTED_DIR)/extract.log; exit 1; }
 
-$(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB)
+$(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB) $(BENCH_DEFAULTS)
 
 $(POWER_ROUTED_REPORTS) $(POWER_136_REPORTS): $(POWER_SPEF_power_routed)
 
@@ -496,7 +501,7 @@ $(FINAL_NETLIST): $(BUILD)/final.odb scripts/write_placed_netlist.tcl
 	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
-$(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+$(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) $(BENCH_DEFAULTS)
 
 routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
@@ -586,8 +591,9 @@ FRAMES_RUNS  := word_gap frame_drain
 frames-bench: $(RTL) $(FRAMES_BENCH)
 	rm -rf $(FRAMES_DIR)
 	mkdir -p $(FRAMES_DIR)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
-	    --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) $(BENCH_INCLUDE) \
+	    --timescale 1ns/1ps -j 4 --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj \
+	    $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
 	    > $(FRAMES_DIR)/build.log 2>&1 || { grep -E '%Error' $(FRAMES_DIR)/build.log | head -20; exit 1; }
 	status=0; \
 	for run in $(FRAMES_RUNS); do \
@@ -649,7 +655,7 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 TRACE_DIR       := $(BUILD)/trace
 TRACE_REFERENCE ?= 9915652
 TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv \
-                   tests/lib/bench_runs.sh
+                   tests/lib/bench_runs.sh $(BENCH_DEFAULTS)
 
 .PHONY: trace-compare trace-compare-fails
 
@@ -817,8 +823,9 @@ RESETS_WORK    ?= rtl
 define resets_bench
 	rm -rf $(1)
 	mkdir -p $(1)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
-	    --top-module acq_bank_resets_tb -Mdir $(1)/obj $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) $(BENCH_INCLUDE) \
+	    --timescale 1ns/1ps -j 4 --top-module acq_bank_resets_tb -Mdir $(1)/obj \
+	    $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
 	    > $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
 	status=0; \
 	for run in $(RESETS_RUNS); do \
@@ -924,7 +931,8 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 # of BENCH_LINES_REFERENCE, the last commit before that change.
 BENCH_LINES_DIR       := $(BUILD)/bench_lines
 BENCH_LINES_REFERENCE ?= 9836d4d
-BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) tests/lines/run_lines.sh tests/lib/bench_runs.sh
+BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) $(BENCH_DEFAULTS) tests/lines/run_lines.sh \
+                         tests/lib/bench_runs.sh
 BENCH_LINES_ENV       := LINES_REFERENCE=$(BENCH_LINES_REFERENCE) LINES_RTL="$(RTL)" LINES_RESETS_RTL="$(ECO2_RTL)" \
                          LINES_FRAMES_RUNS="$(FRAMES_RUNS)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
 

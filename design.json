@@ -49,7 +49,9 @@
       "tb/acq_model.sv",
       "tb/acq_bank_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",

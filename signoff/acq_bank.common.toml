@@ -154,6 +154,7 @@ reason = "AHB-Lite: NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so
 [[extra_bench]]
 top       = "acq_bank_frames_tb"
 files     = ["tb/acq_model.sv", "tests/frames/acq_bank_frames_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=word_gap", "+test=frame_drain"]
 

@@ -192,6 +192,7 @@ max    = 4
 [[extra_bench]]
 top       = "acq_bank_frames_tb"
 files     = ["tb/acq_model.sv", "tests/frames/acq_bank_frames_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=word_gap", "+test=frame_drain"]
 
@@ -208,6 +209,7 @@ says    = "for lag 1215 h 4"
 [[extra_bench]]
 top       = "acq_bank_resets_tb"
 files     = ["tests/resets/acq_bank_resets_tb.sv"]
+inc       = ["tb"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=snapshot_reset", "+test=apply_reset"]
 

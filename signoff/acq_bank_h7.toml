@@ -155,6 +155,7 @@ reason = "AHB-Lite: NONSEQ and SEQ are served alike, and IDLE and BUSY alike, so
 [[extra_bench]]
 top       = "acq_bank_frames_tb"
 files     = ["tb/acq_model.sv", "tests/frames/acq_bank_frames_tb.sv"]
+inc       = ["tb"]
 defines   = { ACQ_TOP = "acq_bank_h7", ACQ_HYPOTHESES = "7" }
 timescale = "1ns/1ps"
 plusargs  = ["+test=word_gap", "+test=frame_drain"]
@@ -172,6 +173,7 @@ says    = "for lag 1215 h 4"
 [[extra_bench]]
 top       = "acq_bank_resets_tb"
 files     = ["tests/resets/acq_bank_resets_tb.sv"]
+inc       = ["tb"]
 defines   = { ACQ_TOP = "acq_bank_h7", ACQ_HYPOTHESES = "7" }
 timescale = "1ns/1ps"
 plusargs  = ["+test=snapshot_reset", "+test=apply_reset"]

@@ -3,10 +3,7 @@
 // Untimed bit-exact reference model of the bank
 // ============================================================================
 
-// The hypothesis count of the block under test, 6 unless the build sets it
-`ifndef ACQ_HYPOTHESES
-`define ACQ_HYPOTHESES 6
-`endif
+`include "acq_bank_defaults.svh"
 
 package acq_model;
 

@@ -57,6 +57,7 @@ build_copy() {
     (
         cd "$copy"
         "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+            $(jq -r --arg root "$root" '.bench.inc[] | "-I" + $root + "/" + .' "$root/design.json") \
             --timescale 1ns/1ps -j 4 --top-module acq_bank_resets_tb -Mdir obj \
             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \

@@ -5,10 +5,7 @@
 
 `timescale 1ns/1ps
 
-// The block under test, acq_bank unless the build names a derivative
-`ifndef ACQ_TOP
-`define ACQ_TOP acq_bank
-`endif
+`include "acq_bank_defaults.svh"
 
 module acq_bank_frames_tb;
 

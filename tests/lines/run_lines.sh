@@ -48,6 +48,19 @@ mapfile -t plusargs < <(jq -r '.bench.plusargs[]' "$root/design.json")
 frames_files=(tb/acq_model.sv tests/frames/acq_bank_frames_tb.sv)
 resets_files=(tests/resets/acq_bank_resets_tb.sv)
 
+# The working benches include their defaults from the bench's include
+# folders, which the reference benches do not read.
+mapfile -t bench_inc < <(jq -r '.bench.inc[]' "$root/design.json")
+include_files=()
+for dir in "${bench_inc[@]}"; do
+    for file in "$benches/$dir"/*.svh; do
+        if [ -f "$file" ]; then
+            include_files+=("$dir/$(basename "$file")")
+        fi
+    done
+done
+[ ${#include_files[@]} -gt 0 ] || fail "no include file in the bench's include folders"
+
 # ============================================================================
 # Copies
 # ============================================================================
@@ -62,6 +75,9 @@ for file in "${bench_files[@]}" "${frames_files[@]}" "${resets_files[@]}"; do
     [ -f "$benches/$file" ] || fail "no $file in $benches"
     cp "$benches/$file" "$work/working/$file"
 done
+for file in "${include_files[@]}"; do
+    cp "$benches/$file" "$work/working/$file"
+done
 
 # $1 the copy, $2 the bench's name, $3 its top, then its design and bench
 # files after a --
@@ -73,7 +89,7 @@ build_bench() {
     (
         cd "$copy"
         "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-            --timescale 1ns/1ps -j "$jobs_limit" --top-module "$top" -Mdir "obj_$name" \
+            "${bench_inc[@]/#/-I}" --timescale 1ns/1ps -j "$jobs_limit" --top-module "$top" -Mdir "obj_$name" \
             "${kit_models[@]}" "$@" > "build_$name.log" 2>&1
     ) || { grep -E '%Error' "$copy/build_$name.log" | head -20; return 1; }
     [ -x "$copy/obj_$name/V$top" ]

@@ -54,6 +54,7 @@ build_copy() {
     (
         cd "$copy"
         "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+            $(jq -r '.bench.inc[] | "-I" + .' design.json) \
             --timescale "$(jq -r '.bench.timescale' design.json)" -j 4 \
             --top-module "$(jq -r '.bench.top' design.json)" -Mdir obj \
             "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \

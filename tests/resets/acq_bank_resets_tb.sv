@@ -5,14 +5,7 @@
 
 `timescale 1ns/1ps
 
-// The block under test and its hypothesis count, acq_bank's unless the build
-// names a derivative
-`ifndef ACQ_TOP
-`define ACQ_TOP acq_bank
-`endif
-`ifndef ACQ_HYPOTHESES
-`define ACQ_HYPOTHESES 6
-`endif
+`include "acq_bank_defaults.svh"
 
 module acq_bank_resets_tb;
 

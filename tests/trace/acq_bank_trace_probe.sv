@@ -5,9 +5,7 @@
 
 `timescale 1ns/1ps
 
-`ifndef ACQ_HYPOTHESES
-`define ACQ_HYPOTHESES 6
-`endif
+`include "acq_bank_defaults.svh"
 
 module acq_bank_trace_probe #(
     parameter int HYPOTHESES = `ACQ_HYPOTHESES

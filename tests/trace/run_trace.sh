@@ -28,6 +28,7 @@ commit=$(git -C "$root" rev-parse --verify --quiet "$reference^{commit}") || fai
 bench_top=$(jq -r '.bench.top' "$root/design.json")
 period=$(jq -r '.clocks[0].period_ns' "$root/design.json")
 mapfile -t bench_files < <(jq -r '.bench.files[]' "$root/design.json")
+mapfile -t bench_inc < <(jq -r '.bench.inc[]' "$root/design.json")
 mapfile -t plusargs < <(jq -r '.bench.plusargs[]' "$root/design.json")
 [ ${#plusargs[@]} -gt 0 ] || fail "no bench runs in design.json"
 
@@ -57,7 +58,7 @@ build_copy() {
     mapfile -t sources < <(jq -r '.files[]' "$copy/design.json")
     (
         cd "$copy"
-        "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+        "${sim_compile[@]}" --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL "${bench_inc[@]/#/-I}" \
             --timescale "$(jq -r '.bench.timescale' "$root/design.json")" -j "$jobs_limit" \
             --top-module "$bench_top" -Mdir obj \
             "${kit_models[@]}" "${sources[@]}" "${bench_files[@]}" \
