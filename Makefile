@@ -584,7 +584,7 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 # as an extra bench, with the same runs as FRAMES_RUNS.
 FRAMES_DIR   := $(BUILD)/frames
 FRAMES_BENCH := $(TB)/acq_model.sv tests/frames/acq_bank_frames_tb.sv
-FRAMES_RUNS  := word_gap frame_drain
+FRAMES_RUNS  ?= word_gap frame_drain clock_gates
 
 .PHONY: frames-bench
 
@@ -608,6 +608,38 @@ frames-bench: $(RTL) $(FRAMES_BENCH)
 	    fi; \
 	done; \
 	exit $$status
+
+# Two copies of rtl/ must fail the clock gate run. In the first, slice 1's
+# tap gate has its test enable inverted: the slice is enabled in the first
+# window, its root is open and the gate passes edges without its enable. The
+# second opens every slice's root gate in every frame, so the disabled
+# slices show edges.
+FRAMES_GATE_COPIES := tap_test_enable root_enable_open
+
+.PHONY: frames-bench-gates-fails
+
+frames-bench-gates-fails: $(RTL) $(FRAMES_BENCH) $(foreach copy,$(FRAMES_GATE_COPIES),tests/frames/$(copy).patch)
+	for copy in $(FRAMES_GATE_COPIES); do \
+	    rm -rf $(FRAMES_DIR)_$$copy; \
+	    mkdir -p $(FRAMES_DIR)_$$copy; \
+	    cp -r rtl $(FRAMES_DIR)_$$copy/; \
+	    patch -p1 -s -d $(FRAMES_DIR)_$$copy < tests/frames/$$copy.patch || exit 1; \
+	    if $(MAKE) --no-print-directory frames-bench FRAMES_RUNS=clock_gates FRAMES_DIR=$(FRAMES_DIR)_$$copy/runs \
+	        RTL="$(patsubst rtl/%,$(FRAMES_DIR)_$$copy/rtl/%,$(RTL))" > $(FRAMES_DIR)_$$copy.log 2>&1; then \
+	        echo "frames: the $$copy copy passed the clock gate run"; exit 1; \
+	    fi; \
+	    grep -E '^frames: ' $(FRAMES_DIR)_$$copy.log; \
+	done
+	grep -m1 'MISMATCH clock gates: [0-9]* gated edges without their enable while scan_en was low, the first at .*g_slice.1.*u_tap_gate' \
+	    $(FRAMES_DIR)_tap_test_enable/runs/clock_gates.log
+	if grep 'MISMATCH clock gates: disabled slice' $(FRAMES_DIR)_tap_test_enable/runs/clock_gates.log; then \
+	    echo "frames: the tap gate copy showed edges in a disabled slice"; exit 1; \
+	fi
+	grep -m2 'MISMATCH clock gates: disabled slice [0-9] shows [0-9]* gated edges with the first pair enabled' \
+	    $(FRAMES_DIR)_root_enable_open/runs/clock_gates.log
+	if grep 'without their enable' $(FRAMES_DIR)_root_enable_open/runs/clock_gates.log; then \
+	    echo "frames: the open root copy showed stray edges"; exit 1; \
+	fi
 
 # ============================================================================
 # Idle cell removal
@@ -928,13 +960,15 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 # The testbench and the frame spacing and compute reset benches take the
 # hypothesis count and the top's name by define. Without defines, every run
 # of each at both grades' periods must print exactly the lines of the benches
-# of BENCH_LINES_REFERENCE, the last commit before that change.
+# of BENCH_LINES_REFERENCE, the last commit before that change. The frame
+# spacing bench's clock gate run came later and is left out.
 BENCH_LINES_DIR       := $(BUILD)/bench_lines
 BENCH_LINES_REFERENCE ?= 9836d4d
 BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) $(BENCH_DEFAULTS) tests/lines/run_lines.sh \
                          tests/lib/bench_runs.sh
+BENCH_LINES_FRAMES    := word_gap frame_drain
 BENCH_LINES_ENV       := LINES_REFERENCE=$(BENCH_LINES_REFERENCE) LINES_RTL="$(RTL)" LINES_RESETS_RTL="$(ECO2_RTL)" \
-                         LINES_FRAMES_RUNS="$(FRAMES_RUNS)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
+                         LINES_FRAMES_RUNS="$(BENCH_LINES_FRAMES)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
 
 .PHONY: bench-lines bench-lines-fails
 

@@ -7,6 +7,83 @@
 
 `include "acq_bank_defaults.svh"
 
+// ============================================================================
+// Clock gate probe
+// ============================================================================
+
+// Every clock gate cell of the block carries a probe that counts its gated
+// clock edges by slice. An edge is stray when neither the gate's enable nor
+// scan_en was high while the clock was low, as when a gate's test enable does
+// not follow scan_en. The probes count only while the clock_gates run has
+// set active.
+package acq_gate_watch;
+    localparam int SLICES = 8;
+
+    bit     active      = 1'b0;
+    bit     scan_enable = 1'b0;
+    int     slice_gates [SLICES];
+    longint slice_edges [SLICES];
+    longint gated_edges = 0;
+    longint stray_edges = 0;
+    string  first_stray = "";
+
+    function automatic void clear_edges();
+        for (int h = 0; h < SLICES; h++) begin
+            slice_edges[h] = 0;
+        end
+    endfunction
+endpackage
+
+module acq_gate_probe (
+    input wire GCLK,
+    input wire GATE,
+    input wire CLK,
+    input wire SCE
+);
+    int   slice  = -1;
+    logic opened = 1'b0;
+
+    // The path names the slice as g_slice[h] in the RTL and in a flattened
+    // netlist alike.
+    initial begin
+        string path;
+        path = $sformatf("%m");
+        for (int i = 0; i + 9 < path.len(); i++) begin
+            if (path.substr(i, i + 7) == "g_slice[") begin
+                slice = int'(path[i + 8]) - int'("0");
+                break;
+            end
+        end
+        if (slice >= 0 && slice < acq_gate_watch::SLICES) begin
+            acq_gate_watch::slice_gates[slice]++;
+        end
+    end
+
+    // The enable as the cell's latch holds it at the rising edge
+    always @(CLK or GATE) begin
+        if (CLK === 1'b0) begin
+            opened = GATE | acq_gate_watch::scan_enable;
+        end
+    end
+
+    always @(posedge GCLK) begin
+        if (acq_gate_watch::active) begin
+            acq_gate_watch::gated_edges++;
+            if (slice >= 0 && slice < acq_gate_watch::SLICES) begin
+                acq_gate_watch::slice_edges[slice]++;
+            end
+            if (opened !== 1'b1) begin
+                acq_gate_watch::stray_edges++;
+                if (acq_gate_watch::first_stray == "") begin
+                    acq_gate_watch::first_stray = $sformatf("%m at %0t", $realtime);
+                end
+            end
+        end
+    end
+endmodule
+
+bind sg13g2_slgcp_1 acq_gate_probe u_gate_probe (.*);
+
 module acq_bank_frames_tb;
 
     import acq_model::*;
@@ -632,6 +709,97 @@ module acq_bank_frames_tb;
     endtask
 
     // ========================================================================
+    // Test: clock_gates
+    // ========================================================================
+
+    // Two hypotheses enabled (1 and 4, as in the testbench's partial load),
+    // then two others from an apply in mid-stream, then no input. With
+    // scan_en low a disabled slice's gated clocks must stay still once its
+    // last enabled lag has drained, every slice's must stay still with no
+    // input, and no gate may pass an edge without its enable. An enabled
+    // slice must show edges, or the probes see nothing.
+    localparam int GATE_FIRST_ENABLE  = 'b010010;
+    localparam int GATE_SECOND_ENABLE = 'b000101;
+    localparam int GATE_WINDOW        = 300;
+    localparam int GATE_DRAIN_SAMPLES = 4;
+    localparam int GATE_IDLE_CYCLES   = 3000;
+
+    // Every slice's edges in the window just ended against its enable
+    task automatic check_slices(string phase, logic [HYPOTHESES-1:0] enabled, output longint active_edges);
+        active_edges = 0;
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            if (acq_gate_watch::slice_gates[h] == 0) begin
+                fail($sformatf("clock gates: no probe in slice %0d", h));
+            end else if (enabled[h]) begin
+                if (acq_gate_watch::slice_edges[h] == 0) begin
+                    fail($sformatf("clock gates: enabled slice %0d shows no gated edge %s", h, phase));
+                end
+                active_edges += acq_gate_watch::slice_edges[h];
+            end else if (acq_gate_watch::slice_edges[h] != 0) begin
+                fail($sformatf("clock gates: disabled slice %0d shows %0d gated edges %s", h,
+                               acq_gate_watch::slice_edges[h], phase));
+            end
+        end
+        acq_gate_watch::clear_edges();
+    endtask
+
+    task automatic apply_enable(logic [HYPOTHESES-1:0] enable, output logic [31:0] applied);
+        ahb_write(ADDRESS_ENABLE, 32'(enable));
+        ahb_write(ADDRESS_APPLY, 32'h1);
+        wait_status_clear(4'b0001);
+        ahb_read(ADDRESS_APPLIED, applied);
+    endtask
+
+    task automatic test_clock_gates();
+        acq_config_t configuration;
+        logic [31:0] applied;
+        longint      first_edges;
+        longint      second_edges;
+        longint      idle_edges;
+        int          gates;
+
+        configuration = make_config(HYPOTHESES'(GATE_FIRST_ENABLE), 16'h1400);
+        new_stream(3 * GATE_WINDOW, 1.0);
+        quantize_stream();
+        start(configuration);
+        acq_gate_watch::scan_enable = scan_en;
+        acq_gate_watch::clear_edges();
+        acq_gate_watch::active = 1'b1;
+
+        // First pair, from the first sample on
+        source_enable = 1'b1;
+        wait_samples(GATE_WINDOW);
+        check_slices("with the first pair enabled", HYPOTHESES'(GATE_FIRST_ENABLE), first_edges);
+
+        // Second pair: the first pair's slices drain within a few frames
+        apply_enable(HYPOTHESES'(GATE_SECOND_ENABLE), applied);
+        wait_samples(int'(applied) + GATE_DRAIN_SAMPLES);
+        acq_gate_watch::clear_edges();
+        wait_samples(int'(applied) + GATE_DRAIN_SAMPLES + GATE_WINDOW);
+        check_slices("with the second pair enabled", HYPOTHESES'(GATE_SECOND_ENABLE), second_edges);
+
+        // No input
+        drain();
+        acq_gate_watch::clear_edges();
+        repeat (GATE_IDLE_CYCLES) @(posedge clk);
+        check_slices("with no input", '0, idle_edges);
+        acq_gate_watch::active = 1'b0;
+
+        if (acq_gate_watch::stray_edges != 0) begin
+            fail($sformatf("clock gates: %0d gated edges without their enable while scan_en was low, the first at %s",
+                           acq_gate_watch::stray_edges, acq_gate_watch::first_stray));
+        end
+        gates = 0;
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            gates += acq_gate_watch::slice_gates[h];
+        end
+        $display("clock gates: %0d gates in %0d slices; %0d and %0d slice edges in windows of %0d samples with two enabled, apply at sample %0d",
+                 gates, HYPOTHESES, first_edges, second_edges, GATE_WINDOW, applied);
+        $display("clock gates: no edge in a disabled slice, none in %0d idle cycles, %0d stray of %0d gated edges",
+                 GATE_IDLE_CYCLES, acq_gate_watch::stray_edges, acq_gate_watch::gated_edges);
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -641,6 +809,7 @@ module acq_bank_frames_tb;
         case (test_name)
             "word_gap":    test_word_gap();
             "frame_drain": test_frame_drain();
+            "clock_gates": test_clock_gates();
             default:       fail($sformatf("unknown test '%s'", test_name));
         endcase
         finish_test();
