@@ -271,15 +271,43 @@ SCAN_TB        := tests/scan/acq_bank_scan_tb.sv
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.txt
 PLACED_NETLIST := $(CHECKS)/placed.v
 
-XCHECK_DESIGN_rtl   = $(RTL)
+# The RTL run also checks every control register, by its name in the RTL
+XCHECK_REGISTERS    := tests/xcheck/acq_bank_xcheck_registers.sv
+XCHECK_DESIGN_rtl   = $(RTL) $(XCHECK_REGISTERS) +control_registers
 XCHECK_DESIGN_synth = $(NETLIST)
 
 .PHONY: xcheck scan-sim gate-share
 
 xcheck: $(CHECKS)/rtl.xcheck $(CHECKS)/synth.xcheck
 
-$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB) $(BENCH_DEFAULTS)
+$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB) $(XCHECK_REGISTERS) $(BENCH_DEFAULTS)
 $(CHECKS)/synth.xcheck: $(NETLIST) $(XCHECK_TB) $(BENCH_DEFAULTS)
+
+# Two copies of rtl/ must fail the four-state check on the RTL. The first
+# leaves the sample port's frame counter without its reset, so s_axis_tready
+# is unknown. The second leaves the threshold's busy flag without its reset,
+# which no output shows: it clears by itself within 14 edges of a lag and
+# stays unknown from power-up until the first lag.
+XCHECK_FAULTS := xcheck_frame_cycle_reset xcheck_threshold_busy_reset
+
+.PHONY: xcheck-fails
+
+xcheck-fails: $(RTL) $(XCHECK_TB) $(XCHECK_REGISTERS) $(foreach fault,$(XCHECK_FAULTS),tests/faults/$(fault).patch)
+	for fault in $(XCHECK_FAULTS); do \
+	    rm -rf $(CHECKS)/$$fault; \
+	    mkdir -p $(CHECKS)/$$fault; \
+	    cp -r rtl $(CHECKS)/$$fault/; \
+	    patch -p1 -s -d $(CHECKS)/$$fault < tests/faults/$$fault.patch || exit 1; \
+	    if $(MAKE) --no-print-directory $(CHECKS)/$$fault/rtl.xcheck \
+	        RTL="$(patsubst rtl/%,$(CHECKS)/$$fault/rtl/%,$(RTL))" > $(CHECKS)/$$fault.log 2>&1; then \
+	        echo "xcheck: the $$fault copy passed"; exit 1; \
+	    fi; \
+	done
+	grep -m1 'xcheck: s_axis_tready unknown' $(CHECKS)/xcheck_frame_cycle_reset/rtl.xcheck.log
+	grep -m1 'xcheck: u_cfar.threshold_busy unknown' $(CHECKS)/xcheck_threshold_busy_reset/rtl.xcheck.log
+	if grep -E 'xcheck: [a-z_]+ unknown' $(CHECKS)/xcheck_threshold_busy_reset/rtl.xcheck.log; then \
+	    echo "xcheck: an output is unknown in the busy flag copy"; exit 1; \
+	fi
 
 scan-sim: $(CHECKS)/placed.scan
 

@@ -102,6 +102,11 @@ module acq_bank_xcheck_tb;
     int clk_checks;
     int hclk_checks;
 
+    // Set for the RTL's control registers, which a bound checker reads
+    bit compute_checked;
+    bit fabric_checked;
+    int register_checks;
+
     task automatic report_unknown(string port, logic [63:0] value);
         unknowns++;
         if (unknowns <= REPORT_LIMIT) begin
@@ -277,11 +282,10 @@ module acq_bank_xcheck_tb;
     // ========================================================================
 
     int          accepted;
-    logic [15:0] lfsr;
+    logic [15:0] lfsr = 16'hACE1;
 
-    task automatic sample_traffic();
-        lfsr = 16'hACE1;
-        while (accepted < SAMPLES) begin
+    task automatic sample_traffic(int count);
+        while (accepted < count) begin
             @(posedge clk);
             #1;
             s_axis_tvalid = 1'b1;
@@ -318,25 +322,54 @@ module acq_bank_xcheck_tb;
         // Both resets low for the specified 16 clk cycles
         repeat (RESET_CYCLES) @(posedge clk);
         #1;
-        rst_n = 1'b1;
+        rst_n           = 1'b1;
+        compute_checked = 1'b1;
         @(posedge hclk);
         #1;
-        ahb_hresetn = 1'b1;
-        checking    = 1'b1;
+        ahb_hresetn    = 1'b1;
+        checking       = 1'b1;
+        fabric_checked = 1'b1;
 
         // Idle inputs first
         repeat (64) @(posedge clk);
 
         fork
             register_traffic();
-            sample_traffic();
+            sample_traffic(SAMPLES);
+        join
+
+        // A compute reset of the specified 16 cycles while samples stream,
+        // then the configuration again once STATUS.compute reset has cleared
+        fork
+            sample_traffic(3 * SAMPLES);
+            begin
+                wait (accepted >= SAMPLES + 4);
+                @(posedge clk);
+                #1;
+                rst_n = 1'b0;
+                repeat (RESET_CYCLES) @(posedge clk);
+                #1;
+                rst_n = 1'b1;
+                register_value = 32'h4;
+                for (int poll = 0; poll < 64 && register_value[2] !== 1'b0; poll++) begin
+                    ahb_read(ADDRESS_STATUS, register_value);
+                end
+                register_traffic();
+            end
         join
 
         repeat (200) @(posedge clk);
         checking = 1'b0;
 
-        $display("xcheck: %0d clk and %0d hclk cycles checked, %0d samples accepted, %0d unknown outputs",
+        $display("xcheck: %0d clk and %0d hclk cycles checked, %0d samples accepted, %0d unknown values",
                  clk_checks, hclk_checks, accepted, unknowns);
+        if ($test$plusargs("control_registers")) begin
+            $display("xcheck: control registers checked on %0d clk edges", register_checks);
+            if (register_checks == 0) begin
+                $error("xcheck: the control registers were never checked");
+                unknowns++;
+            end
+        end
         if (unknowns > 0) begin
             $fatal(1, "xcheck: FAIL");
         end
