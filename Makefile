@@ -568,7 +568,8 @@ SIGNOFF_JOBS ?= 6
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
 	$(MAKE) -k h7-checks
 
-signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins
+signoff-checks: gds views handoff xcheck xcheck-fails routed-checks gap-mutants frames-bench frames-bench-gates-fails \
+                check-pins
 
 signoff-136: signoff-checks
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -852,7 +853,8 @@ eco2-resets-gates: eco2-checks
 	$(MAKE) resets-bench-gates RESETS_NETLIST=$(ECO2)/checks/final.v
 
 signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census \
-                     resets-bench resets-bench-fails resets-bench-edges-fails eco2-resets-gates eco2-mutants
+                     resets-bench resets-bench-fails resets-bench-edges-fails resets-bench-entry-fails eco2-resets-gates \
+                     eco2-mutants
 
 signoff-eco2-136: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -932,21 +934,44 @@ resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
 # snapshot copies.
 RESETS_LATE := late_acknowledge late_request
 
-resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
-	for copy in $(RESETS_LATE); do \
+# $(1) names copies of release 3.1's RTL, each with its patch from
+# tests/resets/, and $(2) the bench's further arguments. Every copy must fail
+# the bench.
+define resets_copies
+	for copy in $(1); do \
 	    rm -rf $(RESETS_DIR)/$$copy; \
 	    mkdir -p $(RESETS_DIR)/$$copy; \
 	    cp -r $(ECO2_SRC)/rtl $(RESETS_DIR)/$$copy/; \
 	    patch -p1 -s -d $(RESETS_DIR)/$$copy < tests/resets/$$copy.patch || exit 1; \
-	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs \
+	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs RESETS_ARGS=$(2) \
 	        RESETS_RTL="$(patsubst $(ECO2_SRC)/%,$(RESETS_DIR)/$$copy/%,$(ECO2_RTL))" > $(RESETS_DIR)/$$copy.log 2>&1; then \
 	        echo "resets: the $$copy copy passed the bench"; exit 1; \
 	    fi; \
 	    grep -E '^resets: ' $(RESETS_DIR)/$$copy.log; \
 	done
+endef
+
+resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
+	$(call resets_copies,$(RESETS_LATE),)
 	grep -m2 'MISMATCH snapshot busy cleared on hclk edge 4 after' $(RESETS_DIR)/late_acknowledge/runs/snapshot_reset.log
 	grep -m2 'MISMATCH apply busy cleared on hclk edge [0-9]* after' $(RESETS_DIR)/late_acknowledge/runs/apply_reset.log
 	grep -m2 'MISMATCH SAMPLES read [0-9]* while counters valid is set' $(RESETS_DIR)/late_request/runs/snapshot_reset.log
+
+# Two copies of release 3.1's RTL with a reset synchronizer of three stages
+# and of one must fail the check of the reset edge R, the third clk edge
+# after rst_n falls, on s_axis_tready.
+RESETS_ENTRY := late_reset early_reset
+
+.PHONY: resets-bench-entry-fails
+
+# Every mismatch is reported, since the idle placements that show the entry
+# edge come after many others.
+resets-bench-entry-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_ENTRY),tests/resets/$(copy).patch)
+	$(call resets_copies,$(RESETS_ENTRY),+report_limit=100000)
+	grep -m2 'MISMATCH s_axis_tready 1 after clk edge 3 of the rst_n fall, expected 0 with R on edge 3' \
+	    $(RESETS_DIR)/late_reset/runs/apply_reset.log
+	grep -m2 'MISMATCH s_axis_tready 0 after clk edge 2 of the rst_n fall, expected 1 with R on edge 3' \
+	    $(RESETS_DIR)/early_reset/runs/apply_reset.log
 
 # ============================================================================
 # Held copy mutants

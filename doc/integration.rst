@@ -113,12 +113,13 @@ hclk     fast         0.380 to 0.424       0.400       0.044
 =======  ===========  ===================  ==========  ==========
 
 The reset sequence is as follows. ``rst_n`` may be asserted and released at any time, and must stay
-low for at least 16 ``clk`` cycles. The compute logic enters reset by the third ``clk`` edge after
-``rst_n`` falls and leaves it through a two-stage synchronizer. ``ahb_hresetn`` must be released
-synchronously to ``hclk``, as an AHB-Lite bus does. Either reset may come alone. After a compute
-reset, software must apply the configuration again, and after a fabric reset it must write the
-configuration again before applying it. The Denholm-ACQ interface document, section 5, gives the
-outcome at each port.
+low for at least 16 ``clk`` cycles. It reaches the compute logic through a two-stage synchronizer
+both ways. The compute logic enters reset on the third ``clk`` edge after ``rst_n`` falls, or on
+the fourth when the fall comes within the first stage's setup window of the first edge.
+``ahb_hresetn`` must be released synchronously to ``hclk``, as an AHB-Lite bus does. Either reset
+may come alone. After a compute reset, software must apply the configuration again, and after a
+fabric reset it must write the configuration again before applying it. The Denholm-ACQ interface
+document, section 5, counts the edges and gives the outcome at each port.
 
 For scan, ``scan_en`` selects shift in every scan flip-flop and opens every clock gate. The eight
 chains are stitched in the layout: seven on ``clk`` and one on ``hclk``, from ``scan_in[i]`` to

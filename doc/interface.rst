@@ -245,12 +245,21 @@ whether the handshake completes (section 5.1).
 5.1 Compute reset
 -----------------
 
-``rst_n`` reaches the compute logic through a two-stage synchronizer. The first reset edge R is the
-first ``clk`` edge at which the synchronized reset is high, at the latest the third ``clk`` edge
-after ``rst_n`` falls. While the compute domain is in reset, ``s_axis_tready``, ``m_axis_tvalid``
-and ``det_flag`` are 0, the queue and the estimator empty, the counters and the sample count return
-to 0, and the working copy returns to its reset value, with every hypothesis disabled. Tests not yet
-made are discarded.
+``rst_n`` reaches the compute logic through a two-stage synchronizer, and every compute register
+takes its reset value synchronously, on a ``clk`` edge at which the synchronized reset is high. The
+first such edge is the reset edge R. Edges are counted from the fall of ``rst_n``, whose next
+``clk`` edge is edge 1. When the first stage takes the low level on edge 1, the synchronized reset
+is high from edge 2 and R is edge 3. That is always the case in a simulation without delays in
+which ``rst_n`` does not fall on a ``clk`` edge. In the block with its delays, a fall within the
+first stage's setup window of edge 1 can be taken on edge 2, so R is edge 3 or edge 4, never
+later.
+
+From R on, ``s_axis_tready``, ``m_axis_tvalid`` and ``det_flag`` are 0, the queue and the
+estimator empty, the counters and the sample count return to 0, and the working copy returns to
+its reset value, with every hypothesis disabled. Tests not yet made are discarded.
+``s_axis_tready`` and ``m_axis_tvalid`` are register outputs that fall on R, so a transfer can
+still complete on R itself: a sample taken on R is discarded with the frame in progress, and a
+descriptor taken on R has left the block.
 
 The fabric registers keep their values. STATUS.compute reset follows the compute reset through a
 two-stage synchronizer, and clears two ``hclk`` cycles after the synchronized reset has ended.
@@ -338,9 +347,11 @@ Queue write and read in one cycle          both happen; the queue never reads a 
                                            written
 Queue full, new candidate                  the new candidate is dropped and counted
 ``det_flag`` and a full queue              ``det_flag`` pulses regardless
-Compute reset, sample handshake            ``s_axis_tready`` is 0 from the third edge at most
-Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from the third edge at most; a
-                                           descriptor not yet taken is lost
+Compute reset, sample handshake            ``s_axis_tready`` is 0 from the reset edge R, the
+                                           third or fourth ``clk`` edge after ``rst_n`` falls
+                                           (section 5.1); a sample taken on R is discarded
+Compute reset, descriptor handshake        ``m_axis_tvalid`` is 0 from R on; a descriptor not
+                                           taken on or before R is lost
 Fabric reset, AHB transfer in data phase   the transfer is abandoned; no write takes effect
 Compute reset, APPLY pending               dropped if not loaded before R, else completed or
                                            dropped by the clocks' alignment; software applies

@@ -247,6 +247,18 @@ module acq_bank_resets_tb;
     bit     reset_at      [];
     longint reset_starts  [$];
 
+    // s_axis_tready as specified: 0 on the reset edges, then high until a
+    // transfer, low from the transfer until the last cycle of its frame. The
+    // first clk edge after rst_n falls is edge 1 of that fall, and the reset
+    // edge R is its edge 3.
+    localparam int RESET_ENTRY_EDGE = 3;
+
+    bit     ready_expected  = 1'b0;
+    longint frame_edge      = -1;
+    bit     rst_n_sampled   = 1'b0;
+    longint fall_edge       = 0;
+    int     entries_checked = 0;
+
     // Mid-cycle view of the stream ports
     always @(negedge clk) begin
         handshake_next = s_axis_tvalid && status_tready;
@@ -266,8 +278,19 @@ module acq_bank_resets_tb;
             if (status_det_flag === 1'b1 || status_m_tvalid === 1'b1) begin
                 fail("det_flag or m_axis_tvalid high, though no completed apply enabled a hypothesis");
             end
-            if (reset_at[clk_edges] && status_tready !== 1'b0) begin
-                fail("s_axis_tready high while the compute side is in reset");
+            if (status_tready !== ready_expected) begin
+                if (fall_edge > 0 && clk_edges - fall_edge < RESET_ENTRY_EDGE + 2) begin
+                    fail($sformatf("s_axis_tready %b after clk edge %0d of the rst_n fall, expected %b with R on edge %0d",
+                                   status_tready, clk_edges - fall_edge + 1, ready_expected, RESET_ENTRY_EDGE));
+                end else begin
+                    fail($sformatf("s_axis_tready %b after clk edge %0d, expected %b", status_tready, clk_edges,
+                                   ready_expected));
+                end
+            end
+
+            // The port is ready on the edge before R, so R shows as its fall
+            if (fall_edge > 0 && clk_edges - fall_edge + 2 == RESET_ENTRY_EDGE && status_tready === 1'b1) begin
+                entries_checked++;
             end
         end
     end
@@ -288,6 +311,16 @@ module acq_bank_resets_tb;
             handshake_at[edge_index]  = 1'b1;
         end
         count_through[edge_index] = sample_total;
+        if (reset_sync[1]) begin
+            frame_edge = -1;
+        end else if (handshake_next) begin
+            frame_edge = edge_index;
+        end
+        ready_expected = !reset_sync[1] && (frame_edge < 0 || edge_index - frame_edge >= 31);
+        if (!rst_n && rst_n_sampled) begin
+            fall_edge = edge_index;
+        end
+        rst_n_sampled = rst_n;
         reset_sync[1] = reset_sync[0];
         reset_sync[0] = !rst_n;
         compute_reset = reset_sync[1];
@@ -1282,6 +1315,9 @@ module acq_bank_resets_tb;
             end
             default          : fail($sformatf("unknown test '%s'", test_name));
         endcase
+        if (entries_checked == 0) begin
+            fail("no compute reset met s_axis_tready high on the edge before R");
+        end
         $display("%0d placements at %0d hclk phases and %0d steps per clk period; %0d completed before the reset, %0d completed after it began, %0d dropped",
                  placements, phase_count, steps_per_clk, completed_before_reset, completed_in_window, dropped_count);
         $display("%0d polls, %0d counter reads with counters valid set, %0d refused writes in reset, %0d first accesses after it",
