@@ -136,18 +136,20 @@ and h6's SRAM on the queue SRAM in the spine east of the centre (`make h7-route`
 | Two of seven hypotheses | 45% of full load | 39.3% (10.997 mW) |
 | Static IR drop | 3% per rail | 0.088% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% with the extra benches; 93.3% / 80.0% by the testbench alone |
+| Mutants caught, all / control | 85% / 70% | 100% / 95.0% with the extra benches, 93.3% / 85.0% by the testbench alone (run 48; 96.7% / 95.0% in run 42) |
 | Line and branch coverage | 90% | 99.3% / 97.6% |
 
 Closed for the derivative: its plan's review (review table, section 6: D1 to D4, E1 and E2), the
 testbench and model at seven hypotheses with the six-hypothesis runs printing their lines
 unchanged (`make bench-lines`, and `bench-lines-fails` on a changed bench), directed runs of what
-seven adds, among them lags of four candidates against a nearly empty and a full queue, its first synthesis, placement and full pass, and its RTL freeze and outline. Open:
+seven adds, among them lags of four candidates against a nearly empty and a full queue, its first synthesis, placement and full pass, its RTL freeze and outline, and
+mutant survivor 8, which the frame spacing bench's clock gate run kills (run 48). Open:
 the clock insertion of 2.530 ns against 2.5 ns (`signoff/pending`), a die limit that the locked
 limits do not carry yet (its configuration holds 2,404,000 um2 with a goal), 20 gcell edges over
 capacity at global routing, the code bus's first leg of about 2,070 um between registers, the
-shared logic at 25.2% of full load against the plan's 17.5%, mutant survivors 8 and 95 of release
-3.1, which change no output, and no hand-off views, release run or fast-corner clock report.
+shared logic at 25.2% of full load against the plan's 17.5%, mutant survivor 95 of release 3.1,
+which no two-state run shows at a port and the four-state check catches (run 48), and no hand-off
+views, release run or fast-corner clock report.
 
 ## Release
 
@@ -191,8 +193,9 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`, `make views
 (the views and the three power reports of each grade in one folder with a manifest), `make power`
 and `make power-routed` (standard-cell power of the three power runs, before and after layout, the
 routed one at both grades),
-`make xcheck` (four-state outputs after reset), `make scan-sim` (shift through every chain),
-`make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
+`make xcheck` (four-state outputs after reset, and on the RTL every control register, also after a
+compute reset in mid-traffic; `xcheck-fails` shows it failing on two copies), `make scan-sim`
+(shift through every chain), `make gate-share` (share of gated flip-flops), `make clock-report` (skew, insertion delay, SRAM clock
 lead and utilization at both corners and both periods), `make check-pins` and `check-pins-fails`
 (every signal pin at its release 2.0 position, and a moved pin refused), `make check-abstract`, `make compare-views`,
 `make integration-tables`, `make unit-picture`, `make equiv`, `make hold-census` (hold buffers by
@@ -201,7 +204,8 @@ a bench run; `make gap-mutants-fails` shows that the script fails on a mutant th
 nothing), `make trace-compare` (every port and the slices' lag bundle at every clock edge of the
 twelve bench runs, against the RTL of commit 9915652, release 2.0; `make trace-compare-fails`
 shows it failing on two broken copies), `make frames-bench` (the project's own frame spacing
-bench), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell removal on a netlist
+bench, with a run that watches every clock gate; `frames-bench-gates-fails` shows it failing on
+two copies), `make idle-cells-test` and `idle-cells-test-fails` (the idle-cell removal on a netlist
 whose cells end in nothing, and the old scripts failing on it). `make census` counts cells by unit
 at the period in `CLK_PERIOD` (run 22), `scripts/outline.py` derives the frozen outline from the
 instance area, and `scripts/pin_table.py` wrote the pin table from release 2.0's routed DEF.
@@ -210,7 +214,8 @@ GDS with release 3.0's mask by mask, `make eco2-endpoints` times the rewired net
 `make eco2-picture` draws them, `make eco2-mutants` (and `eco2-mutants-fails`) runs the held-copy
 mutants, and `make resets-bench`, `resets-bench-fails` and `resets-bench-gates` run the compute
 reset bench on the patched RTL, on release 3.0's RTL and on a netlist, and
-`resets-bench-edges-fails` shows it failing on copies with a late acknowledge or request.
+`resets-bench-edges-fails` shows it failing on copies with a late acknowledge or request, and
+`resets-bench-entry-fails` on copies whose reset edge comes one edge late or early.
 `make bench-lines` runs every run of the testbench, the frame spacing bench and the compute reset
 bench at six hypotheses against the benches of commit 9836d4d and compares their printed lines
 (`bench-lines-fails` shows it failing on a changed bench). For the derivative, `make h7-synth`,
@@ -235,7 +240,7 @@ is never committed.
 | `doc/integration.rst` | notes for placing the block in the chip, with generated tables |
 | `doc/release.rst` | releases 1.0 to 3.1: commits, sign-off runs, closed and open items, views |
 | `rtl/` | the RTL, one module per file |
-| `tb/` | reference model and self-checking testbench |
+| `tb/` | reference model, self-checking testbench, and the defaults that every bench includes |
 | `tests/` | own test inputs, the four-state and scan testbenches, the frame spacing bench, the compute reset bench, planted faults, gap flag mutants, the trace check, the bench line comparison, the idle-cell test |
 | `eco/` | release 3.1's RTL patch, its mutants and their runner |
 | `flow/` | constraints by mode, the layout scripts, and the pin tables of both blocks |
