@@ -82,8 +82,11 @@ the 16 cycles of the specification's minimum reset. The compute reset bench also
 next 1,022 lags (510 fill lags and a noise period). No operand or product is then armed, and the
 stale flag moves only the step and check selectors, which the next ``lag_done`` reloads. From
 the sign-off's start of all ones it clears well inside the benches' first reset of 24 cycles. No
-input that the specification allows shows this mutant at a port in two states, and the sign-off's
-mutant check, which is two-state, keeps it as a survivor.
+input that the specification allows shows this mutant at a port in two states. The mutant check
+ran it through every run of the testbench and of both extra benches, among them the compute reset
+bench's 860 snapshot and 1,395 apply placements, with resets of 3, 5, 12 and 20 cycles at every
+phase of both handshakes, and none failed. The sign-off's mutant check is two-state, so it keeps
+the mutant as a survivor.
 
 In four states the flag is unknown from power-up and stays so through the reset, because its next
 value depends on itself and on the unreset selector, until the first lag. The four-state check
