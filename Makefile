@@ -23,6 +23,11 @@ VIEW_LEFS   := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.le
 
 TB          ?= tb
 
+# Every bench takes its defaults of the top and hypothesis count from one
+# include file in the testbench's folder.
+BENCH_INCLUDE  = -I$(TB)
+BENCH_DEFAULTS = $(TB)/acq_bank_defaults.svh
+
 # Bench defines of a derivative: its top's name and hypothesis count
 SIM_DEFINES ?=
 
@@ -340,19 +345,47 @@ SCAN_TB        := tests/scan/acq_bank_scan_tb.sv
 SCAN_CHAINS    ?= $(BUILD)/scan_chains.txt
 PLACED_NETLIST := $(CHECKS)/placed.v
 
-XCHECK_DESIGN_rtl   = $(RTL)
+# The RTL run also checks every control register, by its name in the RTL
+XCHECK_REGISTERS    := tests/xcheck/acq_bank_xcheck_registers.sv
+XCHECK_DESIGN_rtl   = $(RTL) $(XCHECK_REGISTERS) +control_registers
 XCHECK_DESIGN_synth = $(NETLIST)
 
 .PHONY: xcheck scan-sim gate-share
 
 xcheck: $(CHECKS)/rtl.xcheck $(CHECKS)/synth.xcheck
 
-$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB)
-$(CHECKS)/synth.xcheck: $(NETLIST) $(XCHECK_TB)
+$(CHECKS)/rtl.xcheck:   $(RTL) $(XCHECK_TB) $(XCHECK_REGISTERS) $(BENCH_DEFAULTS)
+$(CHECKS)/synth.xcheck: $(NETLIST) $(XCHECK_TB) $(BENCH_DEFAULTS)
+
+# Two copies of rtl/ must fail the four-state check on the RTL. The first
+# leaves the sample port's frame counter without its reset, so s_axis_tready
+# is unknown. The second leaves the threshold's busy flag without its reset,
+# which no output shows: it clears by itself within 14 edges of a lag and
+# stays unknown from power-up until the first lag.
+XCHECK_FAULTS := xcheck_frame_cycle_reset xcheck_threshold_busy_reset
+
+.PHONY: xcheck-fails
+
+xcheck-fails: $(RTL) $(XCHECK_TB) $(XCHECK_REGISTERS) $(foreach fault,$(XCHECK_FAULTS),tests/faults/$(fault).patch)
+	for fault in $(XCHECK_FAULTS); do \
+	    rm -rf $(CHECKS)/$$fault; \
+	    mkdir -p $(CHECKS)/$$fault; \
+	    cp -r rtl $(CHECKS)/$$fault/; \
+	    patch -p1 -s -d $(CHECKS)/$$fault < tests/faults/$$fault.patch || exit 1; \
+	    if $(MAKE) --no-print-directory $(CHECKS)/$$fault/rtl.xcheck \
+	        RTL="$(patsubst rtl/%,$(CHECKS)/$$fault/rtl/%,$(RTL))" > $(CHECKS)/$$fault.log 2>&1; then \
+	        echo "xcheck: the $$fault copy passed"; exit 1; \
+	    fi; \
+	done
+	grep -m1 'xcheck: s_axis_tready unknown' $(CHECKS)/xcheck_frame_cycle_reset/rtl.xcheck.log
+	grep -m1 'xcheck: u_cfar.threshold_busy unknown' $(CHECKS)/xcheck_threshold_busy_reset/rtl.xcheck.log
+	if grep -E 'xcheck: [a-z_]+ unknown' $(CHECKS)/xcheck_threshold_busy_reset/rtl.xcheck.log; then \
+	    echo "xcheck: an output is unknown in the busy flag copy"; exit 1; \
+	fi
 
 scan-sim: $(CHECKS)/placed.scan
 
-$(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+$(CHECKS)/placed.scan: $(PLACED_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) $(BENCH_DEFAULTS)
 
 ifeq ($(BUILD),$(RELEASE_BUILD))
 $(BUILD)/scan_chains.txt: $(BUILD)/scan_stitch.odb
@@ -398,7 +431,7 @@ POWER_REPORTS  := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).power.json)
 
 power: $(POWER_DIR)/power.pass
 
-$(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_TB)
+$(POWER_ACTIVITY): $(POWER_NETLIST) $(POWER_TB) $(BENCH_DEFAULTS)
 
 $(POWER_DIR)/power.pass: $(POWER_REPORTS)
 
@@ -455,7 +488,7 @@ $(POWER_NETLIST_power_routed) $(POWER_SPEF_power_routed) &: $(BUILD)/final.odb s
 	    openroad -threads 4 -no_splash -exit scripts/power_extract.tcl > $(POWER_ROUTED_DIR)/extract.log 2>&1 \
 	    || { tail -20 $(POWER_ROUTED_DIR)/extract.log; exit 1; }
 
-$(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB)
+$(POWER_ROUTED_ACTIVITY): $(POWER_NETLIST_power_routed) $(POWER_TB) $(BENCH_DEFAULTS)
 
 $(POWER_ROUTED_REPORTS) $(POWER_136_REPORTS): $(POWER_SPEF_power_routed)
 
@@ -613,7 +646,7 @@ $(FINAL_NETLIST): $(BUILD)/final.odb scripts/write_placed_netlist.tcl
 	    openroad -threads 4 -no_splash -exit scripts/write_placed_netlist.tcl > $@.log 2>&1 \
 	    || { tail -20 $@.log; exit 1; }
 
-$(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB)
+$(CHECKS)/final.scan: $(FINAL_NETLIST) $(SCAN_CHAINS) $(SCAN_TB) $(BENCH_DEFAULTS)
 
 routed-checks: $(CHECKS)/final.scan check-routed power-routed clock-report
 	python3 scripts/gate_share.py $(FINAL_NETLIST)
@@ -695,7 +728,8 @@ SIGNOFF_JOBS ?= 6
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
 	$(MAKE) -k h7-checks h7-handoff
 
-signoff-checks: gds views handoff xcheck routed-checks gap-mutants frames-bench check-pins outline-table
+signoff-checks: gds views handoff xcheck xcheck-fails routed-checks gap-mutants frames-bench frames-bench-gates-fails \
+                check-pins outline-table
 
 signoff-136: signoff-checks
 	signoff run signoff/acq_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -739,15 +773,16 @@ gap-mutants-fails: $(RTL) $(TB)/acq_bank_tb.sv $(TB)/acq_model.sv
 # as an extra bench, with the same runs as FRAMES_RUNS.
 FRAMES_DIR   := $(BUILD)/frames
 FRAMES_BENCH := $(TB)/acq_model.sv tests/frames/acq_bank_frames_tb.sv
-FRAMES_RUNS  := word_gap frame_drain
+FRAMES_RUNS  ?= word_gap frame_drain clock_gates
 
 .PHONY: frames-bench
 
 frames-bench: $(RTL) $(FRAMES_BENCH)
 	rm -rf $(FRAMES_DIR)
 	mkdir -p $(FRAMES_DIR)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
-	    --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) $(BENCH_INCLUDE) \
+	    --timescale 1ns/1ps -j 4 --top-module acq_bank_frames_tb -Mdir $(FRAMES_DIR)/obj \
+	    $(SRAM_MODELS) $(CELL_MODELS) $(RTL) $(FRAMES_BENCH) \
 	    > $(FRAMES_DIR)/build.log 2>&1 || { grep -E '%Error' $(FRAMES_DIR)/build.log | head -20; exit 1; }
 	status=0; \
 	for run in $(FRAMES_RUNS); do \
@@ -762,6 +797,38 @@ frames-bench: $(RTL) $(FRAMES_BENCH)
 	    fi; \
 	done; \
 	exit $$status
+
+# Two copies of rtl/ must fail the clock gate run. In the first, slice 1's
+# tap gate has its test enable inverted: the slice is enabled in the first
+# window, its root is open and the gate passes edges without its enable. The
+# second opens every slice's root gate in every frame, so the disabled
+# slices show edges.
+FRAMES_GATE_COPIES := tap_test_enable root_enable_open
+
+.PHONY: frames-bench-gates-fails
+
+frames-bench-gates-fails: $(RTL) $(FRAMES_BENCH) $(foreach copy,$(FRAMES_GATE_COPIES),tests/frames/$(copy).patch)
+	for copy in $(FRAMES_GATE_COPIES); do \
+	    rm -rf $(FRAMES_DIR)_$$copy; \
+	    mkdir -p $(FRAMES_DIR)_$$copy; \
+	    cp -r rtl $(FRAMES_DIR)_$$copy/; \
+	    patch -p1 -s -d $(FRAMES_DIR)_$$copy < tests/frames/$$copy.patch || exit 1; \
+	    if $(MAKE) --no-print-directory frames-bench FRAMES_RUNS=clock_gates FRAMES_DIR=$(FRAMES_DIR)_$$copy/runs \
+	        RTL="$(patsubst rtl/%,$(FRAMES_DIR)_$$copy/rtl/%,$(RTL))" > $(FRAMES_DIR)_$$copy.log 2>&1; then \
+	        echo "frames: the $$copy copy passed the clock gate run"; exit 1; \
+	    fi; \
+	    grep -E '^frames: ' $(FRAMES_DIR)_$$copy.log; \
+	done
+	grep -m1 'MISMATCH clock gates: [0-9]* gated edges without their enable while scan_en was low, the first at .*g_slice.1.*u_tap_gate' \
+	    $(FRAMES_DIR)_tap_test_enable/runs/clock_gates.log
+	if grep 'MISMATCH clock gates: disabled slice' $(FRAMES_DIR)_tap_test_enable/runs/clock_gates.log; then \
+	    echo "frames: the tap gate copy showed edges in a disabled slice"; exit 1; \
+	fi
+	grep -m2 'MISMATCH clock gates: disabled slice [0-9] shows [0-9]* gated edges with the first pair enabled' \
+	    $(FRAMES_DIR)_root_enable_open/runs/clock_gates.log
+	if grep 'without their enable' $(FRAMES_DIR)_root_enable_open/runs/clock_gates.log; then \
+	    echo "frames: the open root copy showed stray edges"; exit 1; \
+	fi
 
 # ============================================================================
 # Idle cell removal
@@ -809,7 +876,7 @@ idle-cells-test-fails: $(IDLE_CELLS_TEST)
 TRACE_DIR       := $(BUILD)/trace
 TRACE_REFERENCE ?= 9915652
 TRACE_SOURCES   := tests/trace/run_trace.sh tests/trace/acq_bank_trace_probe.sv tests/trace/acq_bank_trace_bind.sv \
-                   tests/lib/bench_runs.sh
+                   tests/lib/bench_runs.sh $(BENCH_DEFAULTS)
 
 .PHONY: trace-compare trace-compare-fails
 
@@ -946,7 +1013,8 @@ eco2-resets-gates: eco2-checks
 	$(MAKE) resets-bench-gates RESETS_NETLIST=$(ECO2)/checks/final.v
 
 signoff-eco2-checks: eco2-picture eco2-route eco2-handoff eco2-checks eco2-masks eco2-endpoints eco2-hold-census \
-                     resets-bench resets-bench-fails resets-bench-edges-fails eco2-resets-gates eco2-mutants
+                     resets-bench resets-bench-fails resets-bench-edges-fails resets-bench-entry-fails eco2-resets-gates \
+                     eco2-mutants
 
 signoff-eco2-136: signoff-eco2-checks
 	signoff run signoff/acq_bank_eco2.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
@@ -977,8 +1045,9 @@ RESETS_WORK    ?= rtl
 define resets_bench
 	rm -rf $(1)
 	mkdir -p $(1)
-	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) --timescale 1ns/1ps -j 4 \
-	    --top-module acq_bank_resets_tb -Mdir $(1)/obj $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
+	$(SIM_COMPILE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL $(SIM_DEFINES) $(BENCH_INCLUDE) \
+	    --timescale 1ns/1ps -j 4 --top-module acq_bank_resets_tb -Mdir $(1)/obj \
+	    $(SRAM_MODELS) $(CELL_MODELS) $(2) $(RESETS_BENCH) \
 	    > $(1)/build.log 2>&1 || { grep -E '%Error' $(1)/build.log | head -20; exit 1; }
 	status=0; \
 	for run in $(RESETS_RUNS); do \
@@ -1025,21 +1094,44 @@ resets-bench-gates: $(RESETS_NETLIST) $(RESETS_BENCH)
 # snapshot copies.
 RESETS_LATE := late_acknowledge late_request
 
-resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
-	for copy in $(RESETS_LATE); do \
+# $(1) names copies of release 3.1's RTL, each with its patch from
+# tests/resets/, and $(2) the bench's further arguments. Every copy must fail
+# the bench.
+define resets_copies
+	for copy in $(1); do \
 	    rm -rf $(RESETS_DIR)/$$copy; \
 	    mkdir -p $(RESETS_DIR)/$$copy; \
 	    cp -r $(ECO2_SRC)/rtl $(RESETS_DIR)/$$copy/; \
 	    patch -p1 -s -d $(RESETS_DIR)/$$copy < tests/resets/$$copy.patch || exit 1; \
-	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs \
+	    if $(MAKE) --no-print-directory resets-bench RESETS_WORK=$$copy/runs RESETS_ARGS=$(2) \
 	        RESETS_RTL="$(patsubst $(ECO2_SRC)/%,$(RESETS_DIR)/$$copy/%,$(ECO2_RTL))" > $(RESETS_DIR)/$$copy.log 2>&1; then \
 	        echo "resets: the $$copy copy passed the bench"; exit 1; \
 	    fi; \
 	    grep -E '^resets: ' $(RESETS_DIR)/$$copy.log; \
 	done
+endef
+
+resets-bench-edges-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_LATE),tests/resets/$(copy).patch)
+	$(call resets_copies,$(RESETS_LATE),)
 	grep -m2 'MISMATCH snapshot busy cleared on hclk edge 4 after' $(RESETS_DIR)/late_acknowledge/runs/snapshot_reset.log
 	grep -m2 'MISMATCH apply busy cleared on hclk edge [0-9]* after' $(RESETS_DIR)/late_acknowledge/runs/apply_reset.log
 	grep -m2 'MISMATCH SAMPLES read [0-9]* while counters valid is set' $(RESETS_DIR)/late_request/runs/snapshot_reset.log
+
+# Two copies of release 3.1's RTL with a reset synchronizer of three stages
+# and of one must fail the check of the reset edge R, the third clk edge
+# after rst_n falls, on s_axis_tready.
+RESETS_ENTRY := late_reset early_reset
+
+.PHONY: resets-bench-entry-fails
+
+# Every mismatch is reported, since the idle placements that show the entry
+# edge come after many others.
+resets-bench-entry-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_ENTRY),tests/resets/$(copy).patch)
+	$(call resets_copies,$(RESETS_ENTRY),+report_limit=100000)
+	grep -m2 'MISMATCH s_axis_tready 1 after clk edge 3 of the rst_n fall, expected 0 with R on edge 3' \
+	    $(RESETS_DIR)/late_reset/runs/apply_reset.log
+	grep -m2 'MISMATCH s_axis_tready 0 after clk edge 2 of the rst_n fall, expected 1 with R on edge 3' \
+	    $(RESETS_DIR)/early_reset/runs/apply_reset.log
 
 # ============================================================================
 # Held copy mutants
@@ -1081,12 +1173,15 @@ eco2-mutants-fails: $(RTL) $(ECO2_PATCH) $(RESETS_BENCH) eco/held_copies/run_mut
 # The testbench and the frame spacing and compute reset benches take the
 # hypothesis count and the top's name by define. Without defines, every run
 # of each at both grades' periods must print exactly the lines of the benches
-# of BENCH_LINES_REFERENCE, the last commit before that change.
+# of BENCH_LINES_REFERENCE, the last commit before that change. The frame
+# spacing bench's clock gate run came later and is left out.
 BENCH_LINES_DIR       := $(BUILD)/bench_lines
 BENCH_LINES_REFERENCE ?= 9836d4d
-BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) tests/lines/run_lines.sh tests/lib/bench_runs.sh
+BENCH_LINES_SOURCES   := $(TB)/acq_bank_tb.sv $(FRAMES_BENCH) $(RESETS_BENCH) $(BENCH_DEFAULTS) tests/lines/run_lines.sh \
+                         tests/lib/bench_runs.sh
+BENCH_LINES_FRAMES    := word_gap frame_drain
 BENCH_LINES_ENV       := LINES_REFERENCE=$(BENCH_LINES_REFERENCE) LINES_RTL="$(RTL)" LINES_RESETS_RTL="$(ECO2_RTL)" \
-                         LINES_FRAMES_RUNS="$(FRAMES_RUNS)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
+                         LINES_FRAMES_RUNS="$(BENCH_LINES_FRAMES)" LINES_RESETS_RUNS="$(RESETS_RUNS)"
 
 .PHONY: bench-lines bench-lines-fails
 
