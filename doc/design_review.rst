@@ -492,3 +492,134 @@ found in a review of release 3.1 and are closed in the same work.
      - ``make resets-bench`` on release 3.1's RTL and the ECO's routed netlist, and
        ``make resets-bench-edges-fails``, in which copies with a late acknowledge and a late
        request fail.
+
+7 Findings on the derivative's first full pass
+==============================================
+
+The first full pass of ``acq_bank_h7`` (runs 42 and 44) was read for what it left open before
+its release. Each finding below is closed by a run or a test of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F1
+     - ``clk`` insertion reached 2.530 ns at the slow corner against 2.5 ns (run 42). Every trunk
+       node drove the spurs to its taps, up to 640 um each, which doubled its load, and the two
+       east nodes fell on the spine's SRAM pair and were placed north of it, so h5's spur crossed
+       both SRAMs.
+     - high
+     - Taps stand on the trunk and drive the spurs, and the trunk forks at the pair's west end
+       into a run along each long side (``acq_bank_h7`` only). A wider wire was not needed, since
+       a 400 um leg adds about 13 ps.
+     - Run 45: insertion 1.996 to 2.294 ns, skew 0.299 ns, SRAM lead 1.071 ns at the slow corner
+       (``make h7-checks``, clock report); hold buffers 46 against 73; clock network 0.1 mW more;
+       ``acq_bank``'s DEF unchanged.
+   * - F2
+     - ``make clock-report`` stopped at the first corner that missed, so the slow corner's
+       insertion miss of run 42 left the fast corner's figures unwritten, and a second miss at a
+       later period or corner would not have been named.
+     - medium
+     - Every period is reported at both corners before the target fails. Each miss is named with
+       its period and corner, and a run without its verdict line counts as a miss.
+     - ``make clock-report-fails``: a slow SPEF with three times the resistance fails with both
+       slow-corner misses named at 6.25 and 7.35 ns, while the fast corner's figures are still
+       written. ``acq_bank``'s report gives the same figures as before; run 45 gives
+       ``acq_bank_h7``'s at both corners.
+   * - F3
+     - Global routing ended with 20 gcell edges over capacity by 35 tracks (run 42), all at the
+       queue SRAM's south-west corner, where routes turn round the SRAM pair through cells packed
+       at the placer's density.
+     - medium
+     - Cell density held to 45% west of the pair and along the west ends of its long sides
+       (``acq_bank_h7`` only). Two smaller areas left 3 edges at one corner or the other.
+     - Run 46: no edge over capacity at global routing and in the repair's incremental routing,
+       tightest area 91% against 99%; usage maps before and after (``make h7-congestion-map``).
+   * - F4
+     - The shared logic read 7.044 mW, 25.2% of full load (run 42), against 5.136 mW, 20.7%, in
+       release 3.0 at 136 MHz, although a seventh hypothesis adds only its own slice registers to
+       it. The power summary counted six slices, so h6's 1.540 mW were taken as shared.
+     - medium
+     - The summary counts the slices from the netlist's slice SRAMs and fails when they and the
+       slice names disagree. The rest of the growth (0.40 mW) follows from the design: the longer
+       code bus, one more CFAR hypothesis and derotator phase.
+     - Run 47: ``make power-units`` and ``h7-power-units`` by unit and by group, held to the
+       timer's groups within 0.5 uW; ``make power-units-fails`` refuses a garbled report and a
+       missing activity file. Shared logic 5.504 mW, 19.7% (run 42's layout).
+   * - F5
+     - Mutant survivors 8 and 95 of ``acq_bank_h7``. Survivor 8 (slice 1's tap gate test enable
+       inverted) passes root edges without the gate's enable while slice 1 is enabled, which no
+       port shows, and a check of a disabled slice cannot see it, since its root clock is held
+       still. Survivor 95 (the reset of ``u_cfar.threshold_busy`` removed) clears within 14 edges,
+       inside the 16-cycle reset, and differs only in four states from power-up.
+     - low
+     - The frame spacing bench's ``clock_gates`` run binds a probe to every clock gate cell and
+       fails on a gated edge without its enable while ``scan_en`` is low. The four-state check
+       holds every control register of the RTL known after the 16-cycle reset and through one in
+       mid-traffic. Survivor 95 stays a survivor of the sign-off's mutant check, since no
+       two-state input that the specification allows shows it.
+     - Run 48: mutants of ``acq_bank_h7`` 100% / 95.0%, survivor 95 only; ``make
+       frames-bench-gates-fails``, ``make xcheck-fails`` (which catches 95) and the fault
+       ``tap_test_enable``.
+   * - F6
+     - The interface document, section 5.1, and the integration notes put the compute reset's
+       entry at the latest on the third ``clk`` edge after ``rst_n`` falls. A fall within the
+       synchronizer's first stage's setup window makes it the fourth.
+     - low
+     - Both documents count the edges: the reset is entered on edge 3 when the first stage takes
+       the fall on edge 1 (always without delays), else on edge 4. The compute reset bench checks
+       ``s_axis_tready`` at every edge, that one included.
+     - Run 48: ``make resets-bench`` (the entry edge met 32 and 362 times at 7.35 ns), ``make
+       resets-bench-entry-fails`` (copies with three-stage and one-stage synchronizers).
+   * - F7
+     - ``flow/tracks.tcl`` gave the side inset as 20.16 um, the first outline's (runs 05 to 09).
+       Both frozen outlines have 26.40 um (55 sites), on which the track offsets rely.
+     - low
+     - The comment gives 26.40 um (55 sites) and 22.68 um (six rows). No code changes.
+     - Floorplan DEFs rebuilt with their MD5s (``acq_bank`` 9a99b7cf, ``acq_bank_h7`` 1ab6e659).
+   * - F8
+     - Run 30 gave the other units as 5,439 and 5,436 cells, but its totals (33,049 and 32,186)
+       less the slices, CFAR and frame sequencer leave 8,240 and 8,213.
+     - low
+     - The row is corrected with a note in the record.
+     - The census repeated at 6.25 ns on fff9453 and 767a8f3 gives the record's totals and every
+       other row.
+   * - F9
+     - The specification, section 9, holds the side insets, but ``scripts/outline.py`` narrowed
+       them by default: for 1,158,469 um2 it gave 6,357 sites at 25.44 um, not the frozen 6,353
+       at 26.40 um.
+     - medium
+     - The script always holds the insets and its option is removed. Section 9 says so and gives
+       the tie rule, and sections 13.5 and 13.8 follow it.
+     - ``make outline-table`` (both frozen outlines, also in ``make signoff``) and
+       ``outline-table-fails``, which refuses a copy with narrower insets.
+   * - F10
+     - Every bench carried its own copy of the ``ACQ_TOP`` and ``ACQ_HYPOTHESES`` defaults.
+     - low
+     - One include file, ``tb/acq_bank_defaults.svh``, used by every bench, with its folder passed
+       by the design files, the sign-off's extra benches, the Makefile and the tool rules.
+     - Run 48: ``make bench-lines`` (32 runs print the same lines), ``bench-lines-fails`` (6 of
+       32 fail), and the lock, design and bench checks of every configuration in ``make ci``.
+   * - F11
+     - The hand-off rule named ``acq_bank``'s files and the power folders of 160 and 136 MHz, so
+       ``acq_bank_h7`` had no hand-off folder.
+     - medium
+     - The rule takes its views by design and its power reports by grade. ``make h7-handoff``
+       runs the view comparison, the abstract's pin and cell check and the abstract check before
+       it writes the folder and its manifest.
+     - ``make h7-handoff`` in ``make signoff`` (run 49), ``make check-lef-pins-fails``;
+       ``acq_bank``'s hand-off manifest and power summaries unchanged. Integration notes,
+       sections 8 and 9.
+   * - F12
+     - The README had grown to 20 KB with nine result columns and mixed the history with the
+       current releases.
+     - low
+     - One table for release 3.1 at both grades and release 4.0, each column naming its commit
+       and run. The history of releases 1.0 to 3.0 moved to the release notes.
+     - A script compared every figure and run reference of the old README with the new README and
+       the release notes, and found none missing.
