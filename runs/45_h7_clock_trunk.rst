@@ -117,7 +117,25 @@ at most 2.355 and 2.424 ns in the two that were extracted (A and C). This run's 
 C's (placed DEF ef5f9318 in both), so the fork alone took the aim from 2.340 to 2.181 ns and the
 insertion from 2.424 to 2.294 ns.
 
-4 Not done
+4 Sign-off
+==========
+
+The sign-off command ran on this layout (commit 29a804c, routed DEF 4e33075f)::
+
+   signoff run signoff/acq_bank_h7.toml -j 6 --out build/signoff/h7_dev45
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.5978, recorded as 0.43379 (within 0.147)
+   SIGNOFF FAIL acq_bank_h7 (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, levels
+
+Every other check passed. Setup slack at the slow corner is +0.598 ns in func and +0.604 ns in
+shift (run 42: +0.478 and +0.434 ns), hold slack +0.036 ns at the fast corner and +0.124 ns at
+the slow one (run 42: +0.046 and +0.141 ns), the sign-off's own clock skew 0.296 ns and its mean
+``clk`` arrival 2.119 ns at the slow corner, IR drop 0.073%, and standard-cell power at the
+sign-off workload 27.67 mW (goal 29.5). The record check fails only because setup slack moved by
+more than 2% of the period from run 42's recorded figure. The clean-checkout sign-off records the
+new figures (run 49).
+
+5 Not done
 ==========
 
 A wider trunk wire was not tried, since the reading gives it about 13 ps a leg. The depth of the

@@ -63,6 +63,10 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 42    sign-off, h7 first pass     f9ebe64  +0.434    0         +0.046    20 edges  0      1,251,927    42_h7_first_full_pass.rst
 43    RTL freeze, acq_bank_h7     52f86cf  -         -         -         -         -      1,158,469    43_h7_rtl_freeze.rst
 44    sign-off, clean, all five   07dccd9  +0.434    0         +0.046    -         0      1,251,927    44_signoff_clean_h7.rst
+45    sign-off, h7 trunk fork     29a804c  +0.598    0         +0.036    0 edges   0      1,243,839    45_h7_clock_trunk.rst
+46    global route, h7 trials     0ce433b  -         -         -         0 edges   0      -            46_h7_pair_congestion.rst
+47    power by unit, both blocks  08c4c91  -         -         -         -         -      -            47_power_by_unit.rst
+48    RTL benches, h7 mutants     a3a5714  -         -         -         -         -      -            48_h7_mutant_tests.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
