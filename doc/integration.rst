@@ -257,9 +257,9 @@ Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
 ``acq_bank_h7`` is a second block built from the same sources as ``acq_bank``: the function of
 release 3.1 at seven hypotheses, signed off at the 136 MHz grade only (Denholm-ACQ specification,
 section 13). Its level and top module are both named ``acq_bank_h7``, so its views can stand beside
-those of ``acq_bank`` in one library. It is in development and is not a release. Its layout will
-still change in the clock trunk and where global routing is congested, so every figure of its
-layout is given in section 9, which is generated, and none in the text of this section.
+those of ``acq_bank`` in one library. It is release 4.0, commit 4040d02. Every figure of its
+layout is given in section 9, which is generated from the layout, and none in the text of this
+section.
 
 8.1 Differences from acq_bank
 -----------------------------
@@ -330,8 +330,8 @@ the spine on the queue SRAM (specification, section 13.4). The supply straps fol
 
 The chip's clock tree should deliver each clock to the block early by the mean insertion delay of
 table 9.7 at each corner, as for ``acq_bank``. The text under the table names every bound of the
-clock report that the layout misses. The clock trunk is to be reworked, so the table will change
-before the derivative is released. The eight scan chains are stitched as in ``acq_bank``,
+clock report that the layout misses. The clock trunk forks at the west end of the SRAM pair in the
+spine into a run along each long side, with the taps on it. The eight scan chains are stitched as in ``acq_bank``,
 seven on ``clk`` and one on ``hclk``, from ``scan_in[i]`` to ``scan_out[i]``, at 25 MHz, and table
 9.5 gives their lengths.
 
@@ -356,13 +356,12 @@ rules check nothing on the block alone. The chip's fill step must fill the block
 
 The items below are open for the derivative.
 
-* The ``clk`` insertion delay at the slow corner misses the specification's 2.5 ns (table 9.7,
-  and ``signoff/pending``). The clock trunk is to be reworked.
-* Global routing leaves gcell edges over their capacity at the west end of the queue SRAM's pin
-  edge (run 42), which a change of the placement is to relieve.
-* The shared logic takes more of full load than the plan's allowance (table 9.9).
-* The derivative has had no release run. Its views must be gathered again from the final layout,
-  whose commit the manifest names.
+* The shared logic takes more of full load than the plan's allowance (table 9.9). The
+  specification's power limits hold.
+* Hold slack at the fast corner is the thinnest of the releases (release notes, section 7.1), so
+  the chip's clock tree must deliver ``clk`` with the insertion of table 9.7 at that corner.
+* The items of section 2 and 5.1 hold as for ``acq_bank``: no fill, SPEF corners scaled from one
+  extraction, and no OCV derate in the Liberty views' clock-to-output arcs.
 
 9 Layout tables of acq_bank_h7
 ==============================

@@ -7,8 +7,8 @@
 Denholm-ACQ acquisition bank: releases
 ======================================
 
-Releases 1.0 to 3.1 are of the block ``acq_bank``, with six hypotheses, and release 4.0, in
-preparation, is of its derivative ``acq_bank_h7``, with seven. Each release is named by the commit
+Releases 1.0 to 3.1 are of the block ``acq_bank``, with six hypotheses, and release 4.0 is of
+its derivative ``acq_bank_h7``, with seven. Each release is named by the commit
 of its design. The repository holds no release tags. Section 8 gives every target against the
 figures of releases 1.0 to 3.0.
 
@@ -598,126 +598,135 @@ beside those of ``acq_bank`` in one library. Its RTL froze at commit 52f86cf, wh
 h7-source`` first built it, and has not changed since (run 43). Releases 3.0 and 3.1 do not
 change (section 6.4).
 
-The release is in preparation. Its layout is that of runs 42 and 44, whose routed DEF has the MD5
-digest b5d119b111ef41840af5df0fb3dc4c49, and one of the project's own checks misses its bound
-(section 7.2).
+The design of release 4.0 is commit 4040d02. Its routed DEF has the MD5 digest
+4e33075fcd3700df1dc382e077ddab0a. Later commits change only documents, run records and
+``runs/signoff.csv``.
 
 What changed against release 3.1:
 
 * Sources: ``make h7-source`` copies ``rtl/`` to ``build/acq_bank_h7/src/``, applies release 3.1's
   patch, renames the top and sets its hypothesis count to seven. No file of ``rtl/`` changes.
 * Testbench: the hypothesis count and top come from the defines ``ACQ_HYPOTHESES`` and
-  ``ACQ_TOP``. At six hypotheses every run prints the lines of the benches of 9836d4d (``make
-  bench-lines``, review table D3). At seven the overflow run adds lags of four candidates, met by a
-  nearly empty and by a full queue (E2).
-* Floorplan (runs 41 and 43): the outline of the freeze, a core of 193 rows by 6,353 sites at
+  ``ACQ_TOP``, whose defaults every bench takes from ``tb/acq_bank_defaults.svh``. At six
+  hypotheses every run prints the lines of the benches of 9836d4d (``make bench-lines``, review
+  table D3). At seven the overflow run adds lags of four candidates, met by a nearly empty and by
+  a full queue (E2).
+* Floorplan (runs 41, 43 and 46): the outline of the freeze, a core of 193 rows by 6,353 sites at
   52.07% in a die of 3,102.24 x 774.90 um, by the rule of the specification, section 9. The SRAM
-  of h6 stands on the queue SRAM in the spine. The 184 pins keep release 2.0's edges and order at
-  positions scaled to the new die (``flow/pins_acq_bank_h7.txt``, held to its generator by ``make
-  h7-pin-table``). Eight spare groups hold 152 cells, one beside each slice and one in the spine.
+  of h6 stands on the queue SRAM in the spine, and the cell density is held to 45% round the west
+  end of that pair. The 184 pins keep release 2.0's edges and order at positions scaled to the new
+  die (``flow/pins_acq_bank_h7.txt``, held to its generator by ``make h7-pin-table``). Eight spare
+  groups hold 152 cells, one beside each slice and one in the spine.
+* Clock trunk (run 45): the taps stand on the trunk, and the trunk forks at the west end of the
+  spine's SRAM pair into a run along each long side.
 * Flow: the layout scripts of ``acq_bank`` run under the derivative's name and build its layout
   at 7.35 ns into ``build/acq_bank_h7/`` (``make h7-place``, ``h7-route``, ``h7-gds``,
-  ``h7-views``). The same scripts still give ``acq_bank`` its DEFs of release 3.0 at every stage
-  (run 41).
+  ``h7-views``). The same scripts still give ``acq_bank`` its DEFs of release 3.0 at every stage.
 * Sign-off configuration: ``signoff/acq_bank_h7.toml`` includes the derivative's locked limits,
   which hold the die area to at most 2,404,000 um2 (D2), and adds goals of at most 37,400
-  synthesized cells and 29.5 mW of standard-cell power at the sign-off workload.
+  synthesized cells and 29.5 mW of standard-cell power at the sign-off workload. Its extra benches
+  are the frame spacing bench, with its clock gate run (run 48), and the compute reset bench.
 * Checks: ``make h7-checks`` runs the floorplan and scan check, the pin check, the abstract check,
-  the clock report, the four-state and scan benches, the gate share, routed power at 136 MHz and
-  the hold census on the derivative's layout. ``make h7-frames-bench`` and ``make
-  h7-resets-bench`` run the project's own benches at seven hypotheses, and ``make
-  h7-check-floorplan-fails`` and ``make h7-pin-table-fails`` show two of the checks failing.
+  the clock report at both corners, the four-state and scan benches, the gate share, routed power
+  at 136 MHz and the hold census on the derivative's layout. ``make h7-frames-bench`` and ``make
+  h7-resets-bench`` run the project's own benches at seven hypotheses.
 
-Runs 40 to 44 record the work.
+Runs 40 to 50 record the work.
 
 7.1 Figures
 -----------
 
-The table gives the main figures of ``acq_bank_h7`` from its first full pass (run 42), which the
-clean-checkout sign-off of run 44 gave again on the same routed DEF, beside those of release 3.1
-at 136 MHz (run 37). The synthesized cells are those of the freeze (run 40). Release 3.1's
-insertion is that of release 3.0's clock tree (run 31). Power is at the typical corner with the
-testbench's activity at 7.35 ns.
+The table gives the main figures of release 4.0 from its clean-checkout sign-off (run 49) beside
+those of release 3.1 at 136 MHz (run 37). The synthesized cells are those of the freeze (run 40).
+Release 3.1's insertion is that of release 3.0's clock tree (run 31). The clock figures marked
+(own) are the project's clock report's. Power is at the typical corner with the testbench's
+activity at 7.35 ns.
 
 =======================================  ========================  ========================
-Figure                                   Release 3.1, 136 MHz      acq_bank_h7
+Figure                                   Release 3.1, 136 MHz      Release 4.0
 =======================================  ========================  ========================
 Synthesized cells                        30,705                    33,860 (run 40)
 Die                                      2,950.56 x 737.10 um      3,102.24 x 774.90 um
 Die area                                 2,174,858 um2             2,403,926 um2
-Setup slack, slow, func / shift          +1.184 / +0.576 ns        +0.478 / +0.434 ns
-Hold slack, fast / slow                  +0.049 / +0.169 ns        +0.046 / +0.141 ns
-Register skew, clk / hclk, slow (own)    0.293 / 0.074 ns          0.298 / 0.057 ns
-Insertion at registers, slow (own)       2.101 to 2.395 ns         2.232 to 2.530 ns
-SRAM clock lead, slow (own)              1.021 ns                  1.102 ns
+Setup slack, slow, func / shift          +1.184 / +0.576 ns        +0.598 / +0.604 ns
+Hold slack, fast / slow                  +0.049 / +0.169 ns        +0.036 / +0.124 ns
+Register skew, clk / hclk, slow (own)    0.293 / 0.074 ns          0.299 / 0.057 ns
+Insertion at registers, slow (own)       2.101 to 2.395 ns         1.996 to 2.294 ns
+Insertion at registers, fast (own)       0.908 to 1.056 ns         0.860 to 1.027 ns
+SRAM clock lead, slow (own)              1.021 ns                  1.071 ns
 Flip-flops behind clock gates            99.8%                     99.8%
-Static IR drop                           0.092%                    0.088%
-Standard cells, full load                24.647 mW                 27.960 mW
-Two of six or seven, of full load        10.878 mW, 44.1%          10.997 mW, 39.3%
-Idle, of full load                       1.752 mW, 7.1%            1.820 mW, 6.5%
-Standard cells at the sign-off workload  24.25 mW                  27.59 mW (goal 29.5)
-Hold buffers                             52                        73
+Static IR drop                           0.092%                    0.073%
+Standard cells, full load                24.647 mW                 28.088 mW
+Two of six or seven, of full load        10.878 mW, 44.1%          11.149 mW, 39.7%
+Idle, of full load                       1.752 mW, 7.1%            1.915 mW, 6.8%
+Standard cells at the sign-off workload  24.25 mW                  27.67 mW (goal 29.5)
+Hold buffers                             52                        46
+Global routing, edges over capacity      4                         0
 DRC, LVS, antennas, router               0, pass, 0, 0             0, pass, 0, 0
-Mutants, all / control                   96.7% / 95.0%             96.7% / 95.0%
+Mutants, all / control                   96.7% / 95.0%             100% / 95.0%
 Lines, branches                          99.31% / 97.61%           99.31% / 97.61%
 Throughput, latency                      32.00, 73 cycles          32.00, 73 cycles
 =======================================  ========================  ========================
 
-The runs so far:
+The sign-off runs:
 
 =====  =====================================================  ================================
 Run    Command                                                Verdict
 =====  =====================================================  ================================
-42     ``make h7-place h7-route h7-gds h7-views               SIGNOFF PASS, 30 checks passed,
-       h7-checks`` and ``signoff run                          with the kit's extra DRC rules;
-       signoff/acq_bank_h7.toml -j 6 --record`` at            the clock report misses its
-       f9ebe64                                                insertion bound
-44     ``make signoff-h7`` and ``make -k                      SIGNOFF PASS, 31 checks passed,
-       h7-checks`` from a clean checkout of                   the record check among them, the
-       07dccd9                                                same DEF as run 42; the same
-                                                              insertion miss
+42     ``make h7-place h7-route h7-gds h7-views               SIGNOFF PASS, 30 checks passed;
+       h7-checks`` and ``signoff run                          the clock report missed its
+       signoff/acq_bank_h7.toml -j 6 --record`` at f9ebe64    insertion bound
+44     ``make signoff-h7`` and ``make -k h7-checks`` from a   SIGNOFF PASS, 31 checks passed;
+       clean checkout of 07dccd9                              the same insertion miss
+45     ``signoff run signoff/acq_bank_h7.toml -j 6`` on the   30 checks passed, the record
+       layout of 29a804c                                      failed on setup's move
+49     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      see run 49
+       clean checkout of 4040d02
+50     ``signoff run signoff/acq_bank_h7.toml --release`` on  see run 50
+       run 49's build
 =====  =====================================================  ================================
-
-No release run (``signoff run signoff/acq_bank_h7.toml --release``) has been made.
 
 7.2 Closed and open
 -------------------
 
-Closed so far: the review of the derivative's plan (review table, section 6: D1 to D4, E1 and
-E2); the testbench and model at seven hypotheses, with the six-hypothesis runs printing their
-lines unchanged (``make bench-lines``, and ``bench-lines-fails`` on a changed bench); directed runs
-of what seven adds, among them lags of four candidates against a nearly empty and a full queue;
-the first synthesis (run 40), placement (run 41) and full pass (run 42); the RTL freeze and its
-outline (run 43); the die limit in the locked limits (D2); and the clean-checkout sign-off (run
-44).
+Closed: the review of the derivative's plan (review table, section 6: D1 to D4, E1 and E2); the
+testbench and model at seven hypotheses; the first synthesis (run 40), placement (run 41) and
+full pass (run 42); the RTL freeze and its outline (run 43); the die limit in the locked limits
+(D2); and the findings on the first full pass (review table, section 7):
+
+* ``clk`` insertion at the slow corner is 2.294 ns against 2.5 ns (F1, run 45).
+* The clock report writes both clocks at both corners before it fails on a miss (F2).
+* Global routing ends with no gcell edge over capacity (F3, run 46).
+* The shared logic's 25.2% of run 42 counted h6's slice. Counted correctly it is 20.1% on
+  release 4.0's layout, and its growth over release 3.0 follows from the design (F4, run 47).
+* Mutant survivor 8 is killed by the frame spacing bench's clock gate run (F5, run 48).
+* The compute reset's entry edge is stated and checked (F6), and the documents and scripts noted
+  in the first pass agree with the layout (F7 to F9).
+* The hand-off folder is built (F11).
 
 Open:
 
-* The clock report finds ``clk`` insertion of up to 2.530 ns at the slow corner against the bound
-  of 2.5 ns, so ``make h7-checks`` fails and the miss stands in ``signoff/pending``. The trunk's
-  aim is set by h5's root gate at the east end of the longer die (run 42).
-* The clock report stopped at that miss, so its fast-corner figures were not written.
-* Global routing ends with 20 gcell edges over their adjusted capacity, none short of tracks,
-  against 4 in release 3.0 (run 42).
-* The code bus's first leg runs 2,068 um between registers, from the code store's word pointer to
-  h6's segment register, with 1.06 ns of placed slack (run 41).
-* The shared logic takes 25.2% of full load against the plan's allowance of 17.5% (run 42).
-* Mutant survivors 8 and 95 of release 3.1 survive here too and change no output (run 42).
+* The shared logic takes 20.1% of full load, against the plan's allowance of 17.5%, as release
+  3.0's did (20.7% at 136 MHz). The specification's power limits hold.
+* Mutant survivor 95 (the compute reset of ``u_cfar.threshold_busy``) survives the sign-off's
+  mutant check, since the flag clears by itself inside the shortest reset and no two-state input
+  shows it. The project's four-state check catches it (``make xcheck-fails``, run 48).
+* Hold slack at the fast corner is +0.036 ns, the thinnest of the releases.
 * The layout items of release 3.1 stay open: no metal fill, SPEF corners scaled from one
   extraction, and no OCV derate in the Liberty views' clock-to-output arcs.
-* No hand-off folder, Liberty view comparison or integration tables have been made for the
-  derivative (run 42, section 4).
 
 7.3 Hand-off views
 ------------------
 
-``make h7-views`` builds the views of ``acq_bank_h7`` from its layout under the derivative's name:
-the GDS, the LEF abstract, Liberty at the slow and fast corners, the routed and scan-inserted
-netlists, SPEF at both corners and the SDC of both modes at 136 MHz. ``make h7-handoff`` builds
-them from a clean checkout and gathers them, with the three power reports at 136 MHz (full load,
-two of seven, idle), into one folder with ``MANIFEST.txt``, as ``make eco2-handoff`` does for
-release 3.1. ``make signoff`` builds and signs off the derivative after the four configurations of
-releases 3.0 and 3.1 (``make signoff-h7``) and then runs its own checks (``make -k h7-checks``).
+``make h7-handoff`` builds the views of ``acq_bank_h7`` from its layout under the derivative's
+name and gathers them into ``build/acq_bank_h7/handoff/`` with ``MANIFEST.txt``, which names the
+commit and each file's size and SHA-256: the GDS, the LEF abstract, Liberty at the slow and fast
+corners (each written in a session of its own), the routed and scan-inserted netlists, SPEF at
+both corners, the SDC of both modes at 136 MHz, and the three power reports at 136 MHz (full load,
+two of seven, idle) with their summary under ``power/136``. Before it writes the folder it
+compares the Liberty views with the block's own timing and checks the abstract and its pins.
+``make signoff`` builds and signs off the derivative after the four configurations of releases
+3.0 and 3.1 and then runs its own checks and the hand-off (``make -k h7-checks h7-handoff``).
 
 8 Releases 1.0 to 3.0 against the targets
 =========================================

@@ -11,7 +11,7 @@ Two blocks are built from the same RTL. `acq_bank` has six hypotheses and seven 
 layout serves compute clocks of 160 MHz and 136 MHz. Its current releases are 3.0 (commit 6e7c625)
 and 3.1 (commit e77a057), a metal-only change of 3.0 that holds the counter copies and the apply
 sample through a compute reset. `acq_bank_h7` has seven hypotheses and eight SRAMs at 136 MHz. It
-is release 4.0, in preparation. Its RTL froze at commit 52f86cf.
+is release 4.0 (commit 4040d02), whose RTL froze at commit 52f86cf.
 
 <img src="doc/images/acq_bank_units.png" width="600" alt="acq_bank routed cells coloured by unit">
 
@@ -23,32 +23,30 @@ the SRAM of h6 on the queue SRAM (`doc/images/acq_bank_h7_routed.png`).
 ## Targets and results
 
 The table gives each target of the specification against the current releases. Release 3.1's
-figures come from the clean-checkout sign-off of commit e77a057 (run 37). The figures of 4.0 are
-those of the first full pass of `acq_bank_h7` at commit f9ebe64 (run 42), which the
-clean-checkout sign-off of commit 07dccd9 gave again on the same layout (run 44), and its release
-run will replace them. Runs are recorded in `runs/`, and the release notes give releases 1.0 to
-3.0.
+figures come from the clean-checkout sign-off of commit e77a057 (run 37), and release 4.0's from
+that of commit 4040d02 (run 49) with its release run (run 50). Runs are recorded in `runs/`, and
+the release notes give releases 1.0 to 3.0.
 
-| Target | Limit | 3.1, 160 MHz (e77a057, run 37) | 3.1, 136 MHz (e77a057, run 37) | 4.0, `acq_bank_h7`, 136 MHz (f9ebe64 and 07dccd9, runs 42 and 44) |
+| Target | Limit | 3.1, 160 MHz (e77a057, run 37) | 3.1, 136 MHz (e77a057, run 37) | 4.0, `acq_bank_h7`, 136 MHz (4040d02, runs 49 and 50) |
 |---|---|---|---|---|
 | Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 |
 | Detection latency | 84 cycles | 73 | 73 | 73 |
 | Cells (synthesized) | about 30,000 (31,500 for 3.1, 34,000 planned for 4.0), at most 60,000 | 30,705 | same netlist | 33,860 (run 40) |
 | Die | 4:1 at 52%, at most 2,386,000 um2 (2,404,000 um2 for 4.0) | 2,950.56 x 737.10 um, 2,174,858 um2 | same layout | 3,102.24 x 774.90 um, 2,403,926 um2 |
-| Setup, slow corner, func / shift | 0 ns | +0.084 / +0.576 ns | +1.184 / +0.576 ns | +0.478 / +0.434 ns |
-| Hold, fast / slow corner | 0 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns | +0.046 / +0.141 ns |
-| Register skew, clk / hclk, slow | 0.35 ns (0.31 ns for 3.1) | 0.293 / 0.074 ns | 0.293 / 0.074 ns | 0.298 / 0.057 ns |
-| Clock insertion, slow | 2.5 ns | 2.395 ns (run 31) | 2.395 ns (run 31) | **2.530 ns (open)** |
-| SRAM clock lead, slow | at least 0.40 ns | 1.021 ns | 1.021 ns | 1.102 ns |
+| Setup, slow corner, func / shift | 0 ns | +0.084 / +0.576 ns | +1.184 / +0.576 ns | +0.598 / +0.604 ns |
+| Hold, fast / slow corner | 0 ns | +0.049 / +0.169 ns | +0.049 / +0.169 ns | +0.036 / +0.124 ns |
+| Register skew, clk / hclk, slow | 0.35 ns (0.31 ns for 3.1) | 0.293 / 0.074 ns | 0.293 / 0.074 ns | 0.299 / 0.057 ns |
+| Clock insertion, slow | 2.5 ns | 2.395 ns (run 31) | 2.395 ns (run 31) | 2.294 ns |
+| SRAM clock lead, slow | at least 0.40 ns | 1.021 ns | 1.021 ns | 1.071 ns |
 | Flip-flops behind clock gates | 90% | 99.8% | 99.8% | 99.8% |
-| Standard-cell power, full load | 32.3 mW (29.5 mW for 4.0) | 28.958 mW | 24.647 mW | 27.960 mW |
-| Idle standard-cell power | 15% of full load | 6.9% (1.992 mW) | 7.1% (1.752 mW) | 6.5% (1.820 mW) |
-| Two hypotheses enabled (of six, of seven for 4.0) | 45% of full load | 44.1% (12.759 mW) | 44.1% (10.878 mW) | 39.3% (10.997 mW) |
-| Static IR drop | 3% per rail | 0.109% | 0.092% | 0.088% |
+| Standard-cell power, full load | 32.3 mW (29.5 mW for 4.0) | 28.958 mW | 24.647 mW | 28.088 mW |
+| Idle standard-cell power | 15% of full load | 6.9% (1.992 mW) | 7.1% (1.752 mW) | 6.8% (1.915 mW) |
+| Two hypotheses enabled (of six, of seven for 4.0) | 45% of full load | 44.1% (12.759 mW) | 44.1% (10.878 mW) | 39.7% (11.149 mW) |
+| Static IR drop | 3% per rail | 0.109% | 0.092% | 0.073% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 100% / 95.0% |
 | Line and branch coverage | 90% | 99.3% / 97.6% | 99.3% / 97.6% | 99.3% / 97.6% |
-| Sign-off command | SIGNOFF PASS | pass (runs 37, 38, 44) | pass (runs 37, 38, 44) | pass (runs 42, 44), no release run |
+| Sign-off command | SIGNOFF PASS | pass (runs 37, 38, 44, 49) | pass (runs 37, 38, 44, 49) | pass (runs 49, 50) |
 
 Power is at the typical corner with the testbench's activity. Mutants count the project's extra
 benches, and the locked testbench alone catches 93.3% and 80.0%.
@@ -70,15 +68,26 @@ a compute reset (review table, R28), with a bench that fails on release 3.0 (`ma
 - Mutant survivors 8 and 95 change no output, and the staging change of release 3.0 has no
   equivalence proof against its release 2.0 form.
 
-`acq_bank_h7` is not signed off yet. The sign-off command passes on it (runs 42 and 44), but the
-project's clock report misses its insertion bound by 30 ps, a miss listed in `signoff/pending`.
-Closed for it so far: the review of its plan (review table, D1 to D4, E1 and E2), the testbench at
-seven hypotheses with every six-hypothesis run printing its lines unchanged (`make bench-lines`),
-its first synthesis, placement and full pass, its RTL freeze and outline, and its die limit in the
-locked limits. Open: the insertion miss and the fast-corner clock report that it stopped, 20
-gcell edges over capacity at global routing, a 2,068 um leg of the code bus, the shared logic at
-19.7% of full load (run 47), survivors 8 and 95, the open layout items of release 3.1, the hand-off folder
-(`make h7-handoff`) and the release run. The release notes, section 7, give the details.
+Release 4.0 (`acq_bank_h7`) is signed off: the clean-checkout `make signoff` gave SIGNOFF PASS
+with every project check passing (run 49), and so did its release run (run 50), with
+`signoff/pending` empty. It closes the findings on its first full pass (review table, section 7):
+the clock insertion, now 2.294 ns against 2.5 ns with taps on the trunk and a trunk that forks round
+the spine's SRAM pair (run 45); the clock report's fast corner; the gcell edges over capacity at
+global routing, now none, with the cell density held round the pair's west end (run 46); the
+shared-logic figure, which had counted h6's slice (run 47); mutant survivor 8, which the frame
+spacing bench's clock gate run kills (run 48); the reset entry edge, the outline rule and the bench
+defaults; and its hand-off folder (`make h7-handoff`). Open in release 4.0:
+
+- The shared logic takes 20.1% of full load against the plan's allowance of 17.5%, as in release
+  3.0; the growth follows from the design (run 47).
+- Mutant survivor 95 survives the sign-off's mutant check, since no two-state input shows it; the
+  project's four-state check catches it (`make xcheck-fails`, run 48).
+- Hold slack at the fast corner is +0.036 ns, and the code bus's first leg runs about 2,070 um
+  between registers (run 41), with positive slack.
+- The layout items of release 3.1 above: no fill, scaled SPEF corners, no OCV derate in the
+  Liberty views.
+
+The release notes, section 7, give the details.
 
 ## Building and testing
 
@@ -90,17 +99,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 lock, design and bench checks of both release 3.1 grades and of `acq_bank_h7`, with early checks
 on the derivative's synthesized netlist, the flow through scan stitching and the spare cells with
 the floorplan and scan check, the equivalence proof of the stitched netlist against the RTL, and
-the early sign-off checks on the stitched layout. It took 384 to 623 s before the derivative (run
-36), and 478 and 691 s with it (run 44).
+the early sign-off checks on the stitched layout. From a clean checkout it took 453 s at commit
+4040d02 (run 49).
 
 `make signoff` rebuilds everything from a clean checkout: release 3.0 to GDS at 6.25 ns with its
 views and checks and the sign-off of both grades, release 3.1's ECO on that routed database and
-its sign-off at both grades, and `acq_bank_h7` to GDS at 7.35 ns with its sign-off and its own
-checks, where it ends on the listed insertion miss. `SIGNOFF_ARGS=--record` also renews
+its sign-off at both grades, and `acq_bank_h7` to GDS at 7.35 ns with its sign-off, its own
+checks and its hand-off folder. `SIGNOFF_ARGS=--record` also renews
 `runs/signoff.csv`. The sign-off is the installed command `signoff`, which the project needs and
 does not hold, and a design counts as signed off only where it reports SIGNOFF PASS and the
-project's own checks pass. `make handoff` and `make eco2-handoff` gather the views and power
-reports of releases 3.0 and 3.1. The release notes (`doc/release.rst`) say how to build and
+project's own checks pass. `make handoff`, `make eco2-handoff` and `make h7-handoff` gather the
+views and power reports of releases 3.0, 3.1 and 4.0. The release notes (`doc/release.rst`) say how to build and
 rebuild each release, and each make target has its comment in the Makefile.
 
 The flow also needs OpenROAD, OpenSTA, Verilator, KLayout and the IHP SG13G2 PDK under
