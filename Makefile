@@ -725,8 +725,11 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: signoff-136 signoff-160 signoff-checks
 
+# The derivative's checks and its hand-off folder run one after the other:
+# each calls its own make of the derivative's layout, and both build the
+# routed power reports, which two makes side by side would write at once.
 signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
-	$(MAKE) -k h7-checks h7-handoff
+	status=0; $(MAKE) -k h7-checks || status=1; $(MAKE) h7-handoff || status=1; exit $$status
 
 signoff-checks: gds views handoff xcheck xcheck-fails routed-checks gap-mutants frames-bench frames-bench-gates-fails \
                 check-pins outline-table
@@ -966,7 +969,9 @@ eco2-route: $(ECO2)/final.odb
 eco2-views: $(ECO2)/final.odb
 	$(ECO2_MAKE) gds views
 
-eco2-handoff: eco2-views
+# After the ECO's checks, whose make builds the routed power reports that
+# the hand-off folder takes
+eco2-handoff: eco2-views eco2-checks
 	$(ECO2_MAKE) handoff
 
 eco2-checks: $(ECO2)/final.odb $(ECO2_NETLIST)
