@@ -497,7 +497,8 @@ found in a review of release 3.1 and are closed in the same work.
 ==============================================
 
 The first full pass of ``acq_bank_h7`` (runs 42 and 44) was read for what it left open before
-its release. Each finding below is closed by a run or a test of the project.
+its release. Each finding below is closed by a run or a test of the project, but F13 and F14,
+which came from its clean-checkout sign-off (run 49) and stay open as their rows say.
 
 .. list-table::
    :header-rows: 1
@@ -623,3 +624,24 @@ its release. Each finding below is closed by a run or a test of the project.
        and run. The history of releases 1.0 to 3.0 moved to the release notes.
      - A script compared every figure and run reference of the old README with the new README and
        the release notes, and found none missing.
+   * - F13
+     - The clean-checkout sign-off's mutant draw of ``acq_bank_h7`` holds survivor 28, slice 4's
+       fill count reset to 16 in place of 0, which run 48's draw did not hold. Its proof of
+       equivalence ended without a verdict in both runs of that build.
+     - low
+     - None in the design: no input shows it, since a slice is enabled only by an apply, whose
+       restart clears the fill count before the slice's first enabled frame. Listed as a
+       survivor; the cause of the two draws' difference was not found.
+     - Open. Run 49, section 3, with the sequences that ran it (every testbench and extra bench
+       run, slice 4 enabled in the full-load and partial runs); mutants 96.7% / 95.0% (run 49)
+       and 93.3% / 85.0% for the testbench alone (run 50).
+   * - F14
+     - The last step of ``make signoff`` ran the derivative's checks and hand-off folder in two
+       makes side by side. Both built the routed power reports, and the hand-off read one half
+       written, so the clean-checkout run ended with exit 2 after all five sign-offs passed. The
+       ECO's hand-off and checks could meet the same way.
+     - medium
+     - The two run one after the other, each still run when the other fails, and the ECO's
+       hand-off waits for its checks (13f5095).
+     - Partly open. The checks and hand-off passed in run 49's build at 13f5095 (run 49, section
+       4); a whole clean ``make signoff`` at 13f5095 has not been run.

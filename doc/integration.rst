@@ -257,9 +257,10 @@ Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
 ``acq_bank_h7`` is a second block built from the same sources as ``acq_bank``: the function of
 release 3.1 at seven hypotheses, signed off at the 136 MHz grade only (Denholm-ACQ specification,
 section 13). Its level and top module are both named ``acq_bank_h7``, so its views can stand beside
-those of ``acq_bank`` in one library. It is release 4.0, commit 4040d02. Every figure of its
-layout is given in section 9, which is generated from the layout, and none in the text of this
-section.
+those of ``acq_bank`` in one library. It is release 4.0, commit 4040d02, signed off on a clean
+checkout of 6b0ba48, whose build inputs are the same (release notes, section 7). Every figure of
+its layout is given in section 9, which is generated from the layout, and none in the text of
+this section.
 
 8.1 Differences from acq_bank
 -----------------------------

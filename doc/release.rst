@@ -599,8 +599,9 @@ h7-source`` first built it, and has not changed since (run 43). Releases 3.0 and
 change (section 6.4).
 
 The design of release 4.0 is commit 4040d02. Its routed DEF has the MD5 digest
-4e33075fcd3700df1dc382e077ddab0a. Later commits change only documents, run records and
-``runs/signoff.csv``.
+4e33075fcd3700df1dc382e077ddab0a. Later commits change only documents, run records,
+``runs/signoff.csv`` and, in 13f5095, the order of the last step of ``make signoff``. It was signed
+off on a clean checkout of 6b0ba48 (run 49), whose build inputs are those of 4040d02.
 
 What changed against release 3.1:
 
@@ -663,7 +664,7 @@ Standard cells at the sign-off workload  24.25 mW                  27.67 mW (goa
 Hold buffers                             52                        46
 Global routing, edges over capacity      4                         0
 DRC, LVS, antennas, router               0, pass, 0, 0             0, pass, 0, 0
-Mutants, all / control                   96.7% / 95.0%             100% / 95.0%
+Mutants, all / control                   96.7% / 95.0%             96.7% / 95.0%
 Lines, branches                          99.31% / 97.61%           99.31% / 97.61%
 Throughput, latency                      32.00, 73 cycles          32.00, 73 cycles
 =======================================  ========================  ========================
@@ -680,10 +681,11 @@ Run    Command                                                Verdict
        clean checkout of 07dccd9                              the same insertion miss
 45     ``signoff run signoff/acq_bank_h7.toml -j 6`` on the   30 checks passed, the record
        layout of 29a804c                                      failed on setup's move
-49     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      see run 49
-       clean checkout of 4040d02
-50     ``signoff run signoff/acq_bank_h7.toml --release`` on  see run 50
-       run 49's build
+49     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS for all five, 30 or
+       clean checkout of 6b0ba48                              31 checks; exit 2 on the hand-off
+                                                              race, then its tail at 13f5095
+50     ``signoff run signoff/acq_bank_h7.toml --release`` on  SIGNOFF PASS, 31 checks passed,
+       run 49's build                                         record 18 of 18
 =====  =====================================================  ================================
 
 7.2 Closed and open
@@ -711,6 +713,14 @@ Open:
 * Mutant survivor 95 (the compute reset of ``u_cfar.threshold_busy``) survives the sign-off's
   mutant check, since the flag clears by itself inside the shortest reset and no two-state input
   shows it. The project's four-state check catches it (``make xcheck-fails``, run 48).
+* Mutant survivor 28 (slice 4's fill count reset to 16 in place of 0) survives the sign-off's
+  mutant check of run 49, where its proof of equivalence ended without a verdict. No input shows
+  it, since the apply that enables a slice restarts its fill count first (run 49, section 3). Run
+  48's draw did not hold it, and the cause of that difference was not found.
+* The clean-checkout ``make signoff`` of run 49 ended with exit 2 after all five sign-offs had
+  passed: the derivative's checks and hand-off folder ran side by side and the hand-off read a
+  power report half written. 13f5095 runs them one after the other, and both passed in run 49's
+  build at that commit. A whole clean ``make signoff`` at 13f5095 has not been run.
 * Hold slack at the fast corner is +0.036 ns, the thinnest of the releases.
 * The layout items of release 3.1 stay open: no metal fill, SPEF corners scaled from one
   extraction, and no OCV derate in the Liberty views' clock-to-output arcs.
@@ -726,7 +736,8 @@ both corners, the SDC of both modes at 136 MHz, and the three power reports at 1
 two of seven, idle) with their summary under ``power/136``. Before it writes the folder it
 compares the Liberty views with the block's own timing and checks the abstract and its pins.
 ``make signoff`` builds and signs off the derivative after the four configurations of releases
-3.0 and 3.1 and then runs its own checks and the hand-off (``make -k h7-checks h7-handoff``).
+3.0 and 3.1 and then runs its own checks and, after them, the hand-off (``make -k h7-checks``,
+then ``make h7-handoff``; 13f5095).
 
 8 Releases 1.0 to 3.0 against the targets
 =========================================

@@ -67,6 +67,8 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 46    global route, h7 trials     0ce433b  -         -         -         0 edges   0      -            46_h7_pair_congestion.rst
 47    power by unit, both blocks  08c4c91  -         -         -         -         -      -            47_power_by_unit.rst
 48    RTL benches, h7 mutants     a3a5714  -         -         -         -         -      -            48_h7_mutant_tests.rst
+49    sign-off, clean, all five   6b0ba48  +0.598    0         +0.036    -         0      1,243,839    49_signoff_clean_h7_release.rst
+50    release run, acq_bank_h7    6b0ba48  +0.598    0         +0.036    -         0      1,243,839    50_release_h7.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by

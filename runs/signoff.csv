@@ -65,17 +65,17 @@ acq_bank_eco2-160,timed_endpoints,37591
 acq_bank_eco2-160,wire_length_um,2.35645e+06
 acq_bank_h7,bench_cycles_per_sample,32
 acq_bank_h7,bench_detect_latency_cycles,73
-acq_bank_h7,cell_area_um2,848014
-acq_bank_h7,cell_power_mw,27.5895
+acq_bank_h7,cell_area_um2,839926
+acq_bank_h7,cell_power_mw,27.6723
 acq_bank_h7,core_area_um2,2.22469e+06
 acq_bank_h7,die_area_um2,2.40393e+06
 acq_bank_h7,excepted_endpoints,20202
 acq_bank_h7,exceptions,7
-acq_bank_h7,hold_slack_ns,0.045636
+acq_bank_h7,hold_slack_ns,0.036136
 acq_bank_h7,max_delays_ns,7.35
 acq_bank_h7,period_ns,7.35
-acq_bank_h7,power_mw,62.796
-acq_bank_h7,setup_slack_ns,0.433786
+acq_bank_h7,power_mw,62.8789
+acq_bank_h7,setup_slack_ns,0.597803
 acq_bank_h7,synth_cells,33860
 acq_bank_h7,timed_endpoints,41635
-acq_bank_h7,wire_length_um,2.60854e+06
+acq_bank_h7,wire_length_um,2.65068e+06

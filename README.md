@@ -11,7 +11,8 @@ Two blocks are built from the same RTL. `acq_bank` has six hypotheses and seven 
 layout serves compute clocks of 160 MHz and 136 MHz. Its current releases are 3.0 (commit 6e7c625)
 and 3.1 (commit e77a057), a metal-only change of 3.0 that holds the counter copies and the apply
 sample through a compute reset. `acq_bank_h7` has seven hypotheses and eight SRAMs at 136 MHz. It
-is release 4.0 (commit 4040d02), whose RTL froze at commit 52f86cf.
+is release 4.0, signed off on a clean checkout of commit 6b0ba48, whose design is that of commit
+4040d02 and whose RTL froze at commit 52f86cf.
 
 <img src="doc/images/acq_bank_units.png" width="600" alt="acq_bank routed cells coloured by unit">
 
@@ -24,10 +25,10 @@ the SRAM of h6 on the queue SRAM (`doc/images/acq_bank_h7_routed.png`).
 
 The table gives each target of the specification against the current releases. Release 3.1's
 figures come from the clean-checkout sign-off of commit e77a057 (run 37), and release 4.0's from
-that of commit 4040d02 (run 49) with its release run (run 50). Runs are recorded in `runs/`, and
+that of commit 6b0ba48 (run 49) with its release run (run 50). Runs are recorded in `runs/`, and
 the release notes give releases 1.0 to 3.0.
 
-| Target | Limit | 3.1, 160 MHz (e77a057, run 37) | 3.1, 136 MHz (e77a057, run 37) | 4.0, `acq_bank_h7`, 136 MHz (4040d02, runs 49 and 50) |
+| Target | Limit | 3.1, 160 MHz (e77a057, run 37) | 3.1, 136 MHz (e77a057, run 37) | 4.0, `acq_bank_h7`, 136 MHz (6b0ba48, runs 49 and 50) |
 |---|---|---|---|---|
 | Throughput | 32 cycles per sample | 32.00 | 32.00 | 32.00 |
 | Detection latency | 84 cycles | 73 | 73 | 73 |
@@ -44,12 +45,13 @@ the release notes give releases 1.0 to 3.0.
 | Two hypotheses enabled (of six, of seven for 4.0) | 45% of full load | 44.1% (12.759 mW) | 44.1% (10.878 mW) | 39.7% (11.149 mW) |
 | Static IR drop | 3% per rail | 0.109% | 0.092% | 0.073% |
 | DRC, LVS, antennas, router | none | 0, pass, 0, 0 | 0, pass, 0, 0 | 0, pass, 0, 0 |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 100% / 95.0% |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 95.0% | 96.7% / 95.0% | 96.7% / 95.0% |
 | Line and branch coverage | 90% | 99.3% / 97.6% | 99.3% / 97.6% | 99.3% / 97.6% |
 | Sign-off command | SIGNOFF PASS | pass (runs 37, 38, 44, 49) | pass (runs 37, 38, 44, 49) | pass (runs 49, 50) |
 
 Power is at the typical corner with the testbench's activity. Mutants count the project's extra
-benches, and the locked testbench alone catches 93.3% and 80.0%.
+benches, and the locked testbench alone catches 93.3% and 80.0% (3.1) and 93.3% and 85.0%
+(4.0, run 50).
 
 ## Closed and open
 
@@ -68,10 +70,14 @@ a compute reset (review table, R28), with a bench that fails on release 3.0 (`ma
 - Mutant survivors 8 and 95 change no output, and the staging change of release 3.0 has no
   equivalence proof against its release 2.0 form.
 
-Release 4.0 (`acq_bank_h7`) is signed off: the clean-checkout `make signoff` gave SIGNOFF PASS
-with every project check passing (run 49), and so did its release run (run 50), with
-`signoff/pending` empty. It closes the findings on its first full pass (review table, section 7):
-the clock insertion, now 2.294 ns against 2.5 ns with taps on the trunk and a trunk that forks round
+Release 4.0 (`acq_bank_h7`) is signed off: on a clean checkout all five configurations gave
+SIGNOFF PASS (run 49), and so did the derivative's release run (run 50), with `signoff/pending`
+empty. That `make signoff` still ended with exit 2. Its last step ran the derivative's checks and
+hand-off folder in two makes side by side, which wrote the routed power reports at once, and the
+hand-off found one half written. Commit 13f5095 runs them one after the other, and both passed in
+that build at 13f5095; a whole clean `make signoff` at that commit has not been run (review
+table, F14). It closes the findings on its first full pass (review table, section 7): the clock
+insertion, now 2.294 ns against 2.5 ns with taps on the trunk and a trunk that forks round
 the spine's SRAM pair (run 45); the clock report's fast corner; the gcell edges over capacity at
 global routing, now none, with the cell density held round the pair's west end (run 46); the
 shared-logic figure, which had counted h6's slice (run 47); mutant survivor 8, which the frame
@@ -80,8 +86,10 @@ defaults; and its hand-off folder (`make h7-handoff`). Open in release 4.0:
 
 - The shared logic takes 20.1% of full load against the plan's allowance of 17.5%, as in release
   3.0; the growth follows from the design (run 47).
-- Mutant survivor 95 survives the sign-off's mutant check, since no two-state input shows it; the
-  project's four-state check catches it (`make xcheck-fails`, run 48).
+- Mutant survivors 95 and 28 survive the sign-off's mutant check. No two-state input shows 95,
+  which the project's four-state check catches (`make xcheck-fails`, run 48), and no input shows
+  28, slice 4's fill count reset to 16, since the apply that enables a slice clears the count
+  first (run 49, section 3).
 - Hold slack at the fast corner is +0.036 ns, and the code bus's first leg runs about 2,070 um
   between registers (run 41), with positive slack.
 - The layout items of release 3.1 above: no fill, scaled SPEF corners, no OCV derate in the
@@ -99,8 +107,8 @@ It runs the sign-off command's lock, design, bench, coverage and mutant checks o
 lock, design and bench checks of both release 3.1 grades and of `acq_bank_h7`, with early checks
 on the derivative's synthesized netlist, the flow through scan stitching and the spare cells with
 the floorplan and scan check, the equivalence proof of the stitched netlist against the RTL, and
-the early sign-off checks on the stitched layout. From a clean checkout it took 453 s at commit
-4040d02 (run 49).
+the early sign-off checks on the stitched layout. From a clean checkout it took 808 s at commit
+13f5095 (run 49, section 5).
 
 `make signoff` rebuilds everything from a clean checkout: release 3.0 to GDS at 6.25 ns with its
 views and checks and the sign-off of both grades, release 3.1's ECO on that routed database and
