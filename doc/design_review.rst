@@ -625,13 +625,14 @@ which came from its clean-checkout sign-off (run 49) and stay open as their rows
      - A script compared every figure and run reference of the old README with the new README and
        the release notes, and found none missing.
    * - F13
-     - The clean-checkout sign-off's mutant draw of ``acq_bank_h7`` holds survivor 28, slice 4's
-       fill count reset to 16 in place of 0, which run 48's draw did not hold. Its proof of
-       equivalence ended without a verdict in both runs of that build.
+     - The clean-checkout sign-off's mutant check of ``acq_bank_h7`` keeps mutant 28, slice 4's
+       fill count reset to 16 in place of 0, as a survivor, where run 48's set it aside. Its
+       analysis ended without a verdict in both runs of that build, each beside another
+       sign-off.
      - low
      - None in the design: no input shows it, since a slice is enabled only by an apply, whose
        restart clears the fill count before the slice's first enabled frame. Listed as a
-       survivor; the cause of the two draws' difference was not found.
+       survivor. Run alone, the same check sets it aside by rule (run 49, section 3).
      - Open. Run 49, section 3, with the sequences that ran it (every testbench and extra bench
        run, slice 4 enabled in the full-load and partial runs); mutants 96.7% / 95.0% (run 49)
        and 93.3% / 85.0% for the testbench alone (run 50).

@@ -715,8 +715,9 @@ Open:
   shows it. The project's four-state check catches it (``make xcheck-fails``, run 48).
 * Mutant survivor 28 (slice 4's fill count reset to 16 in place of 0) survives the sign-off's
   mutant check of run 49, where its proof of equivalence ended without a verdict. No input shows
-  it, since the apply that enables a slice restarts its fill count first (run 49, section 3). Run
-  48's draw did not hold it, and the cause of that difference was not found.
+  it, since the apply that enables a slice restarts its fill count first (run 49, section 3). With
+  only CI running beside it the same check sets it aside by rule and catches 30 of 30, as in run
+  48; under run 49's load its analysis left no verdict.
 * The clean-checkout ``make signoff`` of run 49 ended with exit 2 after all five sign-offs had
   passed: the derivative's checks and hand-off folder ran side by side and the hand-off read a
   power report half written. 13f5095 runs them one after the other, and both passed in run 49's

@@ -102,12 +102,21 @@ run of the derivative listed::
    survivor 28 (all): acq_filter_slice.sv:154: bit 4 of a constant inverted in 'if (rst) begin',
    in the logic of g_slice[4].u_slice.fill_count (Yosys's $mux, pin B, bit 4 of 9)
 
-Run 48's draw on a3a5714 caught 30 of 30 with one mutant set aside and one proved equivalent; this
-one caught 29 of 30 with one proved equivalent and none set aside, on the same RTL. The sign-off's
-proof that a mutant changes no output ran for mutant 28 under a limit of 20 s of CPU time and left
-an empty log (``mutants/proofs/proof28.log``) in this run and in run 50, so the mutant counts as
-a survivor. Why run 48's draw differs was not found: its mutant list was not kept, and its build
-folder had another path, which the mutants' source names carry.
+The sign-off's proof that a mutant changes no output left an empty log for mutant 28
+(``mutants/proofs/proof28.log``) in this run and in run 50, each with another sign-off running
+beside it, so the mutant counts as a survivor. A probe after the run, on a fresh clone of 05f016e
+with another build folder and only CI running beside it, repeated the check alone::
+
+   signoff run signoff/acq_bank_h7.toml --only mutants -j 4 --out build/signoff/h7_mut_probe
+   note: all: set aside by rule, without proof, and redrawn: 28. Each changes only a RAM's idle
+   pins, unused reads or order of words, or scan mode
+   PASS  mutants      2 of 2 items passed, 500 s
+
+It drew the same 30 mutants with the same changes, set mutant 28 aside and drew mutant 31 in its
+place, which the benches catch (``pipeline_busy`` of slice 4 stuck), so it gave 100% (30 of 30)
+and 95.0%, as run 48 did. Its proof log there holds a verdict. On the same inputs, then, the
+mutant's verdict depends on whether the sign-off's analysis of it ends within its limit, which it
+did not under the load of runs 49 and 50. The figure recorded for release 4.0 is run 49's, 96.7%.
 
 The mutant resets slice 4's fill count to 16 in place of 0, so that, left alone, the slice would
 call itself filled after 494 frames in place of 510. No input that the specification allows can
@@ -206,5 +215,5 @@ CI runs, and the run is not counted.
   same GDS (integration notes, section 9), where the block fails the global minimum densities for
   want of fill, as release 3.1 did in run 39.
 * The equivalence proof for mutant 28 was not repeated outside the sign-off, since its netlist
-  is not kept.
+  is not kept; the probe of section 3 ran the sign-off's whole mutant check once more.
 * The derivative's power at 160 MHz was not measured: it has one grade, 136 MHz.

@@ -89,7 +89,8 @@ defaults; and its hand-off folder (`make h7-handoff`). Open in release 4.0:
 - Mutant survivors 95 and 28 survive the sign-off's mutant check. No two-state input shows 95,
   which the project's four-state check catches (`make xcheck-fails`, run 48), and no input shows
   28, slice 4's fill count reset to 16, since the apply that enables a slice clears the count
-  first (run 49, section 3).
+  first. Run with only CI beside it, the same check sets 28 aside and gives 100% (run 49,
+  section 3).
 - Hold slack at the fast corner is +0.036 ns, and the code bus's first leg runs about 2,070 um
   between registers (run 41), with positive slack.
 - The layout items of release 3.1 above: no fill, scaled SPEF corners, no OCV derate in the
