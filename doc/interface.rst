@@ -193,6 +193,10 @@ The snapshot is then complete.
 Counting goes on during a snapshot. The copy of SAMPLES counts the samples accepted up to and
 including the take edge. The copy of DESCRIPTORS counts the descriptors transferred before the
 take edge, because each transfer at ``m_axis`` is registered once before it reaches its counter.
+The k-th candidate of a lag (k = 1, 2, ...) is counted in DETECTIONS on an edge from D + k + 1 to
+D + 2k, where D is the edge on which ``det_flag`` rises for that lag. A dropped candidate is
+counted in DROPS one edge later. Each of the two copies includes the candidates counted up to and
+including the take edge.
 
 The compute side holds its copies from E until it takes the next request, through a compute reset
 too. It takes a new request only after the fabric side has completed or dropped the previous one,
@@ -233,11 +237,12 @@ Next request rises, at the earliest                acknowledge's fall,         3
                                                    ``hclk`` edges
 =================================================  ==========================  ==========  ============
 
-The load edge L is the take edge itself if a sample is accepted on it or the sample port has been
-idle, and otherwise the edge of the next accepted sample (specification, section 3.2). The next
-request rises at the later of that earliest edge and the edge that ends the next write's data phase.
-A compute reset changes none of these counts for a handshake that completes. It only decides
-whether the handshake completes (section 5.1).
+The load edge L is the take edge itself if a sample is accepted on it or the sample port is idle,
+and otherwise the first later edge at which either holds. The port is idle at an edge when no
+sample was accepted on the 64 ``clk`` edges before it, or none since the compute reset
+(specification, section 3.2). The next request rises at the later of that earliest edge and the
+edge that ends the next write's data phase. A compute reset changes none of these counts for a
+handshake that completes. It only decides whether the handshake completes (section 5.1).
 
 5 Resets
 ========
@@ -262,7 +267,7 @@ still complete on R itself: a sample taken on R is discarded with the frame in p
 descriptor taken on R has left the block.
 
 The fabric registers keep their values. STATUS.compute reset follows the compute reset through a
-two-stage synchronizer, and clears two ``hclk`` cycles after the synchronized reset has ended.
+two-stage synchronizer, and clears two ``hclk`` cycles after that synchronizer's output has fallen.
 While it is set, a pending apply or snapshot is dropped (its busy bit clears without an
 acknowledge), counters valid clears, APPLY and SNAPSHOT writes get ERROR, and every other access
 completes normally. After the reset, the compute side ignores a request that it finds already high
@@ -328,6 +333,14 @@ was pending is dropped; its acknowledge, if one comes, is ignored. APPLIED_SAMPL
 registers read 0 after a fabric reset, like the other fabric registers. The handshakes return to idle
 within four ``hclk`` cycles after both resets have ended.
 
+A fabric reset clears only the two-cycle extension of STATUS.compute reset, and the bit keeps
+showing its synchronizer's output (section 5.1). An APPLY write that the reset cuts in its data
+phase is never loaded, but it has already set apply busy and counts as pending. The configuration
+then clears three ``hclk`` cycles after the reset's first edge, and transfers are held until it
+has. The state before the first fabric reset after power-up is not defined, and whether that reset
+finds an apply pending is free. A transfer just after a first reset of fewer than four ``hclk``
+cycles can therefore be held with wait states, as after a reset with an apply pending.
+
 6 Ordering at shared resources
 ==============================
 
@@ -339,6 +352,10 @@ correct.
 Requests that meet                         Outcome
 ========================================  =====================================================
 Write, then read of the same word          the read returns the written value
+Read on the edge of a hardware update      a read whose address phase ends on the edge on which
+                                           the hardware changes STATUS, APPLIED_SAMPLE or a
+                                           counter register returns the value from before
+                                           that edge
 APPLY, then a configuration write          the write gets ERROR (busy is already set)
 Configuration write, then APPLY            the apply loads the written value
 SNAPSHOT, then counting events             a sample accepted on the take edge is in the copy
@@ -346,6 +363,8 @@ SNAPSHOT, then counting events             a sample accepted on the take edge is
 Queue write and read in one cycle          both happen; the queue never reads a word not yet
                                            written
 Queue full, new candidate                  the new candidate is dropped and counted
+Queue full, candidate as a record leaves   the candidate is dropped and counted, and the room
+                                           that the record makes serves only later candidates
 ``det_flag`` and a full queue              ``det_flag`` pulses regardless
 Compute reset, sample handshake            ``s_axis_tready`` is 0 from the reset edge R, the
                                            third or fourth ``clk`` edge after ``rst_n`` falls

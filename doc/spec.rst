@@ -100,8 +100,9 @@ Each term is (yI cI + yQ cQ) + j (yQ cI - yI cQ). CorrI and CorrQ lie in -4096 t
 The squared magnitude is P(h, n) = CorrI^2 + CorrQ^2, from 0 to 2^25.
 
 Lag n of hypothesis h is valid when h is enabled for sample n and every sample of its window was
-derotated since the hypothesis's last restart, that is n >= r(h) + 510. A lag that is not valid has
-no defined correlation; wherever its value is used below it counts as 0::
+derotated since the hypothesis's last restart, that is, sample n comes at least 510 samples after
+sample r(h), whatever the wrap of the sample count. A lag that is not valid has no defined
+correlation; wherever its value is used below it counts as 0::
 
     P'(h, n) = P(h, n) if lag n of h is valid, else 0
 
@@ -202,10 +203,11 @@ field is the same in both.
 --------------------------------------
 
 ``det_flag`` pulses for one cycle once for every lag with at least one candidate. Candidates wait
-in the detection queue, which holds 32. A candidate found while the queue is full is dropped and
-counted; ``det_flag`` still pulses for its lag. The descriptors that leave the block are therefore
-the candidates of section 2.6 in order, less those dropped, and the drop count equals the number
-missing.
+in the detection queue, which holds 32. The estimator and the two output registers of the
+descriptor port hold three more, so the block can hold 35 candidates in all while ``m_axis_tready``
+is low. A candidate found while the queue is full is dropped and counted; ``det_flag`` still pulses
+for its lag. The descriptors that leave the block are therefore the candidates of section 2.6 in
+order, less those dropped, and the drop count equals the number missing.
 
 The block counts, modulo 2^32, accepted samples, candidates found (dropped ones included), dropped
 candidates, and descriptors accepted at ``m_axis``. The counters are read through a snapshot
@@ -227,13 +229,13 @@ values (every hypothesis disabled).
 -----------------------------
 
 An APPLY takes effect at a sample boundary, the apply sample s, which is recorded in the
-APPLIED_SAMPLE register:
+APPLIED_SAMPLE register. The sample port is idle at a ``clk`` edge when no sample was accepted on
+the 64 edges before it, or none since the compute reset. The working copy is loaded on the edge on
+which the request arrives if a sample is accepted on it or the port is idle, and otherwise on the
+first later edge at which either holds:
 
-- While samples are being processed, the working copy is loaded on the edge at which the next
-  sample is accepted, and s is that sample's count. No cycle is lost.
-- When no sample has been accepted for 64 cycles, or none since the compute reset, the working
-  copy is loaded as soon as the request arrives, and s is the count of the next sample to be
-  accepted.
+- If a sample is accepted on the load edge, s is that sample's count. No cycle is lost.
+- Otherwise the port is idle, and s is the count of the next sample to be accepted.
 
 Samples from s on are processed under the new configuration. At the apply, every hypothesis whose
 step or enable changed is restarted: r(h) = s, so its phase starts again at 0 with sample s, and
