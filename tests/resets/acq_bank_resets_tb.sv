@@ -1,6 +1,6 @@
 // ============================================================================
 // acq_bank_resets_tb.sv
-// Compute resets across the apply and snapshot handshakes
+// Compute and fabric resets across the handshakes
 // ============================================================================
 
 `timescale 1ns/1ps
@@ -384,6 +384,17 @@ module acq_bank_resets_tb;
     bit     reset_bit_at [];
     longint hclk_time    [];
 
+    // Fabric reset as each hclk edge sees it, and the one placed after a
+    // request edge Q: low on fabric_cycles edges from Q + fabric_delay, then
+    // the same write in the first address phase after it
+    bit          fabric_reset_at [];
+    int          fabric_delay       = 0;
+    int          fabric_cycles      = 0;
+    longint      fabric_reset_edge  = 0;
+    longint      rewrite_edge       = 0;
+    longint      rewrite_taken_edge = 0;
+    logic [11:0] rewrite_address    = '0;
+
     function automatic bit reset_bit_next();
         return status_sync[0] | status_sync[1] | status_tail[0];
     endfunction
@@ -479,6 +490,17 @@ module acq_bank_resets_tb;
     string       resolution_text [2];
     int          window_reads    = 0;
 
+    // In the fabric reset runs a completed handshake may give the count of
+    // any take or load edge from the third clk edge after its own Q until
+    // it completes. Indexed by is_apply.
+    bit          fabric_runs       = 1'b0;
+    int          applied_reads     = 0;
+    bit          window_empty  [2];
+    bit          window_failed [2];
+    longint      window_low    [2];
+    longint      window_high   [2];
+    string       window_text   [2];
+
     // Statistics of the placements
     int completed_before_reset = 0;
     int completed_in_window    = 0;
@@ -487,6 +509,12 @@ module acq_bank_resets_tb;
     int first_accesses         = 0;
     int edge_samples           = 0;
     int phase_count            = 0;
+    int length_count [4]       = '{0, 0, 0, 0};
+    int abandoned_count        = 0;
+    int completed_after        = 0;
+    int held_count             = 0;
+    int visible_count          = 0;
+    int mismatch_trials        = 0;
 
     function automatic bus_op_t poll_op(longint evaluate_edge);
         bus_op_t op;
@@ -525,6 +553,20 @@ module acq_bank_resets_tb;
     // never changes unseen.
     function automatic bus_op_t next_op(longint evaluate_edge);
         bit idle;
+        if (rewrite_edge != 0) begin
+            if (evaluate_edge == rewrite_edge) begin
+                rewrite_edge       = 0;
+                rewrite_taken_edge = evaluate_edge;
+                first_accesses++;
+                return write_op(rewrite_address, 32'h1, ROLE_FIRST_ACCESS, evaluate_edge);
+            end
+            if (evaluate_edge > rewrite_edge) begin
+                fail("bench: the write after the fabric reset missed the first address phase");
+                rewrite_edge = 0;
+            end
+            return poll_op(evaluate_edge);
+        end
+
         idle = address_op.kind == OP_POLL && known_edge == evaluate_edge - 2 &&
                known_status[STATUS_APPLY_BUSY] == 1'b0 && known_status[STATUS_SNAPSHOT_BUSY] == 1'b0;
         if (!idle) begin
@@ -573,6 +615,34 @@ module acq_bank_resets_tb;
         status_sync[1] = status_sync[0];
         status_sync[0] = compute_reset;
 
+        // Fabric reset: the handshakes drop and the registers clear
+        fabric_reset_at[hclk_edges] = !ahb_hresetn;
+        if (!ahb_hresetn) begin
+            status_tail = '{1'b0, 1'b0};
+            if (apply_request.outstanding) begin
+                resolve(1'b1, 1'b0, hclk_edges);
+            end
+            if (snapshot_request.outstanding) begin
+                resolve(1'b0, 1'b0, hclk_edges);
+            end
+            enable_value    = 0;
+            factor_value    = 32'h0000_0800;
+            step_value      = 0;
+            applied_low     = 0;
+            applied_high    = 0;
+            window_empty[1]  = 1'b0;
+            window_failed[1] = 1'b0;
+            window_low[1]    = 0;
+            window_high[1]   = 0;
+            window_text[1]   = "expected 0 after a fabric reset";
+        end
+        if (fabric_reset_edge > 0) begin
+            ahb_hresetn <= !(hclk_edges + 1 >= fabric_reset_edge && hclk_edges + 1 < fabric_reset_edge + fabric_cycles);
+            if (hclk_edges + 1 >= fabric_reset_edge + fabric_cycles) begin
+                fabric_reset_edge = 0;
+            end
+        end
+
         if (master_enable) begin
             ahb_hsel      <= address_op.active;
             ahb_htrans    <= address_op.active ? 2'b10 : 2'b00;
@@ -591,8 +661,14 @@ module acq_bank_resets_tb;
                 fail($sformatf("twins differ on the response: hreadyout %b/%b, hresp %b/%b",
                                status_hreadyout, counter_hreadyout, status_hresp, counter_hresp));
             end
+            // A transfer whose address or data phase ends on a fabric reset
+            // edge is abandoned. The level set here is the next edge's.
             if (data_op.active && ready) begin
-                complete(data_op);
+                if (ahb_hresetn && !fabric_reset_at[data_op.evaluate_edge]) begin
+                    complete(data_op);
+                end else begin
+                    abandoned_count++;
+                end
                 data_op.active = 1'b0;
             end
             if (ready) begin
@@ -622,9 +698,12 @@ module acq_bank_resets_tb;
         end
     endfunction
 
+    // Called in the last cycle of the data phase, which ends on the next edge
     function automatic void complete_write(bus_op_t op);
-        bit expect_error;
-        bit is_handshake;
+        bit     expect_error;
+        bit     is_handshake;
+        longint request_edge;
+        request_edge = hclk_edges + 1;
         is_handshake = op.status_address == ADDRESS_APPLY || op.status_address == ADDRESS_SNAPSHOT;
         expect_error = is_handshake && reset_bit_at[op.evaluate_edge];
         if (status_hresp !== expect_error) begin
@@ -633,7 +712,12 @@ module acq_bank_resets_tb;
                            reset_bit_at[op.evaluate_edge]));
         end
         if (op.role == ROLE_PLACEMENT) begin
-            placement_request_edge = op.evaluate_edge + 1;
+            placement_request_edge = request_edge;
+            if (fabric_delay > 0) begin
+                fabric_reset_edge = request_edge + fabric_delay;
+                rewrite_edge      = fabric_reset_edge + fabric_cycles;
+                fabric_delay      = 0;
+            end
         end
         if (op.role == ROLE_CONFIG || op.role == ROLE_SECOND || op.role == ROLE_PLACEMENT) begin
             write_done  = 1'b1;
@@ -644,7 +728,7 @@ module acq_bank_resets_tb;
             request                   = '{role: ROLE_NONE, default: 0};
             request.outstanding       = 1'b1;
             request.issue_clk_edge    = op.issue_clk_edge;
-            request.request_hclk_edge = op.evaluate_edge + 1;
+            request.request_hclk_edge = request_edge;
             request.role              = op.role;
             if (op.status_address == ADDRESS_APPLY) begin
                 apply_request = request;
@@ -703,6 +787,11 @@ module acq_bank_resets_tb;
             expected[STATUS_APPLY_BUSY]    = !reset_before && (apply_write || expected[STATUS_APPLY_BUSY]);
             expected[STATUS_SNAPSHOT_BUSY] = !reset_before && (snapshot_write || expected[STATUS_SNAPSHOT_BUSY]);
             expected[STATUS_VALID]         = !reset_before && expected[STATUS_VALID];
+            if (fabric_reset_at[e]) begin
+                expected[STATUS_APPLY_BUSY]    = 1'b0;
+                expected[STATUS_SNAPSHOT_BUSY] = 1'b0;
+                expected[STATUS_VALID]         = 1'b0;
+            end
         end
         if (known_edge == 0 || edge_index - 1 < known_edge) begin
             expected = status[3:0];
@@ -710,7 +799,11 @@ module acq_bank_resets_tb;
 
         // Last edge, where a handshake can end
         reset_before = reset_bit_at[edge_index - 1];
-        if (known_edge > 0 && edge_index - 1 >= known_edge) begin
+        if (fabric_reset_at[edge_index - 1]) begin
+            if (status[STATUS_APPLY_BUSY] || status[STATUS_SNAPSHOT_BUSY] || status[STATUS_VALID]) begin
+                fail($sformatf("STATUS shows %s after a fabric reset", status_text(status[3:0])));
+            end
+        end else if (known_edge > 0 && edge_index - 1 >= known_edge) begin
             apply_write    = apply_request.outstanding && apply_request.request_hclk_edge == edge_index;
             snapshot_write = snapshot_request.outstanding && snapshot_request.request_hclk_edge == edge_index;
             if (reset_before) begin
@@ -835,11 +928,47 @@ module acq_bank_resets_tb;
                 end
             end
         end
+        if (completed && fabric_runs) begin
+            set_window(is_apply, request.request_clk_edge, decision_clk);
+        end
         if (is_apply) begin
             apply_request = request;
         end else begin
             snapshot_request = request;
         end
+    endfunction
+
+    // first_edge is the first clk edge after Q. An apply records the count
+    // before its load edge.
+    function automatic void set_window(bit is_apply, longint first_edge, longint decision_clk);
+        longint earliest;
+        string  edge_name;
+        earliest  = first_edge + 2;
+        edge_name = is_apply ? "load" : "take";
+        window_empty[is_apply]  = earliest > decision_clk;
+        window_failed[is_apply] = 1'b0;
+        if (window_empty[is_apply]) begin
+            window_text[is_apply] = $sformatf("expected none, as it completed %0d clk edges after its own Q, before its earliest %s edge 3",
+                                              decision_clk - first_edge + 1, edge_name);
+        end else begin
+            window_low[is_apply]  = count_through[earliest - is_apply];
+            window_high[is_apply] = count_through[decision_clk - is_apply];
+            window_text[is_apply] = $sformatf("expected %0d to %0d, from %s edges 3 to %0d clk edges after its own Q",
+                                              window_low[is_apply], window_high[is_apply], edge_name,
+                                              decision_clk - first_edge + 1);
+        end
+    endfunction
+
+    // Every read until the next completion sees the same value, so each
+    // completion is reported once
+    function automatic bit outside_window(bit is_apply, logic [31:0] value);
+        bit outside;
+        outside = window_empty[is_apply] || value < window_low[is_apply] || value > window_high[is_apply];
+        if (outside && !window_failed[is_apply]) begin
+            window_failed[is_apply] = 1'b1;
+            return 1'b1;
+        end
+        return 1'b0;
     endfunction
 
     function automatic void check_value(logic [11:0] address, logic [31:0] value, logic [3:0] status);
@@ -852,7 +981,12 @@ module acq_bank_resets_tb;
                 end
             end
             ADDRESS_SAMPLES : begin
-                if (readable) begin
+                if (readable && fabric_runs) begin
+                    window_reads++;
+                    if (outside_window(1'b0, value)) begin
+                        fail($sformatf("SAMPLES read %0d, %s", value, window_text[0]));
+                    end
+                end else if (readable) begin
                     window_reads++;
                     if (value != 32'(copy_samples)) begin
                         fail($sformatf("SAMPLES read %0d while counters valid is set, expected %0d; %s",
@@ -869,7 +1003,12 @@ module acq_bank_resets_tb;
                 end
             end
             ADDRESS_APPLIED : begin
-                if (value != 32'(applied_low) && value != 32'(applied_high)) begin
+                if (fabric_runs) begin
+                    applied_reads++;
+                    if (outside_window(1'b1, value)) begin
+                        fail($sformatf("APPLIED_SAMPLE reads %0d, %s", value, window_text[1]));
+                    end
+                end else if (value != 32'(applied_low) && value != 32'(applied_high)) begin
                     fail($sformatf("APPLIED_SAMPLE reads %0d, expected %0d; %s", value, applied_low, resolution_text[1]));
                 end
             end
@@ -1044,6 +1183,33 @@ module acq_bank_resets_tb;
     // Placements
     // ========================================================================
 
+    // hclk to its phase, for a write in the next cycle. With samples
+    // streaming every 32 edges, the alignment puts the next one
+    // sample_offset edges after the edge that takes the request.
+    task automatic align_hclk(longint phase_ps, bit streaming, int sample_offset);
+        align_edge_min = 0;
+        if (streaming) begin
+            longint previous;
+            longint take_lead;
+            previous = last_handshake;
+            while (last_handshake == previous) begin
+                @(posedge clk);
+            end
+            take_lead      = (phase_ps + 3 * HCLK_PS + clock_ps - 1) / clock_ps + 2;
+            align_edge_min = last_handshake + 32 - take_lead - sample_offset;
+        end
+        align_phase_ps = phase_ps;
+        align_pending  = 1'b1;
+        wait (!align_pending);
+    endtask
+
+    function automatic void check_request_edge(longint request_ps);
+        if (hclk_time[placement_request_edge] != request_ps) begin
+            fail($sformatf("bench: the placement's request edge at %0d ps is not at %0d ps",
+                           hclk_time[placement_request_edge], request_ps));
+        end
+    endfunction
+
     // One compute reset placed against one handshake. The hclk edge after
     // the alignment is edge 0; the write's address phase follows it, and the
     // request level rises on the edge that ends its data phase, 3 hclk
@@ -1071,23 +1237,7 @@ module acq_bank_resets_tb;
             pause_source();
         end
 
-        // hclk to its phase, then the write in the next cycle. With samples
-        // streaming every 32 edges, the alignment puts the next one
-        // sample_offset edges after the edge that takes the request.
-        align_edge_min = 0;
-        if (mode == MODE_STREAM) begin
-            longint previous;
-            longint take_lead;
-            previous = last_handshake;
-            while (last_handshake == previous) begin
-                @(posedge clk);
-            end
-            take_lead      = (phase_ps + 3 * HCLK_PS + clock_ps - 1) / clock_ps + 2;
-            align_edge_min = last_handshake + 32 - take_lead - sample_offset;
-        end
-        align_phase_ps = phase_ps;
-        align_pending  = 1'b1;
-        wait (!align_pending);
+        align_hclk(phase_ps, mode == MODE_STREAM, sample_offset);
         request_ps    = align_hclk_ps + 3 * HCLK_PS;
         fall_time     = clk_edge_ps(align_edge) + fall_ps;
         context_text  = $sformatf("%s placement %0d: rst_n falls %0.3f ns from the request edge, low %0d cycles",
@@ -1129,10 +1279,7 @@ module acq_bank_resets_tb;
             fail($sformatf("%s busy never cleared", name));
             finish_test();
         end
-        if (hclk_time[placement_request_edge] != request_ps) begin
-            fail($sformatf("bench: the placement's request edge at %0d ps is not at %0d ps",
-                           hclk_time[placement_request_edge], request_ps));
-        end
+        check_request_edge(request_ps);
         source_enable = 1'b1;
 
         // The reset is seen and ends; the first access after it is a
@@ -1252,6 +1399,18 @@ module acq_bank_resets_tb;
     // Late load
     // ========================================================================
 
+    // Random code, evenly spaced steps
+    task automatic configure(logic [31:0] factor, logic [31:0] enable);
+        for (int i = 0; i < 16; i++) begin
+            bus_write(ADDRESS_CODE + 12'(4 * i), next_random(data_state), ROLE_CONFIG);
+        end
+        for (int h = 0; h < HYPOTHESES; h++) begin
+            bus_write(ADDRESS_STEP + 12'(4 * h), 32'((h * 8192) & 24'hFF_FFFF), ROLE_CONFIG);
+        end
+        bus_write(ADDRESS_FACTOR, factor, ROLE_CONFIG);
+        bus_write(ADDRESS_ENABLE, enable, ROLE_CONFIG);
+    endtask
+
     // An APPLY that enables every hypothesis with factor 0 is dropped by a
     // short compute reset that ends while its request is still high. The
     // working copy must stay at its reset value, so that over the next
@@ -1259,14 +1418,7 @@ module acq_bank_resets_tb;
     task automatic late_load();
         longint phase_ps;
         context_text = "late load setup";
-        for (int i = 0; i < 16; i++) begin
-            bus_write(ADDRESS_CODE + 12'(4 * i), next_random(data_state), ROLE_CONFIG);
-        end
-        for (int h = 0; h < HYPOTHESES; h++) begin
-            bus_write(ADDRESS_STEP + 12'(4 * h), 32'((h * 8192) & 24'hFF_FFFF), ROLE_CONFIG);
-        end
-        bus_write(ADDRESS_FACTOR, 32'h0, ROLE_CONFIG);
-        bus_write(ADDRESS_ENABLE, 32'((1 << HYPOTHESES) - 1), ROLE_CONFIG);
+        configure(32'h0, 32'((1 << HYPOTHESES) - 1));
         phase_ps = clock_ps / 3 + 7;
         placement(ADDRESS_APPLY, placements, phase_ps,
                   clock_ps / 8 + (phase_ps + 3 * HCLK_PS - 3 * clock_ps) / (clock_ps / 2) * (clock_ps / 2),
@@ -1290,6 +1442,120 @@ module acq_bank_resets_tb;
     endtask
 
     // ========================================================================
+    // Fabric reset placements
+    // ========================================================================
+
+    // The placement's request rises on Q, 3 hclk periods after the aligned
+    // edge, and the fabric reset drops it. Most resets last one cycle,
+    // because only then can the next request rise just as the dropped
+    // request's acknowledge reaches hclk. The sample offset puts a sample
+    // after the dropped take edge, so that a copy of its counts differs from
+    // any that the next request may return.
+    int trials             = 900;
+    int fabric_lengths [6] = '{1, 1, 1, 1, 2, 3};
+
+    task automatic fabric_placement(logic [11:0] address, int index, longint phase_ps, int delay, int cycles,
+                                    int sample_offset);
+        bit       is_apply;
+        string    name;
+        int       errors_before;
+        int       drops_before;
+        int       guard;
+        longint   request_ps;
+        longint   dropped_take;
+        longint   earliest_take;
+        request_t request;
+
+        is_apply = address == ADDRESS_APPLY;
+        name     = is_apply ? "apply" : "snapshot";
+        align_hclk(phase_ps, 1'b1, sample_offset);
+        request_ps    = align_hclk_ps + 3 * HCLK_PS;
+        context_text  = $sformatf("%s placement %0d: hclk %0.3f ns after clk, fabric reset on hclk edges Q+%0d to Q+%0d, sample %0d clk edges after the dropped take edge",
+                                  name, index, real'(phase_ps) / 1000.0, delay, delay + cycles - 1, sample_offset);
+        errors_before = error_count;
+        drops_before  = dropped_count;
+        poll_register = is_apply ? ADDRESS_APPLIED : ADDRESS_SAMPLES;
+        length_count[cycles]++;
+
+        // The write, the reset after its Q and the same write after that
+        fabric_delay    = delay;
+        fabric_cycles   = cycles;
+        rewrite_address = address;
+        if (is_apply) begin
+            apply_request.resolved = 1'b0;
+        end else begin
+            snapshot_request.resolved = 1'b0;
+        end
+        bus_write(address, 32'h1, ROLE_PLACEMENT);
+
+        // Poll until the second write's handshake ends
+        for (guard = 0; guard < POLL_LIMIT; guard++) begin
+            request = is_apply ? apply_request : snapshot_request;
+            if (request.role == ROLE_FIRST_ACCESS && request.resolved) begin
+                break;
+            end
+            @(posedge hclk);
+        end
+        if (guard == POLL_LIMIT) begin
+            fail($sformatf("the %s written after the fabric reset never completed", name));
+            finish_test();
+        end
+        check_request_edge(request_ps);
+        if (dropped_count == drops_before) begin
+            fail($sformatf("the %s written before the fabric reset ended without it", name));
+        end
+        if (!request.completed) begin
+            fail($sformatf("the %s written after the fabric reset was dropped", name));
+        end else begin
+            completed_after++;
+        end
+        if (request.request_hclk_edge > rewrite_taken_edge + 1) begin
+            held_count++;
+        end
+
+        // A copy of the dropped request's counts is outside the window when
+        // a sample comes between the two take edges
+        dropped_take  = clk_edges_before(hclk_time[placement_request_edge]) + 3;
+        earliest_take = clk_edges_before(hclk_time[request.request_hclk_edge]) + 3;
+        if (count_through[earliest_take - is_apply] > count_through[dropped_take - is_apply]) begin
+            visible_count++;
+        end
+
+        wait_hclk(4);
+        read_all();
+        if (error_count > errors_before) begin
+            mismatch_trials++;
+        end
+        context_text = $sformatf("configuration after %s placement %0d", name, index);
+        configure(32'(next_random(data_state) & 16'hFFFF), 32'h0);
+        context_text = "between placements";
+    endtask
+
+    // Each placement has its own hclk phase, spread over the clk period by
+    // a step near the golden section and clear of every clk edge
+    task automatic fabric_sweep(logic [11:0] address);
+        longint step_ps;
+        longint grid;
+        grid    = gcd(HCLK_PS, clock_ps);
+        step_ps = longint'(real'(clock_ps) * 0.618034);
+        while (gcd(step_ps, clock_ps) != 1) begin
+            step_ps++;
+        end
+        source_enable = 1'b1;
+        phase_count   = trials;
+        for (int index = 0; index < trials; index++) begin
+            longint phase_ps;
+            phase_ps = (longint'(index) * step_ps) % clock_ps;
+            if (phase_ps % grid == 0) begin
+                phase_ps++;
+            end
+            fabric_placement(address, index, phase_ps, index % 3 + 1, fabric_lengths[(index / 3) % 6],
+                             address == ADDRESS_APPLY ? index % 5 : index % 7);
+            placements++;
+        end
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
@@ -1299,11 +1565,14 @@ module acq_bank_resets_tb;
         void'($value$plusargs("phases=%d", phases));
         void'($value$plusargs("steps_per_clk=%d", steps_per_clk));
         void'($value$plusargs("report_limit=%d", report_limit));
+        void'($value$plusargs("trials=%d", trials));
+        fabric_runs = test_name inside {"snapshot_fabric_reset", "apply_fabric_reset"};
         count_through = new[longint'(TIME_LIMIT_NS / 5.0) + 16];
         handshake_at  = new[count_through.size()];
         reset_at      = new[count_through.size()];
         reset_bit_at  = new[longint'(TIME_LIMIT_NS / 7.0) + 16];
         hclk_time     = new[reset_bit_at.size()];
+        fabric_reset_at = new[reset_bit_at.size()];
         apply_request    = '{role: ROLE_NONE, default: 0};
         snapshot_request = '{role: ROLE_NONE, default: 0};
         start();
@@ -1313,16 +1582,30 @@ module acq_bank_resets_tb;
                 sweep(ADDRESS_APPLY, 8);
                 late_load();
             end
+            "snapshot_fabric_reset" : fabric_sweep(ADDRESS_SNAPSHOT);
+            "apply_fabric_reset"    : fabric_sweep(ADDRESS_APPLY);
             default          : fail($sformatf("unknown test '%s'", test_name));
         endcase
-        if (entries_checked == 0) begin
-            fail("no compute reset met s_axis_tready high on the edge before R");
+        if (fabric_runs) begin
+            $display("%0d placements at %0d hclk phases, a fabric reset 1 to 3 hclk edges after Q: %0d of one cycle, %0d of two, %0d of three",
+                     placements, phase_count, length_count[1], length_count[2], length_count[3]);
+            $display("%0d completed after the reset, %0d dropped by it, %0d placements with a mismatch",
+                     completed_after, dropped_count, mismatch_trials);
+            $display("%0d completed where a sample between the take edges sets the dropped request's count outside the window",
+                     visible_count);
+            $display("%0d polls, %0d counter reads with counters valid set, %0d APPLIED_SAMPLE reads, %0d transfers abandoned",
+                     polls_checked, window_reads, applied_reads, abandoned_count);
+            $display("%0d placements with the write after the reset held by wait states", held_count);
+        end else begin
+            if (entries_checked == 0) begin
+                fail("no compute reset met s_axis_tready high on the edge before R");
+            end
+            $display("%0d placements at %0d hclk phases and %0d steps per clk period; %0d completed before the reset, %0d completed after it began, %0d dropped",
+                     placements, phase_count, steps_per_clk, completed_before_reset, completed_in_window, dropped_count);
+            $display("%0d polls, %0d counter reads with counters valid set, %0d refused writes in reset, %0d first accesses after it",
+                     polls_checked, window_reads, error_writes, first_accesses);
+            $display("%0d completed handshakes with a sample accepted on the take, copy or load edge", edge_samples);
         end
-        $display("%0d placements at %0d hclk phases and %0d steps per clk period; %0d completed before the reset, %0d completed after it began, %0d dropped",
-                 placements, phase_count, steps_per_clk, completed_before_reset, completed_in_window, dropped_count);
-        $display("%0d polls, %0d counter reads with counters valid set, %0d refused writes in reset, %0d first accesses after it",
-                 polls_checked, window_reads, error_writes, first_accesses);
-        $display("%0d completed handshakes with a sample accepted on the take, copy or load edge", edge_samples);
         finish_test();
     end
 
@@ -1363,6 +1646,7 @@ module acq_bank_resets_tb;
         longint latest;
         longint most;
         longint least;
+        bit     late_allowed;
         handshake_name = is_apply ? "apply" : "snapshot";
         take_edge      = clk_edges_before(hclk_time[request.request_hclk_edge]) + 3;
         if (is_apply) begin
@@ -1378,7 +1662,11 @@ module acq_bank_resets_tb;
         end
         most  = hclk_edges_after(earliest, request.decision_edge);
         least = hclk_edges_after(latest, request.decision_edge);
-        if (least > ACKNOWLEDGE_HCLK_EDGES || most < ACKNOWLEDGE_HCLK_EDGES) begin
+
+        // A request written after a fabric reset rises after Q if the
+        // dropped request's acknowledge is still high, so it may end late.
+        late_allowed = fabric_runs && request.role == ROLE_FIRST_ACCESS;
+        if ((least > ACKNOWLEDGE_HCLK_EDGES && !late_allowed) || most < ACKNOWLEDGE_HCLK_EDGES) begin
             fail($sformatf("%s busy cleared on hclk edge %0d after the acknowledge's clk edge c+%0d, expected edge %0d",
                            handshake_name, most, earliest - take_edge + 2,
                            ACKNOWLEDGE_HCLK_EDGES));
