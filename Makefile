@@ -1139,6 +1139,80 @@ resets-bench-entry-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_EN
 	    $(RESETS_DIR)/early_reset/runs/apply_reset.log
 
 # ============================================================================
+# Fabric reset bench
+# ============================================================================
+
+# Release 3.2 is release 3.1 with the patch that holds transfers after a
+# fabric reset which drops a snapshot, as one which drops an apply already
+# does.
+ECO3       := build/acq_bank_eco3
+ECO3_SRC   := $(ECO3)/src
+ECO3_PATCH := eco/dropped_acknowledge/rtl.patch
+ECO3_RTL   := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
+
+# A fabric reset of one to three cycles drops an apply or snapshot one to
+# three hclk edges after its request rose, and the same write follows in the
+# first address phase after it. These runs of the compute reset bench take
+# each clk period in turn.
+FABRIC_RUNS    := snapshot_fabric_reset apply_fabric_reset
+FABRIC_PERIODS := 6.25 7.35
+
+# $(1) is the make command, $(2) the design's sources and $(3) the name of
+# the work folders, one per clk period in $(4).
+define fabric_resets
+	status=0; \
+	for period in $(4); do \
+	    $(1) --no-print-directory resets-bench RESETS_RUNS="$(FABRIC_RUNS)" RESETS_RTL="$(2)" \
+	        RESETS_WORK=$(3)_$$period CLK_PERIOD=$$period || status=1; \
+	done; \
+	exit $$status
+endef
+
+# The same, on sources that must fail at every period with the snapshot's
+# mismatches. $(5) is the folder of the work folders.
+define fabric_resets_fail
+	for period in $(4); do \
+	    if $(1) --no-print-directory resets-bench RESETS_RUNS="$(FABRIC_RUNS)" RESETS_RTL="$(2)" \
+	        RESETS_WORK=$(3)_$$period CLK_PERIOD=$$period RESETS_ARGS=+report_limit=100000 \
+	        > $(5)/$(3)_$$period.log 2>&1; then \
+	        echo "fabric resets: $(3) passed the bench at $$period ns"; exit 1; \
+	    fi; \
+	    for line in 'SAMPLES read [0-9]*, expected none, as it completed 2 clk edges after its own Q' \
+	        'SAMPLES read [0-9]*, expected [0-9]* to [0-9]*,' 'snapshot busy cleared on hclk edge 0 after'; do \
+	        grep -m1 "MISMATCH $$line" $(5)/$(3)_$$period/snapshot_fabric_reset.log || exit 1; \
+	    done; \
+	    grep -E '^([0-9]+ completed after the reset|resets: )' $(5)/$(3)_$$period.log; \
+	done
+endef
+
+.PHONY: eco3-source fabric-resets-bench fabric-resets-bench-fails
+
+ifeq ($(BUILD),build/acq_bank)
+
+eco3-source: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/design.json: $(RTL) design.json design_160.json $(ECO2_PATCH) $(ECO3_PATCH)
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl design.json design_160.json $(ECO3_SRC)/
+	patch -p1 -s -d $(ECO3_SRC) < $(ECO2_PATCH)
+	patch -p1 -s -d $(ECO3_SRC) < $(ECO3_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/design.json $(ECO3_SRC)/design_160.json
+
+$(ECO3_RTL): $(ECO3_SRC)/design.json
+
+fabric-resets-bench: $(ECO3_RTL) $(RESETS_BENCH)
+	$(call fabric_resets,$(MAKE),$(ECO3_RTL),fabric_release_3_2,$(FABRIC_PERIODS))
+
+# Release 3.1 completes the snapshot written after the reset on the dropped
+# request's acknowledge.
+fabric-resets-bench-fails: $(ECO2_RTL) $(RESETS_BENCH)
+	mkdir -p $(RESETS_DIR)
+	$(call fabric_resets_fail,$(MAKE),$(ECO2_RTL),fabric_release_3_1,$(FABRIC_PERIODS),$(RESETS_DIR))
+
+endif
+
+# ============================================================================
 # Held copy mutants
 # ============================================================================
 
@@ -1281,6 +1355,31 @@ h7-frames-bench: $(H7_SRC)/rtl/acq_bank_h7.sv
 
 h7-resets-bench: $(H7_SRC)/rtl/acq_bank_h7.sv
 	$(H7_MAKE) resets-bench RESETS_RTL="$(H7_RTL)"
+
+# The derivative with the fabric reset patch
+H7ECO1     := build/acq_bank_h7_eco1
+H7ECO1_SRC := $(H7ECO1)/src
+H7ECO1_RTL := $(patsubst $(H7_SRC)/%,$(H7ECO1_SRC)/%,$(H7_RTL))
+
+.PHONY: h7-eco1-source h7-fabric-resets-bench h7-fabric-resets-bench-fails
+
+h7-eco1-source: $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
+
+$(H7ECO1_SRC)/rtl/acq_bank_h7.sv: $(H7_SRC)/rtl/acq_bank_h7.sv $(ECO3_PATCH)
+	rm -rf $(H7ECO1_SRC)
+	mkdir -p $(H7ECO1_SRC)
+	cp -r $(H7_SRC)/rtl $(H7ECO1_SRC)/
+	patch -p1 -s -d $(H7ECO1_SRC) < $(ECO3_PATCH)
+
+$(filter-out $(H7ECO1_SRC)/rtl/acq_bank_h7.sv,$(H7ECO1_RTL)): $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
+
+h7-fabric-resets-bench: $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
+	$(call fabric_resets,$(H7_MAKE),$(H7ECO1_RTL),fabric_release_4_1,7.35)
+
+# Release 4.0 has release 3.1's fault
+h7-fabric-resets-bench-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
+	mkdir -p $(H7)/resets
+	$(call fabric_resets_fail,$(H7_MAKE),$(H7_RTL),fabric_release_4_0,7.35,$(H7)/resets)
 
 endif
 
