@@ -728,7 +728,8 @@ SIGNOFF_JOBS ?= 6
 # The derivative's checks and its hand-off folder run one after the other:
 # each calls its own make of the derivative's layout, and both build the
 # routed power reports, which two makes side by side would write at once.
-signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-h7
+signoff: signoff-136 signoff-160 signoff-eco2-136 signoff-eco2-160 signoff-eco3-136 signoff-eco3-160 signoff-h7 \
+         signoff-h7-eco1
 	status=0; $(MAKE) -k h7-checks || status=1; $(MAKE) h7-handoff || status=1; exit $$status
 
 signoff-checks: gds views handoff xcheck xcheck-fails routed-checks gap-mutants frames-bench frames-bench-gates-fails \
@@ -1030,6 +1031,100 @@ signoff-eco2-160: signoff-eco2-checks
 endif
 
 # ============================================================================
+# Metal-only ECO 3: reset hold on a pending snapshot
+# ============================================================================
+
+# Release 3.2 is release 3.1 with the patch of eco/dropped_acknowledge on its
+# RTL copy. The ECO stage rewires release 3.1's routed database through one
+# spare NOR2, so the netlist of the patched RTL is its equivalence reference.
+ECO3         := build/acq_bank_eco3
+ECO3_SRC     := $(ECO3)/src
+ECO3_PATCH   := eco/dropped_acknowledge/rtl.patch
+ECO3_RTL     := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
+ECO3_NETLIST := $(ECO3)/synth/acq_bank.v
+ECO3_MAKE    := BUILD_DIR=$(ECO3) $(MAKE) BUILD=$(ECO3) RTL="$(ECO3_RTL)" \
+                ROUTED_PICTURE=doc/images/acq_bank_eco3_routed.png SCAN_VIEW_DEF=$(ECO3)/final
+
+.PHONY: eco3-source eco3-synth eco3-layout eco3-route eco3-views eco3-handoff eco3-checks eco3-masks
+.PHONY: eco3-picture eco3-resets-bench signoff-eco3-checks signoff-eco3-136 signoff-eco3-160
+
+ifeq ($(BUILD),build/acq_bank)
+
+eco3-source: $(ECO3_SRC)/design.json
+
+$(ECO3_SRC)/design.json: $(RTL) design.json design_160.json $(ECO2_PATCH) $(ECO3_PATCH)
+	rm -rf $(ECO3_SRC)
+	mkdir -p $(ECO3_SRC)
+	cp -r rtl design.json design_160.json $(ECO3_SRC)/
+	patch -p1 -s -d $(ECO3_SRC) < $(ECO2_PATCH)
+	patch -p1 -s -d $(ECO3_SRC) < $(ECO3_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/design.json $(ECO3_SRC)/design_160.json
+
+$(ECO3_RTL): $(ECO3_SRC)/design.json
+
+eco3-synth: $(ECO3_NETLIST)
+
+$(ECO3_NETLIST): $(ECO3_SRC)/design.json $(SDC) tools/synth.tcl
+	$(ECO3_MAKE) synth
+
+# The ECO stage starts from release 3.1's routed DEF, whose chains stay as
+# they are.
+eco3-layout: $(ECO3)/final.odb
+
+$(ECO3)/final.odb: $(ECO2)/final.odb flow/eco_dropped_acknowledge.tcl flow/eco_wires.tcl flow/read_corners.tcl \
+                   $(FLOW_COMMON)
+	mkdir -p $(ECO3)/logs
+	ECO_START=$(ECO2)/final.def BUILD_DIR=$(ECO3) $(LAYOUT) -log $(ECO3)/logs/eco_dropped_acknowledge.log \
+	    flow/eco_dropped_acknowledge.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO3)/logs/eco_dropped_acknowledge.log; exit 1; }
+	grep '^eco:' $(ECO3)/logs/eco_dropped_acknowledge.log
+	cp $(ECO2)/scan_chains.txt $(ECO3)/scan_chains.txt
+
+eco3-route: $(ECO3)/final.odb
+	$(ECO3_MAKE) $(ECO3)/reports/timing_routed.summary routed-picture check-routed
+
+# Views, checks and hand-off one after the other, since their makes share
+# the routed reports
+eco3-views: eco3-route
+	$(ECO3_MAKE) gds views
+
+eco3-handoff: eco3-checks
+	$(ECO3_MAKE) handoff
+
+eco3-checks: eco3-views $(ECO3_NETLIST)
+	$(ECO3_MAKE) xcheck routed-checks check-pins
+
+# Every mask of the ECO's GDS against release 3.1's, by XOR
+eco3-masks: eco3-views eco2-views scripts/mask_diff.py
+	mkdir -p $(ECO3)/reports
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(ECO2)/final.gds --after $(ECO3)/final.gds --top $(DESIGN) \
+	    --report $(ECO3)/reports/mask_diff.txt
+
+# The rewired nets and their cells, from the ECO's DEF
+eco3-picture: doc/images/acq_bank_eco3_change.png
+
+doc/images/acq_bank_eco3_change.png: $(ECO3)/final.odb scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO3)/final.def PICTURE_LOG=$(ECO3)/logs/eco_dropped_acknowledge.log \
+	PICTURE_PNG=$@ openroad -gui -threads 4 -no_splash -exit scripts/eco_picture.tcl > $(ECO3)/logs/eco_picture.log 2>&1 \
+	    || { tail -5 $(ECO3)/logs/eco_picture.log; exit 1; }
+	grep eco_picture: $(ECO3)/logs/eco_picture.log
+
+# The compute reset bench on the ECO's RTL copy
+eco3-resets-bench: $(ECO3_SRC)/design.json
+	$(MAKE) resets-bench RESETS_RTL="$(ECO3_RTL)" RESETS_WORK=eco3
+
+signoff-eco3-checks: eco3-picture eco3-route eco3-handoff eco3-checks eco3-masks eco3-resets-bench \
+                     fabric-resets-bench fabric-resets-bench-fails
+
+signoff-eco3-136: signoff-eco3-checks
+	signoff run signoff/acq_bank_eco3.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-eco3-160: signoff-eco3-checks
+	signoff run signoff/acq_bank_eco3_160.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+endif
+
+# ============================================================================
 # Compute reset bench
 # ============================================================================
 
@@ -1142,14 +1237,6 @@ resets-bench-entry-fails: $(ECO2_RTL) $(RESETS_BENCH) $(foreach copy,$(RESETS_EN
 # Fabric reset bench
 # ============================================================================
 
-# Release 3.2 is release 3.1 with the patch that holds transfers after a
-# fabric reset which drops a snapshot, as one which drops an apply already
-# does.
-ECO3       := build/acq_bank_eco3
-ECO3_SRC   := $(ECO3)/src
-ECO3_PATCH := eco/dropped_acknowledge/rtl.patch
-ECO3_RTL   := $(patsubst rtl/%,$(ECO3_SRC)/rtl/%,$(RTL))
-
 # A fabric reset of one to three cycles drops an apply or snapshot one to
 # three hclk edges after its request rose, and the same write follows in the
 # first address phase after it. These runs of the compute reset bench take
@@ -1185,21 +1272,9 @@ define fabric_resets_fail
 	done
 endef
 
-.PHONY: eco3-source fabric-resets-bench fabric-resets-bench-fails
+.PHONY: fabric-resets-bench fabric-resets-bench-fails
 
 ifeq ($(BUILD),build/acq_bank)
-
-eco3-source: $(ECO3_SRC)/design.json
-
-$(ECO3_SRC)/design.json: $(RTL) design.json design_160.json $(ECO2_PATCH) $(ECO3_PATCH)
-	rm -rf $(ECO3_SRC)
-	mkdir -p $(ECO3_SRC)
-	cp -r rtl design.json design_160.json $(ECO3_SRC)/
-	patch -p1 -s -d $(ECO3_SRC) < $(ECO2_PATCH)
-	patch -p1 -s -d $(ECO3_SRC) < $(ECO3_PATCH)
-	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/design.json $(ECO3_SRC)/design_160.json
-
-$(ECO3_RTL): $(ECO3_SRC)/design.json
 
 fabric-resets-bench: $(ECO3_RTL) $(RESETS_BENCH)
 	$(call fabric_resets,$(MAKE),$(ECO3_RTL),fabric_release_3_2,$(FABRIC_PERIODS))
@@ -1361,19 +1436,9 @@ H7ECO1     := build/acq_bank_h7_eco1
 H7ECO1_SRC := $(H7ECO1)/src
 H7ECO1_RTL := $(patsubst $(H7_SRC)/%,$(H7ECO1_SRC)/%,$(H7_RTL))
 
-.PHONY: h7-eco1-source h7-fabric-resets-bench h7-fabric-resets-bench-fails
+.PHONY: h7-fabric-resets-bench h7-fabric-resets-bench-fails
 
-h7-eco1-source: $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
-
-$(H7ECO1_SRC)/rtl/acq_bank_h7.sv: $(H7_SRC)/rtl/acq_bank_h7.sv $(ECO3_PATCH)
-	rm -rf $(H7ECO1_SRC)
-	mkdir -p $(H7ECO1_SRC)
-	cp -r $(H7_SRC)/rtl $(H7ECO1_SRC)/
-	patch -p1 -s -d $(H7ECO1_SRC) < $(ECO3_PATCH)
-
-$(filter-out $(H7ECO1_SRC)/rtl/acq_bank_h7.sv,$(H7ECO1_RTL)): $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
-
-h7-fabric-resets-bench: $(H7ECO1_SRC)/rtl/acq_bank_h7.sv
+h7-fabric-resets-bench: $(H7ECO1_SRC)/design.json
 	$(call fabric_resets,$(H7_MAKE),$(H7ECO1_RTL),fabric_release_4_1,7.35)
 
 # Release 4.0 has release 3.1's fault
@@ -1520,6 +1585,96 @@ h7-check-floorplan-fails: $(H7_SRC)/rtl/acq_bank_h7.sv
 	    echo "check_floorplan: an upright h6 SRAM passed"; exit 1; \
 	fi
 	grep 'FAIL  sram_place.*g_slice..6..\.u_slice.u_sram.u_macro R0' $(H7)/logs/upright_h6.log
+
+endif
+
+# ============================================================================
+# Metal-only ECO 1 of the derivative: reset hold on a pending snapshot
+# ============================================================================
+
+# Release 4.1 is acq_bank_h7 with the patch of eco/dropped_acknowledge, made
+# by the same ECO stage on release 4.0's routed database.
+H7ECO1_NETLIST := $(H7ECO1)/synth/acq_bank_h7.v
+H7ECO1_LAYOUT  := BUILD_DIR=$(H7ECO1) FLOW_DESIGN=acq_bank_h7 $(MAKE) DESIGN=acq_bank_h7 BUILD=$(H7ECO1) \
+                  RTL="$(H7ECO1_RTL)" SIM_DEFINES="$(H7_DEFINES)" CLK_PERIOD=7.35 PIN_TABLE=$(H7_PINS) \
+                  VIEW_GRADES=136 CLOCK_PERIODS=7.35 POWER_ROUTED_PERIOD=7.35 \
+                  ROUTED_PICTURE=doc/images/acq_bank_h7_eco1_routed.png SCAN_VIEW_DEF=$(H7ECO1)/final
+
+.PHONY: h7-eco1-source h7-eco1-synth h7-eco1-layout h7-eco1-route h7-eco1-views h7-eco1-checks h7-eco1-handoff
+.PHONY: h7-eco1-masks h7-eco1-picture h7-eco1-resets-bench signoff-h7-eco1-checks signoff-h7-eco1
+
+ifeq ($(BUILD),build/acq_bank)
+
+h7-eco1-source: $(H7ECO1_SRC)/design.json
+
+$(H7ECO1_SRC)/design.json: $(H7_SRC)/rtl/acq_bank_h7.sv design_h7.json $(ECO3_PATCH)
+	rm -rf $(H7ECO1_SRC)
+	mkdir -p $(H7ECO1_SRC)
+	cp -r $(H7_SRC)/rtl $(H7ECO1_SRC)/
+	patch -p1 -s -d $(H7ECO1_SRC) < $(ECO3_PATCH)
+	sed -e 's|"$(H7_SRC)/rtl/|"$(H7ECO1_SRC)/rtl/|' design_h7.json > $@
+
+$(H7ECO1_RTL): $(H7ECO1_SRC)/design.json
+
+h7-eco1-synth: $(H7ECO1_NETLIST)
+
+$(H7ECO1_NETLIST): $(H7ECO1_SRC)/design.json $(SDC) tools/synth.tcl
+	$(H7ECO1_LAYOUT) synth
+
+h7-eco1-layout: $(H7ECO1)/final.odb
+
+# The release's layout is built by h7-route alone, so that no two makes of
+# it run side by side.
+$(H7)/final.odb: h7-route ;
+
+$(H7ECO1)/final.odb: $(H7)/final.odb flow/eco_dropped_acknowledge.tcl flow/eco_wires.tcl flow/read_corners.tcl \
+                     $(FLOW_COMMON)
+	mkdir -p $(H7ECO1)/logs
+	ECO_START=$(H7)/final.def FLOW_DESIGN=acq_bank_h7 BUILD_DIR=$(H7ECO1) $(LAYOUT) \
+	    -log $(H7ECO1)/logs/eco_dropped_acknowledge.log flow/eco_dropped_acknowledge.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(H7ECO1)/logs/eco_dropped_acknowledge.log; exit 1; }
+	grep '^eco:' $(H7ECO1)/logs/eco_dropped_acknowledge.log
+	cp $(H7)/scan_chains.txt $(H7ECO1)/scan_chains.txt
+
+h7-eco1-route: $(H7ECO1)/final.odb
+	$(H7ECO1_LAYOUT) $(H7ECO1)/reports/timing_routed.summary routed-picture check-routed
+
+# Views, checks and hand-off one after the other, since their makes share
+# the routed reports
+h7-eco1-views: h7-eco1-route
+	$(H7ECO1_LAYOUT) gds views
+
+h7-eco1-checks: h7-eco1-views $(H7ECO1_NETLIST)
+	$(H7ECO1_LAYOUT) check-pins clock-report xcheck $(H7ECO1)/checks/final.scan $(H7ECO1)/power_routed/power.pass
+
+h7-eco1-handoff: h7-eco1-checks
+	$(H7ECO1_LAYOUT) handoff
+
+# Every mask of the ECO's GDS against release 4.0's, by XOR
+h7-eco1-masks: h7-eco1-views h7-gds scripts/mask_diff.py
+	mkdir -p $(H7ECO1)/reports
+	$(PYTHON_EXE) scripts/mask_diff.py --before $(H7)/final.gds --after $(H7ECO1)/final.gds --top acq_bank_h7 \
+	    --report $(H7ECO1)/reports/mask_diff.txt
+
+# The rewired nets span about 530 by 320 um, drawn at 0.5 um a pixel
+h7-eco1-picture: doc/images/acq_bank_h7_eco1_change.png
+
+doc/images/acq_bank_h7_eco1_change.png: $(H7ECO1)/final.odb scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_DESIGN=acq_bank_h7 PICTURE_DEF=$(H7ECO1)/final.def \
+	PICTURE_LOG=$(H7ECO1)/logs/eco_dropped_acknowledge.log PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	    openroad -gui -threads 4 -no_splash -exit scripts/eco_picture.tcl > $(H7ECO1)/logs/eco_picture.log 2>&1 \
+	    || { tail -5 $(H7ECO1)/logs/eco_picture.log; exit 1; }
+	grep eco_picture: $(H7ECO1)/logs/eco_picture.log
+
+# The compute reset bench on the ECO's RTL copy, at seven hypotheses
+h7-eco1-resets-bench: $(H7ECO1_SRC)/design.json
+	$(H7ECO1_LAYOUT) resets-bench RESETS_RTL="$(H7ECO1_RTL)"
+
+signoff-h7-eco1-checks: h7-eco1-picture h7-eco1-route h7-eco1-handoff h7-eco1-checks h7-eco1-masks h7-eco1-resets-bench \
+                        h7-fabric-resets-bench h7-fabric-resets-bench-fails
+
+signoff-h7-eco1: signoff-h7-eco1-checks
+	signoff run signoff/acq_bank_h7_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 endif
 

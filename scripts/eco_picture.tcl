@@ -68,7 +68,11 @@ set view [lmap value [list [expr {[lindex $area 0] - $margin}] [expr {[lindex $a
                            [expr {[lindex $area 2] + $margin}] [expr {[lindex $area 3] + $margin}]] {
     expr {double($value) / $dbu}
 }]
-save_image -area $view -resolution 0.25 $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -area $view -resolution $resolution $::env(PICTURE_PNG)
 if {![file exists $::env(PICTURE_PNG)]} {
     error "eco_picture: no picture written"
 }
