@@ -615,9 +615,9 @@ handoff: $(BUILD)/final.gds $(HANDOFF_VIEWS) $(foreach grade,$(VIEW_GRADES),$(ca
 # Test command
 # ============================================================================
 
-.PHONY: ci ci-signoff ci-eco2
+.PHONY: ci ci-signoff ci-eco2 ci-eco3
 
-ci: ci-signoff ci-eco2 ci-h7 ci-flow equiv-ci early-ci
+ci: ci-signoff ci-eco2 ci-eco3 ci-h7 ci-flow equiv-ci early-ci
 
 ci-signoff:
 	signoff run signoff/acq_bank.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
@@ -631,6 +631,16 @@ ci-eco2: eco2-source
 	    --out build/signoff/acq_bank_eco2.ci
 	signoff run signoff/acq_bank_eco2_160.toml --only lock,design,bench -j $(THREADS) \
 	    --out build/signoff/acq_bank_eco2_160.ci
+
+# The patched RTL of releases 3.2 and 4.1 under the testbench and the
+# project's own benches, the fabric reset runs among them
+ci-eco3: eco3-source h7-eco1-source
+	signoff run signoff/acq_bank_eco3.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_eco3.ci
+	signoff run signoff/acq_bank_eco3_160.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_eco3_160.ci
+	signoff run signoff/acq_bank_h7_eco1.toml --only lock,design,bench -j $(THREADS) \
+	    --out build/signoff/acq_bank_h7_eco1.ci
 
 # ============================================================================
 # Checks on the routed layout
@@ -1601,7 +1611,7 @@ H7ECO1_LAYOUT  := BUILD_DIR=$(H7ECO1) FLOW_DESIGN=acq_bank_h7 $(MAKE) DESIGN=acq
                   ROUTED_PICTURE=doc/images/acq_bank_h7_eco1_routed.png SCAN_VIEW_DEF=$(H7ECO1)/final
 
 .PHONY: h7-eco1-source h7-eco1-synth h7-eco1-layout h7-eco1-route h7-eco1-views h7-eco1-checks h7-eco1-handoff
-.PHONY: h7-eco1-masks h7-eco1-picture h7-eco1-resets-bench signoff-h7-eco1-checks signoff-h7-eco1
+.PHONY: h7-eco1-masks h7-eco1-picture h7-eco1-resets-bench h7-eco1-frames-bench signoff-h7-eco1-checks signoff-h7-eco1
 
 ifeq ($(BUILD),build/acq_bank)
 
@@ -1666,9 +1676,13 @@ doc/images/acq_bank_h7_eco1_change.png: $(H7ECO1)/final.odb scripts/eco_picture.
 	    || { tail -5 $(H7ECO1)/logs/eco_picture.log; exit 1; }
 	grep eco_picture: $(H7ECO1)/logs/eco_picture.log
 
-# The compute reset bench on the ECO's RTL copy, at seven hypotheses
+# The compute reset and frame spacing benches on the ECO's RTL copy, at
+# seven hypotheses
 h7-eco1-resets-bench: $(H7ECO1_SRC)/design.json
 	$(H7ECO1_LAYOUT) resets-bench RESETS_RTL="$(H7ECO1_RTL)"
+
+h7-eco1-frames-bench: $(H7ECO1_SRC)/design.json
+	$(H7ECO1_LAYOUT) frames-bench
 
 signoff-h7-eco1-checks: h7-eco1-picture h7-eco1-route h7-eco1-handoff h7-eco1-checks h7-eco1-masks h7-eco1-resets-bench \
                         h7-fabric-resets-bench h7-fabric-resets-bench-fails

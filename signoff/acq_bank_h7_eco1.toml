@@ -32,7 +32,7 @@ plusargs  = ["+test=word_gap", "+test=frame_drain", "+test=clock_gates"]
 [[fault]]
 name    = "staging_selector_shared"
 patch   = "tests/faults/staging_selector_shared.patch"
-command = "make h7-frames-bench"
+command = "make h7-eco1-frames-bench"
 says    = "for lag 1215 h 4"
 
 # Slice 1's tap gate with its test enable inverted, which passes edges
@@ -40,7 +40,7 @@ says    = "for lag 1215 h 4"
 [[fault]]
 name    = "tap_test_enable"
 build   = "make h7-eco1-source && patch -p1 -s -d build/acq_bank_h7_eco1/src < tests/frames/tap_test_enable.patch"
-command = "make h7-frames-bench"
+command = "make h7-eco1-frames-bench"
 says    = "gated edges without their enable while scan_en was low"
 
 # A compute reset placed at every phase of the apply and snapshot handshakes,
