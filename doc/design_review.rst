@@ -497,8 +497,8 @@ found in a review of release 3.1 and are closed in the same work.
 ==============================================
 
 The first full pass of ``acq_bank_h7`` (runs 42 and 44) was read for what it left open before
-its release. Each finding below is closed by a run or a test of the project, but F13 and F14,
-which came from its clean-checkout sign-off (run 49) and stay open as their rows say.
+its release. Each finding below is closed by a run or a test of the project, but F13, which came
+from its clean-checkout sign-off (run 49) and stays open as its row says.
 
 .. list-table::
    :header-rows: 1
@@ -644,5 +644,6 @@ which came from its clean-checkout sign-off (run 49) and stay open as their rows
      - medium
      - The two run one after the other, each still run when the other fails, and the ECO's
        hand-off waits for its checks (13f5095).
-     - Partly open. The checks and hand-off passed in run 49's build at 13f5095 (run 49, section
-       4); a whole clean ``make signoff`` at 13f5095 has not been run.
+     - Run 51: a whole ``make -j2 signoff`` on a clean checkout of 0c0f653, which holds 13f5095,
+       ended with exit 0, with all five sign-offs, the checks and the hand-off passing.
+

@@ -632,7 +632,7 @@ What changed against release 3.1:
   at 136 MHz and the hold census on the derivative's layout. ``make h7-frames-bench`` and ``make
   h7-resets-bench`` run the project's own benches at seven hypotheses.
 
-Runs 40 to 50 record the work.
+Runs 40 to 51 record the work.
 
 7.1 Figures
 -----------
@@ -686,6 +686,9 @@ Run    Command                                                Verdict
                                                               race, then its tail at 13f5095
 50     ``signoff run signoff/acq_bank_h7.toml --release`` on  SIGNOFF PASS, 31 checks passed,
        run 49's build                                         record 18 of 18
+51     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS for all five, the
+       clean checkout of 0c0f653                              checks and hand-off passing;
+                                                              exit 0
 =====  =====================================================  ================================
 
 7.2 Closed and open
@@ -705,6 +708,10 @@ full pass (run 42); the RTL freeze and its outline (run 43); the die limit in th
 * The compute reset's entry edge is stated and checked (F6), and the documents and scripts noted
   in the first pass agree with the layout (F7 to F9).
 * The hand-off folder is built (F11).
+* The clean-checkout ``make signoff`` of run 49 ended with exit 2, because the derivative's checks
+  and hand-off folder ran side by side and the hand-off read a power report half written (F14).
+  13f5095 runs them one after the other, and a whole clean ``make signoff`` of 0c0f653 ended with
+  exit 0 (run 51).
 
 Open:
 
@@ -714,14 +721,11 @@ Open:
   mutant check, since the flag clears by itself inside the shortest reset and no two-state input
   shows it. The project's four-state check catches it (``make xcheck-fails``, run 48).
 * Mutant survivor 28 (slice 4's fill count reset to 16 in place of 0) survives the sign-off's
-  mutant check of run 49, where its proof of equivalence ended without a verdict. No input shows
+  mutant check of run 49, where its proof of equivalence ended without a verdict. Run 51 set it
+  aside and gave 100%. No input shows
   it, since the apply that enables a slice restarts its fill count first (run 49, section 3). With
   only CI running beside it the same check sets it aside by rule and catches 30 of 30, as in run
   48; under run 49's load its analysis left no verdict.
-* The clean-checkout ``make signoff`` of run 49 ended with exit 2 after all five sign-offs had
-  passed: the derivative's checks and hand-off folder ran side by side and the hand-off read a
-  power report half written. 13f5095 runs them one after the other, and both passed in run 49's
-  build at that commit. A whole clean ``make signoff`` at 13f5095 has not been run.
 * Hold slack at the fast corner is +0.036 ns, the thinnest of the releases.
 * The layout items of release 3.1 stay open: no metal fill, SPEF corners scaled from one
   extraction, and no OCV derate in the Liberty views' clock-to-output arcs.

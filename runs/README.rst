@@ -69,6 +69,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 48    RTL benches, h7 mutants     a3a5714  -         -         -         -         -      -            48_h7_mutant_tests.rst
 49    sign-off, clean, all five   6b0ba48  +0.598    0         +0.036    -         0      1,243,839    49_signoff_clean_h7_release.rst
 50    release run, acq_bank_h7    6b0ba48  +0.598    0         +0.036    -         0      1,243,839    50_release_h7.rst
+51    sign-off, clean, exit 0     0c0f653  +0.598    0         +0.036    -         0      1,243,839    51_signoff_clean_exit.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
