@@ -967,7 +967,7 @@ $(ECO2_NETLIST): $(ECO2_SRC)/design.json $(SDC) tools/synth.tcl
 # are.
 eco2-layout: $(ECO2)/final.odb
 
-$(ECO2)/final.odb: $(BUILD)/final.odb flow/eco_held_copies.tcl flow/read_corners.tcl $(FLOW_COMMON)
+$(ECO2)/final.odb: $(BUILD)/final.odb flow/eco_held_copies.tcl flow/eco_wires.tcl flow/read_corners.tcl $(FLOW_COMMON)
 	mkdir -p $(ECO2)/logs
 	BUILD_DIR=$(ECO2) $(LAYOUT) -log $(ECO2)/logs/eco_held_copies.log flow/eco_held_copies.tcl > /dev/null 2>&1 \
 	    || { tail -20 $(ECO2)/logs/eco_held_copies.log; exit 1; }

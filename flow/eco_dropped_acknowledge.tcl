@@ -199,22 +199,4 @@ dict for {net boxes} $merged {
 # Routing of the nets that gain a pin
 # ============================================================================
 
-set eco_layers Metal2-Metal3
-
-global_route -start_incremental
-foreach net $rerouted {
-    puts "eco: reroute [$net getName] on $eco_layers"
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-set_net_routing -layers $eco_layers [get_nets [lmap net $rerouted {$net getName}]]
-global_route -end_incremental
-
-file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/reports/antenna_eco.rpt
-check_wiring
-
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+route_again $rerouted Metal2-Metal3 $build_dir

@@ -102,20 +102,4 @@ foreach {net lost_boxes} $trimmed {
 
 # Their new wires stay on Metal2 and Metal3, which the trimmed branches
 # change anyway.
-set eco_layers Metal2-Metal3
-
-global_route -start_incremental
-foreach net $rerouted {
-    puts "eco: reroute [$net getName] on $eco_layers"
-    odb::dbWire_destroy [$net getWire]
-}
-set_net_routing -layers $eco_layers [get_nets [lmap net $rerouted {$net getName}]]
-global_route -end_incremental
-
-file mkdir $build_dir/reports
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
-check_antennas -report_file $build_dir/reports/antenna_eco.rpt
-check_wiring
-
-write_db  $build_dir/final.odb
-write_def $build_dir/final.def
+route_again $rerouted Metal2-Metal3 $build_dir

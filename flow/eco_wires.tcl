@@ -1,6 +1,6 @@
 # ============================================================================
 # eco_wires.tcl
-# Netlist queries and wire trimming for ECOs
+# Netlist queries, wire trimming and routing for ECOs
 # ============================================================================
 
 # ============================================================================
@@ -287,4 +287,30 @@ proc trim_wire {net lost_boxes} {
     $encoder end
     set dropped [expr {$count - [llength [lsearch -all $kept 1]]}]
     puts "eco: trim [$net getName], $dropped of $count paths removed on [lsort -unique $layers]"
+}
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# The nets that gain a pin are routed again in one incremental session on
+# the given layers, and the layout is written to the build folder.
+proc route_again {nets layers build_dir} {
+    global_route -start_incremental
+    foreach net $nets {
+        puts "eco: reroute [$net getName] on $layers"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    set_net_routing -layers $layers [get_nets [lmap net $nets {$net getName}]]
+    global_route -end_incremental
+
+    file mkdir $build_dir/reports
+    detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+    check_antennas -report_file $build_dir/reports/antenna_eco.rpt
+    check_wiring
+
+    write_db  $build_dir/final.odb
+    write_def $build_dir/final.def
 }
