@@ -647,3 +647,44 @@ from its clean-checkout sign-off (run 49) and stays open as its row says.
      - Run 51: a whole ``make -j2 signoff`` on a clean checkout of 0c0f653, which holds 13f5095,
        ended with exit 0, with all five sign-offs, the checks and the hand-off passing.
 
+8 Findings after release 4.0
+============================
+
+The two findings below came after release 4.0. F15 is closed by releases 3.2 and 4.1, and F16 by
+the documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 7 28 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - F15
+     - A fabric reset of one ``hclk`` cycle that finds a snapshot pending drops its request, but
+       the compute side can already have copied and acknowledged it. A SNAPSHOT written in the
+       first address phase after the reset raises its request before that acknowledge arrives,
+       which then completes it with the counts of a copy edge before its own request rose. Only a
+       reset that finds an apply pending held the next transfers.
+     - high
+     - A reset that finds an apply or a snapshot pending holds the next transfers for three
+       ``hclk`` cycles, longer than the dropped acknowledge takes to come and fall at both grades
+       (interface document, section 5.2). Metal-only ECOs on releases 3.1 and 4.0 wire one spare
+       NOR2 into the hold (releases 3.2 and 4.1).
+     - Run 52: ``make fabric-resets-bench`` and ``h7-fabric-resets-bench`` (900 placements a run
+       at each grade, 0 mismatches), ``fabric-resets-bench-fails`` and
+       ``h7-fabric-resets-bench-fails`` (120 and 189 placements fail on releases 3.1 and 4.0), and
+       the fault ``hold_on_apply_only`` of each new configuration. Run 53: sign-off.
+   * - F16
+     - The documents left ten cases at the ports open: when STATUS.compute reset clears and what a
+       fabric reset does to it, the idle port and the apply load edge, the candidates held beyond
+       the queue, the edges on which DETECTIONS and DROPS count, a read on the edge of a hardware
+       update, a full queue as a record leaves, an APPLY cut in its data phase, the first fabric
+       reset after power-up, and validity across the wrap of the sample count.
+     - low
+     - The specification, sections 2.4, 2.9 and 3.2, and the interface document, sections 4.2,
+       4.3, 5.1, 5.2 and 6, state the design's behaviour in each case.
+     - Documents only, written from the RTL. The numbers of items 3 to 5 (idle rule, 35
+       candidates, counting edges) were also seen in short simulations that are not kept.

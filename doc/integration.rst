@@ -25,13 +25,15 @@ into ``build/acq_bank/handoff/`` under the block's name, with a manifest of each
 SHA-256 and the commit they were built from. None of them is committed, because every one is a
 build product of the committed scripts.
 
-These notes describe release 3.1 (release notes, section 6), a metal-only change of release 3.0
-(release notes, section 5). Its cells, their places and every layer below Via1 and above Metal4
-are those of release 3.0, and section 7.1 gives the masks that changed. ``make eco2-handoff``
-gathers its views from ``build/acq_bank_eco2/`` into ``build/acq_bank_eco2/handoff/``, in the
-same files and folders as the table below gives for release 3.0 under ``build/acq_bank/``.
+These notes describe release 3.2 (release notes, section 8), a metal-only change of release 3.1
+(release notes, section 6), which is itself a metal-only change of release 3.0 (release notes,
+section 5). Its cells, their places and every layer below Via1 and above Metal5 are those of
+release 3.0, but for one spare NOR2 that release 3.2 wires in, and sections 7.1 and 7.2 give the
+masks that changed. ``make eco3-handoff`` gathers its views from ``build/acq_bank_eco3/`` into
+``build/acq_bank_eco3/handoff/``, in the same files and folders as the table below gives for
+release 3.0 under ``build/acq_bank/``, and ``make eco2-handoff`` those of release 3.1.
 Release 3.0 is one layout, signed off at two grades of the compute clock: 160 MHz (6.25 ns) and
-136 MHz (7.35 ns), and so is release 3.1. Its function and ports are
+136 MHz (7.35 ns), and so are releases 3.1 and 3.2. Its function and ports are
 those of release 2.0, and so are its outline and every signal pin's position, layer and size:
 ``make check-pins`` compares the pins of the routed DEF with the table taken from release 2.0's
 routed DEF (``flow/pins.txt``) and finds all 184 equal (run 33). A chip floorplanned against
@@ -250,6 +252,27 @@ Metal1 keeps its merged shape because the Via1 cuts that the change removes and 
 pins whose Metal1 covers their enclosures. The sign-off's frozen check counts these vias as
 Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
 
+7.2 Spare cells and masks after release 3.2
+-------------------------------------------
+
+Release 3.2 uses one spare cell, ``spare_spine0_nor2_0``, whose inputs take the two busy bits of
+the AHB-Lite register file and whose output drives the hold term of the fabric reset (run 52). Its
+two inputs leave the group's tie. The other 151 spare cells remain as table 6.6 gives them. Five
+nets change their wires: the group's tie and the term's old input lose a pin and are trimmed, and
+the two busy nets and the NOR2's output are routed on Metal2 and Metal3, where the busy nets had
+spans on Metal4 and Metal5. A comparison of the GDS files of releases 3.1 and 3.2
+(``make eco3-masks``) gives the masks below.
+
+=============================================================  =============================
+Layers                                                          Release 3.2 against 3.1
+=============================================================  =============================
+Via1, Metal2, Via2, Metal3, Via3, Metal4, Via4, Metal5          changed
+Metal1, TopVia1, TopMetal1                                      unchanged
+Every layer below Metal1 (the cells, fillers and taps)          unchanged
+=============================================================  =============================
+
+On Via3, Metal4, Via4 and Metal5 shapes are only removed.
+
 
 8 Derivative acq_bank_h7
 ========================
@@ -257,10 +280,18 @@ Metal1 shapes too, so its list of unchanged layers leaves Metal1 out.
 ``acq_bank_h7`` is a second block built from the same sources as ``acq_bank``: the function of
 release 3.1 at seven hypotheses, signed off at the 136 MHz grade only (Denholm-ACQ specification,
 section 13). Its level and top module are both named ``acq_bank_h7``, so its views can stand beside
-those of ``acq_bank`` in one library. It is release 4.0, commit 4040d02, signed off on a clean
-checkout of 6b0ba48, whose build inputs are the same (release notes, section 7). Every figure of
-its layout is given in section 9, which is generated from the layout, and none in the text of
-this section.
+those of ``acq_bank`` in one library. Its current release is 4.1 (release notes, section 8), a
+metal-only change of release 4.0 that holds transfers after a fabric reset which drops a snapshot,
+as release 3.2 does for ``acq_bank``. Release 4.0 is commit 4040d02, signed off on a clean checkout
+of 6b0ba48, whose build inputs are the same (release notes, section 7). The figures of its layout
+are given in section 9, which is generated from release 4.0's layout, and none in the text of this
+section. Release 4.1 has the same cells and places. It wires in the spare NOR2
+``spare_slice3_nor2_0``, the free one nearest the hold term, about 700 um east of it, and five nets
+change their wires as in release 3.2 (section 7.2). Its GDS differs from release 4.0's on the same
+eight layers, Via1 to Metal5 (``make h7-eco1-masks``). The outline, pins, straps and scan chains
+of section 9 hold for release 4.1, and its own sign-off figures are in the release notes,
+section 8. ``make h7-eco1-handoff`` gathers its views into
+``build/acq_bank_h7_eco1/handoff/`` as section 8.2 gives for release 4.0.
 
 8.1 Differences from acq_bank
 -----------------------------

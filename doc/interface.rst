@@ -322,24 +322,31 @@ Software rule                       discard counter values read in the same  non
 ----------------
 
 From the first ``hclk`` edge with ``ahb_hresetn`` low until it rises, ``ahb_hreadyout`` is 1 and
-``ahb_hresp`` is 0, the slave takes no
-transfer, and the compute side keeps running on its working copy. The request levels drop at the
-first edge. The configuration registers return to their reset values three ``hclk`` cycles after
-that edge if an apply was pending, and at once otherwise; the delay outlasts the two ``clk`` cycles
-in which the compute side can still load, so that it never loads a cleared or partly cleared
-configuration. A transfer that arrives after the reset ends but before the configuration has
-cleared is held with wait states (``ahb_hreadyout`` low) until it has. An apply or snapshot that
-was pending is dropped; its acknowledge, if one comes, is ignored. APPLIED_SAMPLE and the counter
-registers read 0 after a fabric reset, like the other fabric registers. The handshakes return to idle
-within four ``hclk`` cycles after both resets have ended.
+``ahb_hresp`` is 0, the slave takes no transfer, and the compute side keeps running on its working
+copy. The request levels drop at the first edge, and an apply or snapshot that was pending is
+dropped. Its acknowledge, if one comes, is ignored and completes no later request. APPLIED_SAMPLE
+and the counter registers read 0 after a fabric reset. The handshakes return to idle within four
+``hclk`` cycles after both resets have ended.
+
+If an apply or a snapshot was pending at the first edge, a transfer whose address phase ends on one
+of the next three ``hclk`` edges is held with wait states (``ahb_hreadyout`` low) and is taken on
+the fourth edge after the first. The hold outlasts the ``clk`` cycles in which the compute side can
+still load or copy for the dropped request, and the return of its acknowledge, so the next request
+rises only after that acknowledge has fallen. With an apply pending, the configuration registers
+return to their reset values at the end of the hold, so that the compute side never loads a cleared
+or partly cleared configuration. Otherwise they return to their reset values at once.
 
 A fabric reset clears only the two-cycle extension of STATUS.compute reset, and the bit keeps
-showing its synchronizer's output (section 5.1). An APPLY write that the reset cuts in its data
-phase is never loaded, but it has already set apply busy and counts as pending. The configuration
-then clears three ``hclk`` cycles after the reset's first edge, and transfers are held until it
-has. The state before the first fabric reset after power-up is not defined, and whether that reset
-finds an apply pending is free. A transfer just after a first reset of fewer than four ``hclk``
-cycles can therefore be held with wait states, as after a reset with an apply pending.
+showing its synchronizer's output (section 5.1). An APPLY or SNAPSHOT write that the reset cuts in
+its data phase is never acted on, but it has already set its busy bit and counts as pending. The
+state before the first fabric reset after power-up is not defined, and whether that reset finds an
+apply or a snapshot pending is free. A transfer just after a first reset of fewer than four
+``hclk`` cycles can therefore be held with wait states.
+
+Releases 3.1 and 4.0 hold transfers only after a reset that finds an apply pending. In them, a
+SNAPSHOT written in the first address phase after a one-cycle reset that found a snapshot pending
+can complete with the counts of a copy edge before its own request rose, so that its counts can
+miss events of the window between the two requests.
 
 6 Ordering at shared resources
 ==============================

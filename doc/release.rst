@@ -585,7 +585,9 @@ release 3.1's commit, so ``make signoff-136 signoff-160`` there builds and signs
 as before, and its routed DEF has the MD5 digest 29b36f5207b36e9b9aac06a9c57e6ebd of run 33
 (run 37). A clean checkout of 6e7c625 rebuilds it too, as in run 33. Since the scripts of
 ``acq_bank_h7`` came in, a clean checkout still rebuilds the routed DEFs of releases 3.0 and 3.1
-with their MD5s and signs off all four configurations (run 44).
+with their MD5s and signs off all four configurations (run 44). Release 3.1's ECO stage takes its
+netlist queries, wire trimming and routing from ``flow/eco_wires.tcl`` since commits 133ac33 and
+cb3de4c, and still gives its DEF (run 52).
 
 7 Release 4.0 (acq_bank_h7)
 ===========================
@@ -744,7 +746,118 @@ compares the Liberty views with the block's own timing and checks the abstract a
 3.0 and 3.1 and then runs its own checks and, after them, the hand-off (``make -k h7-checks``,
 then ``make h7-handoff``; 13f5095).
 
-8 Releases 1.0 to 3.0 against the targets
+8 Releases 3.2 and 4.1
+======================
+
+Releases 3.2 (``acq_bank``, both grades) and 4.1 (``acq_bank_h7``) are metal-only changes of
+releases 3.1 and 4.0. A fabric reset that finds a snapshot pending now holds the next transfers
+for three ``hclk`` cycles, as one that finds an apply pending already did, so that the dropped
+request's acknowledge can no longer complete the next SNAPSHOT with the counts of a copy edge
+before its request (interface document, section 5.2, and review table F15). No other behaviour
+changes. The design of both releases is commit 1bd0d7a, with the derivative's frame spacing
+faults of commit c382c6b. Their routed DEFs have the MD5 digests 16f04ce07d455f16fa3d5f5c5de5209b
+(3.2) and 10063fc1b2561d2719bdb7663d84adc7 (4.1). Commit cb3de4c moves the routing step of both
+ECO stages, release 3.1's among them, into one procedure of ``flow/eco_wires.tcl``, and the three
+ECO stages give the same DEFs after it.
+
+What changed against releases 3.1 and 4.0:
+
+* RTL: the patch ``eco/dropped_acknowledge/rtl.patch`` loads the hold register on apply busy or
+  snapshot busy. Make applies it after release 3.1's patch to a copy under
+  ``build/acq_bank_eco3/src/`` (``make eco3-source``), and to a copy of the derivative's sources
+  under ``build/acq_bank_h7_eco1/src/`` (``make h7-eco1-source``).
+* Layout (run 52): ``flow/eco_dropped_acknowledge.tcl`` rewires the routed DEFs of releases 3.1
+  and 4.0. One spare NOR2 takes both busy bits and drives the hold term, the spare group's tie and
+  the term's old input are trimmed, and the two busy nets and the NOR2's output are routed on
+  Metal2 and Metal3. No cell is added, removed, resized or moved. Five nets change, and eight
+  masks, Via1 to Metal5 (integration notes, section 7.2).
+* Checks: two runs of the compute reset bench, ``snapshot_fabric_reset`` and
+  ``apply_fabric_reset``, place a fabric reset after the request at 900 phases of the clocks
+  (``make fabric-resets-bench``, ``h7-fabric-resets-bench``). They are extra benches of the three
+  new configurations, and fail on releases 3.1 and 4.0 (``make fabric-resets-bench-fails``,
+  ``h7-fabric-resets-bench-fails``) and in each configuration's fault ``hold_on_apply_only``. The
+  ECOs' mask comparison and pictures come with them.
+* Sign-off configuration: ``signoff/acq_bank_eco3.toml`` (136 MHz) and
+  ``signoff/acq_bank_eco3_160.toml`` (160 MHz) with ``signoff/acq_bank_eco3.common.toml``, and
+  ``signoff/acq_bank_h7_eco1.toml``, whose settings the derivative's release shares through
+  ``signoff/acq_bank_h7.common.toml``. Each has a ``[frozen]`` table on its release's routed DEF
+  with the top metals unchanged, and goals of 0 cells added, removed, resized and moved and at
+  most 5 nets rerouted.
+
+Runs 52 and 53 record the work.
+
+8.1 Figures
+-----------
+
+The table gives the main figures of releases 3.2 and 4.1 from their sign-off (run 53). Power is
+at the typical corner with the testbench's activity at the grade's period, and the clock figures
+marked (own) are the project's clock report's.
+
+=======================================  ======================  ======================  ======================
+Figure                                   3.2, 160 MHz            3.2, 136 MHz            4.1, 136 MHz
+=======================================  ======================  ======================  ======================
+Synthesized cells (patched RTL)          30,950                  30,950                  33,844
+Setup slack, slow, func / shift          +0.084 / +0.575 ns      +1.184 / +0.575 ns      +0.598 / +0.603 ns
+Hold slack, fast / slow                  +0.049 / +0.169 ns      +0.049 / +0.169 ns      +0.036 / +0.124 ns
+Register skew, clk / hclk, slow (own)    0.293 / 0.074 ns        same layout             0.299 / 0.057 ns
+Static IR drop                           0.109%                  0.092%                  0.073%
+Standard cells, full load                28.958 mW               24.647 mW               28.088 mW
+Two of six or seven, of full load        12.760 mW, 44.1%        10.879 mW, 44.1%        11.149 mW, 39.7%
+Idle, of full load                       1.992 mW, 6.9%          1.752 mW, 7.1%          1.915 mW, 6.8%
+Cells added, removed, resized, moved     0, 0, 0, 0              0, 0, 0, 0              0, 0, 0, 0
+Nets rerouted                            5                       5                       5
+DRC, LVS, antennas, router               0, pass, 0, 0           0, pass, 0, 0           0, pass, 0, 0
+Mutants, all / control                   96.7% / 95.0%           96.7% / 95.0%           100% / 95.0%
+Lines, branches                          99.72% / 98.98%         99.72% / 98.98%         99.72% / 98.98%
+Throughput, latency                      32.00, 73 cycles        32.00, 73 cycles        32.00, 73 cycles
+=======================================  ======================  ======================  ======================
+
+The figures are those of releases 3.1 and 4.0 within a picosecond and 10 uW, since the five
+rewired nets are on ``hclk`` and toggle only with an apply or a snapshot. Synthesis of the patched
+RTL, which is only the reference of equivalence, gives 245 cells more than release 3.1's for
+``acq_bank`` and 16 fewer than release 4.0's for the derivative. Lines and branches rise because
+the fabric reset runs reach the hold and the dropped requests. Release 3.2's survivors are 8 and
+95, as release 3.1's. Release 4.1's check set the derivative's mutant 28 aside, as in run 51, and
+kept survivor 95.
+
+The runs that signed them off:
+
+=====  =====================================================  ===============================
+Run    Command                                                Verdict
+=====  =====================================================  ===============================
+53     ``make -j2 signoff-eco3-136 signoff-eco3-160           SIGNOFF PASS for both 3.2
+       signoff-h7-eco1 SIGNOFF_ARGS=--record`` at 1bd0d7a     grades, 31 checks passed each;
+                                                              4.1 failed its fault
+                                                              ``tap_test_enable``
+53     ``make signoff-h7-eco1 SIGNOFF_ARGS=--record`` at      SIGNOFF PASS, 31 checks passed
+       c382c6b
+=====  =====================================================  ===============================
+
+8.2 Closed and open
+-------------------
+
+Closed in these releases: the acknowledge of a dropped snapshot completing the next one (F15),
+with a bench that fails on releases 3.1 and 4.0 at both grades and passes on releases 3.2 and
+4.1; and the ports' behaviour that the documents had left open (F16).
+
+Open:
+
+* The items of releases 3.1 and 4.0 stay open (sections 6.2 and 7.2).
+* The hold's margin at the acknowledge's synchronizer is one ``hclk`` edge at 136 MHz with
+  delays (run 52, section 1). The fabric reset runs have not been run on a netlist or with delays.
+* On ``acq_bank_h7`` the spare NOR2 stands about 700 um from the hold term, so the three routed
+  nets are long, though their slack is large on ``hclk``.
+* A clean-checkout ``make signoff`` that builds releases 3.2 and 4.1 with the other five
+  configurations has not been run. Run 53 is the development build.
+
+8.3 Hand-off views
+------------------
+
+``make eco3-handoff`` and ``make h7-eco1-handoff`` gather the views and power reports of releases
+3.2 and 4.1 into ``build/acq_bank_eco3/handoff/`` and ``build/acq_bank_h7_eco1/handoff/``, in the
+files and folders of releases 3.1 and 4.0.
+
+9 Releases 1.0 to 3.0 against the targets
 =========================================
 
 The table gives each target of the specification against the figures of releases 1.0 to 3.0,
