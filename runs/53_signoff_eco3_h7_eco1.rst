@@ -93,7 +93,15 @@ The project's own checks on the layouts, in the same build:
 * ``make fabric-resets-bench`` and ``h7-fabric-resets-bench`` passed, and their failing copies
   failed, as in run 52.
 
-3 What was not run
+3 CI
+====
+
+``.ci/run`` on a fresh clone of ee9ab19, with an empty home folder and no other run beside it,
+ended with exit 0 in 466 s. It runs the lock, design and bench checks of the three new
+configurations too, and the equivalence proof of the stitched netlist took 31 s at its first
+attempt.
+
+4 What was not run
 ==================
 
 This is the development build, not a clean checkout. No release run (``--release``) was made.

@@ -101,8 +101,8 @@ lock, design and bench checks of both grades of releases 3.1 and 3.2 and of rele
 of `acq_bank_h7`, with early checks
 on the derivative's synthesized netlist, the flow through scan stitching and the spare cells with
 the floorplan and scan check, the equivalence proof of the stitched netlist against the RTL, and
-the early sign-off checks on the stitched layout. From a clean checkout it took 808 s at commit
-13f5095 (run 49, section 5).
+the early sign-off checks on the stitched layout. From a clean checkout it took 466 s at commit
+ee9ab19 (run 53, section 3).
 
 `make signoff` rebuilds everything from a clean checkout: release 3.0 to GDS at 6.25 ns with its
 views and checks and the sign-off of both grades, release 3.1's ECO on that routed database and
