@@ -278,7 +278,8 @@ On Via3, Metal4, Via4 and Metal5 shapes are only removed.
 ========================
 
 ``acq_bank_h7`` is a second block built from the same sources as ``acq_bank``: the function of
-release 3.1 at seven hypotheses, signed off at the 136 MHz grade only (Denholm-ACQ specification,
+release 3.1 at seven hypotheses in release 4.0 and of release 3.2 in release 4.1, signed off at
+the 136 MHz grade only (Denholm-ACQ specification,
 section 13). Its level and top module are both named ``acq_bank_h7``, so its views can stand beside
 those of ``acq_bank`` in one library. Its current release is 4.1 (release notes, section 8), a
 metal-only change of release 4.0 that holds transfers after a fabric reset which drops a snapshot,

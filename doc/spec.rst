@@ -773,8 +773,10 @@ the build applies to a copy. The run record and the release notes give the detai
 ``acq_bank_h7`` is a derivative of the block for a gateway that searches a wider Doppler span. Its
 level and top module are both named ``acq_bank_h7``, so that its views can stand beside those of
 ``acq_bank`` in one library. Its function is that of release 3.1 at H = 7, the top of the
-parameter's range, with the copies held through a compute reset (section 12). It is signed off at
-the 136 MHz grade only. Releases 3.0 and 3.1 do not change.
+parameter's range, with the copies held through a compute reset (section 12). From its release
+4.1 it is that of release 3.2, which also holds transfers after a fabric reset that drops a
+snapshot (interface document, section 5.2). It is signed off at the 136 MHz grade only. Releases
+3.0 to 3.2 do not change.
 
 13.1 Changes
 ------------
