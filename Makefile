@@ -1070,7 +1070,7 @@ $(ECO3_SRC)/design.json: $(RTL) design.json design_160.json $(ECO2_PATCH) $(ECO3
 	patch -p1 -s -d $(ECO3_SRC) < $(ECO3_PATCH)
 	sed -i -e 's|"rtl/|"$(ECO3_SRC)/rtl/|' $(ECO3_SRC)/design.json $(ECO3_SRC)/design_160.json
 
-$(ECO3_RTL): $(ECO3_SRC)/design.json
+$(filter $(ECO3_SRC)/%,$(ECO3_RTL)): $(ECO3_SRC)/design.json
 
 eco3-synth: $(ECO3_NETLIST)
 
@@ -1624,7 +1624,7 @@ $(H7ECO1_SRC)/design.json: $(H7_SRC)/rtl/acq_bank_h7.sv design_h7.json $(ECO3_PA
 	patch -p1 -s -d $(H7ECO1_SRC) < $(ECO3_PATCH)
 	sed -e 's|"$(H7_SRC)/rtl/|"$(H7ECO1_SRC)/rtl/|' design_h7.json > $@
 
-$(H7ECO1_RTL): $(H7ECO1_SRC)/design.json
+$(filter $(H7ECO1_SRC)/%,$(H7ECO1_RTL)): $(H7ECO1_SRC)/design.json
 
 h7-eco1-synth: $(H7ECO1_NETLIST)
 
