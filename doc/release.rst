@@ -784,7 +784,7 @@ What changed against releases 3.1 and 4.0:
   with the top metals unchanged, and goals of 0 cells added, removed, resized and moved and at
   most 5 nets rerouted.
 
-Runs 52 and 53 record the work.
+Runs 52 to 54 record the work.
 
 8.1 Figures
 -----------
@@ -847,8 +847,10 @@ Open:
   delays (run 52, section 1). The fabric reset runs have not been run on a netlist or with delays.
 * On ``acq_bank_h7`` the spare NOR2 stands about 700 um from the hold term, so the three routed
   nets are long, though their slack is large on ``hclk``.
-* A clean-checkout ``make signoff`` that builds releases 3.2 and 4.1 with the other five
-  configurations has not been run. Run 53 is the development build.
+* A whole clean-checkout ``make signoff`` that builds releases 3.2 and 4.1 with the other five
+  configurations has not been run to its end. Run 53 is the development build. In run 54 a first
+  attempt stopped on a Makefile dependency of the new source copies (mended in 4932d34), and a
+  second had passed four of the eight sign-offs, release 4.1's among them, when it was left.
 
 8.3 Hand-off views
 ------------------
