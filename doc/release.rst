@@ -850,7 +850,7 @@ Open:
 * A whole clean-checkout ``make signoff`` that builds releases 3.2 and 4.1 with the other five
   configurations has not been run to its end. Run 53 is the development build. In run 54 a first
   attempt stopped on a Makefile dependency of the new source copies (mended in 4932d34), and a
-  second had passed four of the eight sign-offs, release 4.1's among them, when it was left.
+  second had passed six of the eight sign-offs, release 4.1's among them, when it was left.
 
 8.3 Hand-off views
 ------------------

@@ -26,14 +26,16 @@ files inside their copies. On a fresh clone of it, ``make frames-bench-gates-fai
 passed, with both faulty copies failing the clock gate run as they must.
 
 A second attempt, on a fresh clone of 4932d34 with an empty build folder, started at 00:58 with
-the same command. By 03:00 it had built all five layouts and signed off four configurations::
+the same command. By 03:20 it had built all five layouts and signed off six configurations::
 
    SIGNOFF PASS acq_bank_h7: 30 passed; not applicable: frozen, rebuilt, levels, record
    SIGNOFF PASS acq_bank_h7_eco1: 31 passed; not applicable: rebuilt, levels, record
    SIGNOFF PASS acq_bank_eco2: 31 passed; not applicable: rebuilt, levels, record
    SIGNOFF PASS acq_bank_eco2-160: 31 passed; not applicable: rebuilt, levels, record
+   SIGNOFF PASS acq_bank: 30 passed; not applicable: frozen, rebuilt, levels, record
+   SIGNOFF PASS acq_bank-160: 30 passed; not applicable: frozen, rebuilt, levels, record
 
-The sign-offs of release 3.0 at both grades were running then, and those of release 3.2 and the
-derivative's checks and hand-off had not started. The attempt was left before its end, so this
+The sign-offs of release 3.2 at both grades were running then, and the derivative's checks and
+hand-off had not started. The attempt was left before its end, so this
 run has no verdict, and a whole clean ``make signoff`` of the eight configurations is still to be
 run.

@@ -68,7 +68,7 @@ Open:
 
 - A whole clean-checkout `make signoff` that also builds and signs off releases 3.2 and 4.1 has
   not been run to its end; run 53 is the development build. A first attempt stopped on a Makefile
-  dependency, which 4932d34 mends, and a second had passed four of the eight sign-offs, release
+  dependency, which 4932d34 mends, and a second had passed six of the eight sign-offs, release
   4.1's among them, when it was left unfinished (run 54).
 - The hold after a fabric reset outlasts the dropped acknowledge by one `hclk` edge at 136 MHz
   with delays (run 52, section 1). The fabric reset runs have not been run on a netlist.
