@@ -831,6 +831,9 @@ Run    Command                                                Verdict
                                                               ``tap_test_enable``
 53     ``make signoff-h7-eco1 SIGNOFF_ARGS=--record`` at      SIGNOFF PASS, 31 checks passed
        c382c6b
+54     ``make -j2 signoff SIGNOFF_ARGS=--record`` from a      SIGNOFF PASS for all eight, the
+       clean checkout of 4932d34                              checks and hand-off passing;
+                                                              exit 0
 =====  =====================================================  ===============================
 
 8.2 Closed and open
@@ -847,10 +850,6 @@ Open:
   delays (run 52, section 1). The fabric reset runs have not been run on a netlist or with delays.
 * On ``acq_bank_h7`` the spare NOR2 stands about 700 um from the hold term, so the three routed
   nets are long, though their slack is large on ``hclk``.
-* A whole clean-checkout ``make signoff`` that builds releases 3.2 and 4.1 with the other five
-  configurations has not been run to its end. Run 53 is the development build. In run 54 a first
-  attempt stopped on a Makefile dependency of the new source copies (mended in 4932d34), and a
-  second had passed six of the eight sign-offs, release 4.1's among them, when it was left.
 
 8.3 Hand-off views
 ------------------

@@ -72,7 +72,7 @@ Run   Stage reached               Commit   WNS (ns)  TNS (ns)  Hold      Overflo
 51    sign-off, clean, exit 0     0c0f653  +0.598    0         +0.036    -         0      1,243,839    51_signoff_clean_exit.rst
 52    ECO 3, h7 ECO 1, routed     1bd0d7a  +0.084    0         +0.049    -         0      1,116,437    52_eco_dropped_acknowledge.rst
 53    sign-off, 3.2 and 4.1       c382c6b  +0.598    0         +0.036    -         0      1,243,839    53_signoff_eco3_h7_eco1.rst
-54    clean sign-off, 8, partial  4932d34  +0.598    0         +0.036    -         0      1,243,839    54_signoff_clean_eight.rst
+54    sign-off, clean, all eight  4932d34  +0.598    0         +0.036    -         0      1,243,839    54_signoff_clean_eight.rst
 ====  ==========================  =======  ========  ========  ========  ========  =====  ===========  ============
 
 The synthesis slack of run 01 is the synthesis tool's own estimate with ideal clocks and wires by
