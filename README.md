@@ -27,7 +27,8 @@ the SRAM of h6 on the queue SRAM (`doc/images/acq_bank_h7_routed.png`).
 ## Targets and results
 
 The table gives each target of the specification against the current releases, from their
-sign-off in the development build of commit c382c6b (run 53). Runs are recorded in `runs/`, and
+sign-off in the development build of commit c382c6b (run 53), which a clean checkout of 4932d34
+repeated with the same recorded figures (run 54). Runs are recorded in `runs/`, and
 the release notes give the earlier releases, the clean-checkout sign-off of releases 3.0, 3.1 and
 4.0 among them (runs 49 to 51).
 
