@@ -7,10 +7,10 @@
 Denholm-ACQ acquisition bank: releases
 ======================================
 
-Releases 1.0 to 3.1 are of the block ``acq_bank``, with six hypotheses, and release 4.0 is of
-its derivative ``acq_bank_h7``, with seven. Each release is named by the commit
-of its design. The repository holds no release tags. Section 8 gives every target against the
-figures of releases 1.0 to 3.0.
+Releases 1.0 to 3.2 are of the block ``acq_bank``, with six hypotheses, and releases 4.0 and 4.1
+are of its derivative ``acq_bank_h7``, with seven. Each release is named by the commit of its
+design. The repository holds no release tags. Section 9 gives every target against the figures
+of releases 1.0 to 3.0.
 
 1 Release 1.0
 =============
